@@ -1,0 +1,83 @@
+===============================
+Falster-WCU design review
+===============================
+
+Falster-WCU is the window and edge strobe compare unit of the tester pin ASIC, a top level with 12 timeset SRAMs and four hardened compare partitions on sky130hd at 110 MHz. Its plan was reviewed before design work, on the customer's requirements and the plan alone, by working concrete cases through it. Only faults that could be shown with a failing case were kept. The plan was then fixed, and a second review of the fixed plan added DR-9 to DR-11. Each row gives the case, its severity, the fix and the run that covers it. The fixes are part of the Falster-WCU plan and the Falster-WCU interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A reset of 4 cycles in mid-traffic that is pipelined with the data stays one stage behind the vectors in flight. All nine vectors in flight leave with ``res_valid`` high up to five cycles after ``rst_n`` rises. The counters are cleared before their last increments land, or too late for a READ_COUNTER in the first cycle after reset.
+     - serious
+     - The valid bits of the input registers take ``rst_n`` from the port. One registered copy clears all later stages in the same cycle, and each partition registers its pin once more. Outputs can be high only in the first two cycles of a reset, and a transfer in the first cycle after reset is accepted.
+     - ``+test=reset``, with the pipeline full and the counters counting, at the minimum length and from a random start state
+   * - DR-2
+     - STOP in cycle *m*, then WRITE_CHANNEL_ENABLE clearing channel *c* in *m+1*, is accepted because the unit is stopped. The gates close while vectors *m-4* to *m* are in stages 3 to 7. Those vectors leave with the frozen class of *m-5* on channel *c*, and a later run with *c* disabled shows that stale class on each result.
+     - serious
+     - Enable writes, timeset writes and timeset reads are accepted only while idle (stopped and drained, 10 cycles after STOP, reported by READ_STATUS), and get ``rsp_error`` otherwise. ``res_fail`` is masked with the enable at the result capture registers.
+     - ``+test=runstop`` (an enable write in each of the 11 cycles after STOP) and ``+test=enables`` (a disabled channel shows and counts no fail)
+   * - DR-3
+     - Channel 7 counts 100 fails, is disabled, and then gets CLEAR_COUNTERS. Its counter gate opens only on the enable or in reset, so the counter keeps 100 and goes on from there once the channel is enabled again.
+     - serious
+     - The counter gates open on their own update (an increment or a clear) and during reset, not on the channel enable.
+     - ``+test=counters`` (count, disable, clear, read 0, enable, count from 0)
+   * - DR-4
+     - The last vector before STOP carries its window into cycle *m+1*, where the samples are valid but nothing is compared. The partition's only valid pin, ``cmp_valid``, is 0 there and also when ``smp_valid`` is low, and cannot tell a carry to evaluate from one to drop.
+     - serious
+     - ``wcu_part`` gets an ``smp_valid`` pin, pipelined with the samples. It qualifies the carried part, and ``cmp_valid`` the own-cycle compare.
+     - ``+test=windows`` and ``+test=runstop`` (carry after the last vector, carry into a cycle with ``smp_valid`` low, a ``vec_valid`` gap in a run)
+   * - DR-5
+     - The 0.3 ns hold budget at the partition inputs assumed a launch offset of 0.15 ns. Leaf-buffer delay falls about 2.8 times at the fast corner, and the top delivers 0.054 + 0.19 + 0.005 = 0.25 ns. Mending that on the top's side takes a delay cell on each of about 1,600 partition inputs, 1.3% of all cell area and two thirds of the 2% hold-buffer allowance.
+     - serious
+     - The minimum input budget is 0.15 ns at the fast corner. Offsets are sized for hold at the fast corner, and the 0.8 ns window is checked at the slow one. The partition keeps its input registers within 0.05 ns of its mean clock.
+     - The flat timing script (fast-corner hold on each partition input) and the hold-buffer area script
+   * - DR-6
+     - READ_TIMESET while running was not in the rejection list. It would use SRAM port 0 in a cycle in which a compare reads it, and either the compare or the response would get the wrong word.
+     - minor
+     - The idle rule of DR-2 covers it. A timeset read before idle gets ``rsp_error``.
+     - ``+test=config`` (READ_TIMESET while running is rejected, and the compares around it are unchanged)
+   * - DR-7
+     - ``CHANNELS_PER_PART`` = 5 gives 20 channels and 10 SRAMs, and SRAM 2 would serve channels of two partitions in two bands.
+     - minor
+     - An odd count gives each partition ceil(n/2) SRAMs with one port unused. The plan uses 6.
+     - Trial synthesis at the chosen value
+   * - DR-8
+     - The top holds about 9,300 scan flops (about 244,000 um2), more than the 220,000 um2 first budgeted for all its 20,000 cells. All instances come to about 3.98 mm2, and a 55% outline to about 7.25 mm2, over the 7.0 mm2 limit.
+     - minor
+     - The top is budgeted at 15 um2 a cell. The outline is set at RTL freeze from the measured areas and stays under 7.0 mm2. The top starts near 58%, which is measured and listed. The west strip is 140 um.
+     - The utilization script, at placement and at RTL freeze
+   * - DR-9
+     - The plan left open where port delays count from. Counted from the ``clk`` pin, they leave 9.09 - 0.27 - 4.1 = 4.72 ns for insertion, clock-to-output and the output buffer, against 6.0 ns of allowed insertion. Samples that change at 0 ns meet registers clocked near 3 ns and miss hold by nearly 3 ns.
+     - serious
+     - Port delays are defined from the mean clock arrival at the port registers at each corner, and the SDC uses that reference. The chip integration notes give that arrival as the one to which the neighbours' clocks must be balanced.
+     - The sign-off's clocks and sdc checks (port registers within 2% of the period or 300 ps of the mean), and the clock report of each run
+   * - DR-10
+     - The top's met5 straps carry the current of all four partitions (about 76,000 of the 96,000 cells), but only the SRAMs have a stated load (12 x 10 mW). The top's IR analysis would leave most of its current out.
+     - serious
+     - The top's static IR analysis draws each partition's own measured power, from the partition's ``+test=workload`` run, at its met4 supply pins. This is the sign-off's default for a hardened block, and the top's run needs the partition's passing run.
+     - The top's ir check with the partition runs (not yet run)
+   * - DR-11
+     - With strobe compare (bit 27) and conflict check (bit 30) set, bits 28 and 29 clear, a window from 4 to 20, strobes at 8, 10 and 12, and hi and lo both set at phase 6 only, one reading of the plan gives a conflict and the other none.
+     - serious
+     - When bit 30 is set, conflict is checked at each phase of the window, its carried part included, and at the three strobe phases, whatever bits 27 to 29 say.
+     - ``+test=windows``, including runs with bit 30 alone
+
+The first review also worked these cases through the plan and found them sound:
+
+- the 9-cycle stage map against the SRAM read, with about 3.8 ns of slack at the slow corner (an estimate, from the typical Liberty and derate)
+- the channel, SRAM and band mapping at 6 channels, and the SRAM pin sides from its LEF
+- the band geometry (4 x 710 + 3 x 40 um in 3,000 um) and the SRAM row in the width
+- the pins against the met3 tracks on each edge, and about 100 crossing wires against 174 met3 tracks in the channels
+- no configuration access meeting a compare read after STOP
+- all four cases of the next-cycle bits, and open equal to close
+- the top's port budgets against the mean clock arrival, and the IR split of 2.0% and 1.0%
+- 24 scan chains of under 1,200 flops, and 2.64 billion compares a second
+
+Later work that changes the architecture gets the same review, and its findings are added to this table.

@@ -1,0 +1,123 @@
+==============================
+Falster-WCU integration notes
+==============================
+
+Falster-WCU is the window and edge strobe compare unit of the 24-channel tester pin ASIC. It sits between the comparators and sampler in the west and the sequencer's fail capture in the east, and runs on one 110 MHz clock on sky130hd. The block handed to chip integration is ``wcu_top``, which holds four hardened ``wcu_part`` partitions and 12 timeset SRAMs. Its nominal outline is 2,310 x 3,000 um, under 7.0 mm2, and the final outline is fixed at RTL freeze. What the block does at its ports is given in the Falster-WCU interface specification, and its floorplan, clocking and budgets in the Falster-WCU plan.
+
+These notes were started before the first synthesis. Items that are not built or measured yet are marked *open*.
+
+Views
+=====
+
+We deliver the views of both levels. The top is used on its own for placement and routing, and the partition's views are needed for flat timing across both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - view
+     - contents
+     - status
+   * - GDS
+     - ``wcu_top`` with the partitions and SRAMs merged, and ``wcu_part`` alone
+     - open
+   * - LEF
+     - abstract of each level (size, pins, obstructions)
+     - open
+   * - Liberty
+     - timing model of each level at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+     - open
+   * - netlist
+     - routed Verilog netlist of each level
+     - open
+   * - SPEF
+     - extracted parasitics of each level at each corner, with the partition's SPEF read once for each instance
+     - open
+   * - SDC
+     - constraints of each level for the modes ``func`` (9.090 ns) and ``shift`` (40.0 ns)
+     - open
+
+The SRAM views (``sky130_sram_1kbyte_1rw1r_32x256_8``) are the kit's own and are not repeated in the hand-off. The kit gives the SRAM a typical Liberty only, so timing through the SRAMs is an estimate at the slow and fast corners.
+
+Clock
+=====
+
+- ``clk`` enters at the middle of the west edge. It is the only clock, at 9.090 ns in functional mode and 40.0 ns in scan shift.
+- The clock insertion delay is at most 6.0 ns to every sink, and the skew at most 0.8 ns, at every corner.
+- All port budgets count from the mean clock arrival at the top's port registers at that corner, not from the ``clk`` pin. The sampler's and the sequencer's clocks must be balanced to this arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - corner
+     - mean clock arrival at the port registers
+   * - ss_100C_1v60
+     - open, from the clock report of the first routed top
+   * - tt_025C_1v80
+     - open, from the clock report of the first routed top
+   * - ff_n40C_1v95
+     - open, from the clock report of the first routed top
+
+The budgets themselves are listed in the Falster-WCU plan, section "Top port budgets". They assume that a ``sky130_fd_sc_hd__buf_4`` drives each input and that each output drives 20 fF. All ports have a minimum delay of 0.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - interface
+     - ports
+     - side
+   * - samples and expect codes
+     - ``smp_hi``, ``smp_lo``, ``vec_expect``
+     - west, each partition's channels within its band
+   * - clock, reset and control
+     - ``clk``, ``rst_n``, ``smp_valid``, ``vec_valid``, ``vec_tsidx``, ``cfg_valid``, ``cfg_data``
+     - west, middle
+   * - results
+     - ``res_fail``
+     - east, each partition's channels within its band
+   * - result valid and responses
+     - ``res_valid``, ``rsp_valid``, ``rsp_error``, ``rsp_data``
+     - east, middle
+   * - scan
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - south
+
+The west and east pins are on met3. The pin coordinates are in the top's LEF (open).
+
+Supply
+======
+
+The top's grid uses met4 vertical and met5 horizontal straps. The chip grid must feed each met5 strap at both of its ends, on the west and the east edge. The static IR-drop limit of 3% is shared out as 2.0% in the top's grid and 1.0% in each partition. The top's IR analysis takes the supply as ideal at the strap ends. The chip grid's own drop up to those ends comes on top of it. The supply net names and strap positions are in the top's LEF (open).
+
+Reset
+=====
+
+``rst_n`` is synchronous and active low, and must stay low for at least 4 cycles of ``clk``. No port accepts a transfer while it is low. The Falster-WCU interface specification, section "Reset", gives what reset clears and which outputs can still be valid in its first two cycles.
+
+Result latency
+==============
+
+The result of each vector leaves 9 cycles after the edge that loads its samples into the west input registers, for every channel and timeset, as the Falster-WCU interface specification gives in section "Results". The result of the vector presented in cycle *n* thus stands on the ports in cycle *n+10*. The fail capture can align fails with vectors by this fixed figure. The timing of configuration responses is in section "Configuration packets" of the same document.
+
+Scan
+====
+
+- Ports ``scan_en``, ``scan_mode``, ``scan_in[23:0]`` and ``scan_out[23:0]``, on the south edge.
+- Shift runs at 25 MHz (mode ``shift``), with input and output budgets of 25% of the 40 ns period.
+- ``scan_mode`` opens all clock gates. ``scan_en`` and ``scan_mode`` must be held at 0 in functional mode.
+- Chains 4b to 4b+3 pass through partition ``u_part<b>``, and chains 16 to 23 hold the top's own flops. The chains are balanced at about 1,200 flops at most. The chain lengths are listed here once the chains are stitched (open).
+
+Open items
+==========
+
+- All views above, and the outline at RTL freeze.
+- The mean clock arrival at the port registers at each corner.
+- The pin and supply strap coordinates.
+- The scan chain lengths.
+- The block's power at the sustained workload, and its measured IR drop.
+- Sign-off of both levels.

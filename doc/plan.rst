@@ -1,0 +1,358 @@
+==================
+Falster-WCU plan
+==================
+
+Falster-WCU checks the comparator states of 24 tester channels against their expect codes once per tester cycle, and reports three fail classes (level, glitch, conflict) for each channel. Each cycle it takes 1,536 sample bits and a vector from the west, reads one timeset per channel from 12 SRAMs of 256 x 32 bits, and sends a 72-bit result to the sequencer's fail capture in the east. It is built on sky130hd at 110 MHz as a top level with four copies of one hardened partition, six channels in each, and the SRAMs between the partitions and the east edge. What is seen at the ports and in the registers is given in the Falster-WCU interface specification. This plan covers the structure, floorplan, clocking and budgets.
+
+Figures marked *(est.)* are estimates made before the first synthesis. Figures that rest on the SRAM's timing are estimates too, because the kit gives the SRAM a typical Liberty view only.
+
+Levels and names
+================
+
+The names below are used by the locked limits and the sign-off configuration, and stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - item
+     - name
+   * - top level
+     - ``wcu_top``
+   * - partition
+     - ``wcu_part``, instances ``u_part0`` (north) to ``u_part3`` (south)
+   * - clock
+     - port and SDC clock ``clk`` at both levels
+   * - modes
+     - ``func`` (9.090 ns) and ``shift`` (40.0 ns, scan shift at 25 MHz)
+   * - reset
+     - ``rst_n``, synchronous, active low
+   * - sizing parameter
+     - ``CHANNELS_PER_PART``, 6, range 4 to 6
+   * - SRAM
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8`` (479.78 x 397.50 um) behind ``wcu_timeset_ram``
+   * - clock gate
+     - ``sky130_fd_sc_hd__sdlclkp_*`` behind ``wcu_clock_gate``
+
+SRAM ``k`` serves channels ``2k`` and ``2k+1``, and partition ``b`` holds channels ``6b`` to ``6b+5``. SRAMs ``3b`` to ``3b+2`` thus serve partition ``b`` alone. With an odd channel count each partition gets ceil(n/2) SRAMs and one port is left unused, so that no SRAM serves two partitions. The ports of both levels are listed in the Falster-WCU interface specification, sections "Ports of wcu_top" and "Ports of wcu_part".
+
+Pipeline stage map
+==================
+
+Edge 0 is the clock edge that loads cycle *n*'s samples and vector into the west input registers. The result of vector *n* is loaded into the result register at edge 9, which makes the latency from the west sample register to ``res_valid`` 9 cycles (limit 10). The fail counters update from the result register at edge 10, which adds nothing to the latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - edge
+     - level
+     - registers
+   * - 0
+     - top
+     - input registers for samples, vector and configuration word, in the west strip
+   * - 1
+     - top
+     - SRAM input registers beside each SRAM (address, chip selects, write data), and sample alignment 1
+   * - 2
+     - SRAM
+     - address latched, with the read data after the falling edge, and sample alignment 2
+   * - 3
+     - top
+     - timeset registers beside ``dout0`` and ``dout1`` (half a cycle for the read), and sample alignment 3
+   * - 4
+     - partition
+     - input registers at the pins for samples, expect codes, timesets and valid bits
+   * - 5
+     - partition
+     - mask decode (window masks for cycles *n* and *n+1*, strobe selects, expect code)
+   * - 6
+     - partition
+     - own-cycle flags of vector *n* (window, strobe vote, conflict)
+   * - 7
+     - partition
+     - carry flags of vector *n* on the samples of cycle *n+1*, merged into the fail class in the output register
+   * - 8
+     - top
+     - result capture registers east of the partition, with the channel enable mask
+   * - 9
+     - top
+     - result register in the east strip, driving ``res_*``
+
+The sample alignment stages sit in the west strip, beside the partition's west pins.
+
+The latency is the same for all channels and timesets because each vector passes through the same registers and no stage is skipped or stalled. The sample bus is not stalled and the result bus is not held back. The SRAM read takes edges 1 to 3 whatever the timeset. The carry stage at edge 7 runs for each vector, and a result waits for the next cycle's samples whether or not its window carries into that cycle. The sequencer's fail capture relies on this fixed figure to align fails with vectors.
+
+A long path found at placement is cut in the RTL within this map. The map itself changes only through a design review.
+
+SRAM read
+=========
+
+The SRAM input registers launch the address at edge 1 and the SRAM latches it at edge 2. The read data follows the falling edge of the SRAM clock, and the timeset registers beside ``dout0`` and ``dout1`` capture it at edge 3. The read thus has half a cycle. The SRAM clock pins are clocked about 0.3 ns early, which lengthens the read window and also gives margin for hold at the SRAM inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - slow corner, top clock as reference
+     - ns
+   * - falling edge at the SRAM clock pin after its rising edge
+     - 4.545
+   * - SRAM clock pin ahead of the timeset registers
+     - about 0.3
+   * - setup uncertainty
+     - -0.27
+   * - left for the SRAM read delay, the wire and the register setup
+     - 4.575
+   * - slack found with the typical Liberty and its derate
+     - about 3.8 *(est.)*
+
+The slack was worked out from the SRAM's typical Liberty with the sign-off's derate for a cell that has only a typical view. It stays an estimate until a slow-corner view of the SRAM exists, which the kit does not provide. The address path from edge 1 to edge 2 has a full cycle less the 0.3 ns offset and is not critical.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The die is a rectangle with H = 1.3 W, and the limit is 7.0 mm2 with the SRAMs. That gives W at most 2,320 um. We take 2,310 x 3,000 um (6.93 mm2) as the nominal outline. The outline is fixed at RTL freeze from the measured areas, and stays under 7.0 mm2.
+
+The die is split north to south into four bands of 750 um, one for each partition. Band ``b`` holds ``u_part<b>`` and SRAMs ``3b`` to ``3b+2``, which serve its channels. From west to east a band has a west strip, the partition column, the SRAM row and the east strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - dimension
+     - derivation
+   * - partition column, height
+     - 4 x 710 + 3 x 40 = 2,960 um, leaving 20 um north and south
+   * - channels between partitions
+     - 40 um, the specification's limit
+   * - west strip
+     - 140 um
+   * - partition
+     - 490 x 710 um
+   * - SRAM row
+     - 3 x 479.78 + 2 x 60 = 1,559.3 um wide, 397.5 um tall
+   * - east strip and gaps
+     - 2,310 - 140 - 490 - 1,559.3 = 120.7 um, for the east strip and the gap east of the partition
+
+Regions
+-------
+
+- **West strip (140 um).** The input registers and the three sample alignment stages of the band, beside the partition's west pins. With 384 sample bits and 12 expect bits in a band, the strip holds about 4 x 396 = 1,584 flops *(est.)*. At about 26 um2 a scan flop (the 244,000 um2 that we expect for 9,300 top scan flops) that is about 41,600 um2, 42% of 140 x 710 um, with the rest left for the clock spine, the clock gates and buffering.
+- **Partition column.** One ``wcu_part`` per band, 490 x 710 um, with 40 um channels between neighbours. Samples and expect codes enter its west edge, timesets enter its east edge, and fail classes leave its east edge.
+- **SRAM row.** Three SRAMs side by side, 60 um apart, in orientation N, centred in the band. That leaves about 176 um above and below each row within the band. The SRAM's LEF puts port 0's controls on its west and bottom edges with ``dout0`` on the bottom, and port 1's on its east and top edges with ``dout1`` on the top. The SRAM input registers therefore sit at the address edges, and the timeset registers above (``dout1``) and below (``dout0``).
+- **East strip.** The result register, the fail counters and the response logic, beside the output pins. The result capture registers sit east of each partition.
+
+Utilization
+-----------
+
+Utilization is instance area (standard cells, partitions and SRAMs) over core area, as the placer reports it. The starting figures are 60% in each partition and 55% at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - instances
+     - count
+     - area each
+     - area
+   * - top's own cells
+     - 20,000 *(est.)*
+     - 15 um2 *(est.)*
+     - 0.300 mm2
+   * - partitions
+     - 4
+     - 490 x 710 um
+     - 1.392 mm2
+   * - SRAMs
+     - 12
+     - 479.78 x 397.50 um
+     - 2.289 mm2
+   * - total
+     -
+     -
+     - 3.98 mm2
+
+- In a partition we take 11 um2 a cell. 19,000 cells then cover 209,000 um2, which at 60% needs 348,300 um2, the 490 x 710 um outline.
+- The top is flop-heavy, with about 9,300 scan flops, so we take 15 um2 a cell there.
+- At 55% the top would need 3.98 / 0.55 = 7.24 mm2, about 7.25 mm2. The 7.0 mm2 limit binds first.
+- Over the nominal die (6.93 mm2) the top starts at 57%, and over a core that keeps only the 20 um margins north and south (2,310 x 2,960 um, 6.84 mm2) at 58%. The measured start is listed at RTL freeze.
+
+Pins
+----
+
+Pins sit on the side of their interface, on met3 on the west and east edges. At the met3 pitch of 0.68 um a band of 750 um has about 1,100 tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 10 30
+
+   * - interface
+     - ports
+     - pins
+     - place
+   * - samples and expect codes
+     - ``smp_hi``, ``smp_lo``, ``vec_expect``
+     - 1,584
+     - west, 396 within each band
+   * - clock, reset and control
+     - ``clk``, ``rst_n``, ``smp_valid``, ``vec_valid``, ``vec_tsidx``, ``cfg_valid``, ``cfg_data``
+     - 44
+     - west, middle
+   * - results
+     - ``res_fail``
+     - 72
+     - east, 18 within each band
+   * - result valid and responses
+     - ``res_valid``, ``rsp_valid``, ``rsp_error``, ``rsp_data``
+     - 35
+     - east, middle
+   * - scan
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - 50
+     - south
+
+The busiest edge carries 396 pins in a band of about 1,100 tracks. ``clk`` enters at the middle of the west edge, where the channel between partitions 1 and 2 meets it.
+
+Wires across the partition column
+---------------------------------
+
+The top routes no signal over a partition. About 100 wires cross the partition column from west to east: the timeset index, the run state, the configuration write bus, the reset and ``chan_en``. They use the three channels between partitions and the margins north and south of the column. Each 40 um channel has 58 met3 tracks, 174 in all, before the margins are counted. The clock trunk to the east also runs through the channel between partitions 1 and 2.
+
+Clock plan
+==========
+
+There is one clock, entering at the middle of the west edge. Because the top routes nothing over a partition, the root splits into two placed branches.
+
+- **West branch.** A spine along the west strip feeds the west-strip registers and the four partition clock pins, each at the middle of its partition's west edge.
+- **East branch.** A trunk runs east through the channel between partitions 1 and 2 to a north-south spine in the SRAM region. It feeds the SRAM clock pins, the registers beside the SRAMs and the east strip.
+- **Leaf trees.** The tree builder builds the trees below the spine taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - target
+     - value
+   * - insertion delay to every sink (top registers, SRAM clock pins, partition registers)
+     - at most 6.0 ns at every corner
+   * - skew across all sinks
+     - at most 0.8 ns at every corner
+   * - window that we aim at
+     - 0.5 ns
+   * - SRAM clock pins ahead of the top registers
+     - about 0.3 ns (slow corner)
+   * - top launch registers into a partition
+     - at least 0.05 ns after the partition's registers (fast corner)
+   * - top capture registers from a partition
+     - about 0.05 ns before the partition's registers
+
+Each partition clock pin is driven earlier than the top's registers by the partition's mean insertion delay, which the partition's build reports. The partition's registers then see the clock with the top's registers. Offsets inside the window are set by leaf buffers after the tree is built. Buffer delay falls about 2.8 times from the slow corner to the fast one. We therefore size each offset for hold at the fast corner and check the window at the slow one. An offset of 0.05 ns at the fast corner is about 0.14 ns at the slow corner. The top's input registers run slightly early, so that inputs with a minimum delay of 0 need no hold buffers.
+
+Hold buffers must stay under 2% of the cell area. Flat timing across both levels, with each partition's SPEF, measures all of this. Each partition's mean insertion delay and the SRAM clock pin arrivals at each corner are entered in this section from the clock reports of the first routed runs.
+
+Partition budgets
+=================
+
+The budgets count from the partition's mean register clock and are checked by flat timing. For setup each side gets about half the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - path (func, slow corner)
+     - top's share
+     - partition's share
+   * - timesets and samples into the partition (edge 3 to 4)
+     - launch to pin, 4.5 ns
+     - pin to input register, 9.09 - 4.5 - 0.27 = 4.32 ns
+   * - fail classes out of the partition (edge 7 to 8)
+     - pin to capture register, 4.5 - 0.27 = 4.23 ns
+     - register to pin, 9.09 - 4.5 = 4.59 ns
+
+The 0.27 ns setup uncertainty is charged to the capturing side.
+
+For hold, inputs arrive no earlier than 0.15 ns after the partition's mean clock at the fast corner, and the partition keeps its input registers within 0.05 ns of that mean. The input registers therefore see new data at least 0.10 ns after their clock edge. The top meets the 0.15 ns with its launch offset of at least 0.05 ns, a fast-corner clock-to-output of about 0.19 ns and about 0.005 ns of wire, 0.245 ns in all, without hold buffers.
+
+The first plan asked 0.3 ns at the partition inputs and took the launch offset as 0.15 ns. Sized at the slow corner, that offset shrinks to 0.15 / 2.8 = 0.054 ns at the fast corner, and the top then delivers 0.054 + 0.19 + 0.005 = 0.25 ns, short of 0.3 ns. Closing that gap on the top's side takes a delay cell on each of about 1,600 partition inputs, 1.3% of all cell area and two thirds of the hold-buffer allowance. The budget is therefore 0.15 ns at the fast corner, with the offsets sized there.
+
+Top port budgets
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - ports
+     - mode
+     - budget
+   * - ``smp_*`` (adjacent sampler)
+     - func
+     - 3.6 ns input delay
+   * - ``vec_*``, ``cfg_*``, ``rst_n`` (distant sequencer)
+     - func
+     - 4.5 ns input delay
+   * - ``res_*``
+     - func
+     - 4.1 ns output delay
+   * - ``rsp_*``
+     - func
+     - 4.5 ns output delay
+   * - ``scan_*``
+     - shift
+     - 25% of 40 ns, in and out
+
+All port budgets count from the mean clock arrival at the top's port registers, at each corner, and not from the ``clk`` pin. The SDC sets the delays against that arrival. With the reference at the ``clk`` pin the budgets could not be met. A result output would have 9.09 - 0.27 - 4.1 = 4.72 ns for insertion, clock-to-output and the output buffer, against 6.0 ns of allowed insertion, and samples that change at 0 ns would meet registers clocked near 3 ns and miss hold by nearly that much. Against the mean arrival, the same output has 4.72 ns for clock-to-output and the buffer alone. All ports have a minimum delay of 0, because only the maximum is specified. The Falster-WCU integration notes, section "Clock", give this arrival as the point to which the sampler's and sequencer's clocks must be balanced, and the sign-off holds the port registers within 2% of the period or 300 ps of the mean.
+
+Power
+=====
+
+- **Partition.** met1 rails and met4 straps, with its supply pins on met4.
+- **Top.** met4 vertical and met5 horizontal straps. The met5 straps cross the SRAMs' met4 supply pins (``vccd1`` along each SRAM's east edge, ``vssd1`` along its west edge) and the partitions' met4 pins. The supply is fed at both ends of each met5 strap, on the west and east edges, where the chip grid continues.
+
+The static IR-drop limit is 3% per rail. The drops of the two levels add, because a partition's cells see the top's drop at the partition's pins and their own drop on top of it. We share the limit out as 2.0% at the top and 1.0% in each partition. In the top's analysis each SRAM draws 10 mW *(est.)*, and each partition draws the power measured in its sustained-workload run, at its met4 supply pins. The partitions hold about 76,000 of the 96,000 cells, and most of the current in the top's met5 straps is theirs.
+
+Scan
+====
+
+- Full scan. All flops are replaced by scan flops after the floorplan, and the chains are stitched by location after the first global placement.
+- Each partition has 4 chains. The top has 24: chains 4b to 4b+3 pass through ``u_part<b>``, and chains 16 to 23 hold the top's own flops.
+- Chains are balanced, with at most about 1,200 flops each. The top's 9,300 flops *(est.)* over 8 chains come to about 1,160 a chain. A partition can hold up to 4,800 flops within that length.
+- ``scan_mode`` opens every clock gate through its test enable. ``scan_en`` gets a buffer tree.
+- Shift runs at 25 MHz. A chain of 1,200 flops loads in 48 us.
+- A scan shift simulation in the project flushes each chain.
+
+Clock gating
+============
+
+- Each partition gates its compare pipeline per channel, and the top gates its alignment registers per channel, with ``chan_en`` as the enable.
+- The enable of each gate is forced on while reset is active, so that gated registers see the reset.
+- A disabled channel's ``res_fail`` bits are masked with the enable at the result capture registers, and a frozen register does not show at the ports.
+- The fail counters' gates open on their own update (an increment or a clear) and during reset, not on the channel enable. A clear thus reaches a disabled channel.
+- All gates are ``wcu_clock_gate`` instances, whose test enable is driven by ``scan_mode``.
+
+Size
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - level
+     - cells *(est.)*
+   * - ``wcu_part``, each of four
+     - about 19,000
+   * - ``wcu_top``, own cells
+     - about 20,000
+   * - all
+     - about 96,000
+
+``CHANNELS_PER_PART`` is 6, and its accepted range is 4 to 6. Four gives 16 channels and 8 SRAMs. The throughput target of 2.64 billion compares a second needs 24 channels at 110 MHz (24 x 110 MHz), and any smaller count misses it. A cell count off the estimate thus corrects the planned size (outline, utilization and chain lengths) rather than the channel count.
+
+Measured sizes
+==============
+
+The cell counts and areas of the first synthesis are entered here, and the outline is fixed from them at RTL freeze.
