@@ -1,0 +1,32 @@
+source [file join [file dirname [info script]] .. common flow.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
+flow_start place [flow_path 2_floorplan.odb]
+
+# The tie cell breaks npc.2 beside some cells, so it keeps one site free on each side.
+set_placement_padding -masters [flow_setting KIT_TIE_CELL] -left 1 -right 1
+
+# PORT BUFFERS
+# Every switching port gets a buffer of its own beside the pin.
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
+
+# GLOBAL PLACEMENT
+# A target density near the 60% start leaves the cells spread evenly for the tree and
+# the repairs that follow.
+global_placement -timing_driven -density 0.66 {*}[flow_tool_args global_placement]
+
+# SCAN CHAINS
+scan_stitch [llength [get_ports {scan_in[*]}]] sky130_fd_sc_hd__buf_2
+
+# REPAIR
+estimate_parasitics -placement
+repair_design {*}[flow_tool_args repair_design]
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 {*}[flow_tool_args repair_timing]
+detailed_placement
+check_placement -verbose
+
+flow_hook place
+estimate_parasitics -placement
+flow_report 3_place
+flow_save 3_place 1
