@@ -1,0 +1,60 @@
+include tools/sim.mk
+
+TB_BUILD ?= build/tb
+TB_TOP = wcu_tb
+TB_PERIOD_NS ?= 9.09
+TB_RTL = $(sort $(wildcard rtl/*.v))
+TB_MODELS = tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v tb/models/sky130_fd_sc_hd__sdlclkp_2.v
+TB_SOURCES = model/wcu_model.sv tb/wcu_tb.sv
+TB_FILES = $(TB_MODELS) $(TB_RTL) $(TB_SOURCES)
+
+# Runs as test-seed
+TB_RUNS ?= windows-1 config-1 runstop-1 reset-1 counters-1 enables-1 random-1 random-2 workload-1
+TB_RANDOM_START_SEEDS ?= 1 2 3
+
+TB_VERILATOR = $(TB_BUILD)/verilator/V$(TB_TOP)
+
+.PHONY: sim-verilator sim-four-state sim-random-start tb-build
+
+tb-build: $(TB_VERILATOR)
+
+$(TB_VERILATOR): $(TB_FILES) tb/tb.mk
+	@mkdir -p $(TB_BUILD)/verilator
+	verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps --top-module $(TB_TOP) -Mdir $(TB_BUILD)/verilator \
+	  $(TB_FILES) > $(TB_BUILD)/verilator.log 2>&1 || { tail -40 $(TB_BUILD)/verilator.log; exit 1; }
+
+# Each run passes when its last line is BENCH PASS.
+sim-verilator: $(TB_VERILATOR)
+	@failed=""; \
+	for run in $(TB_RUNS); do \
+	  test=$${run%-*}; seed=$${run##*-}; log=$(TB_BUILD)/verilator-$$run.log; \
+	  $(TB_VERILATOR) +test=$$test +seed=$$seed +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  if [ "$$(grep -v '^FIGURE ' $$log | grep -v '^- ' | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "pass $$run"; else echo "FAIL $$run ($$log)"; failed="$$failed $$run"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+sim-four-state:
+	@mkdir -p $(TB_BUILD); failed=""; \
+	for run in $(TB_RUNS); do \
+	  test=$${run%-*}; seed=$${run##*-}; log=$(TB_BUILD)/simulator-$$run.log; \
+	  $(SIMULATOR) $(SIMULATOR_FLAGS) $(SIMULATOR_SEED) $$seed $(SIMULATOR_TOP) $(TB_TOP) $(TB_FILES) \
+	    +test=$$test +seed=$$seed +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v '^FIGURE ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "pass $$run"; else echo "FAIL $$run ($$log)"; failed="$$failed $$run"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# The reset run from random start states of the whole design
+sim-random-start:
+	@mkdir -p $(TB_BUILD); failed=""; \
+	for seed in $(TB_RANDOM_START_SEEDS); do \
+	  log=$(TB_BUILD)/simulator-random-start-$$seed.log; \
+	  $(SIMULATOR) $(SIMULATOR_FLAGS) $(call SIMULATOR_RANDOM_START,$$seed) $(SIMULATOR_SEED) $$seed \
+	    $(SIMULATOR_TOP) $(TB_TOP) $(TB_FILES) +test=reset +seed=$$seed +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v '^FIGURE ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "pass random start $$seed"; else echo "FAIL random start $$seed ($$log)"; failed="$$failed $$seed"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed seeds:$$failed"; exit 1; fi
