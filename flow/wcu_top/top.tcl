@@ -1,0 +1,488 @@
+# MACROS BY QUERY
+# Partitions are the instances named u_part<b>, SRAMs the instances of the SRAM cell, each
+# with its number from the name (u_ram<k>).
+proc top_partitions {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {(^|[./])u_part[0-9]+$} [$inst getName]] && [[$inst getMaster] isBlock]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 4} {
+        error "top: [llength $found] partitions found, 4 expected"
+    }
+    return [lsort -command top_compare $found]
+}
+
+proc top_srams {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "sky130_sram_1kbyte_1rw1r_32x256_8"} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 12} {
+        error "top: [llength $found] SRAMs found, 12 expected"
+    }
+    return [lsort -command top_compare $found]
+}
+
+proc top_index {inst} {
+    if {![regexp {u_(?:part|ram)([0-9]+)} [$inst getName] -> index]} {
+        error "top: no number in the name [$inst getName]"
+    }
+    return [scan $index %d]
+}
+
+proc top_compare {a b} {
+    expr {[top_index $a] - [top_index $b]}
+}
+
+# GEOMETRY
+proc top_site {name} {
+    foreach lib [[ord::get_db] getLibs] {
+        set site [$lib findSite $name]
+        if {$site ne "NULL" && $site ne ""} {
+            return $site
+        }
+    }
+    error "top: no site $name"
+}
+
+proc top_unit {} {
+    return [[ord::get_db_block] getDbUnitsPerMicron]
+}
+
+# Positions go on the 0.005 um manufacturing grid, rounded down.
+proc top_grid {value} {
+    return [expr {floor($value / 0.005 + 1e-6) * 0.005}]
+}
+
+proc top_dbu {value} {
+    return [expr {int(round($value * [top_unit]))}]
+}
+
+proc top_place {inst x y} {
+    $inst setOrient R0
+    $inst setLocation [top_dbu [top_grid $x]] [top_dbu [top_grid $y]]
+    $inst setPlacementStatus FIRM
+}
+
+proc top_box {inst} {
+    set box [$inst getBBox]
+    set unit [expr {double([top_unit])}]
+    return [list [expr {[$box xMin] / $unit}] [expr {[$box yMin] / $unit}] \
+                 [expr {[$box xMax] / $unit}] [expr {[$box yMax] / $unit}]]
+}
+
+# ROUTING BLOCKAGES
+# A blockage on each layer over the macro, drawn back from the edges by the depth of the
+# deepest pin on that layer plus 1 um, and broken around its upright supply straps on that
+# layer, so that signals reach the edge pins and the grid reaches the straps.
+proc top_block_routing {inst layers} {
+    if {[$inst getOrient] ne "R0"} {
+        error "top: [$inst getName] is not in orientation N"
+    }
+    set unit [expr {double([top_unit])}]
+    lassign [top_box $inst] x0 y0 x1 y1
+    foreach name $layers {
+        set layer [[ord::get_db_tech] findLayer $name]
+        set depth 0.0
+        set straps {}
+        foreach mterm [[$inst getMaster] getMTerms] {
+            set supply [expr {[$mterm getSigType] in {POWER GROUND}}]
+            foreach mpin [$mterm getMPins] {
+                foreach shape [$mpin getGeometry] {
+                    if {[$shape getTechLayer] ne $layer} continue
+                    set gx0 [expr {$x0 + [$shape xMin] / $unit}]
+                    set gy0 [expr {$y0 + [$shape yMin] / $unit}]
+                    set gx1 [expr {$x0 + [$shape xMax] / $unit}]
+                    set gy1 [expr {$y0 + [$shape yMax] / $unit}]
+                    if {$supply} {
+                        lappend straps [list $gx0 $gx1]
+                    } else {
+                        set inner [tcl::mathfunc::min [expr {$gx1 - $x0}] [expr {$x1 - $gx0}] \
+                                       [expr {$gy1 - $y0}] [expr {$y1 - $gy0}]]
+                        set depth [tcl::mathfunc::max $depth $inner]
+                    }
+                }
+            }
+        }
+        set inset [expr {$depth + 1.0}]
+        set from [expr {$x0 + $inset}]
+        foreach strap [lsort -real -index 0 $straps] {
+            lassign $strap sx0 sx1
+            set to [expr {$sx0 - 1.0}]
+            if {$to > $from} {
+                top_obstruct $layer $from [expr {$y0 + $inset}] $to [expr {$y1 - $inset}]
+            }
+            set from [tcl::mathfunc::max $from [expr {$sx1 + 1.0}]]
+        }
+        set to [expr {$x1 - $inset}]
+        if {$to > $from} {
+            top_obstruct $layer $from [expr {$y0 + $inset}] $to [expr {$y1 - $inset}]
+        }
+    }
+}
+
+proc top_obstruct {layer x0 y0 x1 y1} {
+    odb::dbObstruction_create [ord::get_db_block] $layer \
+        [top_dbu $x0] [top_dbu $y0] [top_dbu $x1] [top_dbu $y1]
+}
+
+# REGISTERS ON MACRO PINS
+proc top_port_box_spread {} {
+    return 25.0
+}
+
+# The flops that drive a macro input, or that a macro output drives, found through at
+# most two buffers, inverters or muxes.
+proc top_pin_flops {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    set found {}
+    set frontier [list $net]
+    set output [$iterm isOutputSignal]
+    for {set depth 0} {$depth < 3 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            foreach other [$net getITerms] {
+                if {$other eq $iterm} continue
+                set inst [$other getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock]} continue
+                if {$output && ![$other isInputSignal]} continue
+                if {!$output && ![$other isOutputSignal]} continue
+                if {[$master isSequential]} {
+                    if {!$output || [[$other getMTerm] getName] in {D DE}} {
+                        lappend found $inst
+                    }
+                    continue
+                }
+                if {[llength [$inst getITerms]] > 8} continue
+                foreach pin [$inst getITerms] {
+                    set pin_net [$pin getNet]
+                    if {$pin_net eq "NULL" || [$pin_net getSigType] ne "SIGNAL"} continue
+                    if {$output && [$pin isOutputSignal]} {
+                        lappend next $pin_net
+                    }
+                    if {!$output && [$pin isInputSignal]} {
+                        lappend next $pin_net
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return [lsort -unique $found]
+}
+
+# The port registers of the SRAMs are held to two boxes for each SRAM, south and north of
+# it. A flop goes to the box on the side of its pin (the lower half of the SRAM counts as
+# south). A flop on the pins of several SRAMs, or on both sides, is left free. The boxes
+# run the SRAM's width plus 25 um each way, and are deep enough for their flops at a fifth
+# of the box's area, 20 um at least.
+proc top_guide_port_registers {srams halo} {
+    set block [ord::get_db_block]
+    set unit [expr {double([top_unit])}]
+    set owner [dict create]
+    foreach inst $srams {
+        lassign [top_box $inst] x0 y0 x1 y1
+        set middle [expr {($y0 + $y1) / 2}]
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+            if {[[$iterm getMTerm] getName] in {clk0 clk1}} continue
+            set box [$iterm getBBox]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
+            set side [expr {$y < $middle ? "south" : "north"}]
+            foreach flop [top_pin_flops $iterm] {
+                dict lappend owner [$flop getName] [list $inst $side]
+            }
+        }
+    }
+    set members [dict create]
+    set shared 0
+    dict for {name owners} $owner {
+        set owners [lsort -unique $owners]
+        if {[llength $owners] != 1} {
+            incr shared
+            continue
+        }
+        dict lappend members [lindex $owners 0] [$block findInst $name]
+    }
+    puts "floorplan: [dict size $owner] SRAM port registers, $shared of them shared and left free"
+
+    set spread [top_port_box_spread]
+    dict for {key flops} $members {
+        lassign $key inst side
+        lassign [top_box $inst] x0 y0 x1 y1
+        set wx0 [expr {$x0 - $spread}]
+        set wx1 [expr {$x1 + $spread}]
+        set area 0.0
+        foreach flop $flops {
+            set master [$flop getMaster]
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
+        }
+        set depth [expr {max(20.0, ceil(5.0 * $area / ($wx1 - $wx0)))}]
+        if {$side eq "south"} {
+            set box [list $wx0 [expr {$y0 - $halo - $depth}] $wx1 [expr {$y0 - $halo}]]
+        } else {
+            set box [list $wx0 [expr {$y1 + $halo}] $wx1 [expr {$y1 + $halo + $depth}]]
+        }
+        set name [string map {. _ / _} [$inst getName]]_$side
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType INCLUSIVE
+        lassign $box bx0 by0 bx1 by1
+        odb::dbBox_create $region [top_dbu $bx0] [top_dbu $by0] [top_dbu $bx1] [top_dbu $by1]
+        set group [odb::dbGroup_create $region $name]
+        foreach flop $flops {
+            $group addInst $flop
+        }
+        puts "floorplan: [llength $flops] port registers of [$inst getName] held $side of it"
+    }
+}
+
+# ROUTING SETTINGS
+# Signals stay on met1 to met4. met1 loses most capacity to the cells' pins and rails,
+# met4 to the supply straps.
+proc top_routing_settings {} {
+    set_routing_layers -signal met1-met4 -clock met3-met4
+    set_global_routing_layer_adjustment met1 0.5
+    set_global_routing_layer_adjustment met2 0.4
+    set_global_routing_layer_adjustment met3 0.25
+    set_global_routing_layer_adjustment met4 0.25
+}
+
+# TAPS UNDER BLOCKAGES
+proc top_remove_taps {master boxes} {
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        lassign [top_box $inst] x0 y0 x1 y1
+        foreach box $boxes {
+            lassign $box bx0 by0 bx1 by1
+            if {$x0 >= $bx0 && $x1 <= $bx1 && $y0 >= $by0 && $y1 <= $by1} {
+                odb::dbInst_destroy $inst
+                incr removed
+                break
+            }
+        }
+    }
+    puts "floorplan: $removed taps removed from blocked channels"
+}
+
+# SCAN SWAP
+# The shared swap also counts the SRAMs and partitions as sequential cells without a scan
+# twin, and stops on them after every flop is swapped. Here that stop is accepted only if
+# the cells it names are exactly the macros.
+proc top_swap_flops {} {
+    set macros 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            incr macros
+        }
+    }
+    if {[catch {scan_swap_flops} message]} {
+        if {![regexp {^scan: ([0-9]+) sequential cells have no scan twin} $message -> count] || $count != $macros} {
+            error $message
+        }
+        puts "scan: the $macros macros keep their cells"
+    }
+}
+
+# SCAN STITCHING
+# Chains 0 to 15 run through the partitions, as the RTL joins them. The top's own flops
+# make chains 16 to 23: cut into equal columns by x, west to east, each going north along
+# its western half and back south along its eastern half, as the shared stitch orders them.
+proc top_stitch {first chains buffer} {
+    set block [ord::get_db_block]
+    set unit [expr {double([top_unit])}]
+    set flops {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [$master findMTerm SCD] eq "NULL"} continue
+        lassign [$inst getLocation] x y
+        lappend flops [list $inst [expr {$x / $unit}] [expr {$y / $unit}]]
+    }
+    set count [llength $flops]
+    set flops [lsort -real -index 1 $flops]
+    set lengths {}
+    for {set column 0} {$column < $chains} {incr column} {
+        set chain [expr {$first + $column}]
+        set part [lrange $flops [expr {$column * $count / $chains}] [expr {($column + 1) * $count / $chains - 1}]]
+        set half [expr {[llength $part] / 2}]
+        set order [concat [scan_band_order [lrange $part 0 [expr {$half - 1}]] 1] \
+                          [scan_band_order [lrange $part $half end] 0]]
+        set previous [scan_port_net "scan_in\[$chain\]"]
+        foreach inst $order {
+            set pin [$inst findITerm SCD]
+            $pin disconnect
+            $pin connect $previous
+            set previous [[$inst findITerm Q] getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+                [$inst findITerm Q] connect $previous
+            }
+        }
+        scan_drive_output "scan_out\[$chain\]" $previous $buffer [lindex $order end]
+        lappend lengths [llength $order]
+    }
+    puts "scan: chains $first to [expr {$first + $chains - 1}] of [join $lengths {, }] flops"
+}
+
+# WEST STRIP
+# The input and alignment registers of band b, with their channel clock gates, the west
+# copy of the channel enables and the valid alignment, are held to the west strip within
+# band b. Left free, the placer pulled a clock gate and half its registers east of the
+# partition, and their wires then crossed the column twice.
+proc top_guide_west_strip {parts x0 x1 channel} {
+    set block [ord::get_db_block]
+    set members [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {(?:^|\.)gen_band\\?\[([0-9]+)\\?\]\.u_band\.(?:gen_channel|chan_en_west|smp_valid_|cmp_)} \
+                 [$inst getName] -> band]} {
+            dict lappend members $band $inst
+        }
+    }
+    if {[dict size $members] != [llength $parts]} {
+        error "top: west strip registers found for [dict size $members] bands"
+    }
+    dict for {band insts} $members {
+        lassign [top_box [lindex $parts $band]] px0 py0 px1 py1
+        set y0 [expr {$band == [llength $parts] - 1 ? $py0 : $py0 - $channel / 2}]
+        set y1 [expr {$band == 0 ? $py1 : $py1 + $channel / 2}]
+        set region [odb::dbRegion_create $block west_band$band]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region [top_dbu $x0] [top_dbu $y0] [top_dbu $x1] [top_dbu $y1]
+        set group [odb::dbGroup_create $region west_band$band]
+        foreach inst $insts {
+            $group addInst $inst
+        }
+        puts "floorplan: [llength $insts] input and alignment cells of band $band held to the west strip"
+    }
+}
+
+# NEW CELLS IN GUIDED GROUPS
+# Global placement keeps cells outside a group out of its region, so a new cell whose
+# loads all belong to one group (a port buffer before the west strip registers) joins
+# that group.
+proc top_join_groups {names_before} {
+    set block [ord::get_db_block]
+    set old [dict create]
+    foreach name $names_before {
+        dict set old $name 1
+    }
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $old [$inst getName]] || [$inst getGroup] ne "NULL"} continue
+        set groups {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {$load eq $iterm} continue
+                lappend groups [[$load getInst] getGroup]
+            }
+        }
+        set groups [lsort -unique $groups]
+        if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
+            [lindex $groups 0] addInst $inst
+            incr joined
+        }
+    }
+    puts "place: $joined new cells joined the groups of their loads"
+}
+
+proc top_inst_names {} {
+    lmap inst [[ord::get_db_block] getInsts] { $inst getName }
+}
+
+# RELEASING THE GUIDES
+# The legalizer keeps cells outside a group out of its region, and the guided boxes cover
+# most of the west strip, so the buffers that repair adds there were pushed east of the
+# partitions. The guides have done their work once global placement has spread the cells,
+# so they go before repair and legalization.
+proc top_release_guides {} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach group [$block getGroups] {
+        foreach inst [$group getInsts] {
+            $group removeInst $inst
+        }
+        odb::dbGroup_destroy $group
+        incr count
+    }
+    foreach region [$block getRegions] {
+        odb::dbRegion_destroy $region
+    }
+    puts "place: $count placement guides released"
+}
+
+# PORT NETS BY SIDE
+# A port net that reaches both the west strip and the east gets a buffer of its own for its
+# west strip loads, fixed in the strip beside the port's end of it. Otherwise repair puts
+# the tree's buffers at the middle of loads on both sides, and the legalizer moves them
+# off the partitions, so that each branch crosses the column. West loads are those of the
+# west strip groups.
+proc top_split_west_loads {port master x y} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "top: no net on port $port"
+    }
+    set net [$bterm getNet]
+    set west {}
+    foreach iterm [$net getITerms] {
+        set group [[$iterm getInst] getGroup]
+        if {$group ne "NULL" && [string match west_band* [$group getName]]} {
+            lappend west $iterm
+        }
+    }
+    if {![llength $west]} {
+        return
+    }
+    set name [string map {\[ _ \] _} $port]_west
+    set branch [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach iterm $west {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    $buffer setLocation [top_dbu $x] [top_dbu $y]
+    $buffer setPlacementStatus FIRM
+    puts "floorplan: $port drives its [llength $west] west strip loads through [$buffer getName]"
+}
+
+# EAST STRIP
+# The counters and their read multiplexer form one block, which is held to the middle of
+# the east strip, from the centre of partition 1 to the centre of partition 2, where the
+# rsp_* pins leave. The result register that feeds them stays free, between its band's
+# res_fail pins and the counters. Regions may not overlap, so the box starts east of
+# the SRAM port register boxes.
+proc top_guide_counters {parts x0 x1} {
+    set block [ord::get_db_block]
+    set insts {}
+    foreach inst [$block getInsts] {
+        if {[regexp {(?:^|\.)u_counters\.} [$inst getName]]} {
+            lappend insts $inst
+        }
+    }
+    if {![llength $insts]} {
+        error "top: no cells of u_counters found"
+    }
+    lassign [top_box [lindex $parts 1]] px0 py0 px1 py1
+    set y1 [expr {($py0 + $py1) / 2}]
+    lassign [top_box [lindex $parts 2]] px0 py0 px1 py1
+    set y0 [expr {($py0 + $py1) / 2}]
+    set region [odb::dbRegion_create $block east_counters]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [top_dbu $x0] [top_dbu $y0] [top_dbu $x1] [top_dbu $y1]
+    set group [odb::dbGroup_create $region east_counters]
+    foreach inst $insts {
+        $group addInst $inst
+    }
+    puts "floorplan: [llength $insts] counter cells held to the middle of the east strip"
+}
