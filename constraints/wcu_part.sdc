@@ -63,38 +63,40 @@ set_load 0.020 [all_outputs]
 
 # PORT BUDGETS
 # Budgets count from the partition's mean register clock, before the tree from the ideal edge.
+# Each side of a port takes half the 110 MHz period, and in shift a quarter of the 40 ns
+# shift period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+set budget 4.5
+if {$mode eq "shift"} {
+    set budget 10.0
+}
 
 # WEST INTERFACE: SAMPLES, EXPECT CODES, VALIDS, ENABLES, RESET
-# Half the period each side: the top's alignment registers launch, the input registers here
-# capture. The minimum of 0.15 ns is what the top's launch offset and clock-to-output give
-# at the fast corner without hold buffers.
+# The top's alignment registers launch, the input registers here capture. The minimum of
+# 0.15 ns is what the top's launch offset and clock-to-output give at the fast corner
+# without hold buffers.
 set west_inputs [get_ports {rst_n smp_valid cmp_valid smp_hi[*] smp_lo[*] vec_expect[*] chan_en[*]}]
-set_input_delay {*}$outside -max 4.5 $west_inputs
+set_input_delay {*}$outside -max $budget $west_inputs
 set_input_delay {*}$outside -min 0.15 $west_inputs
 
 # EAST INTERFACE: TIMESETS
 set east_inputs [get_ports {ts_data[*]}]
-set_input_delay {*}$outside -max 4.5 $east_inputs
+set_input_delay {*}$outside -max $budget $east_inputs
 set_input_delay {*}$outside -min 0.15 $east_inputs
 
 # EAST INTERFACE: FAIL CLASSES
-# The top's capture registers take the other half of the period. Their hold is met at the
+# The top's capture registers take the rest of the period. Their hold is met at the
 # top, so the data may change right at the edge here.
 set east_outputs [get_ports {res_fail[*] res_valid}]
-set_output_delay {*}$outside -max 4.5 $east_outputs
+set_output_delay {*}$outside -max $budget $east_outputs
 set_output_delay {*}$outside -min 0.0 $east_outputs
 
 # SCAN
-# A quarter of the 40 ns shift period on each side. Outside shift the scan ports take the
-# functional budgets, so that the flow's free scan_en tree fits the functional clock.
-set scan_budget 4.5
-if {$mode eq "shift"} {
-    set scan_budget 10.0
-}
+# Outside shift the scan ports take the functional budgets, so that the flow's free scan_en
+# tree fits the functional clock.
 set scan_inputs [get_ports {scan_en scan_mode scan_in[*]}]
-set_input_delay {*}$outside -max $scan_budget $scan_inputs
+set_input_delay {*}$outside -max $budget $scan_inputs
 set_input_delay {*}$outside -min 0.15 $scan_inputs
-set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

@@ -21,10 +21,12 @@ PART_TCL = $(FLOW_COMMON_FILES) $(PART_SDC) $(PART_FLOW)/part.mk
 
 # 1 SYNTHESIS
 # The slow corner sets the netlist, with the technology LEF for the wires.
+PART_SYNTH_ENV = SYNTH_TOP=wcu_part SYNTH_RTL="$(PART_RTL)" SYNTH_SDC=$(PART_SDC) \
+	SYNTH_SDC_DIR=$(SIGNOFF_HELPERS) SYNTH_CELL_LIB=$(KIT_LIB_slow) \
+	SYNTH_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF)" SYNTH_DONT_USE="$(KIT_DONT_USE)"
+
 $(PART_BUILD)/1_synth.v: $(PART_STAMPS)/synth
-	SYNTH_TOP=wcu_part SYNTH_RTL="$(PART_RTL)" SYNTH_SDC=$(PART_SDC) SYNTH_SDC_DIR=$(SIGNOFF_HELPERS) \
-	SYNTH_CELL_LIB=$(KIT_LIB_slow) SYNTH_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF)" \
-	SYNTH_DONT_USE="$(KIT_DONT_USE)" SYNTH_REPORTS=$(PART_BUILD)/reports SYNTH_OUTPUT=$@.tmp \
+	$(PART_SYNTH_ENV) SYNTH_REPORTS=$(PART_BUILD)/reports SYNTH_OUTPUT=$@.tmp \
 	$(RUN) $(PART_LOGS)/1_synth.log $(SYNTH)
 	mv $@.tmp $@
 
@@ -100,6 +102,16 @@ $(PART_ABSTRACT) &: $(PART_STAMPS)/abstract
 
 $(PART_STAMPS)/abstract: $(PART_FINAL) $(PART_FLOW)/abstract.tcl $(FLOW_COMMON)/lef_antennas.awk $(PART_TCL) FORCE
 	@STAMP_SETTINGS='$(PART_SETTINGS)' $(STAMP) $@ $(filter-out FORCE,$^)
+
+# 8 EQUIVALENCE
+# equiv-part-broken must fail to prove a copy with one gate changed.
+include $(FLOW_COMMON)/equiv.mk
+
+.PHONY: equiv-part equiv-part-broken
+equiv-part: $(PART_BUILD)/6_final.v
+	$(call flow_equiv,wcu_part,$<,$(PART_SYNTH_ENV))
+equiv-part-broken: $(PART_BUILD)/6_final.v
+	$(call flow_equiv,wcu_part,$<,$(PART_SYNTH_ENV)) --broken
 
 # TARGETS
 .PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-abstract part-clean

@@ -1,0 +1,18 @@
+name,figure,value
+wcu_part,bench_compares_per_cycle,24
+wcu_part,bench_cycles,3496
+wcu_part,bench_latency_cycles,9
+wcu_part,bench_workload_from_ns,3551.9
+wcu_part,bench_workload_to_ns,30976.4
+wcu_part,cell_area_um2,99166.4
+wcu_part,core_area_um2,163003
+wcu_part,die_area_um2,168180
+wcu_part,excepted_endpoints,0
+wcu_part,exceptions,4
+wcu_part,hold_slack_ns,0.111334
+wcu_part,period_ns,9.09
+wcu_part,power_mw,21.2351
+wcu_part,setup_slack_ns,1.76522
+wcu_part,synth_cells,7949
+wcu_part,timed_endpoints,9038
+wcu_part,wire_length_um,322006
