@@ -1,0 +1,292 @@
+# RESULTS
+# The SDC sets globals of its own (results among them), so these names carry a prefix.
+set flat_results {}
+proc result {target pass figure} {
+    lappend ::flat_results [list $target $pass $figure]
+}
+
+set flat_notes {}
+proc note {text} {
+    lappend ::flat_notes $text
+}
+
+proc finish {scope} {
+    set failed 0
+    foreach entry $::flat_results {
+        lassign $entry target pass figure
+        puts "[expr {$pass ? "PASS" : "FAIL"}] $scope $target: $figure"
+        if {!$pass} {
+            incr failed
+        }
+    }
+    foreach text $::flat_notes {
+        puts "note $scope: $text"
+    }
+    exit [expr {$failed ? 1 : 0}]
+}
+
+proc stop {text} {
+    puts "FAIL $::scope setup: $text"
+    exit 1
+}
+
+proc setting {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    if {$default ne ""} {
+        return $default
+    }
+    stop "$name is not set"
+}
+
+proc ns {seconds} {
+    format %.3f [sta::time_sta_ui $seconds]
+}
+
+# Slacks beyond 1 s mean that no path was timed.
+proc timed {seconds} {
+    expr {abs($seconds) < 1.0}
+}
+
+# The early and late arrival in ns of the clock's rising edge at a pin, empty where it
+# does not arrive.
+proc rise_arrival {pin clock} {
+    with_output_to_variable text {report_arrival -digits 6 $pin}
+    set number {(-?[0-9.]+(?:e-?[0-9]+)?)}
+    if {[regexp "\\($clock \\^\\) r $number:$number" $text -> early late]} {
+        return [list $early $late]
+    }
+    return {}
+}
+
+# SETTINGS
+# clock_tree.tcl names its own check before it reads this file. The scope grows once the
+# mode and corner are known.
+if {![info exists check_name]} {
+    set check_name flat
+}
+set scope $check_name
+set mode [setting FLAT_MODE]
+set corner [setting FLAT_CORNER]
+set scope "$check_name $mode $corner"
+set top [setting FLAT_TOP]
+set part_module [setting FLAT_PART_MODULE]
+set part_count [setting FLAT_PARTITIONS]
+set top_spef [setting FLAT_TOP_SPEF]
+set part_spef [setting FLAT_PART_SPEF]
+set sdc [setting FLAT_SDC]
+set reports [setting FLAT_REPORTS]
+foreach file [concat [setting FLAT_LEFS] [setting FLAT_LIBS] [setting FLAT_PART_NETLIST] \
+                  [setting FLAT_TOP_NETLIST] $top_spef $part_spef $sdc] {
+    if {![file exists $file]} {
+        stop "$file is missing"
+    }
+}
+file mkdir $reports
+
+# DESIGN
+# The partition enters as its routed netlist, so the timer sees its registers and its
+# clock tree. Linking with -hier keeps its ports, which read_spef -path needs.
+foreach lef [setting FLAT_LEFS] {
+    read_lef $lef
+}
+foreach lib [setting FLAT_LIBS] {
+    read_liberty $lib
+}
+read_verilog [setting FLAT_PART_NETLIST]
+read_verilog [setting FLAT_TOP_NETLIST]
+link_design -hier $top
+
+# Linking gives each further copy of the partition a module name of its own
+# (wcu_part_u_part1 and so on).
+set partitions {}
+set iterator [[sta::top_instance] child_iterator]
+while {[$iterator has_next]} {
+    set cell [$iterator next]
+    set module [get_property $cell ref_name]
+    if {[get_property $cell is_hierarchical] && ($module eq $part_module || [string match ${part_module}_* $module])} {
+        lappend partitions [get_full_name $cell]
+    }
+}
+$iterator finish
+set partitions [lsort -dictionary $partitions]
+if {[llength $partitions] != $part_count} {
+    stop "[llength $partitions] instances of $part_module found, $part_count expected"
+}
+
+# PARASITICS
+read_spef $top_spef
+foreach part $partitions {
+    read_spef -path $part $part_spef
+}
+
+# CONSTRAINTS
+# The SDC picks its mode from SIGNOFF_MODE, and propagates the clock once told that the
+# tree is built.
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+
+# The SDC counts the top's port budgets from the register nearest the mean clock arrival
+# of the registers it sees. Flat, it would also see the partitions' registers and pick
+# another register than the top's sign-off does, so the partitions' clock entries are cut
+# while it is read.
+set part_clock [setting FLAT_PART_CLOCK]
+set entries {}
+foreach part $partitions {
+    set port [get_pins -quiet $part/$part_clock]
+    if {$port eq ""} {
+        stop "$part has no clock pin $part_clock"
+    }
+    set iterator [$port connected_pin_iterator]
+    while {[$iterator has_next]} {
+        set pin [$iterator next]
+        if {![get_property $pin is_hierarchical] && [string match $part/* [get_full_name $pin]]} {
+            lappend entries $pin
+        }
+    }
+    $iterator finish
+}
+if {[llength $entries] < [llength $partitions]} {
+    stop "the clock pins of the partitions reach [llength $entries] leaf pins inside them"
+}
+set_disable_timing $entries
+read_sdc $sdc
+unset_disable_timing $entries
+
+# Test cases add constraints of their own.
+foreach extra [setting FLAT_EXTRA_SDC none] {
+    if {$extra ne "none"} {
+        read_sdc $extra
+    }
+}
+foreach clock [all_clocks] {
+    if {![$clock is_propagated]} {
+        stop "clock [get_name $clock] is not propagated after $sdc"
+    }
+}
+
+# ANNOTATION
+# A tie cell's output may have no wire, and carries no timing.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.\n?(.*)$} \
+          $text -> missing missing_list partial partial_list]} {
+    stop "the parasitic annotation report could not be read:\n$text"
+}
+set tie_cell [setting FLAT_TIE_CELL]
+set untied {}
+foreach name [split [string trim $missing_list] \n] {
+    set name [string trim $name]
+    if {$name eq ""} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property [$pin instance] ref_name] ne $tie_cell} {
+        lappend untied $name
+    }
+}
+if {[llength $untied] + $partial == 0} {
+    set figure "every driver annotated but $missing tie cell outputs"
+} else {
+    set figure "[llength $untied] drivers without parasitics, $partial partly annotated"
+    if {[llength $untied]} {
+        append figure " (first: [lindex $untied 0])"
+    }
+}
+result parasitics [expr {[llength $untied] == 0 && $partial == 0}] $figure
+
+# clock_tree.tcl reads the design through this file and carries on from here.
+if {[info exists flat_load_only]} {
+    return
+}
+
+# PORT REFERENCE
+set reference "no register"
+if {[info exists ::outside] && [lsearch -exact $::outside -reference_pin] >= 0} {
+    set pin [lindex $::outside [expr {[lsearch -exact $::outside -reference_pin] + 1}]]
+    set clock [lindex $::outside [expr {[lsearch -exact $::outside -clock] + 1}]]
+    set reference [get_full_name $pin]
+    set times [rise_arrival $pin $clock]
+    if {[llength $times]} {
+        append reference [format " (clock at %.3f ns)" [expr {([tcl::mathop::+ {*}$times]) / 2}]]
+    }
+}
+note "port budgets count from $reference"
+
+# WHOLE DESIGN
+foreach side {max min} check {setup hold} {
+    set worst [sta::worst_slack_cmd $side]
+    set total [sta::total_negative_slack_cmd $side]
+    set failing [sta::endpoint_violation_count $side]
+    if {![timed $worst]} {
+        result $check 0 "no path timed"
+        continue
+    }
+    result $check [expr {$worst >= 0}] \
+        "worst slack [ns $worst] ns, TNS [ns $total] ns, $failing endpoints failing"
+    report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 \
+        -fields {slew capacitance} -digits 3 > $reports/${mode}_${corner}_$check.rpt
+    report_checks -path_delay $side -group_path_count 200 -endpoint_path_count 1 \
+        -format end -digits 3 > $reports/${mode}_${corner}_${check}_ends.rpt
+}
+
+# PARTITION BOUNDARY
+# The slack at a partition port is the worst at its leaf pins on the far side: inside
+# the partition for an input, at the top for an output. Clock ports are left out, known
+# by their leaf pins, which the timer marks as clock pins.
+proc boundary_slacks {part direction side} {
+    set found {}
+    foreach port [get_pins -filter "direction == $direction" $part/*] {
+        set worst 1e30
+        set clock 0
+        set iterator [$port connected_pin_iterator]
+        while {[$iterator has_next]} {
+            set pin [$iterator next]
+            if {[get_property $pin is_hierarchical]} continue
+            if {[sta::is_clock $pin]} {
+                set clock 1
+            }
+            if {[get_property $pin direction] ne "input"} continue
+            set inside [string match $part/* [get_full_name $pin]]
+            if {$inside != ($direction eq "input")} continue
+            set slack [get_property $pin slack_$side]
+            if {[string is double -strict $slack] && $slack < $worst} {
+                set worst $slack
+            }
+        }
+        $iterator finish
+        if {!$clock} {
+            lappend found [list [get_full_name $port] $worst]
+        }
+    }
+    return $found
+}
+
+foreach direction {input output} side {min max} check {hold setup} {
+    set rows {}
+    foreach part $partitions {
+        set rows [concat $rows [boundary_slacks $part $direction $side]]
+    }
+    set rows [lsort -real -index 1 $rows]
+    set constrained [lsearch -all -inline -not -exact -index 1 -real $rows 1e30]
+    set failing [llength [lsearch -all -inline -index 1 -regexp $constrained {^-}]]
+    set out [open $reports/${mode}_${corner}_partition_${direction}s.rpt w]
+    puts $out "partition ${direction}s, $check slack in ns, worst first"
+    foreach row $rows {
+        lassign $row port slack
+        if {$slack == 1e30} {
+            puts $out [format "%-40s untimed" $port]
+        } else {
+            puts $out [format "%-40s %.3f" $port $slack]
+        }
+    }
+    close $out
+    set target "partition ${direction}s $check"
+    if {![llength $constrained]} {
+        result $target 0 "no path timed through [llength $rows] ports"
+        continue
+    }
+    lassign [lindex $constrained 0] port worst
+    result $target [expr {$worst >= 0}] [format "worst slack %.3f ns at %s, %d of %d ports timed, %d failing" \
+        $worst $port [llength $constrained] [llength $rows] $failing]
+}
+
+finish $scope

@@ -1,0 +1,131 @@
+# TARGET
+# Hold buffers stay under 2% of the standard-cell area, at each level and in all.
+set limit 2.0
+
+proc stop {text} {
+    puts "FAIL hold_buffers setup: $text"
+    exit 1
+}
+
+foreach name {HOLD_DBS HOLD_NAMES HOLD_CELLS} {
+    if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+        stop "$name is not set"
+    }
+}
+foreach file $::env(HOLD_DBS) {
+    if {![file exists $file]} {
+        stop "$file is missing"
+    }
+}
+
+proc matches {patterns name} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# COUNT EACH LEVEL
+# Fill and taps carry no logic and stay out of the total. A cell counts as a hold cell by
+# the repair's name or by a delay master; a port buffer that repair turned into a delay
+# cell counts whole.
+set levels {}
+set loaded 0
+foreach file $::env(HOLD_DBS) {
+    if {$loaded} {
+        ord::clear
+    }
+    read_db $file
+    set loaded 1
+    set block [ord::get_db_block]
+    set level [$block getName]
+    set unit [expr {double([$block getDbUnitsPerMicron])}]
+    set total 0.0
+    set named 0
+    set named_area 0.0
+    set delay 0
+    set delay_area 0.0
+    set children [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            dict incr children [$master getName]
+            continue
+        }
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+        set area [expr {[$master getWidth] * double([$master getHeight]) / $unit / $unit}]
+        set total [expr {$total + $area}]
+        if {[matches $::env(HOLD_NAMES) [$inst getName]]} {
+            incr named
+            set named_area [expr {$named_area + $area}]
+        } elseif {[matches $::env(HOLD_CELLS) [$master getName]]} {
+            incr delay
+            set delay_area [expr {$delay_area + $area}]
+        }
+    }
+    if {$total <= 0} {
+        stop "$file holds no standard cells"
+    }
+    dict set levels $level [dict create total $total named $named named_area $named_area \
+                                delay $delay delay_area $delay_area children $children]
+}
+
+# ALL LEVELS
+# A level that no other level instantiates is the top. Each level counts as often as it
+# is instantiated, through every level above it.
+set tops {}
+foreach level [dict keys $levels] {
+    set used 0
+    foreach other [dict keys $levels] {
+        if {[dict exists $levels $other children $level]} {
+            set used 1
+        }
+    }
+    if {!$used} {
+        lappend tops $level
+    }
+}
+if {[llength $tops] != 1} {
+    stop "one top expected among [dict keys $levels], found [llength $tops]: $tops"
+}
+proc copies {level} {
+    global levels
+    set count 0
+    foreach other [dict keys $levels] {
+        if {[dict exists $levels $other children $level]} {
+            incr count [expr {[dict get $levels $other children $level] * [copies $other]}]
+        }
+    }
+    expr {$count ? $count : 1}
+}
+
+# REPORT
+set failed 0
+set sums [dict create total 0.0 named 0 named_area 0.0 delay 0 delay_area 0.0]
+set parts {}
+proc line {scope figures limit} {
+    dict with figures {
+        set share [expr {100.0 * ($named_area + $delay_area) / $total}]
+        set pass [expr {$share < $limit}]
+        puts [format "%s hold_buffers %s: %.2f%% of the cell area (limit %.1f%%), %d hold cells of %.0f um2 and %d delay cells of %.0f um2 in %.0f um2" \
+                  [expr {$pass ? "PASS" : "FAIL"}] $scope $share $limit $named $named_area $delay $delay_area $total]
+    }
+    return $pass
+}
+foreach level [dict keys $levels] {
+    set figures [dict get $levels $level]
+    if {![line $level $figures $limit]} {
+        incr failed
+    }
+    set count [copies $level]
+    foreach key {total named named_area delay delay_area} {
+        dict set sums $key [expr {[dict get $sums $key] + $count * [dict get $figures $key]}]
+    }
+    lappend parts "$count x $level"
+}
+if {![line "all ([join $parts { + }])" $sums $limit]} {
+    incr failed
+}
+exit [expr {$failed ? 1 : 0}]

@@ -1,0 +1,116 @@
+# CHECKS ACROSS BOTH LEVELS
+CHECKS         := $(ROOT)/checks
+CHECKS_BUILD   := $(BUILD)/checks
+CHECKS_CASES   := $(ROOT)/tests/cases
+CHECKS_PYTHON  ?= $(or $(PYTHON_EXE),/usr/bin/python3)
+CHECKS_TIMEOUT ?= 1800
+CHECKS_PART    := $(BUILD)/wcu_part
+CHECKS_TOP     := $(BUILD)/wcu_top
+
+# $(call check_run,LOG,COMMAND): runs one check and keeps its log. The tool's own messages
+# stay in the log, and its end is shown when the check stopped without a FAIL line. A
+# time-out or crash is a failure like any other.
+check_run = { mkdir -p $(dir $(1)); timeout $(CHECKS_TIMEOUT) $(2) > $(1) 2>&1; status=$$?; \
+	grep -Ev '^(\[|read |generated-by|wrote )' $(1); \
+	if [ $$status -ne 0 ] && ! grep -q '^FAIL ' $(1); then \
+	  tail -n 20 $(1); echo "FAIL $(notdir $(basename $(1))): the check stopped with status $$status, see $(1)"; fi; \
+	test $$status -eq 0; }
+
+# $(call check_case,NAME,COMMAND,TARGET): a bad input, on which the check must fail at TARGET.
+check_case = { log=$(CHECKS_BUILD)/cases/$(1).log; mkdir -p $(CHECKS_BUILD)/cases; \
+	timeout $(CHECKS_TIMEOUT) $(2) > $$log 2>&1; status=$$?; grep -E '^(PASS|FAIL) ' $$log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL $(3)' $$log; then echo "case $(1): fails as it must"; \
+	else echo "case $(1): no FAIL $(3) (status $$status), see $$log"; false; fi; }
+
+# FLAT TIMING
+# One session for each mode and corner, as sign-off times them. The partition's netlist and
+# SPEF are read once for each of its instances.
+CHECKS_MODES   := func shift
+CHECKS_CORNERS := slow fast
+flat_env = env FLAT_MODE=$(1) FLAT_CORNER=$(KIT_CORNER_$(2)) \
+	FLAT_TOP=wcu_top FLAT_PART_MODULE=wcu_part FLAT_PARTITIONS=4 FLAT_PART_CLOCK=clk \
+	FLAT_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(SRAM_LEF)" FLAT_LIBS="$(KIT_LIB_$(2)) $(SRAM_LIB)" \
+	FLAT_TOP_NETLIST=$(CHECKS_TOP)/6_final.v FLAT_PART_NETLIST=$(CHECKS_PART)/6_final.v \
+	FLAT_TOP_SPEF=$(CHECKS_TOP)/6_final_$(2).spef FLAT_PART_SPEF=$(CHECKS_PART)/6_final_$(2).spef \
+	FLAT_SDC=$(ROOT)/constraints/wcu_top.sdc FLAT_TIE_CELL=$(KIT_TIE_CELL) FLAT_SRAM_CELL=$(SRAM) \
+	FLAT_REPORTS=$(CHECKS_BUILD)/flat
+
+CHECKS_FLAT_INPUTS := $(PART_FINAL) $(TOP_FINAL) $(SRAM_LIB) $(SRAM_LEF)
+CHECKS_FLAT_RUNS := $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),\
+	$(call check_run,$(CHECKS_BUILD)/flat_$(mode)_$(corner).log,\
+	$(call flat_env,$(mode),$(corner)) $(PNR) $(CHECKS)/flat_timing.tcl) || failed=1;))
+
+# CLOCK TREE
+CHECKS_CLOCK_RUNS := $(foreach corner,$(CHECKS_CORNERS),\
+	$(call check_run,$(CHECKS_BUILD)/clock_$(corner).log,\
+	$(call flat_env,func,$(corner)) $(PNR) $(CHECKS)/clock_tree.tcl) || failed=1;)
+
+# HOLD BUFFERS
+# The repair names its buffers hold<n>, and may also turn existing buffers into delay cells.
+hold_env = env HOLD_DBS="$(1)" HOLD_NAMES="hold*" \
+	HOLD_CELLS="sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf*"
+CHECKS_HOLD_INPUTS := $(CHECKS_PART)/6_final.odb $(CHECKS_TOP)/6_final.odb
+CHECKS_HOLD_RUNS := $(call check_run,$(CHECKS_BUILD)/hold_buffers.log,\
+	$(call hold_env,$(CHECKS_HOLD_INPUTS)) $(PNR) $(CHECKS)/hold_buffers.tcl) || failed=1;
+
+# IR-DROP SHARES
+# A report names its layout relative to the project's root.
+ir_command = $(CHECKS_PYTHON) $(CHECKS)/ir_share.py --root $(ROOT) --part $(1) --top $(2) \
+	--part-def $(CHECKS_PART:$(ROOT)/%=%)/6_final.def --top-def $(CHECKS_TOP:$(ROOT)/%=%)/6_final.def
+CHECKS_IR_RUNS := $(call check_run,$(CHECKS_BUILD)/ir_share.log,\
+	$(call ir_command,build/signoff/wcu_part/report.json,build/signoff/wcu_top/report.json)) || failed=1;
+
+.PHONY: check-targets check-flat-timing check-clock-tree check-hold-buffers check-ir-share
+check-flat-timing: $(CHECKS_FLAT_INPUTS)
+	@failed=0; $(CHECKS_FLAT_RUNS) exit $$failed
+check-clock-tree: $(CHECKS_FLAT_INPUTS)
+	@failed=0; $(CHECKS_CLOCK_RUNS) exit $$failed
+check-hold-buffers: $(CHECKS_HOLD_INPUTS)
+	@failed=0; $(CHECKS_HOLD_RUNS) exit $$failed
+check-ir-share:
+	@failed=0; $(CHECKS_IR_RUNS) exit $$failed
+check-targets: $(CHECKS_FLAT_INPUTS) $(CHECKS_HOLD_INPUTS)
+	@failed=0; $(CHECKS_FLAT_RUNS) $(CHECKS_CLOCK_RUNS) $(CHECKS_HOLD_RUNS) $(CHECKS_IR_RUNS) exit $$failed
+
+# BAD INPUTS
+# Each case runs a check on a broken input and passes only if the check fails on it. The
+# IR shares also run once on reports within them, which must pass.
+# Partition 0's clock root gets 1.5 ns more delay, so that its inputs miss hold at the
+# fast corner and its registers leave the clock window.
+CHECKS_LATE_CLOCK := FLAT_EXTRA_SDC=$(CHECKS_CASES)/late_partition_clock.sdc
+# 400 delay cells named as hold buffers, added to a copy of the partition's database.
+CHECKS_HOLD_EXCESS := $(CHECKS_BUILD)/cases/wcu_part_hold_excess.odb
+IR_CASES := $(CHECKS_CASES)/ir_share
+
+$(CHECKS_HOLD_EXCESS): $(CHECKS_PART)/6_final.odb $(CHECKS_CASES)/hold_excess.tcl
+	@mkdir -p $(@D)
+	env CASE_INPUT=$< CASE_OUTPUT=$@ $(PNR) $(CHECKS_CASES)/hold_excess.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+
+.PHONY: check-targets-cases check-case-flat-hold check-case-flat-missing check-case-clock-spread \
+	check-case-hold-excess check-case-ir
+check-case-flat-hold: $(CHECKS_FLAT_INPUTS) $(CHECKS_CASES)/late_partition_clock.sdc
+	@$(call check_case,flat_late_partition_clock,\
+	  $(call flat_env,func,fast) $(CHECKS_LATE_CLOCK) FLAT_REPORTS=$(CHECKS_BUILD)/cases/flat \
+	  $(PNR) $(CHECKS)/flat_timing.tcl,flat func $(KIT_CORNER_fast) partition inputs hold)
+check-case-flat-missing: $(CHECKS_FLAT_INPUTS)
+	@$(call check_case,flat_missing_spef,\
+	  $(call flat_env,func,fast) FLAT_PART_SPEF=$(CHECKS_BUILD)/cases/missing.spef \
+	  $(PNR) $(CHECKS)/flat_timing.tcl,flat func $(KIT_CORNER_fast) setup)
+check-case-clock-spread: $(CHECKS_FLAT_INPUTS) $(CHECKS_CASES)/late_partition_clock.sdc
+	@$(call check_case,clock_late_partition_clock,\
+	  $(call flat_env,func,slow) $(CHECKS_LATE_CLOCK) $(PNR) $(CHECKS)/clock_tree.tcl,clock func $(KIT_CORNER_slow) spread)
+check-case-hold-excess: $(CHECKS_HOLD_EXCESS) $(CHECKS_TOP)/6_final.odb
+	@$(call check_case,hold_excess,\
+	  $(call hold_env,$(CHECKS_HOLD_EXCESS) $(CHECKS_TOP)/6_final.odb) $(PNR) $(CHECKS)/hold_buffers.tcl,hold_buffers wcu_part)
+check-case-ir:
+	@failed=0; \
+	$(call check_run,$(CHECKS_BUILD)/cases/ir_within.log,$(call ir_command,$(IR_CASES)/part.json,$(IR_CASES)/top.json)) || failed=1; \
+	$(call check_case,ir_part_over,$(call ir_command,$(IR_CASES)/part_over.json,$(IR_CASES)/top.json),ir wcu_part) || failed=1; \
+	$(call check_case,ir_no_figure,$(call ir_command,$(IR_CASES)/part.json,$(IR_CASES)/no_figure.json),ir wcu_top) || failed=1; \
+	$(call check_case,ir_part_stale,$(call ir_command,$(IR_CASES)/part_stale.json,$(IR_CASES)/top.json),ir wcu_part) || failed=1; \
+	$(call check_case,ir_no_report,$(call ir_command,$(IR_CASES)/part.json,$(IR_CASES)/missing.json),ir wcu_top) || failed=1; \
+	exit $$failed
+# Each session takes the run's whole thread count, so the cases run one at a time.
+.NOTPARALLEL: check-targets-cases
+check-targets-cases: check-case-flat-hold check-case-flat-missing check-case-clock-spread \
+	check-case-hold-excess check-case-ir
