@@ -7,8 +7,19 @@ include tools/tools.mk
 include flow/common/common.mk
 include flow/wcu_part/part.mk
 -include flow/wcu_top/top.mk
+include tb/tb.mk
+include checks/targets.mk
 
 # FLOW
 # Each level adds the targets that a full build needs to FLOW_TARGETS.
 .PHONY: flow
 flow: $(FLOW_TARGETS)
+
+# EQUIVALENCE
+.PHONY: equiv-top
+equiv-top: $(TOP_BUILD)/6_final.v ; $(call flow_equiv,wcu_top,$<,SYNTH_TOP=wcu_top SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=$(SIGNOFF_HELPERS) SYNTH_CELL_LIB=$(KIT_LIB_slow) SYNTH_MACRO_LIBS="$(SRAM_LIB) $(TOP_PART_LIB_slow)" SYNTH_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(TOP_MACRO_LEFS)" SYNTH_DONT_USE="$(TOP_DONT_USE)")
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Every landing: bench and mutants, both levels through routing, early constraint checks,
+# floorplan targets, equivalence and the routed layout checks.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS="${THREADS:-4}"
+export THREADS
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  local log="build/ci/${name// /_}.log"
+  local start=$SECONDS
+  echo "ci: ${name} ..."
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: ${name}: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: ${name}: FAIL ($((SECONDS - start)) s), last lines of ${log}:"
+    tail -n 25 "$log"
+  fi
+  grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF ' "$log" || true
+}
+
+# FUNCTION
+step "bench wcu_part" signoff run signoff/wcu_part.toml -j "$THREADS" --only lock,design,bench --out build/signoff/ci_part_bench
+step "bench and mutants wcu_top" signoff run signoff/wcu_top.toml -j "$THREADS" --only lock,design,bench,mutants --out build/signoff/ci_top_bench
+
+# LAYOUT
+step "flow" make flow THREADS="$THREADS"
+step "early wcu_part" signoff run signoff/wcu_part.toml -j "$THREADS" --early build/wcu_part/3_place.def --out build/signoff/ci_part_early
+step "early wcu_top" signoff run signoff/wcu_top.toml -j "$THREADS" --early build/wcu_top/3_place.def --out build/signoff/ci_top_early
+step "floorplan targets" make check-floorplan
+step "equivalence" make equiv-part equiv-top
+step "routed wcu_part" signoff run signoff/wcu_part.toml -j "$THREADS" --only placement,macros,grid,routing,antenna,slack,constrained --out build/signoff/ci_part_routed
+step "routed wcu_top" signoff run signoff/wcu_top.toml -j "$THREADS" --only placement,macros,grid,routing,antenna,slack,constrained --out build/signoff/ci_top_routed
+
+if [ "$failed" -gt 0 ]; then
+  echo "ci: failed steps: ${failures[*]}"
+fi
+echo "ci: ${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
