@@ -9,7 +9,7 @@ TB_SOURCES = model/wcu_model.sv tb/wcu_tb.sv
 TB_FILES = $(TB_MODELS) $(TB_RTL) $(TB_SOURCES)
 
 # Runs as test-seed
-TB_RUNS ?= windows-1 config-1 runstop-1 reset-1 counters-1 enables-1 random-1 random-2 workload-1
+TB_RUNS ?= windows-1 config-1 runstop-1 reset-1 counters-1 enables-1 random-1 random-2 workload-1 sweep-1
 TB_RANDOM_START_SEEDS ?= 1 2 3
 
 TB_VERILATOR = $(TB_BUILD)/verilator/V$(TB_TOP)
@@ -58,3 +58,43 @@ sim-random-start:
 	    echo "pass random start $$seed"; else echo "FAIL random start $$seed ($$log)"; failed="$$failed $$seed"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed seeds:$$failed"; exit 1; fi
+
+# SCAN SHIFT
+# Shifts a pattern through every chain of a level's final netlist with the kit's cell models.
+LEVEL ?= wcu_part
+SCAN_BUILD ?= $(TB_BUILD)
+SCAN_NETLIST ?= build/$(LEVEL)/6_final.v
+SCAN_PART_NETLIST ?= build/wcu_part/6_final.v
+SCAN_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SCAN_MODELS = $(SCAN_CELLS)/primitives.v $(SCAN_CELLS)/sky130_fd_sc_hd.v
+SCAN_DEFINES = $(SIMULATOR_DEFINE)FUNCTIONAL $(SIMULATOR_DEFINE)UNIT_DELAY=
+SCAN_FLOP = '^ *sky130_fd_sc_hd__(s?e?df|s?e?dfr|s?e?dfs)[a-z]*_[0-9]+ '
+
+ifeq ($(LEVEL),wcu_top)
+SCAN_FILES = $(SCAN_NETLIST) $(SCAN_PART_NETLIST) tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
+SCAN_LEVEL_DEFINE = $(SIMULATOR_DEFINE)SCAN_TOP
+else
+SCAN_FILES = $(SCAN_NETLIST)
+SCAN_LEVEL_DEFINE =
+endif
+
+.PHONY: sim-scan-shift
+
+sim-scan-shift:
+	@mkdir -p $(SCAN_BUILD); log=$(SCAN_BUILD)/scan-shift-$(LEVEL).log; \
+	for file in $(SCAN_FILES) $(SCAN_MODELS); do \
+	  if [ ! -f $$file ]; then echo "FAIL scan shift $(LEVEL): $$file not found"; exit 1; fi; \
+	done; \
+	if [ "$(LEVEL)" = wcu_top ]; then \
+	  part=$$(grep -cE $(SCAN_FLOP) $(SCAN_PART_NETLIST)); \
+	  copies=$$(grep -cE '^ *wcu_part ' $(SCAN_NETLIST)); \
+	  flops=$$(( $$(grep -cE $(SCAN_FLOP) $(SCAN_NETLIST)) + copies * part )); \
+	else \
+	  flops=$$(grep -cE $(SCAN_FLOP) $(SCAN_NETLIST)); \
+	fi; \
+	$(SIMULATOR) $(SIMULATOR_FLAGS) $(SIMULATOR_NETLIST_FLAGS) $(SCAN_DEFINES) $(SCAN_LEVEL_DEFINE) \
+	  $(SIMULATOR_TOP) scan_shift_tb $(SCAN_MODELS) $(SCAN_FILES) tb/scan_shift_tb.sv +flops=$$flops \
+	  > $$log 2>&1; status=$$?; \
+	grep -E '^(chain|FAIL)' $$log; \
+	if [ $$status -eq 0 ] && grep -q '^SCAN SHIFT PASS' $$log; then grep '^SCAN SHIFT PASS' $$log; \
+	else grep '^SCAN SHIFT FAIL' $$log || echo "FAIL scan shift $(LEVEL): the simulator stopped ($$log)"; exit 1; fi

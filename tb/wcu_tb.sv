@@ -1357,6 +1357,294 @@ class wcu_bench;
     need(COV_LEVEL_WINDOW); need(COV_GLITCH); need(COV_CONFLICT_WINDOW); need(COV_CARRY_EVAL);
   endtask
 
+  // TEST: SWEEP
+  // Channel c takes phase (step + c) mod 32 at each step, through one timeset index for
+  // all channels, so every channel meets every phase and the channels run side by side.
+  localparam int SWEEP_STROBE = 0;
+  localparam int SWEEP_OWN = 1;
+  localparam int SWEEP_CARRY = 2;
+  localparam int SWEEP_GLITCH_OWN = 3;
+  localparam int SWEEP_GLITCH_CARRY = 4;
+
+  int        sweep_tags [$];
+  bit [71:0] sweep_wanted [$];
+  string     sweep_labels [$];
+
+  function bit [1:0] expected_pair(bit [1:0] code);
+    case (code)
+      2'd0: return PAIR_LOW;
+      2'd1: return PAIR_HIGH;
+      default: return PAIR_MID;
+    endcase
+  endfunction
+
+  // Carried glitch pairs run from 32 + phase to 33 + phase, so that set has 31 phases.
+  function int sweep_phase(int set, int step, int channel);
+    return (set == SWEEP_GLITCH_CARRY) ? (step + channel) % 31 : (step + channel) % 32;
+  endfunction
+
+  // modes bits: {conflict_chk, glitch_chk, window_cmp, strobe_cmp}
+  function bit [31:0] sweep_timeset(int set, int step, int channel);
+    int phase;
+    int away;
+    phase = sweep_phase(set, step, channel);
+    away = (phase + 16) % 32;
+    case (set)
+      SWEEP_STROBE: return gen.timeset(0, 1, 0, 0, phase, (phase + 1) % 32, (phase + 2) % 32, 4'b1001);
+      SWEEP_OWN: return gen.timeset(phase, 0, phase, 0, away, away, away, 4'b1010);
+      SWEEP_CARRY: return gen.timeset(phase, 1, phase, 1, away, away, away, 4'b1010);
+      SWEEP_GLITCH_OWN: return gen.timeset(phase, 0, (phase + 1) % 32, phase == 31, away, away, away, 4'b0100);
+      default: return gen.timeset(phase, 1, phase + 1, 1, away, away, away, 4'b0100);
+    endcase
+  endfunction
+
+  task sweep_program(int set, int base, int steps);
+    bit [31:0] words [24];
+    for (int step = 0; step < steps; step++) begin
+      for (int c = 0; c < 24; c++)
+        words[c] = sweep_timeset(set, step, c);
+      program_index(base + step, words);
+    end
+  endtask
+
+  // One channel's samples for one pattern, in the vector's cycle and the next, and the
+  // class that they give, worked out from the construction.
+  function void sweep_channel(int set, int pattern, int phase, int turn, output bit [1:0] code,
+                              output bit [63:0] hi, output bit [63:0] lo, output bit [2:0] want);
+    bit [1:0]  pair;
+    bit [31:0] window_hi;
+    bit [31:0] window_lo;
+    int        strobe [3];
+    int        decider;
+    int        other;
+    bit        value;
+    bit        split;
+    bit        hi_flip;
+    bit        lo_flip;
+    int        away;
+    int        first;
+    int        last;
+    int        at;
+
+    hi = {gen.random32(), gen.random32()};
+    lo = {gen.random32(), gen.random32()};
+    away = (phase + 16) % 32;
+    want = 3'b000;
+    code = 2'(turn % 3);
+
+    case (set)
+      SWEEP_STROBE: begin
+        for (int s = 0; s < 3; s++)
+          strobe[s] = (phase + s) % 32;
+        if (pattern < 12) begin
+          // One strobe decides the vote: the other two split on the side under test
+          decider = pattern % 3;
+          value = pattern >= 6;
+          split = gen.chance(50);
+          other = 0;
+          code = ((pattern / 3) % 2 == 0) ? (turn % 2 ? 2'd1 : 2'd2) : (turn % 2 ? 2'd0 : 2'd2);
+          pair = expected_pair(code);
+          for (int s = 0; s < 3; s++) begin
+            if (s == decider) begin
+              at = int'(value);
+            end else begin
+              at = int'(split ^ (other == 1));
+              other++;
+            end
+            if ((pattern / 3) % 2 == 0) begin
+              hi[strobe[s]] = at[0];
+              lo[strobe[s]] = 1'b0;
+            end else begin
+              hi[strobe[s]] = 1'b0;
+              lo[strobe[s]] = at[0];
+            end
+          end
+          if ((pattern / 3) % 2 == 0)
+            want = {2'b00, value != pair[1]};
+          else
+            want = {2'b00, value != pair[0]};
+        end else if (pattern < 15) begin
+          // Conflict at one strobe, the vote still clean
+          pair = expected_pair(code);
+          for (int s = 0; s < 3; s++)
+            {hi[strobe[s]], lo[strobe[s]]} = (s == pattern - 12) ? 2'b11 : pair;
+          want = 3'b100;
+        end else begin
+          // Conflict everywhere but at the strobes
+          pair = expected_pair(code);
+          hi[31:0] = '1;
+          lo[31:0] = '1;
+          for (int s = 0; s < 3; s++)
+            {hi[strobe[s]], lo[strobe[s]]} = pair;
+        end
+      end
+
+      SWEEP_OWN, SWEEP_CARRY: begin
+        code = 2'((turn + pattern) % 3);
+        pair = expected_pair(code);
+        window_hi = gen.random32();
+        window_lo = gen.random32();
+        case (pattern)
+          0: begin
+            {window_hi[phase], window_lo[phase]} = {~pair[1], pair[0]};
+            want = {~pair[1] & pair[0], 2'b01};
+          end
+          1: begin
+            {window_hi[phase], window_lo[phase]} = {pair[1], ~pair[0]};
+            want = {pair[1] & ~pair[0], 2'b01};
+          end
+          3: begin
+            window_hi = '1;
+            window_lo = '1;
+            {window_hi[phase], window_lo[phase]} = pair;
+          end
+          default: begin
+            {window_hi[phase], window_lo[phase]} = 2'b11;
+            want = 3'b101;
+          end
+        endcase
+        if (set == SWEEP_OWN) begin
+          hi[31:0] = window_hi;
+          lo[31:0] = window_lo;
+        end else begin
+          hi[63:32] = window_hi;
+          lo[63:32] = window_lo;
+          hi[31:0] = '1;
+          lo[31:0] = '1;
+        end
+        // The strobes sit on a clean phase, since conflict_chk also reads them.
+        {hi[away], lo[away]} = pair;
+        if (pattern == 4)
+          want = 3'b000;
+      end
+
+      default: begin
+        // Glitch pair at positions 'at' and 'at' + 1; the cycles that hold them get a step
+        // or a pattern that changes at every other pair, and any other cycle alternates.
+        at = (set == SWEEP_GLITCH_OWN) ? phase : 32 + phase;
+        first = 32 * (at / 32);
+        last = 32 * ((at + 1) / 32) + 31;
+        hi_flip = gen.chance(50);
+        lo_flip = gen.chance(50);
+        for (int p = 0; p < 64; p++) begin
+          if (p < first || p > last) begin
+            hi[p] = hi_flip ^ p[0];
+            lo[p] = lo_flip ^ ~p[0];
+          end else if (pattern == 1) begin
+            hi[p] = hi_flip;
+            lo[p] = lo_flip ^ (p > at);
+          end else if (pattern == 2) begin
+            hi[p] = hi_flip ^ (p > at ? ~p[0] : p[0]);
+            lo[p] = lo_flip ^ (p > at ? ~p[0] : p[0]);
+          end else begin
+            hi[p] = hi_flip ^ (p > at);
+            lo[p] = lo_flip;
+          end
+        end
+        want = (pattern < 2) ? 3'b010 : 3'b000;
+      end
+    endcase
+  endfunction
+
+  // Each vector is followed by a cycle that holds its carried samples. That cycle brings
+  // a don't-care vector every other time, and drops the carry for the last pattern of a
+  // carried set.
+  task sweep_step(int set, int base, int step, int patterns);
+    vec_item_t item;
+    vec_item_t next;
+    bit [71:0] want;
+    bit [1:0]  code;
+    bit [63:0] hi;
+    bit [63:0] lo;
+    bit [2:0]  fail;
+    bit        dropped;
+
+    for (int pattern = 0; pattern < patterns; pattern++) begin
+      dropped = (set == SWEEP_CARRY && pattern == 4) || (set == SWEEP_GLITCH_CARRY && pattern == 3);
+      item.vec_valid = 1'b1;
+      item.smp_valid = 1'b1;
+      item.index = 7'(base + step);
+      item.tag = 0;
+      next.vec_valid = !dropped && pattern % 2 == 1;
+      next.smp_valid = !dropped;
+      next.index = 7'(base + step);
+      next.codes = gen.all_codes(2'd3);
+      next.tag = 0;
+      for (int c = 0; c < 24; c++) begin
+        sweep_channel(set, pattern, sweep_phase(set, step, c), step + c, code, hi, lo, fail);
+        item.codes[2*c +: 2] = code;
+        item.hi[32*c +: 32] = hi[31:0];
+        item.lo[32*c +: 32] = lo[31:0];
+        next.hi[32*c +: 32] = hi[63:32];
+        next.lo[32*c +: 32] = lo[63:32];
+        want[3*c +: 3] = fail;
+      end
+      push_tagged(item, sweep_tags.size() + 1);
+      sweep_tags.push_back(sweep_tags.size() + 1);
+      sweep_wanted.push_back(want);
+      sweep_labels.push_back($sformatf("sweep set %0d step %0d pattern %0d", set, step, pattern));
+      vec_queue.push_back(next);
+    end
+  endtask
+
+  task test_sweep();
+    int result_at [longint];
+    int found;
+
+    // Strobes and one-phase windows in the own cycle and in the next
+    sweep_program(SWEEP_STROBE, 0, 32);
+    sweep_program(SWEEP_OWN, 32, 32);
+    sweep_program(SWEEP_CARRY, 64, 32);
+    flush();
+    start_run();
+    flush();
+    for (int step = 0; step < 32; step++) begin
+      sweep_step(SWEEP_STROBE, 0, step, 16);
+      sweep_step(SWEEP_OWN, 32, step, 4);
+      sweep_step(SWEEP_CARRY, 64, step, 5);
+    end
+    flush();
+    stop_run();
+    settle();
+
+    // Glitch pairs in the own cycle, across the boundary and in the next cycle
+    sweep_program(SWEEP_GLITCH_OWN, 0, 32);
+    sweep_program(SWEEP_GLITCH_CARRY, 32, 31);
+    flush();
+    start_run();
+    flush();
+    for (int step = 0; step < 32; step++) begin
+      sweep_step(SWEEP_GLITCH_OWN, 0, step, 3);
+      if (step < 31)
+        sweep_step(SWEEP_GLITCH_CARRY, 32, step, 4);
+    end
+    flush();
+    stop_run();
+    settle();
+
+    // The model against the classes worked out above
+    foreach (model.result_vector[i])
+      result_at[model.result_vector[i]] = i;
+    foreach (sweep_tags[i]) begin
+      if (!tag_cycle.exists(sweep_tags[i]) || !result_at.exists(tag_cycle[sweep_tags[i]])) begin
+        bench_error($sformatf("%s: vector not compared", sweep_labels[i]));
+        continue;
+      end
+      found = result_at[tag_cycle[sweep_tags[i]]];
+      if (model.result_fail[found] != sweep_wanted[i])
+        bench_error($sformatf("%s: model gives %h, worked out %h, worked out/model:%s", sweep_labels[i],
+                              model.result_fail[found], sweep_wanted[i],
+                              fail_channels(sweep_wanted[i], model.result_fail[found])));
+    end
+    $display("sweep: %0d vectors checked against worked-out classes", sweep_tags.size());
+
+    need(COV_LEVEL_STROBE); need(COV_STROBE_HI_ONLY); need(COV_STROBE_LO_ONLY);
+    need(COV_VOTE_HI_SPLIT); need(COV_VOTE_LO_SPLIT); need(COV_LEVEL_WINDOW);
+    need(COV_CONFLICT_STROBE); need(COV_CONFLICT_WINDOW); need(COV_CONFLICT_CARRY);
+    need(COV_GLITCH); need(COV_GLITCH_WRAP); need(COV_CARRY_EVAL); need(COV_CARRY_ONLY_FAIL);
+    need(COV_CARRY_DROP); need(COV_CARRY_DROP_HID_FAIL);
+  endtask
+
   // TEST: WORKLOAD
   task test_workload();
     bit [31:0] words [24];
@@ -1508,7 +1796,7 @@ class wcu_bench;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     gen = new(seed);
-    cycle_limit = (test_name == "counters") ? 72000 : 12000;
+    cycle_limit = (test_name == "counters") ? 72000 : (test_name == "sweep") ? 16000 : 12000;
     model = new();
 
     // Power-up reset, long enough for a random start state
@@ -1523,6 +1811,7 @@ class wcu_bench;
       "enables": test_enables();
       "random": test_random();
       "workload": test_workload();
+      "sweep": test_sweep();
       default: bench_error($sformatf("no test named %s", test_name));
     endcase
     settle();
