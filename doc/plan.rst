@@ -355,4 +355,32 @@ Size
 Measured sizes
 ==============
 
-The cell counts and areas of the first synthesis are entered here, and the outline is fixed from them at RTL freeze.
+We counted cells at the first synthesis of the full RTL of each level (slow corner, registers kept, scan flops not yet swapped).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - first synthesis
+     - registers
+     - cell area (um2)
+   * - ``wcu_part``, each of 4
+     - about 19,000
+     - 7,973
+     - 2,251
+     - 79,354
+   * - ``wcu_top``, its own cells
+     - about 20,000
+     - 15,525
+     - 9,236
+     - about 220,000
+   * - all levels
+     - about 96,000
+     - 47,417
+     - 18,240
+     -
+
+The partition came out at well under half its estimate. A channel slice needs about 370 registers and 900 gates, where the estimate had assumed about three times as much logic, so we correct the planned size rather than the channel count: about 8,000 cells a partition and about 47,000 in all. ``CHANNELS_PER_PART`` stays at 6, since the throughput target needs 24 channels. The top's count and its 15 um2 a cell agree with the plan.
+
+The partition outline follows from the measured area at 60%: 96,191 um2 of placed cells with scan flops and port buffers over 259 rows gives a core 231.4 um wide, and a die of 236.9 x 709.9 um. With partitions this narrow the top's nominal outline of 2,310 x 3,003 um places at 49.9%, under its 55% start. Because the band height follows the die height (H = 1.3 W), the 55% outline needs shorter and slightly wider partitions: with 2,961,300 um2 of macros (12 SRAMs and four partitions), about 354,000 um2 of top cells and taps that grow with the core, the core comes to about 6.13 mm2, the die to about 2,190 x 2,847 um (6.2 mm2, under the 7.0 mm2 limit), and each partition to about 677 um tall and 243 um wide. That outline is not built yet. It is set at RTL freeze together with the partition height.
