@@ -53,11 +53,11 @@ Clock
    * - corner
      - mean clock arrival at the port registers
    * - ss_100C_1v60
-     - open, from the clock report of the first routed top
+     - 5.113 ns over 1,734 port registers (first routed top, tree builder's own tree)
    * - tt_025C_1v80
-     - open, from the clock report of the first routed top
+     - not measured yet
    * - ff_n40C_1v95
-     - open, from the clock report of the first routed top
+     - 1.876 ns over the same registers
 
 The budgets themselves are listed in the Falster-WCU plan, section "Top port budgets". They assume that a ``sky130_fd_sc_hd__buf_4`` drives each input and that each output drives 20 fF. All ports have a minimum delay of 0.
 
@@ -116,7 +116,7 @@ Open items
 ==========
 
 - All views above, and the outline at RTL freeze.
-- The mean clock arrival at the port registers at each corner.
+- The mean clock arrival at the port registers after the planned clock tree, and at the typical corner.
 - The pin and supply strap coordinates.
 - The scan chain lengths.
 - The block's power at the sustained workload, and its measured IR drop.
