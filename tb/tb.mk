@@ -68,7 +68,7 @@ SCAN_PART_NETLIST ?= build/wcu_part/6_final.v
 SCAN_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SCAN_MODELS = $(SCAN_CELLS)/primitives.v $(SCAN_CELLS)/sky130_fd_sc_hd.v
 SCAN_DEFINES = $(SIMULATOR_DEFINE)FUNCTIONAL $(SIMULATOR_DEFINE)UNIT_DELAY=
-SCAN_FLOP = '^ *sky130_fd_sc_hd__(s?e?df|s?e?dfr|s?e?dfs)[a-z]*_[0-9]+ '
+SCAN_FLOP = '^ *sky130_fd_sc_hd__s?e?df[a-z]*_[0-9]+ '
 
 ifeq ($(LEVEL),wcu_top)
 SCAN_FILES = $(SCAN_NETLIST) $(SCAN_PART_NETLIST) tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
@@ -98,3 +98,16 @@ sim-scan-shift:
 	grep -E '^(chain|FAIL)' $$log; \
 	if [ $$status -eq 0 ] && grep -q '^SCAN SHIFT PASS' $$log; then grep '^SCAN SHIFT PASS' $$log; \
 	else grep '^SCAN SHIFT FAIL' $$log || echo "FAIL scan shift $(LEVEL): the simulator stopped ($$log)"; exit 1; fi
+
+# FOUR-STATE RESET CHECK
+# The RTL from an all-X start: no output may be X or Z once the reset has acted.
+XCHECK_RTL ?= $(TB_RTL)
+
+.PHONY: sim-xcheck
+
+sim-xcheck:
+	@mkdir -p $(TB_BUILD); log=$(TB_BUILD)/xcheck.log; \
+	$(SIMULATOR) $(SIMULATOR_FLAGS) $(SIMULATOR_TOP) xcheck_tb $(TB_MODELS) $(XCHECK_RTL) tb/xcheck_tb.sv \
+	  > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $$log; then grep '^XCHECK PASS' $$log; \
+	else grep '^XCHECK FAIL' $$log || echo "XCHECK FAIL: the simulator stopped ($$log)"; exit 1; fi
