@@ -19,7 +19,14 @@ foreach corner {slow typ fast} {
 foreach corner {slow fast} {
     read_spef -corner $corner [flow_path 6_final_$corner.spef]
 }
+flow_read_sdc
 
 flow_hook final
 flow_report 6_final
 flow_clock_report 6_final
+
+# CLOCK PLAN
+# The groups' times on the extracted wires, beside those that the routing stage aimed at.
+source [file join [file dirname [info script]] clock.tcl]
+plan_read [flow_path 5_route_clock_plan.tcl]
+plan_report [flow_path reports/6_final_clock_plan.rpt] $plan_aimed

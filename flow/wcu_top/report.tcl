@@ -10,13 +10,19 @@ regexp {^[0-9]+_([a-z]+)} $stage -> step
 flow_start $step [flow_path $stage.odb]
 if {$step in {floorplan place cts}} {
     estimate_parasitics -placement
-} elseif {$step eq "final"} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner [flow_path 6_final_$corner.spef]
-    }
 } else {
-    estimate_parasitics -global_routing
+    # The routing and final stages leave their extracted parasitics beside the database.
+    foreach corner {slow fast} {
+        read_spef -corner $corner [flow_path ${stage}_$corner.spef]
+    }
 }
+
+# A saved tree stage has its tree built, though the stage started without one. The port
+# reference is picked again from the arrivals with these parasitics.
+if {$step eq "cts"} {
+    set ::clock_tree_built 1
+}
+flow_read_sdc
 
 set name ${stage}_$::sdc_mode
 flow_report $name

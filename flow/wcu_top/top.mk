@@ -14,10 +14,14 @@ TOP_CORNERS    := slow typ fast
 $(foreach corner,$(TOP_CORNERS),$(eval TOP_PART_LIB_$(corner) := $(TOP_PART_VIEWS)/wcu_part_$(KIT_CORNER_$(corner)).lib))
 TOP_PART_VIEW_FILES := $(TOP_PART_LEF) $(foreach corner,$(TOP_CORNERS),$(TOP_PART_LIB_$(corner)))
 
+# The clock plan drives each partition's clock pin ahead of the top's registers by the mean
+# insertion that the partition's own build reports.
+TOP_PART_CLOCK ?= $(PART_BUILD)/reports/6_final_clock.rpt
+
 # The SRAM has a typical view only, which every corner reads.
 TOP_MACRO_LEFS := $(SRAM_LEF) $(TOP_PART_LEF)
 TOP_ENV = FLOW_LEVEL=wcu_top FLOW_BUILD=$(TOP_BUILD) FLOW_SDC=$(TOP_SDC) \
-	FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" FLOW_PART_CLOCK=$(TOP_PART_CLOCK) \
 	$(foreach corner,$(TOP_CORNERS),FLOW_MACRO_LIBS_$(corner)="$(SRAM_LIB) $(TOP_PART_LIB_$(corner))")
 TOP_SETTINGS = $(KIT_SETTINGS)
 TOP_TCL = $(FLOW_COMMON_FILES) $(TOP_SDC) $(TOP_FLOW)/top.mk $(TOP_FLOW)/top.tcl
@@ -72,14 +76,15 @@ $(TOP_BUILD)/3_place.png: $(TOP_BUILD)/3_place.def $(FLOW_COMMON)/image.tcl
 $(TOP_BUILD)/4_cts.odb: $(TOP_STAMPS)/cts
 	$(TOP_ENV) $(RUN) $(TOP_LOGS)/4_cts.log $(PNR) $(TOP_FLOW)/cts.tcl
 
-$(TOP_STAMPS)/cts: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_TCL) FORCE
+$(TOP_STAMPS)/cts: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock.tcl $(TOP_PART_CLOCK) \
+		$(TOP_TCL) FORCE
 	@STAMP_SETTINGS='$(TOP_SETTINGS)' $(STAMP) $@ $(filter-out FORCE,$^)
 
 # 5 ROUTING
 $(TOP_BUILD)/5_route.odb: $(TOP_STAMPS)/route
 	$(TOP_ENV) $(RUN) $(TOP_LOGS)/5_route.log $(PNR) $(TOP_FLOW)/route.tcl
 
-$(TOP_STAMPS)/route: $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_TCL) FORCE
+$(TOP_STAMPS)/route: $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/clock.tcl $(TOP_TCL) FORCE
 	@STAMP_SETTINGS='$(TOP_SETTINGS)' $(STAMP) $@ $(filter-out FORCE,$^)
 
 # 6 FINAL
@@ -89,7 +94,7 @@ TOP_FINAL := $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_fi
 $(TOP_FINAL) &: $(TOP_STAMPS)/final
 	$(TOP_ENV) $(RUN) $(TOP_LOGS)/6_final.log $(PNR) $(TOP_FLOW)/final.tcl
 
-$(TOP_STAMPS)/final: $(TOP_BUILD)/5_route.odb $(TOP_FLOW)/final.tcl $(TOP_TCL) FORCE
+$(TOP_STAMPS)/final: $(TOP_BUILD)/5_route.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/clock.tcl $(TOP_TCL) FORCE
 	@STAMP_SETTINGS='$(TOP_SETTINGS)' $(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(FLOW_COMMON)/gds.py $(PART_BUILD)/6_final.gds

@@ -486,3 +486,82 @@ proc top_guide_counters {parts x0 x1} {
     }
     puts "floorplan: [llength $insts] counter cells held to the middle of the east strip"
 }
+
+# HOLD
+# Each end short of the hold margin at the fast corner gets delay cells of its own in
+# front of its pin: the first of the cells that brings it to the margin, and another
+# such cell while none does. A cell that costs the slow corner its setup slack is taken
+# back. The repair's own chains of the smallest buffers came to about ten cells an end.
+proc top_fix_hold {margin cells} {
+    set ends [sta::find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                  -corner fast -slack_max $margin]
+    set fixed 0
+    set inserted 0
+    foreach end $ends {
+        set pin [$end pin]
+        if {[get_property $pin is_port]} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        set box [$iterm getBBox]
+        set location [list [expr {[$box xMin] / double([top_unit])}] [expr {[$box yMin] / double([top_unit])}]]
+        for {set count 0} {$count < 4} {incr count} {
+            set slack [top_slack $pin min fast]
+            if {$slack >= $margin} break
+            set setup [top_slack $pin max slow]
+            set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [list $pin] \
+                -location $location -buffer_name hold_fix -net_name hold_fix_net]]
+            incr inserted
+            set previous ""
+            set stop 0
+            foreach master $cells {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                if {[top_slack $pin max slow] < min(0.0, $setup)} {
+                    if {$previous ne ""} {
+                        $inst swapMaster [[ord::get_db] findMaster $previous]
+                    } else {
+                        top_remove_buffer $inst
+                        incr inserted -1
+                    }
+                    set stop 1
+                    break
+                }
+                set previous $master
+                if {[top_slack $pin min fast] >= $margin} break
+            }
+            if {$stop} break
+        }
+        if {[top_slack $pin min fast] >= $margin} {
+            incr fixed
+        }
+    }
+    puts "hold: $inserted cells in front of $fixed of [llength $ends] ends short of $margin ns"
+}
+
+proc top_slack {pin side corner} {
+    set paths [sta::find_timing_paths -to $pin -path_delay $side -corner $corner]
+    if {![llength $paths]} {
+        return 1e30
+    }
+    sta::time_sta_ui [[lindex $paths 0] slack]
+}
+
+proc top_remove_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    set loads [lsearch -all -inline -not -exact [$output getITerms] [$inst findITerm X]]
+    [$inst findITerm A] disconnect
+    [$inst findITerm X] disconnect
+    foreach load $loads {
+        $load disconnect
+        $load connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+proc top_slack_all {side corner} {
+    set paths [sta::find_timing_paths -path_delay $side -corner $corner -group_path_count 1]
+    if {![llength $paths]} {
+        return 1e30
+    }
+    sta::time_sta_ui [[lindex $paths 0] slack]
+}
