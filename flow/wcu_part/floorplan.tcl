@@ -13,12 +13,11 @@ set site_width [expr {double([$site getWidth]) / $unit}]
 set row_height [expr {double([$site getHeight]) / $unit}]
 
 # OUTLINE
-# One band of the die is 710 um tall (4 x 710 + 3 x 40 um channels in 3,000 um), so the
-# partition takes 259 rows plus one row of margin above and below: 709.92 um.
-# The width is set at RTL freeze from the measured area at 60% utilization:
-#   core width = (cell area with scan flops + taps) / (0.60 x 704.48 um)
-# See PART_CORE_SITES in part.mk for the measured figures.
-set core_rows 259
+# The partition's height sets the band height of the top (four partitions and three channels
+# in the top's column), and its width then follows from the measured area at 60%
+# utilization. Both are fixed at RTL freeze: see PART_CORE_ROWS and PART_CORE_SITES in
+# part.mk for the measured figures. One row of margin lies above and below the core.
+set core_rows [flow_setting PART_CORE_ROWS]
 set core_sites [flow_setting PART_CORE_SITES]
 set margin_x [expr {6 * $site_width}]
 set margin_y $row_height
@@ -61,7 +60,7 @@ set reserve 12.0
 
 for {set channel 0} {$channel < $channels} {incr channel} {
     set top [expr {$die_height - $channel * $slice}]
-    set bottom [expr {$top - $slice}]
+    set bottom [expr {max(0.0, $top - $slice)}]
     set west_low $bottom
     set west_high $top
     if {$bottom >= $middle - 0.01 && $bottom < $middle + $reserve} {

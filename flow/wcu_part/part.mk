@@ -6,17 +6,20 @@ PART_LOGS   := $(PART_BUILD)/logs
 PART_SDC    := $(ROOT)/constraints/wcu_part.sdc
 PART_RTL    ?= $(ROOT)/rtl/wcu_clock_gate.v $(sort $(wildcard $(ROOT)/rtl/wcu_part*.v))
 
-# Core width in sites of 0.46 um, fixed from the measured area at 60% utilization, as
-# the placer counts it (movable area over the rows' area less the fixed taps). At the
-# first placement of the RTL the movable area was 96,191 um2: 7,949 synthesized cells
-# with their flops swapped for scan flops, and 612 port buffers. Taps take 11.8 um2 for
-# each um of width in 259 rows (704.48 um), so
-#   width = 96,191 / (0.60 x (704.48 - 11.8)) = 231.4 um = 503 sites.
-PART_CORE_SITES ?= 503
+# Core outline in rows of 2.72 um and sites of 0.46 um, fixed at RTL freeze from the measured
+# area at 60% utilization, as the placer counts it (movable area over the rows' area less the
+# fixed taps). At the first placement of the RTL the movable area was 96,191 um2: 7,949
+# synthesized cells with their flops swapped for scan flops, and 612 port buffers. The first
+# outline, 503 sites in 259 rows (231.38 x 704.48 um), placed at 61.1%.
+# The top's outline (H = 1.3 W at 55%) needs the partitions shorter: 247 rows (671.84 um)
+# keep the same core area with 503 x 259 / 247 = 527.4 sites, so 527 sites (242.42 um).
+# The die adds 6 sites on each side and one row above and below: 247.94 x 677.28 um.
+PART_CORE_ROWS ?= 247
+PART_CORE_SITES ?= 527
 
 PART_ENV = FLOW_LEVEL=wcu_part FLOW_BUILD=$(PART_BUILD) FLOW_SDC=$(PART_SDC) \
-	PART_CORE_SITES=$(PART_CORE_SITES)
-PART_SETTINGS = $(KIT_SETTINGS) $(PART_CORE_SITES)
+	PART_CORE_ROWS=$(PART_CORE_ROWS) PART_CORE_SITES=$(PART_CORE_SITES)
+PART_SETTINGS = $(KIT_SETTINGS) $(PART_CORE_ROWS) $(PART_CORE_SITES)
 PART_TCL = $(FLOW_COMMON_FILES) $(PART_SDC) $(PART_FLOW)/part.mk
 
 # 1 SYNTHESIS

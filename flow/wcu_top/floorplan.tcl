@@ -5,11 +5,17 @@ set ::sdc_mode layout
 flow_start floorplan [flow_path 1_synth.v]
 
 # PLAN
-# The outline follows from its width alone, and is fixed at RTL freeze from the measured
-# areas. At 2,310 um the die is 2,310 x 3,003 um, 6.94 mm2, under the 7.0 mm2 limit.
-# Note that the partition column (about 2,954 um) sets the least height, so with
-# H = 1.3 W the width cannot go below about 2,290 um.
-set die_width 2310.0
+# The outline follows from its width alone (H = 1.3 W), fixed at RTL freeze from the
+# measured areas at 55% utilization (instance area over core, taps included). The first
+# placement on a 2,310 um die (core 2,289.9 x 2,953.92 um) held 3,375,437 um2: 2,961,271 of
+# SRAMs and partitions, 60,138 of taps (1.58% of the core not under a macro) and 354,028
+# of the top's own cells. With 247.94 x 677.28 um partitions the macros take 2,960,247 um2,
+# and the partition column is 2,823.36 um tall, which with 10 um at the north and south
+# die edges sets the least height, 2,843.4 um, and so the least width, 2,187.2 um. At
+# 2,190 um the core is 2,169.9 x 2,823.36 um (6.126 mm2) and the instance area about
+# 2,960,247 + 354,028 + 0.0158 x 3,166,400 = 3,364,300 um2, 54.9%. The die is 2,190 x
+# 2,847 um, 6.235 mm2, under the 7.0 mm2 limit.
+set die_width 2190.0
 set aspect 1.3                  ;# height over width
 set margin_x 10.0               ;# die edge to core, room for the pins on the west and east
 set west_strip 140.0            ;# input and alignment registers, beside the partitions' west pins
@@ -37,10 +43,10 @@ set sram_height [expr {double([$sram_master getHeight]) / $unit}]
 # OUTLINE
 # Rows lie on a 2.72 um grid from the die's lower edge. Channels are a whole number of
 # rows, so that no partition edge cuts a row: 14 rows of 2.72 um give 38.08 um, the most
-# under 40 um. The four partitions (709.92 um, 261 rows, each) and three channels make the
-# partition column of 2,953.92 um, and the core is exactly as tall as the column, so the
+# under 40 um. The four partitions (677.28 um, 249 rows, each) and three channels make the
+# partition column of 2,823.36 um, and the core is exactly as tall as the column, so the
 # end partitions lie flush with the core and no short row lies beside them without a tap.
-# The 24.5 um left at the north and south die edges has no rows, and carries wires only.
+# The 11.8 um left at the north and south die edges has no rows, and carries wires only.
 set channel [expr {floor($channel_limit / $row_height) * $row_height}]
 set column [expr {4 * $part_height + 3 * $channel}]
 set die_height [top_grid [expr {$aspect * $die_width}]]
@@ -94,8 +100,9 @@ foreach inst $srams {
     top_place $inst $x [expr {$top - $sram_height}]
 }
 
-# The east strip holds the result registers, counters and responses. With the 236.9 um
-# partition it is 2,289.9 - 140 - 236.9 - 100 - 3 x 479.78 - 2 x 60 = 253.5 um. A lead of
+# The east strip holds the result registers, counters and responses, which also spread
+# into the bands above and below the SRAMs. With the 247.94 um partition it is about
+# 2,169.9 - 140 - 247.9 - 100 - 3 x 479.78 - 2 x 60 = 122.5 um. A lead of
 # 40 um to the first SRAM overflowed global routing (247%) where the timeset wires turn
 # into the partition's east pins beside the SRAM's west pins. Rows under 14 um beside a
 # macro get no taps, so a strip that narrow would be an error here.

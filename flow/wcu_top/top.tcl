@@ -457,11 +457,14 @@ proc top_split_west_loads {port master x y} {
 }
 
 # EAST STRIP
-# The counters and their read multiplexer form one block, which is held to the middle of
-# the east strip, from the centre of partition 1 to the centre of partition 2, where the
-# rsp_* pins leave. The result register that feeds them stays free, between its band's
-# res_fail pins and the counters. Regions may not overlap, so the box starts east of
-# the SRAM port register boxes.
+# The counters and their read multiplexer form one block, which is held to the east strip
+# from the centre of partition 0 to the centre of partition 3. The result registers that
+# feed them stay free, between their band's res_fail pins and the counters. Regions may
+# not overlap, so the box starts east of the SRAM port register boxes.
+# On the 55% outline the strip is about 120 um wide. Held between the centres of partitions
+# 1 and 2 alone, as on the first outline, the block left 1,367 nets to cross 1,225 tracks
+# and global routing overflowed. In the corridor between the SRAM rows of bands 1 and 2 it
+# overflowed too, at the corridor's mouths.
 proc top_guide_counters {parts x0 x1} {
     set block [ord::get_db_block]
     set insts {}
@@ -473,9 +476,9 @@ proc top_guide_counters {parts x0 x1} {
     if {![llength $insts]} {
         error "top: no cells of u_counters found"
     }
-    lassign [top_box [lindex $parts 1]] px0 py0 px1 py1
+    lassign [top_box [lindex $parts 0]] px0 py0 px1 py1
     set y1 [expr {($py0 + $py1) / 2}]
-    lassign [top_box [lindex $parts 2]] px0 py0 px1 py1
+    lassign [top_box [lindex $parts 3]] px0 py0 px1 py1
     set y0 [expr {($py0 + $py1) / 2}]
     set region [odb::dbRegion_create $block east_counters]
     $region setRegionType INCLUSIVE
@@ -484,7 +487,8 @@ proc top_guide_counters {parts x0 x1} {
     foreach inst $insts {
         $group addInst $inst
     }
-    puts "floorplan: [llength $insts] counter cells held to the middle of the east strip"
+    puts [format "floorplan: %d counter cells held to %.1f x %.1f um of the east strip" \
+              [llength $insts] [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
 }
 
 # HOLD
