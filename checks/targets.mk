@@ -60,6 +60,20 @@ ir_command = $(CHECKS_PYTHON) $(CHECKS)/ir_share.py --root $(ROOT) --part $(1) -
 CHECKS_IR_RUNS := $(call check_run,$(CHECKS_BUILD)/ir_share.log,\
 	$(call ir_command,build/signoff/wcu_part/report.json,build/signoff/wcu_top/report.json)) || failed=1;
 
+# SUPPLY FEED POINTS
+# Sign-off's IR run feeds the top at both ends of every met5 strap. The committed list must
+# match the routed layout's straps.
+POWER_SOURCES_FILE := signoff/wcu_top.power.toml
+power_sources = $(CHECKS_PYTHON) $(ROOT)/scripts/power_sources.py build/wcu_top/6_final.def $(1)
+CHECKS_POWER_RUNS := $(call check_run,$(CHECKS_BUILD)/power_sources.log,\
+	$(call power_sources,$(POWER_SOURCES_FILE)) --check) || failed=1;
+
+.PHONY: power-sources check-power-sources
+power-sources: $(CHECKS_TOP)/6_final.def
+	cd $(ROOT) && $(call power_sources,$(POWER_SOURCES_FILE))
+check-power-sources: $(CHECKS_TOP)/6_final.def
+	@cd $(ROOT) && failed=0; $(CHECKS_POWER_RUNS) exit $$failed
+
 .PHONY: check-targets check-flat-timing check-clock-tree check-hold-buffers check-ir-share
 check-flat-timing: $(CHECKS_FLAT_INPUTS)
 	@failed=0; $(CHECKS_FLAT_RUNS) exit $$failed
@@ -70,7 +84,8 @@ check-hold-buffers: $(CHECKS_HOLD_INPUTS)
 check-ir-share:
 	@failed=0; $(CHECKS_IR_RUNS) exit $$failed
 check-targets: $(CHECKS_FLAT_INPUTS) $(CHECKS_HOLD_INPUTS)
-	@failed=0; $(CHECKS_FLAT_RUNS) $(CHECKS_CLOCK_RUNS) $(CHECKS_HOLD_RUNS) $(CHECKS_IR_RUNS) exit $$failed
+	@failed=0; $(CHECKS_FLAT_RUNS) $(CHECKS_CLOCK_RUNS) $(CHECKS_HOLD_RUNS) $(CHECKS_POWER_RUNS) $(CHECKS_IR_RUNS) \
+	exit $$failed
 
 # BAD INPUTS
 # Each case runs a check on a broken input and passes only if the check fails on it. The
@@ -87,7 +102,7 @@ $(CHECKS_HOLD_EXCESS): $(CHECKS_PART)/6_final.odb $(CHECKS_CASES)/hold_excess.tc
 	env CASE_INPUT=$< CASE_OUTPUT=$@ $(PNR) $(CHECKS_CASES)/hold_excess.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 
 .PHONY: check-targets-cases check-case-flat-hold check-case-flat-missing check-case-clock-spread \
-	check-case-hold-excess check-case-ir
+	check-case-hold-excess check-case-ir check-case-power-sources
 check-case-flat-hold: $(CHECKS_FLAT_INPUTS) $(CHECKS_CASES)/late_partition_clock.sdc
 	@$(call check_case,flat_late_partition_clock,\
 	  $(call flat_env,func,fast) $(CHECKS_LATE_CLOCK) FLAT_REPORTS=$(CHECKS_BUILD)/cases/flat \
@@ -110,7 +125,10 @@ check-case-ir:
 	$(call check_case,ir_part_stale,$(call ir_command,$(IR_CASES)/part_stale.json,$(IR_CASES)/top.json),ir wcu_part) || failed=1; \
 	$(call check_case,ir_no_report,$(call ir_command,$(IR_CASES)/part.json,$(IR_CASES)/missing.json),ir wcu_top) || failed=1; \
 	exit $$failed
+check-case-power-sources: $(CHECKS_TOP)/6_final.def $(CHECKS_CASES)/power_sources_stale.toml
+	@cd $(ROOT) && $(call check_case,power_sources_stale,\
+	  $(call power_sources,$(CHECKS_CASES:$(ROOT)/%=%)/power_sources_stale.toml) --check,power sources)
 # Each session takes the run's whole thread count, so the cases run one at a time.
 .NOTPARALLEL: check-targets-cases
 check-targets-cases: check-case-flat-hold check-case-flat-missing check-case-clock-spread \
-	check-case-hold-excess check-case-ir
+	check-case-hold-excess check-case-ir check-case-power-sources

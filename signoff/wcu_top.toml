@@ -1,4 +1,4 @@
-include = "signoff/wcu_top.limits.toml"
+include = ["signoff/wcu_top.limits.toml", "signoff/wcu_top.power.toml"]
 design = "designs/wcu_top.json"
 
 [files]
