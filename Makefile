@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/common/common.mk
 include flow/wcu_part/part.mk
 -include flow/wcu_top/top.mk
+include flow/handoff.mk
 include tb/tb.mk
 include checks/targets.mk
 
@@ -18,6 +19,12 @@ flow: $(FLOW_TARGETS)
 # EQUIVALENCE
 .PHONY: equiv-top
 equiv-top: $(TOP_BUILD)/6_final.v ; $(call flow_equiv,wcu_top,$<,SYNTH_TOP=wcu_top SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=$(SIGNOFF_HELPERS) SYNTH_CELL_LIB=$(KIT_LIB_slow) SYNTH_MACRO_LIBS="$(SRAM_LIB) $(TOP_PART_LIB_slow)" SYNTH_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(TOP_MACRO_LEFS)" SYNTH_DONT_USE="$(TOP_DONT_USE)")
+
+# SIGN-OFF
+# Every level from the sources to GDS, both whole sign-off runs and the own checks.
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

@@ -39,6 +39,48 @@ We deliver the views of both levels. The top is used on its own for placement an
 
 The SRAM views (``sky130_sram_1kbyte_1rw1r_32x256_8``) are the kit's own and are not repeated in the hand-off. The kit gives the SRAM a typical Liberty only, so timing through the SRAMs is an estimate at the slow and fast corners.
 
+Hand-off views
+==============
+
+``make handoff``, which the default ``make`` also runs, collects the views in ``build/handoff/``. In the file names, *corner* is one of ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file
+     - contents and use
+   * - ``wcu_top.gds``
+     - layout of the top with the partitions and SRAMs merged in, for chip assembly, DRC and LVS
+   * - ``wcu_top.lef``
+     - abstract for chip placement and routing, with the signal pins on met3 (west and east) and met2 (south), and ``VPWR`` and ``VGND`` on met5 at both ends of every strap
+   * - ``wcu_top_``\ *corner*\ ``.lib``
+     - timing model of the top at each corner
+   * - ``wcu_top.v``
+     - routed netlist without fill and tap cells, for timing and simulation
+   * - ``wcu_top_pg.v``
+     - the same netlist with the supply pins of every cell and macro connected, for LVS and power analysis
+   * - ``wcu_top_``\ *corner*\ ``.spef``
+     - parasitics of the top
+   * - ``wcu_top_func.sdc``, ``wcu_top_shift.sdc``
+     - constraints of the modes ``func`` and ``shift``
+   * - ``wcu_part.v``, ``wcu_part_``\ *corner*\ ``.spef``
+     - netlist and parasitics of the partition, for flat timing
+   * - ``wcu_part.lef``, ``wcu_part_``\ *corner*\ ``.lib``
+     - abstract and timing model of the partition, for timing the top's netlist with the partitions as cells
+   * - ``wcu_part.gds``
+     - layout of the partition alone, which ``wcu_top.gds`` already contains
+   * - ``MANIFEST``
+     - commit of the sources, any source files changed since, and the size and SHA-256 of every other file
+
+The abstract blocks every layer up to met5 over the whole outline, so chip wiring must not cross the block. The parasitics were extracted with the kit's maximum, nominal and minimum RC rules for the slow, typical and fast corner. For flat timing, each partition instance (``u_part0`` to ``u_part3``) reads the same partition SPEF, for example with ``read_spef -path u_part0``.
+
+Each timing model was written with its own corner alone and without input drivers. The test pins were left free, so every model holds the arcs of both modes, and the chip's constraints must hold ``scan_en`` and ``scan_mode`` as the mode needs.
+
+The constraints are written out flat for each mode. We do not ship the source file ``constraints/wcu_top.sdc``, because it selects its mode from a variable and takes the reference register from a helper script of our sign-off setup. The written files hold plain SDC commands, without variables or sourced scripts. Their port budgets count from the clock pin of one top register (``-reference_pin``), the one nearest the mean clock arrival at the slow and fast corners. The input drivers and output loads are those that the budgets assume.
+
+The kit's SRAM Liberty limits the address and mask pins to a 0.04 ns transition, which no kit cell can drive. Our timing drops that limit and holds these pins to the 0.75 ns of the constraints, so a tool that reads the kit's view unchanged will report them.
+
 Clock
 =====
 

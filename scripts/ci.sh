@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Every landing: bench and mutants, both levels through routing, early constraint checks,
-# floorplan targets, equivalence and the routed layout checks.
+# Every landing: bench, coverage and mutants, the four-state reset check, both levels
+# through routing, early constraint checks, floorplan targets, equivalence, the supply feed
+# points and the routed layout checks.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -30,8 +31,9 @@ step() {
 }
 
 # FUNCTION
-step "bench wcu_part" signoff run signoff/wcu_part.toml -j "$THREADS" --only lock,design,bench --out build/signoff/ci_part_bench
-step "bench and mutants wcu_top" signoff run signoff/wcu_top.toml -j "$THREADS" --only lock,design,bench,mutants --out build/signoff/ci_top_bench
+step "bench wcu_part" signoff run signoff/wcu_part.toml -j "$THREADS" --only lock,design,bench,coverage --out build/signoff/ci_part_bench
+step "bench and mutants wcu_top" signoff run signoff/wcu_top.toml -j "$THREADS" --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_bench
+step "four-state reset" make sim-xcheck
 
 # LAYOUT
 step "flow" make flow THREADS="$THREADS"
@@ -39,6 +41,7 @@ step "early wcu_part" signoff run signoff/wcu_part.toml -j "$THREADS" --early bu
 step "early wcu_top" signoff run signoff/wcu_top.toml -j "$THREADS" --early build/wcu_top/3_place.def --out build/signoff/ci_top_early
 step "floorplan targets" make check-floorplan
 step "equivalence" make equiv-part equiv-top
+step "supply feed points" make check-power-sources
 step "routed wcu_part" signoff run signoff/wcu_part.toml -j "$THREADS" --only placement,macros,grid,routing,antenna,slack,constrained --out build/signoff/ci_part_routed
 step "routed wcu_top" signoff run signoff/wcu_top.toml -j "$THREADS" --only placement,macros,grid,routing,antenna,slack,constrained --out build/signoff/ci_top_routed
 

@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# Sign-off: every level from the committed sources to GDS, the whole sign-off of each level
+# (partition first), then the project's own target checks and simulations. The verdict of
+# each sign-off run is printed as it stands; only SIGNOFF PASS signs a level off.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS="${THREADS:-4}"
+export THREADS
+mkdir -p build/signoff_logs
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  local log="build/signoff_logs/${name// /_}.log"
+  local start=$SECONDS
+  echo "signoff: ${name} ..."
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "signoff: ${name}: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "signoff: ${name}: FAIL ($((SECONDS - start)) s), last lines of ${log}:"
+    tail -n 25 "$log"
+  fi
+  grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF |^case ' "$log" || true
+}
+
+# BUILD
+step "flow" make flow THREADS="$THREADS"
+
+# SIGN-OFF
+# One whole run at a time. OPEN (every miss on the pending list) exits 0, FAIL does not.
+step "signoff wcu_part" signoff run signoff/wcu_part.toml -j "$THREADS"
+step "signoff wcu_top" signoff run signoff/wcu_top.toml -j "$THREADS"
+
+# OWN CHECKS
+step "floorplan targets" make check-floorplan
+step "equivalence" make equiv-part equiv-top
+step "target checks" make check-targets THREADS="$THREADS"
+step "target check cases" make check-targets-cases THREADS="$THREADS"
+step "four-state reset" make sim-xcheck
+step "scan shift wcu_part" make sim-scan-shift LEVEL=wcu_part
+step "scan shift wcu_top" make sim-scan-shift LEVEL=wcu_top
+
+if [ "$failed" -gt 0 ]; then
+  echo "signoff: failed steps: ${failures[*]}"
+fi
+echo "signoff: ${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
