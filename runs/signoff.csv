@@ -9,10 +9,10 @@ wcu_part,core_area_um2,163003
 wcu_part,die_area_um2,168180
 wcu_part,excepted_endpoints,0
 wcu_part,exceptions,4
-wcu_part,hold_slack_ns,0.111334
+wcu_part,hold_slack_ns,0.115853
 wcu_part,period_ns,9.09
 wcu_part,power_mw,21.2351
-wcu_part,setup_slack_ns,1.76522
+wcu_part,setup_slack_ns,1.99368
 wcu_part,synth_cells,7949
 wcu_part,timed_endpoints,9038
 wcu_part,wire_length_um,322006
