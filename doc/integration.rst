@@ -2,7 +2,7 @@
 Falster-WCU integration notes
 ==============================
 
-Falster-WCU is the window and edge strobe compare unit of the 24-channel tester pin ASIC. It sits between the comparators and sampler in the west and the sequencer's fail capture in the east, and runs on one 110 MHz clock on sky130hd. The block handed to chip integration is ``wcu_top``, which holds four hardened ``wcu_part`` partitions and 12 timeset SRAMs. Its nominal outline is 2,310 x 3,000 um, under 7.0 mm2, and the final outline is fixed at RTL freeze. What the block does at its ports is given in the Falster-WCU interface specification, and its floorplan, clocking and budgets in the Falster-WCU plan.
+Falster-WCU is the window and edge strobe compare unit of the 24-channel tester pin ASIC. It sits between the comparators and sampler in the west and the sequencer's fail capture in the east, and runs on one 110 MHz clock on sky130hd. The block handed to chip integration is ``wcu_top``, which holds four hardened ``wcu_part`` partitions and 12 timeset SRAMs. Its outline, fixed at RTL freeze, is 2,190 x 2,847 um (6.235 mm2). What the block does at its ports is given in the Falster-WCU interface specification, and its floorplan, clocking and budgets in the Falster-WCU plan.
 
 These notes were started before the first synthesis. Items that are not built or measured yet are marked *open*.
 
@@ -20,22 +20,22 @@ We deliver the views of both levels. The top is used on its own for placement an
      - status
    * - GDS
      - ``wcu_top`` with the partitions and SRAMs merged, and ``wcu_part`` alone
-     - open
+     - built (see "Hand-off views")
    * - LEF
      - abstract of each level (size, pins, obstructions)
-     - open
+     - built (see "Hand-off views")
    * - Liberty
      - timing model of each level at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-     - open
+     - built (see "Hand-off views")
    * - netlist
      - routed Verilog netlist of each level
-     - open
+     - built (see "Hand-off views")
    * - SPEF
      - extracted parasitics of each level at each corner, with the partition's SPEF read once for each instance
-     - open
+     - built (see "Hand-off views")
    * - SDC
      - constraints of each level for the modes ``func`` (9.090 ns) and ``shift`` (40.0 ns)
-     - open
+     - built for the top (see "Hand-off views"). The partition's own constraints are not handed off, since flat timing reads the top's
 
 The SRAM views (``sky130_sram_1kbyte_1rw1r_32x256_8``) are the kit's own and are not repeated in the hand-off. The kit gives the SRAM a typical Liberty only, so timing through the SRAMs is an estimate at the slow and fast corners.
 
@@ -95,11 +95,11 @@ Clock
    * - corner
      - mean clock arrival at the port registers
    * - ss_100C_1v60
-     - 5.113 ns over 1,734 port registers (first routed top, tree builder's own tree)
+     - 4.174 ns over 1,734 port registers (``make check-clock-tree`` on the routed top at RTL freeze)
    * - tt_025C_1v80
      - not measured yet
    * - ff_n40C_1v95
-     - 1.876 ns over the same registers
+     - 1.523 ns over the same registers
 
 The budgets themselves are listed in the Falster-WCU plan, section "Top port budgets". They assume that a ``sky130_fd_sc_hd__buf_4`` drives each input and that each output drives 20 fF. All ports have a minimum delay of 0.
 
@@ -152,14 +152,10 @@ Scan
 - Ports ``scan_en``, ``scan_mode``, ``scan_in[23:0]`` and ``scan_out[23:0]``, on the south edge.
 - Shift runs at 25 MHz (mode ``shift``), with input and output budgets of 25% of the 40 ns period.
 - ``scan_mode`` opens all clock gates. ``scan_en`` and ``scan_mode`` must be held at 0 in functional mode.
-- Chains 4b to 4b+3 pass through partition ``u_part<b>``, and chains 16 to 23 hold the top's own flops. The chains are balanced at about 1,200 flops at most. The chain lengths are listed here once the chains are stitched (open).
+- Chains 4b to 4b+3 pass through partition ``u_part<b>``, and chains 16 to 23 hold the top's own flops. The chains are stitched by location after the first global placement. Each partition chain holds 561 or 562 flops, and each top chain 1,154 or 1,155 (``make check-floorplan``).
 
 Open items
 ==========
 
-- All views above, and the outline at RTL freeze.
-- The mean clock arrival at the port registers after the planned clock tree, and at the typical corner.
-- The pin and supply strap coordinates.
-- The scan chain lengths.
-- The block's power at the sustained workload, and its measured IR drop.
-- Sign-off of both levels.
+- The typical-corner clock arrival is not measured by the project's own check.
+- Every open sign-off item of both levels is listed in ``signoff/pending`` of the repository, with its figure.

@@ -115,7 +115,7 @@ Floorplan
 Outline
 -------
 
-The die is a rectangle with H = 1.3 W, and the limit is 7.0 mm2 with the SRAMs. That gives W at most 2,320 um. We take 2,310 x 3,000 um (6.93 mm2) as the nominal outline. The outline is fixed at RTL freeze from the measured areas, and stays under 7.0 mm2.
+The die is a rectangle with H = 1.3 W, and the limit is 7.0 mm2 with the SRAMs. That gives W at most 2,320 um. We took 2,310 x 3,000 um (6.93 mm2) as the nominal outline. The outline was fixed at RTL freeze from the measured areas, at 2,190 x 2,847 um (see "Outline at RTL freeze").
 
 The die is split north to south into four bands of 750 um, one for each partition. Band ``b`` holds ``u_part<b>`` and SRAMs ``3b`` to ``3b+2``, which serve its channels. From west to east a band has a west strip, the partition column, the SRAM row and the east strip.
 
@@ -383,4 +383,31 @@ We counted cells at the first synthesis of the full RTL of each level (slow corn
 
 The partition came out at well under half its estimate. A channel slice needs about 370 registers and 900 gates, where the estimate had assumed about three times as much logic, so we correct the planned size rather than the channel count: about 8,000 cells a partition and about 47,000 in all. ``CHANNELS_PER_PART`` stays at 6, since the throughput target needs 24 channels. The top's count and its 15 um2 a cell agree with the plan.
 
-The partition outline follows from the measured area at 60%: 96,191 um2 of placed cells with scan flops and port buffers over 259 rows gives a core 231.4 um wide, and a die of 236.9 x 709.9 um. With partitions this narrow the top's nominal outline of 2,310 x 3,003 um places at 49.9%, under its 55% start. Because the band height follows the die height (H = 1.3 W), the 55% outline needs shorter and slightly wider partitions: with 2,961,300 um2 of macros (12 SRAMs and four partitions), about 354,000 um2 of top cells and taps that grow with the core, the core comes to about 6.13 mm2, the die to about 2,190 x 2,847 um (6.2 mm2, under the 7.0 mm2 limit), and each partition to about 677 um tall and 243 um wide. That outline is not built yet. It is set at RTL freeze together with the partition height.
+The first partition outline followed from the measured area at 60%: 96,191 um2 of placed cells with scan flops and port buffers over 259 rows gave a core 231.4 um wide, and a die of 236.9 x 709.9 um. With partitions this narrow the top's nominal outline of 2,310 x 3,003 um placed at 49.9%, under its 55% start. Because the band height follows the die height (H = 1.3 W), the 55% outline needs shorter and slightly wider partitions.
+
+Outline at RTL freeze
+---------------------
+
+The first placement of the top on the nominal outline held 3,375,437 um2 of instances: 2,961,271 um2 of SRAMs and partitions, 60,138 um2 of taps (1.58% of the core not under a macro) and 354,028 um2 of the top's own cells. The outline follows from these figures.
+
+- The partition keeps its core area in 247 rows (671.84 um): 503 x 259 / 247 = 527.4 sites, so 527 sites (242.42 um). With six sites of margin at each side and a row above and below, the die is 247.94 x 677.28 um.
+- Four partitions and three channels of 38.08 um make a column of 2,823.36 um. With 10 um at the north and south die edges the die is at least 2,843.4 um tall, so with H = 1.3 W at least 2,187.2 um wide.
+- At W = 2,190 um the core is 2,169.9 x 2,823.36 um (6.126 mm2), and the instance area is about 2,960,247 + 354,028 + 0.0158 x 3,166,400 = 3,364,300 um2, that is 54.9%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - area (mm2)
+     - utilization at placement
+   * - ``wcu_part``
+     - 247.94 x 677.28
+     - 0.1679
+     - 61.1% (target 60%)
+   * - ``wcu_top``
+     - 2,190 x 2,847
+     - 6.235
+     - 54.8% (target 55%)
+
+The die area of the top is 6,234,930 um2, under the 7.0 mm2 limit. The measured utilizations are from ``make check-floorplan`` on the flow at the commit that set this outline.

@@ -47,5 +47,35 @@ Each row is one run of a level's flow or sign-off that decided something. Slack 
      - 0
      - 0
      - 400,380 routed
+   * - top-2
+     - 5fbd122
+     - wcu_top
+     - final, sign-off timing
+     - +0.375 (sign-off)
+     - 0
+     - +0.018 (sign-off)
+     - 0
+     - 0
+     - 386,763 routed
+   * - part-2
+     - efa19ea
+     - wcu_part
+     - whole sign-off, OPEN
+     - +1.994
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 99,604 routed
+   * - top-3
+     - efa19ea
+     - wcu_top
+     - whole sign-off, OPEN
+     - +0.705
+     - 0
+     - +0.003
+     - 0 (after the counter guide moved)
+     - 0
+     - 386,621 routed
 
-Records: `part_first_pass.rst`, `top_first_pass.rst`. `signoff.csv` holds the figures of the last recorded partition sign-off, which the sign-off's record check compares.
+Records: `part_first_pass.rst`, `top_first_pass.rst`, `freeze_pass.rst`. `signoff.csv` holds the figures of the last recorded sign-off of each level (top-3 with ``--record``, and part-2's slack), which the sign-off's record check compares.

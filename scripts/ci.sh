@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Every landing: bench, coverage and mutants, the four-state reset check, both levels
 # through routing, early constraint checks, floorplan targets, equivalence, the supply feed
-# points and the routed layout checks.
+# points, the scan shift of every chain and the routed layout checks.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -42,6 +42,8 @@ step "early wcu_top" signoff run signoff/wcu_top.toml -j "$THREADS" --early buil
 step "floorplan targets" make check-floorplan
 step "equivalence" make equiv-part equiv-top
 step "supply feed points" make check-power-sources
+step "scan shift wcu_part" make sim-scan-shift LEVEL=wcu_part
+step "scan shift wcu_top" make sim-scan-shift LEVEL=wcu_top
 step "routed wcu_part" signoff run signoff/wcu_part.toml -j "$THREADS" --only placement,macros,grid,routing,antenna,slack,constrained --out build/signoff/ci_part_routed
 step "routed wcu_top" signoff run signoff/wcu_top.toml -j "$THREADS" --only placement,macros,grid,routing,antenna,slack,constrained --out build/signoff/ci_top_routed
 
