@@ -68,3 +68,8 @@ min = 24.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10.0
+
+# Outline fixed at RTL freeze: 2,190 x 2,847 um (H = 1.3 W), 55% at the top
+[[goal]]
+figure = "die_area_um2"
+max = 6234930.0
