@@ -34,11 +34,6 @@ name = ["*"]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20.0
 
-# The bench reaches the partition through the top, whose SRAMs need a model.
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
-
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
