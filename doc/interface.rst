@@ -356,6 +356,10 @@ Scan
 
 Scan chain ``4b + j`` (``j`` = 0 to 3) runs from ``scan_in[4b+j]`` through partition ``u_part<b>`` to ``scan_out[4b+j]``. Chains 16 to 23 hold the top's own flops. Until the chains are stitched, ``scan_out[23:16]`` and each partition's ``scan_out`` are 0.
 
+While ``scan_mode`` is 1, both ports of every timeset SRAM are deselected, whatever the select and write-enable registers hold. Scan shift and capture therefore neither write nor read the timeset store, and a configuration packet received in scan mode does not reach it. The SRAM outputs are not set by scan, so the timeset registers beside the SRAMs capture unknown values in scan mode.
+
+The timesets are kept through scan when the unit leaves scan mode through reset. ``rst_n`` must be low, with ``scan_en`` at 0, for at least two cycles before ``scan_mode`` falls, and must stay low for at least four cycles after that. If ``scan_mode`` falls first, the select and write-enable registers still hold shifted values, and the next edges can write any word.
+
 Ports of wcu_part
 =================
 
@@ -418,4 +422,8 @@ Each partition holds six channel slices. Its ports keep the top's prefixes and c
      - 4 each
      - the partition's four chains
 
-Every input is sampled by the partition's input registers. If the inputs of one vector stand on the pins in cycle *m* (samples, ``smp_valid``, expect codes, timesets and ``cmp_valid``), its result stands on ``res_fail`` and ``res_valid`` in cycle *m+4*, and its carried part uses the samples and ``smp_valid`` on the pins in cycle *m+1*. ``res_valid`` in cycle *m+4* equals ``cmp_valid`` in cycle *m*. For an enabled channel ``res_fail`` is 0 whenever ``res_valid`` is 0. A disabled channel's ``res_fail`` bits hold a frozen value, which the top masks. ``rst_n`` low at the pins for two cycles clears the partition's valid bits.
+Every input but ``chan_en`` is sampled by the partition's input registers. ``chan_en`` drives the channels' clock gates directly. If the inputs of one vector stand on the pins in cycle *m* (samples, ``smp_valid``, expect codes, timesets and ``cmp_valid``), its result stands on ``res_fail`` and ``res_valid`` in cycle *m+4*, and its carried part uses the samples and ``smp_valid`` on the pins in cycle *m+1*. ``res_valid`` in cycle *m+4* equals ``cmp_valid`` in cycle *m*. For an enabled channel ``res_fail`` is 0 whenever ``res_valid`` is 0. A disabled channel's ``res_fail`` bits hold a frozen value, which the top masks.
+
+A channel's registers load at the rising edge that ends a cycle only when its ``chan_en`` is 1 in that cycle, or while the reset acts. Outside reset its ``res_fail`` bits in cycle *t+1* therefore equal those in cycle *t* when ``chan_en`` is 0 in cycle *t*, and its result for the vector of cycle *m* follows the compare function when ``chan_en`` is 1 in cycles *m* to *m+3*.
+
+If ``rst_n`` is low at the pins in cycles *r* to *s*, two cycles or more, ``res_valid`` and every ``res_fail`` bit are 0 in cycles *r+2* to *s+5*, also those of a channel whose ``chan_en`` is 0, because each clock gate is held open while the reset acts.

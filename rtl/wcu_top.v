@@ -228,147 +228,159 @@ module wcu_top #(
   // TIMESET SRAMS
   // SRAMs 3b to 3b+2 sit east of partition b and serve its channels.
   wcu_timeset_ram u_ram0 (
-    .clk   (clk),
-    .csb0  (ram_csb0[0]),
-    .web0  (ram_web0[0]),
-    .addr0 (ram_addr0[7:0]),
-    .din0  (ram_din0[31:0]),
-    .dout0 (ram_dout0[31:0]),
-    .csb1  (ram_csb1[0]),
-    .addr1 (ram_addr1[7:0]),
-    .dout1 (ram_dout1[31:0])
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .csb0      (ram_csb0[0]),
+    .web0      (ram_web0[0]),
+    .addr0     (ram_addr0[7:0]),
+    .din0      (ram_din0[31:0]),
+    .dout0     (ram_dout0[31:0]),
+    .csb1      (ram_csb1[0]),
+    .addr1     (ram_addr1[7:0]),
+    .dout1     (ram_dout1[31:0])
   );
 
   wcu_timeset_ram u_ram1 (
-    .clk   (clk),
-    .csb0  (ram_csb0[1]),
-    .web0  (ram_web0[1]),
-    .addr0 (ram_addr0[15:8]),
-    .din0  (ram_din0[63:32]),
-    .dout0 (ram_dout0[63:32]),
-    .csb1  (ram_csb1[1]),
-    .addr1 (ram_addr1[15:8]),
-    .dout1 (ram_dout1[63:32])
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .csb0      (ram_csb0[1]),
+    .web0      (ram_web0[1]),
+    .addr0     (ram_addr0[15:8]),
+    .din0      (ram_din0[63:32]),
+    .dout0     (ram_dout0[63:32]),
+    .csb1      (ram_csb1[1]),
+    .addr1     (ram_addr1[15:8]),
+    .dout1     (ram_dout1[63:32])
   );
 
   wcu_timeset_ram u_ram2 (
-    .clk   (clk),
-    .csb0  (ram_csb0[2]),
-    .web0  (ram_web0[2]),
-    .addr0 (ram_addr0[23:16]),
-    .din0  (ram_din0[95:64]),
-    .dout0 (ram_dout0[95:64]),
-    .csb1  (ram_csb1[2]),
-    .addr1 (ram_addr1[23:16]),
-    .dout1 (ram_dout1[95:64])
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .csb0      (ram_csb0[2]),
+    .web0      (ram_web0[2]),
+    .addr0     (ram_addr0[23:16]),
+    .din0      (ram_din0[95:64]),
+    .dout0     (ram_dout0[95:64]),
+    .csb1      (ram_csb1[2]),
+    .addr1     (ram_addr1[23:16]),
+    .dout1     (ram_dout1[95:64])
   );
 
   wcu_timeset_ram u_ram3 (
-    .clk   (clk),
-    .csb0  (ram_csb0[3]),
-    .web0  (ram_web0[3]),
-    .addr0 (ram_addr0[31:24]),
-    .din0  (ram_din0[127:96]),
-    .dout0 (ram_dout0[127:96]),
-    .csb1  (ram_csb1[3]),
-    .addr1 (ram_addr1[31:24]),
-    .dout1 (ram_dout1[127:96])
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .csb0      (ram_csb0[3]),
+    .web0      (ram_web0[3]),
+    .addr0     (ram_addr0[31:24]),
+    .din0      (ram_din0[127:96]),
+    .dout0     (ram_dout0[127:96]),
+    .csb1      (ram_csb1[3]),
+    .addr1     (ram_addr1[31:24]),
+    .dout1     (ram_dout1[127:96])
   );
 
   wcu_timeset_ram u_ram4 (
-    .clk   (clk),
-    .csb0  (ram_csb0[4]),
-    .web0  (ram_web0[4]),
-    .addr0 (ram_addr0[39:32]),
-    .din0  (ram_din0[159:128]),
-    .dout0 (ram_dout0[159:128]),
-    .csb1  (ram_csb1[4]),
-    .addr1 (ram_addr1[39:32]),
-    .dout1 (ram_dout1[159:128])
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .csb0      (ram_csb0[4]),
+    .web0      (ram_web0[4]),
+    .addr0     (ram_addr0[39:32]),
+    .din0      (ram_din0[159:128]),
+    .dout0     (ram_dout0[159:128]),
+    .csb1      (ram_csb1[4]),
+    .addr1     (ram_addr1[39:32]),
+    .dout1     (ram_dout1[159:128])
   );
 
   wcu_timeset_ram u_ram5 (
-    .clk   (clk),
-    .csb0  (ram_csb0[5]),
-    .web0  (ram_web0[5]),
-    .addr0 (ram_addr0[47:40]),
-    .din0  (ram_din0[191:160]),
-    .dout0 (ram_dout0[191:160]),
-    .csb1  (ram_csb1[5]),
-    .addr1 (ram_addr1[47:40]),
-    .dout1 (ram_dout1[191:160])
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .csb0      (ram_csb0[5]),
+    .web0      (ram_web0[5]),
+    .addr0     (ram_addr0[47:40]),
+    .din0      (ram_din0[191:160]),
+    .dout0     (ram_dout0[191:160]),
+    .csb1      (ram_csb1[5]),
+    .addr1     (ram_addr1[47:40]),
+    .dout1     (ram_dout1[191:160])
   );
 
   wcu_timeset_ram u_ram6 (
-    .clk   (clk),
-    .csb0  (ram_csb0[6]),
-    .web0  (ram_web0[6]),
-    .addr0 (ram_addr0[55:48]),
-    .din0  (ram_din0[223:192]),
-    .dout0 (ram_dout0[223:192]),
-    .csb1  (ram_csb1[6]),
-    .addr1 (ram_addr1[55:48]),
-    .dout1 (ram_dout1[223:192])
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .csb0      (ram_csb0[6]),
+    .web0      (ram_web0[6]),
+    .addr0     (ram_addr0[55:48]),
+    .din0      (ram_din0[223:192]),
+    .dout0     (ram_dout0[223:192]),
+    .csb1      (ram_csb1[6]),
+    .addr1     (ram_addr1[55:48]),
+    .dout1     (ram_dout1[223:192])
   );
 
   wcu_timeset_ram u_ram7 (
-    .clk   (clk),
-    .csb0  (ram_csb0[7]),
-    .web0  (ram_web0[7]),
-    .addr0 (ram_addr0[63:56]),
-    .din0  (ram_din0[255:224]),
-    .dout0 (ram_dout0[255:224]),
-    .csb1  (ram_csb1[7]),
-    .addr1 (ram_addr1[63:56]),
-    .dout1 (ram_dout1[255:224])
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .csb0      (ram_csb0[7]),
+    .web0      (ram_web0[7]),
+    .addr0     (ram_addr0[63:56]),
+    .din0      (ram_din0[255:224]),
+    .dout0     (ram_dout0[255:224]),
+    .csb1      (ram_csb1[7]),
+    .addr1     (ram_addr1[63:56]),
+    .dout1     (ram_dout1[255:224])
   );
 
   wcu_timeset_ram u_ram8 (
-    .clk   (clk),
-    .csb0  (ram_csb0[8]),
-    .web0  (ram_web0[8]),
-    .addr0 (ram_addr0[71:64]),
-    .din0  (ram_din0[287:256]),
-    .dout0 (ram_dout0[287:256]),
-    .csb1  (ram_csb1[8]),
-    .addr1 (ram_addr1[71:64]),
-    .dout1 (ram_dout1[287:256])
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .csb0      (ram_csb0[8]),
+    .web0      (ram_web0[8]),
+    .addr0     (ram_addr0[71:64]),
+    .din0      (ram_din0[287:256]),
+    .dout0     (ram_dout0[287:256]),
+    .csb1      (ram_csb1[8]),
+    .addr1     (ram_addr1[71:64]),
+    .dout1     (ram_dout1[287:256])
   );
 
   wcu_timeset_ram u_ram9 (
-    .clk   (clk),
-    .csb0  (ram_csb0[9]),
-    .web0  (ram_web0[9]),
-    .addr0 (ram_addr0[79:72]),
-    .din0  (ram_din0[319:288]),
-    .dout0 (ram_dout0[319:288]),
-    .csb1  (ram_csb1[9]),
-    .addr1 (ram_addr1[79:72]),
-    .dout1 (ram_dout1[319:288])
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .csb0      (ram_csb0[9]),
+    .web0      (ram_web0[9]),
+    .addr0     (ram_addr0[79:72]),
+    .din0      (ram_din0[319:288]),
+    .dout0     (ram_dout0[319:288]),
+    .csb1      (ram_csb1[9]),
+    .addr1     (ram_addr1[79:72]),
+    .dout1     (ram_dout1[319:288])
   );
 
   wcu_timeset_ram u_ram10 (
-    .clk   (clk),
-    .csb0  (ram_csb0[10]),
-    .web0  (ram_web0[10]),
-    .addr0 (ram_addr0[87:80]),
-    .din0  (ram_din0[351:320]),
-    .dout0 (ram_dout0[351:320]),
-    .csb1  (ram_csb1[10]),
-    .addr1 (ram_addr1[87:80]),
-    .dout1 (ram_dout1[351:320])
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .csb0      (ram_csb0[10]),
+    .web0      (ram_web0[10]),
+    .addr0     (ram_addr0[87:80]),
+    .din0      (ram_din0[351:320]),
+    .dout0     (ram_dout0[351:320]),
+    .csb1      (ram_csb1[10]),
+    .addr1     (ram_addr1[87:80]),
+    .dout1     (ram_dout1[351:320])
   );
 
   wcu_timeset_ram u_ram11 (
-    .clk   (clk),
-    .csb0  (ram_csb0[11]),
-    .web0  (ram_web0[11]),
-    .addr0 (ram_addr0[95:88]),
-    .din0  (ram_din0[383:352]),
-    .dout0 (ram_dout0[383:352]),
-    .csb1  (ram_csb1[11]),
-    .addr1 (ram_addr1[95:88]),
-    .dout1 (ram_dout1[383:352])
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .csb0      (ram_csb0[11]),
+    .web0      (ram_web0[11]),
+    .addr0     (ram_addr0[95:88]),
+    .din0      (ram_din0[383:352]),
+    .dout0     (ram_dout0[383:352]),
+    .csb1      (ram_csb1[11]),
+    .addr1     (ram_addr1[95:88]),
+    .dout1     (ram_dout1[383:352])
   );
 
   // FAIL COUNTERS AND RESULT REGISTER

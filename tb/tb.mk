@@ -111,3 +111,52 @@ sim-xcheck:
 	  > $$log 2>&1; status=$$?; \
 	if [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $$log; then grep '^XCHECK PASS' $$log; \
 	else grep '^XCHECK FAIL' $$log || echo "XCHECK FAIL: the simulator stopped ($$log)"; exit 1; fi
+
+# PARTITION BENCH
+# The partition alone at its ports, every run of its design description.
+PART_TB_BUILD ?= build/tb_part
+PART_TB_TOP = wcu_part_tb
+PART_TB_FILES = tb/models/sky130_fd_sc_hd__sdlclkp_2.v rtl/wcu_clock_gate.v $(sort $(wildcard rtl/wcu_part*.v)) \
+  model/wcu_part_model.sv tb/wcu_part_tb.sv
+PART_TB_RUNS ?= reset-1 windows-1 enables-1 random-1 random-2 random-3 workload-1
+PART_TB_VERILATOR = $(PART_TB_BUILD)/verilator/V$(PART_TB_TOP)
+
+.PHONY: sim-part
+
+$(PART_TB_VERILATOR): $(PART_TB_FILES) tb/tb.mk
+	@mkdir -p $(PART_TB_BUILD)/verilator
+	verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps --top-module $(PART_TB_TOP) -Mdir $(PART_TB_BUILD)/verilator \
+	  $(PART_TB_FILES) > $(PART_TB_BUILD)/verilator.log 2>&1 || { tail -40 $(PART_TB_BUILD)/verilator.log; exit 1; }
+
+sim-part: $(PART_TB_VERILATOR)
+	@failed=""; \
+	for run in $(PART_TB_RUNS); do \
+	  test=$${run%-*}; seed=$${run##*-}; log=$(PART_TB_BUILD)/verilator-$$run.log; \
+	  $(PART_TB_VERILATOR) +test=$$test +seed=$$seed +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  if [ "$$(grep -v '^FIGURE ' $$log | grep -v '^- ' | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "pass $$run"; else echo "FAIL $$run ($$log)"; failed="$$failed $$run"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# SCAN TIMESET
+# Timesets loaded before scan loads and captures on the top's final netlist must read back
+# unchanged after reset.
+SCAN_TIMESET_NETLIST ?= build/wcu_top/6_final.v
+SCAN_TIMESET_SEED ?= 1
+SCAN_TIMESET_ARGS ?=
+SCAN_TIMESET_FILES = $(SCAN_TIMESET_NETLIST) $(SCAN_PART_NETLIST) tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
+
+.PHONY: sim-scan-timeset
+
+sim-scan-timeset:
+	@mkdir -p $(SCAN_BUILD); log=$(SCAN_BUILD)/scan-timeset.log; \
+	for file in $(SCAN_TIMESET_FILES) $(SCAN_MODELS); do \
+	  if [ ! -f $$file ]; then echo "SCAN TIMESET FAIL: $$file not found"; exit 1; fi; \
+	done; \
+	$(SIMULATOR) $(SIMULATOR_FLAGS) $(SIMULATOR_NETLIST_FLAGS) $(SCAN_DEFINES) $(SIMULATOR_TOP) scan_timeset_tb \
+	  $(SCAN_MODELS) $(SCAN_TIMESET_FILES) tb/scan_timeset_tb.sv +seed=$(SCAN_TIMESET_SEED) $(SCAN_TIMESET_ARGS) \
+	  > $$log 2>&1; status=$$?; \
+	grep -E '^(read|scan:|FAIL)' $$log | head -40; \
+	if [ $$status -eq 0 ] && grep -q '^SCAN TIMESET PASS' $$log; then grep '^SCAN TIMESET PASS' $$log; \
+	else grep '^SCAN TIMESET FAIL' $$log || echo "SCAN TIMESET FAIL: the simulator stopped ($$log)"; exit 1; fi
