@@ -42,7 +42,15 @@ if {$sdc_mode eq "shift"} {
 }
 
 # PORT ELECTRICS
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# The timing views leave the driver out (SDC_PORT_DRIVERS=0), because a driver on the
+# clock port would be counted into every arc of the view.
+set port_drivers 1
+if {[info exists ::env(SDC_PORT_DRIVERS)]} {
+  set port_drivers $::env(SDC_PORT_DRIVERS)
+}
+if {$port_drivers} {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_inputs]
 set_load 0.020 [all_outputs]
 

@@ -23,13 +23,6 @@ if {$mode ne ""} {
     # TIMING VIEW OF ONE CORNER
     # Each corner is written in a session of its own, because with several corners loaded every
     # view would take the slow clock-to-output.
-    # The views leave out the input drivers, as the partition's do, because a driver on clk can
-    # be counted into every arc. The top's constraints always set them, so with
-    # SDC_PORT_DRIVERS=0 the command does nothing while they are read.
-    if {![flow_setting SDC_PORT_DRIVERS 1]} {
-        rename set_driving_cell {}
-        proc set_driving_cell {args} {}
-    }
     set corner [flow_setting ABSTRACT_CORNER]
     set ::sdc_mode func
     flow_start abstract_$corner [flow_path 6_final.odb] [list $corner]
