@@ -27,6 +27,112 @@ proc matches {patterns name} {
     return 0
 }
 
+# PLACES
+# Where the hold cells of a level with blocks sit: each chain of hold cells is followed
+# to the pin that it delays, and back to the pin that drives it.
+proc is_hold {inst} {
+    expr {[matches $::env(HOLD_NAMES) [$inst getName]] || [matches $::env(HOLD_CELLS) [[$inst getMaster] getName]]}
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc driver_of {net} {
+    foreach bterm [$net getBTerms] {
+        return "port"
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            set inputs 0
+            foreach pin [$inst getITerms] {
+                if {[$pin isInputSignal]} {
+                    incr inputs
+                }
+            }
+            if {[is_hold $inst] || $inputs == 1} {
+                return [driver_of [input_net $inst]]
+            }
+            if {[[$inst getMaster] isBlock]} {
+                return "[[$inst getMaster] getName] output"
+            }
+            return "logic"
+        }
+    }
+    return "undriven"
+}
+
+proc group_of {name} {
+    regsub -all {\\?\[[0-9]+\\?\]} $name {[*]} name
+    regsub {\.[^.]*$} $name {} name
+    return $name
+}
+
+proc end_of {inst} {
+    set net [output_net $inst]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        if {[is_hold [$load getInst]]} {
+            return [end_of [$load getInst]]
+        }
+        return $load
+    }
+    return {}
+}
+
+proc report_places {block} {
+    set places [dict create]
+    set kinds [dict create]
+    foreach inst [$block getInsts] {
+        if {![is_hold $inst]} continue
+        set load [end_of $inst]
+        if {$load eq ""} {
+            set kind "no load"
+            set group -
+        } else {
+            set end [$load getInst]
+            set pin [[$load getMTerm] getName]
+            if {[[$end getMaster] isBlock]} {
+                set kind "[[$end getMaster] getName] input"
+                set group [group_of [$end getName]]/[group_of $pin.x]
+            } elseif {$pin eq "SCD"} {
+                set kind "scan chain"
+                set group [group_of [$end getName]]
+            } else {
+                set kind "[driver_of [input_net $inst]] to register"
+                set group [group_of [$end getName]]
+            }
+        }
+        dict incr places [list $kind $group]
+        dict incr kinds $kind
+    }
+    dict for {kind count} $kinds {
+        puts [format "note hold_buffers %s: %d hold cells in front of %s" [$block getName] $count $kind]
+    }
+    foreach entry [lsort -integer -decreasing -index 1 [lmap {place count} $places { list $place $count }]] {
+        lassign $entry place count
+        puts [format "note hold_buffers %s: %5d  %-34s %s" [$block getName] $count [lindex $place 0] [lindex $place 1]]
+    }
+}
+
 # COUNT EACH LEVEL
 # Fill and taps carry no logic and stay out of the total. A cell counts as a hold cell by
 # the repair's name or by a delay master; a port buffer that repair turned into a delay
@@ -67,6 +173,9 @@ foreach file $::env(HOLD_DBS) {
     }
     if {$total <= 0} {
         stop "$file holds no standard cells"
+    }
+    if {[dict size $children]} {
+        report_places $block
     }
     dict set levels $level [dict create total $total named $named named_area $named_area \
                                 delay $delay delay_area $delay_area children $children]

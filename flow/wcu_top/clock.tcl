@@ -201,6 +201,36 @@ proc plan_is_gate {inst} {
     return 0
 }
 
+# GATE PLACES
+# The placer leaves a clock gate near the tap of its group, up to 600 um from the
+# registers that it drives, and each gated tree then grows its own trunk, which spread
+# the gated registers by 0.4 ns at the slow corner. Each gate goes to the middle of its
+# registers, so that the gated trees stay short and alike and the tree above the gates
+# takes up the distances.
+proc plan_place_gates {clock_net} {
+    set moved 0
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || ![plan_is_gate $inst]} continue
+        set loads {}
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            foreach load [[$output getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend loads $load
+                }
+            }
+        }
+        if {![llength $loads]} continue
+        lassign [plan_clear {*}[plan_centre $loads]] x y
+        $inst setLocation [top_dbu $x] [top_dbu $y]
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    return $moved
+}
+
 # GROUPS
 # A sink's group is its side of the partition column, its band, its zone and its class.
 proc plan_band {y} {
@@ -231,6 +261,7 @@ proc plan_zone {x y} {
 proc plan_group {clock_net parts classes} {
     set part_names [lmap part $parts { $part getName }]
     set gated {}
+    set west_gates [dict create]
     foreach iterm [$clock_net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
@@ -251,7 +282,13 @@ proc plan_group {clock_net parts classes} {
             set band [plan_band $y]
             set zone [plan_zone $x $y]
         } elseif {[plan_is_gate $inst]} {
+            # The west strip's gates each drive a channel's 198 alignment registers over
+            # most of the band, so each is a group of its own with its own pads.
             set class gate
+            if {$side eq "west"} {
+                dict incr west_gates $band
+                set zone [dict get $west_gates $band]
+            }
             set measure {}
             foreach output [$inst getITerms] {
                 if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue

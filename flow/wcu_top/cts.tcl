@@ -90,6 +90,8 @@ plan_note [format "roots at y %.1f, west spine at x %.1f, east spine at x %.1f" 
                $plan_root_y $plan_west_x $plan_spine_x]
 
 # SPINES AND TAPS
+plan_note "[plan_place_gates $clock_net] clock gates moved to the middle of their registers"
+detailed_placement
 set classes [plan_register_classes $parts $clock_port]
 set gated [plan_group $clock_net $parts $classes]
 set tap_nets [plan_build $clock_net $parts]

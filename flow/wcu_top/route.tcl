@@ -123,8 +123,10 @@ proc unroute_changed {before} {
     return [dict size $changed]
 }
 
-# The sign-off's own extraction put the fast corner's hold of the alignment registers up
-# to 0.025 ns below the flow's.
+# The sign-off's own extraction put the fast corner's hold up to 0.034 ns below the
+# flow's while the gated alignment trees had long trunks, whose clock wires it measures
+# slower. With the gates beside their registers the two differ by 0.002 ns on the same
+# database, and this margin leaves the sign-off 0.03 ns.
 set hold_margin 0.035
 set hold_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd3_1}
 for {set round 1} {$round <= 3} {incr round} {
