@@ -41,7 +41,9 @@ CHECKS_FLAT_RUNS := $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_COR
 	$(call flat_env,$(mode),$(corner)) $(PNR) $(CHECKS)/flat_timing.tcl) || failed=1;))
 
 # CLOCK TREE
-CHECKS_CLOCK_RUNS := $(foreach corner,$(CHECKS_CORNERS),\
+# The clock limits hold at every corner, typical included.
+CHECKS_CLOCK_CORNERS := slow typ fast
+CHECKS_CLOCK_RUNS := $(foreach corner,$(CHECKS_CLOCK_CORNERS),\
 	$(call check_run,$(CHECKS_BUILD)/clock_$(corner).log,\
 	$(call flat_env,func,$(corner)) $(PNR) $(CHECKS)/clock_tree.tcl) || failed=1;)
 
@@ -132,3 +134,95 @@ check-case-power-sources: $(CHECKS_TOP)/6_final.def $(CHECKS_CASES)/power_source
 .NOTPARALLEL: check-targets-cases
 check-targets-cases: check-case-flat-hold check-case-flat-missing check-case-clock-spread \
 	check-case-hold-excess check-case-ir check-case-power-sources
+
+# HAND-OFF READ-BACK
+# Every view of the hand-off folder is read back as chip integration reads it: the LEFs and
+# netlists by the router, the Liberty and SDC by the timer, the netlists, SPEF and SDC in
+# flat timing, and the manifest and GDS by KLayout. The folder is only read, so HANDOFF_DIR
+# may name a copy elsewhere, and nothing here builds it.
+HANDOFF_READBACK := $(CHECKS)/handoff_readback.tcl
+HANDOFF_CHECK_BUILD := $(CHECKS_BUILD)/handoff
+HANDOFF_NAMES := $(notdir $(HANDOFF_FILES))
+readback_env = env READBACK_DIR=$(1) READBACK_REPORTS=$(2) READBACK_TOP=wcu_top READBACK_PART=wcu_part \
+	READBACK_PARTITIONS=4 READBACK_SRAM=$(SRAM) READBACK_SRAMS=12 READBACK_CLOCK=clk \
+	READBACK_TIE_CELL=$(KIT_TIE_CELL) READBACK_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(SRAM_LEF)"
+readback_corner = READBACK_CORNER=$(KIT_CORNER_$(1)) READBACK_LIBS="$(KIT_LIB_$(1)) $(SRAM_LIB)"
+
+# $(call readback,FOLDER,LOGS,STEP,LOG,SETTINGS)
+readback = $(call check_run,$(2)/$(4).log,$(call readback_env,$(1),$(2)) READBACK_STEP=$(3) $(5) \
+	$(PNR) $(HANDOFF_READBACK)) || failed=1;
+
+# Flat timing takes the project's settings with the hand-off's files in place of the build's.
+handoff_flat_env = $(call flat_env,$(1),$(2)) FLAT_TOP_NETLIST=$(3)/wcu_top.v FLAT_PART_NETLIST=$(3)/wcu_part.v \
+	FLAT_TOP_SPEF=$(3)/wcu_top_$(KIT_CORNER_$(2)).spef FLAT_PART_SPEF=$(3)/wcu_part_$(KIT_CORNER_$(2)).spef \
+	FLAT_SDC=$(3)/wcu_top_$(1).sdc FLAT_REPORTS=$(4)/flat
+
+handoff_files_command = $(CHECKS_PYTHON) $(CHECKS)/handoff_files.py --folder $(1) --layers $(KIT_LAYERS) \
+	--views $(HANDOFF_NAMES) --level wcu_top --level wcu_part \
+	--macro wcu_top:wcu_part:4:wcu_part.lef:wcu_part.gds --macro wcu_top:$(SRAM):12:$(SRAM_LEF):$(SRAM_GDS)
+
+# $(call handoff_runs,FOLDER,LOGS): a level's SDC is read for each mode that the hand-off
+# has one of, at every corner.
+handoff_runs = \
+	$(call readback,$(1),$(2),views,views) \
+	$(call readback,$(1),$(2),power,power) \
+	$(foreach corner,$(TOP_CORNERS),$(call readback,$(1),$(2),model,model_$(corner),$(call readback_corner,$(corner)))) \
+	$(foreach level,wcu_top wcu_part,$(foreach mode,$(CHECKS_MODES),$(foreach corner,$(TOP_CORNERS),\
+	  $(if $(filter $(level)_$(mode).sdc,$(HANDOFF_NAMES)),$(call readback,$(1),$(2),constraints,sdc_$(level)_$(mode)_$(corner),\
+	    READBACK_LEVEL=$(level) READBACK_MODE=$(mode) $(call readback_corner,$(corner))))))) \
+	$(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),\
+	  $(call readback,$(1),$(2),flat,flat_$(mode)_$(corner),$(call handoff_flat_env,$(mode),$(corner),$(1),$(2))))) \
+	$(call readback,$(1),$(2),parasitics,parasitics_typ,$(call handoff_flat_env,func,typ,$(1),$(2))) \
+	$(call check_run,$(2)/files.log,$(call handoff_files_command,$(1))) || failed=1;
+
+.PHONY: check-handoff
+check-handoff: $(SRAM_LEF) $(SRAM_LIB)
+	@failed=0; $(call handoff_runs,$(abspath $(HANDOFF_DIR)),$(HANDOFF_CHECK_BUILD)) exit $$failed
+
+# A copy of the hand-off folder in which the top's LEF renames a pin and the func SDC
+# names a port that the top does not have. The read-back of the LEF, the SDC, the GDS and
+# the manifest must each fail.
+HANDOFF_CASE := $(CHECKS_BUILD)/cases/handoff_broken
+HANDOFF_CASE_INPUTS := $(CHECKS_CASES)/handoff_renamed_pin.sed $(CHECKS_CASES)/handoff_unknown_port.sdc
+
+.PHONY: check-case-handoff
+check-case-handoff: $(SRAM_LEF) $(SRAM_LIB) $(HANDOFF_CASE_INPUTS)
+	@rm -rf $(HANDOFF_CASE) && mkdir -p $(HANDOFF_CASE)
+	@for file in $(abspath $(HANDOFF_DIR))/*; do ln -s $$file $(HANDOFF_CASE)/; done
+	@rm $(HANDOFF_CASE)/wcu_top.lef $(HANDOFF_CASE)/wcu_top_func.sdc
+	sed -f $(CHECKS_CASES)/handoff_renamed_pin.sed $(HANDOFF_DIR)/wcu_top.lef > $(HANDOFF_CASE)/wcu_top.lef
+	cat $(HANDOFF_DIR)/wcu_top_func.sdc $(CHECKS_CASES)/handoff_unknown_port.sdc > $(HANDOFF_CASE)/wcu_top_func.sdc
+	@test $$(grep -c '^  PIN rst_l$$' $(HANDOFF_CASE)/wcu_top.lef) -eq 1 || { echo "case handoff: the pin was not renamed"; exit 1; }
+	@failed=0; \
+	$(call check_case,handoff_views,$(call readback_env,$(HANDOFF_CASE),$(CHECKS_BUILD)/cases/handoff) \
+	  READBACK_STEP=views $(PNR) $(HANDOFF_READBACK),handoff views wcu_top pins) || failed=1; \
+	$(call check_case,handoff_sdc,$(call readback_env,$(HANDOFF_CASE),$(CHECKS_BUILD)/cases/handoff) \
+	  READBACK_STEP=constraints READBACK_MODE=func $(call readback_corner,slow) $(PNR) $(HANDOFF_READBACK),handoff sdc wcu_top func $(KIT_CORNER_slow) objects) || failed=1; \
+	$(call check_case,handoff_gds,$(call handoff_files_command,$(HANDOFF_CASE)),handoff gds wcu_top pins) || failed=1; \
+	$(call check_case,handoff_manifest,$(call handoff_files_command,$(HANDOFF_CASE)),handoff files manifest) || failed=1; \
+	exit $$failed
+
+check-targets-cases: check-case-handoff
+
+# TABLES OF THE INTEGRATION NOTES
+# Pins, supply and clock figures of the integration notes, from the hand-off views and from
+# sign-off's IR reports of the same layouts. Each table names the commit in the MANIFEST.
+HANDOFF_TABLES_BUILD := $(CHECKS_BUILD)/handoff_tables
+HANDOFF_IR_REPORTS   ?= $(BUILD)/signoff/wcu_part/report.json $(BUILD)/signoff/wcu_top/report.json
+
+# The clock check fails on a missed limit but still prints its figures, which the
+# generator requires.
+.PHONY: handoff-tables
+handoff-tables: $(SRAM_LEF) $(SRAM_LIB)
+	@mkdir -p $(HANDOFF_TABLES_BUILD)
+	@$(foreach corner,$(TOP_CORNERS),\
+	  $(call handoff_flat_env,func,$(corner),$(abspath $(HANDOFF_DIR)),$(HANDOFF_TABLES_BUILD)) \
+	  $(PNR) $(CHECKS)/clock_tree.tcl > $(HANDOFF_TABLES_BUILD)/clock_$(corner).log 2>&1; \
+	  $(call readback_env,$(abspath $(HANDOFF_DIR)),$(HANDOFF_TABLES_BUILD)) READBACK_STEP=integration \
+	  $(call handoff_flat_env,func,$(corner),$(abspath $(HANDOFF_DIR)),$(HANDOFF_TABLES_BUILD)) \
+	  $(PNR) $(HANDOFF_READBACK) > $(HANDOFF_TABLES_BUILD)/integration_$(corner).log 2>&1;)
+	$(CHECKS_PYTHON) $(ROOT)/scripts/integration_tables.py --handoff $(HANDOFF_DIR) \
+	  --power $(ROOT)/$(POWER_SOURCES_FILE) --ir $(HANDOFF_IR_REPORTS) \
+	  --clock-logs $(foreach corner,$(TOP_CORNERS),$(HANDOFF_TABLES_BUILD)/clock_$(corner).log) \
+	  --figure-logs $(foreach corner,$(TOP_CORNERS),$(HANDOFF_TABLES_BUILD)/integration_$(corner).log) \
+	  --out $(ROOT)/doc/tables

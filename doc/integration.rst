@@ -4,45 +4,12 @@ Falster-WCU integration notes
 
 Falster-WCU is the window and edge strobe compare unit of the 24-channel tester pin ASIC. It sits between the comparators and sampler in the west and the sequencer's fail capture in the east, and runs on one 110 MHz clock on sky130hd. The block handed to chip integration is ``wcu_top``, which holds four hardened ``wcu_part`` partitions and 12 timeset SRAMs. Its outline, fixed at RTL freeze, is 2,190 x 2,847 um (6.235 mm2). What the block does at its ports is given in the Falster-WCU interface specification, and its floorplan, clocking and budgets in the Falster-WCU plan.
 
-These notes were started before the first synthesis. Items that are not built or measured yet are marked *open*.
-
-Views
-=====
-
-We deliver the views of both levels. The top is used on its own for placement and routing, and the partition's views are needed for flat timing across both levels.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 44 38
-
-   * - view
-     - contents
-     - status
-   * - GDS
-     - ``wcu_top`` with the partitions and SRAMs merged, and ``wcu_part`` alone
-     - built (see "Hand-off views")
-   * - LEF
-     - abstract of each level (size, pins, obstructions)
-     - built (see "Hand-off views")
-   * - Liberty
-     - timing model of each level at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-     - built (see "Hand-off views")
-   * - netlist
-     - routed Verilog netlist of each level
-     - built (see "Hand-off views")
-   * - SPEF
-     - extracted parasitics of each level at each corner, with the partition's SPEF read once for each instance
-     - built (see "Hand-off views")
-   * - SDC
-     - constraints of each level for the modes ``func`` (9.090 ns) and ``shift`` (40.0 ns)
-     - built for the top (see "Hand-off views"). The partition's own constraints are not handed off, since flat timing reads the top's
-
-The SRAM views (``sky130_sram_1kbyte_1rw1r_32x256_8``) are the kit's own and are not repeated in the hand-off. The kit gives the SRAM a typical Liberty only, so timing through the SRAMs is an estimate at the slow and fast corners.
+The figures below were measured on the hand-off views of the routed layout at commit 160c447. The tables under ``doc/tables/`` are written by ``make handoff-tables`` from the views in ``HANDOFF_DIR`` (``build/handoff/`` by default), and each names the commit that the views' ``MANIFEST`` gives. Running it again after ``make handoff`` brings them up to date. Figures in the text name the run they come from.
 
 Hand-off views
 ==============
 
-``make handoff``, which the default ``make`` also runs, collects the views in ``build/handoff/``. In the file names, *corner* is one of ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``.
+``make handoff``, which the default ``make`` also runs, collects the views of both levels in ``build/handoff/``. The top is placed and routed in the chip on its own. The partition's views are needed for flat timing across both levels and for timing the top with the partitions as cells. In the file names, *corner* is one of ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``, and *mode* one of ``func`` (9.090 ns) and ``shift`` (40.0 ns).
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +20,7 @@ Hand-off views
    * - ``wcu_top.gds``
      - layout of the top with the partitions and SRAMs merged in, for chip assembly, DRC and LVS
    * - ``wcu_top.lef``
-     - abstract for chip placement and routing, with the signal pins on met3 (west and east) and met2 (south), and ``VPWR`` and ``VGND`` on met5 at both ends of every strap
+     - abstract for chip placement and routing (size, pins, obstructions)
    * - ``wcu_top_``\ *corner*\ ``.lib``
      - timing model of the top at each corner
    * - ``wcu_top.v``
@@ -62,84 +29,80 @@ Hand-off views
      - the same netlist with the supply pins of every cell and macro connected, for LVS and power analysis
    * - ``wcu_top_``\ *corner*\ ``.spef``
      - parasitics of the top
-   * - ``wcu_top_func.sdc``, ``wcu_top_shift.sdc``
-     - constraints of the modes ``func`` and ``shift``
+   * - ``wcu_top_``\ *mode*\ ``.sdc``
+     - constraints of the top in each mode
    * - ``wcu_part.v``, ``wcu_part_``\ *corner*\ ``.spef``
      - netlist and parasitics of the partition, for flat timing
    * - ``wcu_part.lef``, ``wcu_part_``\ *corner*\ ``.lib``
      - abstract and timing model of the partition, for timing the top's netlist with the partitions as cells
+   * - ``wcu_part_``\ *mode*\ ``.sdc``
+     - constraints of the partition alone in each mode
    * - ``wcu_part.gds``
      - layout of the partition alone, which ``wcu_top.gds`` already contains
    * - ``MANIFEST``
      - commit of the sources, any source files changed since, and the size and SHA-256 of every other file
 
-The abstract blocks every layer up to met5 over the whole outline, so chip wiring must not cross the block. The parasitics were extracted with the kit's maximum, nominal and minimum RC rules for the slow, typical and fast corner. For flat timing, each partition instance (``u_part0`` to ``u_part3``) reads the same partition SPEF, for example with ``read_spef -path u_part0``.
+The SRAM views (``sky130_sram_1kbyte_1rw1r_32x256_8``) are the kit's own and are not repeated in the hand-off. The kit gives the SRAM a typical Liberty only (see "Estimates").
 
-Each timing model was written with its own corner alone and without input drivers. The test pins were left free, so every model holds the arcs of both modes, and the chip's constraints must hold ``scan_en`` and ``scan_mode`` as the mode needs.
+Notes on the views:
 
-The constraints are written out flat for each mode. We do not ship the source file ``constraints/wcu_top.sdc``, because it selects its mode from a variable and takes the reference register from a helper script of our sign-off setup. The written files hold plain SDC commands, without variables or sourced scripts. Their port budgets count from the clock pin of one top register (``-reference_pin``), the one nearest the mean clock arrival at the slow and fast corners. The input drivers and output loads are those that the budgets assume.
+- The abstract blocks every layer up to met5 over the whole outline, so chip wiring must not cross the block.
+- The parasitics were extracted with the kit's maximum, nominal and minimum RC rules for the slow, typical and fast corner. For flat timing, each partition instance (``u_part0`` to ``u_part3``) reads the same partition SPEF, for example with ``read_spef -path u_part0``.
+- Each timing model was written with its own corner alone and without input drivers. The test pins were left free, so every model holds the arcs of both modes, and the chip's constraints must hold ``scan_en`` and ``scan_mode`` as the mode needs.
+- The ``area`` of each timing model is the sum of its cells and macros (3,073,588 um2 for the top and 99,604 um2 for the partition at commit 160c447), not its outline. The size must be taken from the LEF.
+- The constraints are written out flat for each mode. We do not ship the source files in ``constraints/``, because they select their mode from a variable and take the reference register from a helper script of our sign-off setup. The written files hold plain SDC commands, without variables or sourced scripts. The input drivers and output loads are those that the budgets assume.
+- The kit's SRAM Liberty limits the address and mask pins to a 0.04 ns transition, which no kit cell can drive. Our timing drops that limit and holds these pins to the 0.75 ns of the constraints, so a tool that reads the kit's view unchanged will report them.
+- The GDS merge keeps the partition's own copies of the kit cells and vias, and gives those whose names clash with the top's a suffix (``sky130_fd_sc_hd__inv_1$1``, ``VIA_L1M1_PR$1``). ``wcu_top.gds`` holds 91 such cells at commit 160c447. A flow that matches cells by name, for example to take kit cells as black boxes in LVS, must accept the suffix.
 
-The kit's SRAM Liberty limits the address and mask pins to a 0.04 ns transition, which no kit cell can drive. Our timing drops that limit and holds these pins to the 0.75 ns of the constraints, so a tool that reads the kit's view unchanged will report them.
+Reading the views back
+======================
+
+``make check-handoff`` reads every view of ``HANDOFF_DIR`` as chip integration would, and fails on any problem. It only reads the folder, so ``make check-handoff HANDOFF_DIR=<folder>`` checks a copy elsewhere without building anything. It checks that:
+
+- the router reads the kit's LEFs, the SRAM LEF and both abstracts, links ``wcu_part.v`` and ``wcu_top.v`` with 4 partitions and 12 SRAMs, and finds the pins of each abstract equal to the ports of its netlist by name and direction, every pin with a shape and every signal pin on the outline;
+- ``wcu_top_pg.v`` links against the abstracts with the supply ports of the LEF, and every power and ground pin of every cell and macro is on ``VPWR`` or ``VGND``;
+- each corner's timing models carry the corner's temperature and voltage and the pins of their LEF, and the top's model, linked as a cell, times every data pin from ``clk``;
+- each mode's SDC of each level, read against its netlist and parasitics at every corner, names no object that is missing, and defines ``clk`` as one propagated clock. The top is read with the partitions as Liberty cells;
+- flat timing on the handed-off netlists, SPEF and SDC (the project's flat timing check with its inputs taken from the hand-off) meets setup and hold at ss and ff in both modes, and the typical SPEF annotates every driver but the tie cell outputs;
+- every file matches its ``MANIFEST`` entry, and each GDS has its own top cell, the outline of its LEF, a label on every LEF pin, and the partitions and SRAMs of the LEF sizes, equal to their own layouts.
+
+On the hand-off views of the routed layout at commit 160c447 every check passed but those of the partition constraints, which that hand-off did not yet contain. Flat timing of the handed-off files gave setup +0.403 ns (ss, func) and hold +0.240 ns (ss) and +0.034 ns (ff). The top's netlist timed with the partitions' Liberty models and the top's SPEF gave the same worst slacks. ``make check-case-handoff`` runs the checks on a copy of the folder with one LEF pin renamed and one SDC line on a missing port, and passes only when each of them fails.
 
 Clock
 =====
 
 - ``clk`` enters at the middle of the west edge. It is the only clock, at 9.090 ns in functional mode and 40.0 ns in scan shift.
 - The clock insertion delay is at most 6.0 ns to every sink, and the skew at most 0.8 ns, at every corner.
-- All port budgets count from the mean clock arrival at the top's port registers at that corner, not from the ``clk`` pin. The sampler's and the sequencer's clocks must be balanced to this arrival.
+- The port budgets count from the mean clock arrival at the top's port registers at that corner, not from the ``clk`` pin. The handed-off SDCs carry that point as the clock pin of one top register (``-reference_pin``), the one nearest the mean clock arrival at the slow and fast corners when the SDCs were written. The sampler's and sequencer's clocks must be balanced to the arrival at this register.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
+.. include:: tables/top_timing.rst
 
-   * - corner
-     - mean clock arrival at the port registers
-   * - ss_100C_1v60
-     - 4.174 ns over 1,734 port registers (``make check-clock-tree`` on the routed top at RTL freeze)
-   * - tt_025C_1v80
-     - not measured yet
-   * - ff_n40C_1v95
-     - 1.523 ns over the same registers
+The port registers are the top's registers that take a data input or drive a data output, scan ports left out. The arrivals come from the project's clock tree check (``checks/clock_tree.tcl``) on the handed-off netlists and parasitics. On the routed layout at commit 160c447 the spread of all sinks at ss is 0.808 ns, 8 ps over the limit. It runs from ``u_ram6.u_sram/clk0`` to a band 0 alignment register and is listed as open in ``signoff/pending``.
 
 The budgets themselves are listed in the Falster-WCU plan, section "Top port budgets". They assume that a ``sky130_fd_sc_hd__buf_4`` drives each input and that each output drives 20 fF. All ports have a minimum delay of 0.
 
 Pins
 ====
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 40 30
+The samples, expect codes and results of each partition's six channels sit within the partition's band of the west and east edge. The clock, reset and control pins sit at the middle of the west edge, the result valid and response pins at the middle of the east edge, and the scan pins on the south edge. The west and east pins are on met3, the south pins on met2. The table is taken from ``wcu_top.lef``, which gives the coordinates of every pin.
 
-   * - interface
-     - ports
-     - side
-   * - samples and expect codes
-     - ``smp_hi``, ``smp_lo``, ``vec_expect``
-     - west, each partition's channels within its band
-   * - clock, reset and control
-     - ``clk``, ``rst_n``, ``smp_valid``, ``vec_valid``, ``vec_tsidx``, ``cfg_valid``, ``cfg_data``
-     - west, middle
-   * - results
-     - ``res_fail``
-     - east, each partition's channels within its band
-   * - result valid and responses
-     - ``res_valid``, ``rsp_valid``, ``rsp_error``, ``rsp_data``
-     - east, middle
-   * - scan
-     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
-     - south
-
-The west and east pins are on met3. The pin coordinates are in the top's LEF (open).
+.. include:: tables/top_pins.rst
 
 Supply
 ======
 
-The top's grid uses met4 vertical and met5 horizontal straps. The chip grid must feed each met5 strap at both of its ends, on the west and the east edge. The static IR-drop limit of 3% is shared out as 2.0% in the top's grid and 1.0% in each partition. The top's IR analysis takes the supply as ideal at the strap ends. The chip grid's own drop up to those ends comes on top of it. The supply net names and strap positions are in the top's LEF (open).
+The top's grid uses met4 vertical and met5 horizontal straps. The supply pins ``VPWR`` and ``VGND`` are on met5, at both ends of every met5 strap on the west and east edge. The chip grid must feed every strap at both of its ends.
+
+.. include:: tables/top_supply.rst
+
+The feed points of sign-off's IR analysis are the strap ends, listed in ``signoff/wcu_top.power.toml``. ``make power-sources`` writes that list from the routed layout (``scripts/power_sources.py``), and ``make check-power-sources`` fails when it no longer matches. The analysis takes the supply as ideal at these points, so the chip grid's own drop up to the strap ends comes on top of the figures above.
+
+The static IR-drop limit of 3% per rail is shared out as 2.0% in the top's grid and 1.0% in each partition, because a partition's cells see the top's drop at the partition's pins and their own drop on top of it. ``make check-ir-share`` (``checks/ir_share.py``) holds each level's sign-off figure to its share and their sum to the limit. In the top's analysis each SRAM draws an assumed 10 mW (Falster-WCU plan, section "Power"), and the worst drop of both rails is at an SRAM.
 
 Reset
 =====
 
-``rst_n`` is synchronous and active low, and must stay low for at least 4 cycles of ``clk``. No port accepts a transfer while it is low. The Falster-WCU interface specification, section "Reset", gives what reset clears and which outputs can still be valid in its first two cycles.
+``rst_n`` is synchronous and active low, and must stay low for at least 4 cycles of ``clk``. No port accepts a transfer while it is low. It is timed as a sequencer input, with the sequencer's 4.5 ns budget, so the chip must deliver it synchronous to ``clk``. The Falster-WCU interface specification, section "Reset", gives what reset clears and which outputs can still be valid in its first two cycles.
 
 Result latency
 ==============
@@ -154,8 +117,20 @@ Scan
 - ``scan_mode`` opens all clock gates. ``scan_en`` and ``scan_mode`` must be held at 0 in functional mode.
 - Chains 4b to 4b+3 pass through partition ``u_part<b>``, and chains 16 to 23 hold the top's own flops. The chains are stitched by location after the first global placement. Each partition chain holds 561 or 562 flops, and each top chain 1,154 or 1,155 (``make check-floorplan``).
 
+Estimates
+=========
+
+The kit gives the SRAM a typical Liberty only, which every corner reads, with the SRAM's cell delays derated by 0.90 early and 1.10 late in place of the missing corners. These figures therefore rest on the typical view and are estimates at ss and ff:
+
+- the slack of every path out of or into an SRAM (table in "Clock"). On the routed layout at commit 160c447 none of them is a worst path of flat timing, so the worst slacks quoted in "Reading the views back" are not set by them;
+- the clock arrival at the SRAM clock pins, which loads the tree with the typical pin capacitance, and with it the spread of all sinks, whose earliest sink is an SRAM clock pin;
+- the lead of the SRAM clock pins ahead of their timeset registers in the clock plan, which was set against the typical read delay.
+
+No data port reaches an SRAM without a register between, so the arcs of the top's timing models do not pass through an SRAM. The 10 mW per SRAM of the IR analysis is an assumed figure, not one of the SRAM's view.
+
 Open items
 ==========
 
-- The typical-corner clock arrival is not measured by the project's own check.
-- Every open sign-off item of both levels is listed in ``signoff/pending`` of the repository, with its figure.
+- The clock spread at ss (0.808 ns against 0.8 ns) and every other open sign-off item of both levels are listed in ``signoff/pending`` of the repository, with their figures.
+- The hand-off at commit 160c447 has no partition constraints. Once ``make handoff`` writes them, ``make check-handoff`` reads them as it reads the top's.
+- The figures here come from the routed layout at commit 160c447 and are to be replaced by those of the closing run with ``make handoff-tables``. The IR table needs sign-off reports of the handed-off layouts (``HANDOFF_IR_REPORTS``), and refuses reports of any other GDS.

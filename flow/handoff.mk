@@ -23,7 +23,18 @@ TOP_VIEW_SDC := $(foreach mode,$(TOP_MODES),$(TOP_VIEWS)/wcu_top_$(mode).sdc)
 $(TOP_VIEW_SDC:=.raw): $(TOP_VIEWS)/wcu_top_%.sdc.raw: $(TOP_STAMPS)/abstract
 	$(TOP_ENV) ABSTRACT_MODE=$* $(RUN) $(TOP_LOGS)/7_abstract_$*.log $(PNR) $(TOP_FLOW)/abstract.tcl
 
-$(TOP_VIEW_SDC): %: %.raw
+# 7 CONSTRAINTS OF THE PARTITION
+# One session for each mode, with its port drivers, as for the top. The partition's
+# constraints take their mode from SIGNOFF_MODE, which the session sets.
+PART_VIEWS    := $(PART_BUILD)/abstract
+PART_MODES    := func shift
+PART_VIEW_SDC := $(foreach mode,$(PART_MODES),$(PART_VIEWS)/wcu_part_$(mode).sdc)
+
+$(PART_VIEW_SDC:=.raw): $(PART_VIEWS)/wcu_part_%.sdc.raw: $(PART_STAMPS)/abstract
+	$(PART_ENV) ABSTRACT_MODE=$* $(RUN) $(PART_LOGS)/7_abstract_$*.log $(PNR) $(PART_FLOW)/abstract.tcl
+
+# Both levels lose the library name in the same way.
+$(TOP_VIEW_SDC) $(PART_VIEW_SDC): %: %.raw
 	sed -E 's/ -library [^ ]+//' $< > $@.tmp
 	@! grep -q -e '-library' $@.tmp || { echo "handoff: a library name is left in $@" >&2; exit 1; }
 	mv $@.tmp $@
@@ -58,6 +69,7 @@ $(foreach corner,$(TOP_CORNERS),\
 $(eval $(call handoff_file,wcu_part.gds,$(PART_BUILD)/6_final.gds))
 $(eval $(call handoff_file,wcu_part.lef,$(TOP_PART_LEF)))
 $(eval $(call handoff_file,wcu_part.v,$(PART_BUILD)/6_final.v))
+$(foreach sdc,$(PART_VIEW_SDC),$(eval $(call handoff_file,$(notdir $(sdc)),$(sdc))))
 $(foreach corner,$(TOP_CORNERS),\
   $(eval $(call handoff_file,wcu_part_$(KIT_CORNER_$(corner)).lib,$(TOP_PART_LIB_$(corner))))\
   $(eval $(call handoff_file,wcu_part_$(KIT_CORNER_$(corner)).spef,$(PART_BUILD)/6_final_$(corner).spef)))
@@ -67,9 +79,10 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES) $(ROOT)/scripts/handoff_manifest.py FO
 	$(or $(PYTHON_EXE),/usr/bin/python3) $(ROOT)/scripts/handoff_manifest.py --root $(ROOT) --out $@ $(HANDOFF_FILES)
 
 # TARGETS
-.PHONY: top-abstract handoff
+.PHONY: top-abstract part-constraints handoff
 top-abstract: $(TOP_VIEWS)/wcu_top.lef $(TOP_VIEWS)/wcu_top_pg.v \
 	$(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/wcu_top_$(KIT_CORNER_$(corner)).lib) $(TOP_VIEW_SDC)
+part-constraints: $(PART_VIEW_SDC)
 handoff: $(HANDOFF_DIR)/MANIFEST
 
 FLOW_TARGETS += handoff

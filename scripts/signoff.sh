@@ -35,8 +35,13 @@ step "flow" make flow THREADS="$THREADS"
 
 # SIGN-OFF
 # One whole run at a time. OPEN (every miss on the pending list) exits 0, FAIL does not.
-step "signoff wcu_part" signoff run signoff/wcu_part.toml -j "$THREADS"
-step "signoff wcu_top" signoff run signoff/wcu_top.toml -j "$THREADS"
+# RECORD=1 renews runs/signoff.csv from this run, after a change that moves the figures.
+record=()
+if [ "${RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
+step "signoff wcu_part" signoff run signoff/wcu_part.toml -j "$THREADS" "${record[@]}"
+step "signoff wcu_top" signoff run signoff/wcu_top.toml -j "$THREADS" "${record[@]}"
 
 # OWN CHECKS
 step "floorplan targets" make check-floorplan
@@ -46,6 +51,14 @@ step "target check cases" make check-targets-cases THREADS="$THREADS"
 step "four-state reset" make sim-xcheck
 step "scan shift wcu_part" make sim-scan-shift LEVEL=wcu_part
 step "scan shift wcu_top" make sim-scan-shift LEVEL=wcu_top
+step "scan timeset wcu_top" make sim-scan-timeset
+step "hand-off read-back" make check-handoff
+
+# TABLES OF THE HAND-OFF
+# Generated from this run's layouts into doc/tables.
+step "clock plan table" make clock-table
+step "integration tables" make handoff-tables
+step "partition budgets table" make partition-budgets
 
 if [ "$failed" -gt 0 ]; then
   echo "signoff: failed steps: ${failures[*]}"
