@@ -20,7 +20,11 @@ set unit [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set area [list [expr {[$die xMin] / $unit}] [expr {[$die yMin] / $unit}] \
               [expr {[$die xMax] / $unit}] [expr {[$die yMax] / $unit}]]
-save_image -area $area -width 600 $::env(IMAGE_PNG)
+set width 600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+    set width $::env(IMAGE_WIDTH)
+}
+save_image -area $area -width $width $::env(IMAGE_PNG)
 if {![file exists $::env(IMAGE_PNG)]} {
     error "image: no picture was written to $::env(IMAGE_PNG)"
 }

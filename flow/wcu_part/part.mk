@@ -87,8 +87,9 @@ $(PART_BUILD)/6_final.gds: $(PART_BUILD)/6_final.def $(FLOW_COMMON)/gds.py
 	$(RUN) $(PART_LOGS)/6_final_gds.log $(call flow_gds,$<,$@.tmp,)
 	mv $@.tmp $@
 
+# The partition is drawn narrower, since every cell shows at its size.
 $(PART_BUILD)/6_final.png: $(PART_BUILD)/6_final.def $(FLOW_COMMON)/image.tcl
-	$(RUN) $(PART_LOGS)/6_final_image.log $(call flow_image,$<,$@)
+	$(RUN) $(PART_LOGS)/6_final_image.log env IMAGE_WIDTH=240 $(call flow_image,$<,$@)
 
 # 7 ABSTRACT VIEWS
 # One session for each corner. The views are written without the port drivers, because a

@@ -133,4 +133,4 @@ top-final: $(TOP_FINAL) $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.png $(call
 top-clean:
 	rm -rf $(TOP_BUILD)/[1-6]_* $(TOP_STAMPS) $(TOP_LOGS) $(TOP_BUILD)/reports
 
-FLOW_TARGETS += top-route
+FLOW_TARGETS += top-route top-final
