@@ -62,12 +62,52 @@ Falster-WCU is the window and edge strobe compare unit of the tester pin ASIC, a
      - The top's met5 straps carry the current of all four partitions (about 76,000 of the 96,000 cells), but only the SRAMs have a stated load (12 x 10 mW). The top's IR analysis would leave most of its current out.
      - serious
      - The top's static IR analysis draws each partition's own measured power, from the partition's ``+test=workload`` run, at its met4 supply pins. This is the sign-off's default for a hardened block, and the top's run needs the partition's passing run.
-     - The top's ir check with the partition runs (not yet run)
+     - The top's sign-off ir check, which takes the partition's power from its own workload run
    * - DR-11
      - With strobe compare (bit 27) and conflict check (bit 30) set, bits 28 and 29 clear, a window from 4 to 20, strobes at 8, 10 and 12, and hi and lo both set at phase 6 only, one reading of the plan gives a conflict and the other none.
      - serious
      - When bit 30 is set, conflict is checked at each phase of the window, its carried part included, and at the three strobe phases, whatever bits 27 to 29 say.
      - ``+test=windows``, including runs with bit 30 alone
+   * - DR-12
+     - The clock spread was 0.808 ns at ss on the routed top at RTL freeze, against 0.8 ns. The alignment registers of one band sit behind six channel clock gates, which the placer had left beside the band's tap, up to 600 um from their registers. Each gated tree then grew its own trunk, and the six trees of a band differed by up to 0.36 ns, while the plan balanced them as one group. The counters' gated trees differed by 0.46 ns in the same way.
+     - serious
+     - Each clock gate is placed at the middle of the registers that it drives before the taps are built, and each west-strip gate is a group of its own with its own pads. The SRAM offset is unchanged.
+     - ``make check-clock-tree`` at ss, tt and ff, and the closing run's record (closure runs, "Clock spread")
+   * - DR-13
+     - Hold buffers took 1.92% of the top's cell area, against under 2%, which left no room for an ECO.
+     - minor
+     - The gated-tree fix of DR-12 removed the hold misses from the input registers into the late alignment registers. What remains sits in front of the input registers, at ports whose minimum input delay is 0 against the port registers' mean clock, which is mostly those registers' own. The hold-buffer check lists the cells by place.
+     - ``make check-hold-buffers`` (cells by place) and the closing run's record (closure runs, "Hold cells")
+   * - DR-14
+     - Sign-off's fast-corner hold at the top was +0.003 ns where the flow reported +0.034 ns. On the same database and endpoint the flow's extraction gives +0.037 ns and sign-off's +0.003 ns, because sign-off's extraction puts the long trunks of the gated trees 0.074 ns later at the capture clock.
+     - serious
+     - The gated trees lost their trunks (DR-12), and the two extractions then differ by 0.002 ns on the same database. The flow's hold margin stays 0.035 ns, with the measured gap written beside it.
+     - A timing session on the same database with each extraction, and sign-off's slack check in the closing run (closure runs, "Hold margin")
+   * - DR-15
+     - The partition's control mutants stood at 12 of 20. The 8 survivors sit in the reset term of the channel gate enable, which no run through the top can tell apart, because the top holds every enable at one during reset.
+     - minor
+     - The partition has a bench of its own, from the specification's section on its ports, which resets with enables at zero after traffic and compares. The specification states that reset clears a disabled channel's fail class. Its sustained workload run gives the partition's power and the top's IR load.
+     - The partition's sign-off bench, coverage and mutants (``tb/wcu_part_tb.sv``)
+   * - DR-16
+     - In scan mode the SRAM select and write-enable registers shift arbitrary values, so scan shift and capture write the timeset store, and the SRAM outputs are unknown sources for capture.
+     - serious
+     - Both ports of every SRAM are held deselected while ``scan_mode`` is 1 (an RTL change after freeze). Scan mode is left through reset, as the specification's section "Scan" requires, because the shifted registers could otherwise write at the next edges.
+     - ``make sim-scan-timeset`` on the final netlist (fails on the netlist without the guard) and equivalence of the routed netlists
+   * - DR-17
+     - The top's IR run must draw each partition's current at the partition's own supply pins, not at one point.
+     - minor
+     - No change. The sign-off's current report shows each partition's current on its four met4 supply straps, and the drops of both levels are summed against 3%.
+     - The top's sign-off ir check and ``make check-ir-share``
+   * - DR-18
+     - The top's timing views dropped the input drivers by renaming a command in the view session, because the top's constraints set them unconditionally.
+     - minor
+     - The top's constraints take the same ``SDC_PORT_DRIVERS`` switch as the partition's.
+     - The hand-off read-back (``make check-handoff``), which reads every view and times the top from them
+   * - DR-19
+     - Clock insertion and spread were checked at ss and ff only, while the limits hold at every corner.
+     - minor
+     - The clock-tree check runs at the typical corner too.
+     - ``make check-clock-tree``
 
 The first review also worked these cases through the plan and found them sound:
 

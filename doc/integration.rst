@@ -4,7 +4,7 @@ Falster-WCU integration notes
 
 Falster-WCU is the window and edge strobe compare unit of the 24-channel tester pin ASIC. It sits between the comparators and sampler in the west and the sequencer's fail capture in the east, and runs on one 110 MHz clock on sky130hd. The block handed to chip integration is ``wcu_top``, which holds four hardened ``wcu_part`` partitions and 12 timeset SRAMs. Its outline, fixed at RTL freeze, is 2,190 x 2,847 um (6.235 mm2). What the block does at its ports is given in the Falster-WCU interface specification, and its floorplan, clocking and budgets in the Falster-WCU plan.
 
-The figures below were measured on the hand-off views of the routed layout at commit 160c447. The tables under ``doc/tables/`` are written by ``make handoff-tables`` from the views in ``HANDOFF_DIR`` (``build/handoff/`` by default), and each names the commit that the views' ``MANIFEST`` gives. Running it again after ``make handoff`` brings them up to date. Figures in the text name the run they come from.
+The figures below were measured on the hand-off views of the closing run, a ``make signoff`` of commit 3f02cc3 from a clean checkout. The tables under ``doc/tables/`` are written by ``make handoff-tables`` from the views in ``HANDOFF_DIR`` (``build/handoff/`` by default), and each names the commit that the views' ``MANIFEST`` gives. Running it again after ``make handoff`` brings them up to date. Figures in the text name the run they come from.
 
 Hand-off views
 ==============
@@ -49,10 +49,10 @@ Notes on the views:
 - The abstract blocks every layer up to met5 over the whole outline, so chip wiring must not cross the block.
 - The parasitics were extracted with the kit's maximum, nominal and minimum RC rules for the slow, typical and fast corner. For flat timing, each partition instance (``u_part0`` to ``u_part3``) reads the same partition SPEF, for example with ``read_spef -path u_part0``.
 - Each timing model was written with its own corner alone and without input drivers. The test pins were left free, so every model holds the arcs of both modes, and the chip's constraints must hold ``scan_en`` and ``scan_mode`` as the mode needs.
-- The ``area`` of each timing model is the sum of its cells and macros (3,073,588 um2 for the top and 99,604 um2 for the partition at commit 160c447), not its outline. The size must be taken from the LEF.
+- The ``area`` of each timing model is the sum of its cells and macros (3,082,321 um2 for the top and 99,604 um2 for the partition at commit 3f02cc3), not its outline. The size must be taken from the LEF.
 - The constraints are written out flat for each mode. We do not ship the source files in ``constraints/``, because they select their mode from a variable and take the reference register from a helper script of our sign-off setup. The written files hold plain SDC commands, without variables or sourced scripts. The input drivers and output loads are those that the budgets assume.
 - The kit's SRAM Liberty limits the address and mask pins to a 0.04 ns transition, which no kit cell can drive. Our timing drops that limit and holds these pins to the 0.75 ns of the constraints, so a tool that reads the kit's view unchanged will report them.
-- The GDS merge keeps the partition's own copies of the kit cells and vias, and gives those whose names clash with the top's a suffix (``sky130_fd_sc_hd__inv_1$1``, ``VIA_L1M1_PR$1``). ``wcu_top.gds`` holds 91 such cells at commit 160c447. A flow that matches cells by name, for example to take kit cells as black boxes in LVS, must accept the suffix.
+- The GDS merge keeps the partition's own copies of the kit cells and vias, and gives those whose names clash with the top's a suffix (``sky130_fd_sc_hd__inv_1$1``, ``VIA_L1M1_PR$1``). ``wcu_top.gds`` holds 87 such cells at commit 3f02cc3. A flow that matches cells by name, for example to take kit cells as black boxes in LVS, must accept the suffix.
 
 Reading the views back
 ======================
@@ -66,7 +66,7 @@ Reading the views back
 - flat timing on the handed-off netlists, SPEF and SDC (the project's flat timing check with its inputs taken from the hand-off) meets setup and hold at ss and ff in both modes, and the typical SPEF annotates every driver but the tie cell outputs;
 - every file matches its ``MANIFEST`` entry, and each GDS has its own top cell, the outline of its LEF, a label on every LEF pin, and the partitions and SRAMs of the LEF sizes, equal to their own layouts.
 
-On the hand-off views of the routed layout at commit 160c447 every check passed but those of the partition constraints, which that hand-off did not yet contain. Flat timing of the handed-off files gave setup +0.403 ns (ss, func) and hold +0.240 ns (ss) and +0.034 ns (ff). The top's netlist timed with the partitions' Liberty models and the top's SPEF gave the same worst slacks. ``make check-case-handoff`` runs the checks on a copy of the folder with one LEF pin renamed and one SDC line on a missing port, and passes only when each of them fails.
+On the hand-off views of the closing run every check passed, the partition constraints of both modes included. Flat timing of the handed-off files gave setup +0.377 ns (ss, func) and hold +0.260 ns (ss) and +0.033 ns (ff). The top's netlist timed with the partitions' Liberty models and the top's SPEF gave the same worst slacks. ``make check-case-handoff`` runs the checks on a copy of the folder with one LEF pin renamed and one SDC line on a missing port, and passes only when each of them fails.
 
 Clock
 =====
@@ -77,7 +77,7 @@ Clock
 
 .. include:: tables/top_timing.rst
 
-The port registers are the top's registers that take a data input or drive a data output, scan ports left out. The arrivals come from the project's clock tree check (``checks/clock_tree.tcl``) on the handed-off netlists and parasitics. On the routed layout at commit 160c447 the spread of all sinks at ss is 0.808 ns, 8 ps over the limit. It runs from ``u_ram6.u_sram/clk0`` to a band 0 alignment register and is listed as open in ``signoff/pending``.
+The port registers are the top's registers that take a data input or drive a data output, scan ports left out. The arrivals come from the project's clock tree check (``checks/clock_tree.tcl``) on the handed-off netlists and parasitics. In the closing run the spread of all sinks is 0.536 ns at ss, 0.305 ns at tt and 0.208 ns at ff, against 0.8 ns. At ss it runs from ``u_ram1.u_sram/clk0``, which the clock plan leads, to a timeset register.
 
 The budgets themselves are listed in the Falster-WCU plan, section "Top port budgets". They assume that a ``sky130_fd_sc_hd__buf_4`` drives each input and that each output drives 20 fF. All ports have a minimum delay of 0.
 
@@ -116,13 +116,16 @@ Scan
 - Shift runs at 25 MHz (mode ``shift``), with input and output budgets of 25% of the 40 ns period.
 - ``scan_mode`` opens all clock gates. ``scan_en`` and ``scan_mode`` must be held at 0 in functional mode.
 - Chains 4b to 4b+3 pass through partition ``u_part<b>``, and chains 16 to 23 hold the top's own flops. The chains are stitched by location after the first global placement. Each partition chain holds 561 or 562 flops, and each top chain 1,154 or 1,155 (``make check-floorplan``).
+- The timeset SRAMs are not on the chains. An OR gate with ``scan_mode`` on each SRAM's ``csb0``, ``web0`` and ``csb1`` pins holds both ports deselected in scan mode, so the timesets loaded before scan are kept through shift and capture. Scan mode must be left through reset: ``rst_n`` low, with ``scan_en`` at 0, for at least two cycles before ``scan_mode`` falls and at least four after. With ``scan_mode`` falling first, the shifted select and write-enable registers can write some words at the next edges.
+- The SRAM outputs cannot be set by scan. In the SRAM's simulation model they are unknown after every clock edge without a read, so the 768 timeset registers beside the SRAMs (``ts_word0``, ``ts_word1``) capture unknown values, and later capture cycles carry them into the partitions. Pattern generation must treat the SRAM outputs as unknown. The SRAM pins and the OR gates in front of them are observed by no flop.
+- ``make sim-scan-timeset`` loads all 3,072 timeset words, shifts and captures on the final netlist, and reads them back after the reset exit.
 
 Estimates
 =========
 
 The kit gives the SRAM a typical Liberty only, which every corner reads, with the SRAM's cell delays derated by 0.90 early and 1.10 late in place of the missing corners. These figures therefore rest on the typical view and are estimates at ss and ff:
 
-- the slack of every path out of or into an SRAM (table in "Clock"). On the routed layout at commit 160c447 none of them is a worst path of flat timing, so the worst slacks quoted in "Reading the views back" are not set by them;
+- the slack of every path out of or into an SRAM (table in "Clock"). In the closing run none of them is a worst path of flat timing, so the worst slacks quoted in "Reading the views back" are not set by them;
 - the clock arrival at the SRAM clock pins, which loads the tree with the typical pin capacitance, and with it the spread of all sinks, whose earliest sink is an SRAM clock pin;
 - the lead of the SRAM clock pins ahead of their timeset registers in the clock plan, which was set against the typical read delay.
 
@@ -131,6 +134,5 @@ No data port reaches an SRAM without a register between, so the arcs of the top'
 Open items
 ==========
 
-- The clock spread at ss (0.808 ns against 0.8 ns) and every other open sign-off item of both levels are listed in ``signoff/pending`` of the repository, with their figures.
-- The hand-off at commit 160c447 has no partition constraints. Once ``make handoff`` writes them, ``make check-handoff`` reads them as it reads the top's.
-- The figures here come from the routed layout at commit 160c447 and are to be replaced by those of the closing run with ``make handoff-tables``. The IR table needs sign-off reports of the handed-off layouts (``HANDOFF_IR_REPORTS``), and refuses reports of any other GDS.
+- No sign-off item of either level is open (``signoff/pending`` is empty), and both levels are signed off in the closing run.
+- The figures here come from the closing run. ``make handoff-tables`` writes the tables again from any later hand-off; the IR table needs sign-off reports of the handed-off layouts (``HANDOFF_IR_REPORTS``), and refuses reports of any other GDS. Figures typed in the text are refreshed by hand.

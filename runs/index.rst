@@ -77,5 +77,45 @@ Each row is one run of a level's flow or sign-off that decided something. Slack 
      - 0 (after the counter guide moved)
      - 0
      - 386,621 routed
+   * - top-4
+     - working tree after 7436928
+     - wcu_top
+     - final, own checks; clock gates at their registers
+     - +0.817 (flow)
+     - 0
+     - +0.034 (flow)
+     - 0
+     - 0
+     - 395,353 routed
+   * - top-5
+     - working tree, committed as ba3e471
+     - wcu_top
+     - final, sign-off timing; a group for each west gate
+     - +0.691 (sign-off)
+     - 0
+     - +0.031 (sign-off)
+     - 0
+     - 0
+     - 395,353 routed
+   * - part-3
+     - 3f02cc3
+     - wcu_part
+     - whole sign-off, PASS (closing run)
+     - +1.994
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 99,604 routed
+   * - top-6
+     - 3f02cc3
+     - wcu_top
+     - whole sign-off, PASS (closing run)
+     - +0.691
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 395,353 routed
 
-Records: `part_first_pass.rst`, `top_first_pass.rst`, `freeze_pass.rst`. `signoff.csv` holds the figures of the last recorded sign-off of each level (top-3 with ``--record``, and part-2's slack), which the sign-off's record check compares.
+Records: `part_first_pass.rst`, `top_first_pass.rst`, `freeze_pass.rst`, `closure_pass.rst`. `signoff.csv` holds the figures of the closing run of both levels (part-3 and top-6, recorded by ``RECORD=1 make signoff``), which the sign-off's record check compares.

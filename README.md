@@ -4,48 +4,47 @@ Falster-WCU is the window and edge strobe compare unit of a 24-channel tester pi
 
 ![Routed top level: four partitions in the west column, twelve SRAMs in four bands](doc/images/wcu_top_routed.png)
 
-The routed top above is from the flow at commit efa19ea, on the outline fixed at RTL freeze (picture drawn from its DEF; cells too small to show at this size).
+The routed top above and the routed partition (`doc/images/wcu_part_routed.png`) are drawn from the DEFs of the closing run at commit 3f02cc3 (cells too small to show at this size).
 
 ## Status
 
-**RTL freeze is declared** at commit efa19ea. The outline is fixed from the measured areas: partitions of 247.94 x 677.28 um and a top of 2,190 x 2,847 um (6.235 mm2), derived in the Falster-WCU plan, section "Outline at RTL freeze". From here an RTL change needs a reason from a report, a review or a failing test.
-
-The design is **not signed off**. Both levels reach routed GDS and have had a whole sign-off run in both modes. The partition's sign-off is OPEN on one listed item (control mutants); the top's figures are below, and its verdict is in the run table (`runs/index.rst`). Every open item is listed in `signoff/pending`. The figures are from the flow and sign-off runs at commit efa19ea unless the row says otherwise.
+**Release 1.0.** Both levels are signed off: one `make signoff` from a clean checkout of commit 3f02cc3, with an empty build folder, gave SIGNOFF PASS at `wcu_part` and at `wcu_top`, and every own check passed (`signoff: 15 passed, 0 failed`, 37 minutes at 4 threads). `signoff run --release` passed at both levels on that layout. `signoff/pending` is empty. The RTL was frozen at commit efa19ea; one change followed, with its reason in the Falster-WCU design review (DR-16): the SRAM ports are held deselected in scan mode. The figures below are from that closing run unless the row says otherwise; `runs/closure_pass.rst` gives the causes and fixes, and `runs/index.rst` the run table.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| compares per cycle (bench workload) | at least 24 | 24.0 | sign-off bench, both levels |
+| compares per cycle (bench workload) | at least 24 | 24.0 | sign-off bench, top |
 | latency, sample register to result | at most 10, equal for all | 9 for all 192 channel and timeset groups | same |
-| coverage of the benches | 90% of lines and branches | 3 of 3 coverage items pass at both levels | sign-off coverage |
-| partition setup / hold, routed | 0 ns or more | +1.994 ns (ss) / +0.116 ns (ff) | partition sign-off, OPEN |
-| top setup / hold, routed | 0 ns or more | +0.705 ns (ss) / +0.003 ns (ff) | top sign-off |
-| flat timing across both levels | 0 ns or more | setup +0.403 ns, hold +0.239 ns (ss) and +0.036 ns (ff); partition inputs +0.154 ns (ff) | `make check-flat-timing` |
-| clock insertion, every sink | at most 6.0 ns | 4.809 ns (ss) | `make check-clock-tree` |
-| clock spread across all sinks | at most 0.8 ns | **0.808 ns (ss)**, 0.291 ns (ff) | same; listed in `signoff/pending` |
-| hold buffers | under 2% of cell area | 1.92% at the top, 0% in the partition | `make check-hold-buffers` |
-| utilization at placement | 60% partition, 55% top | 61.1%, 54.8% | `make check-floorplan` |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 100% and 100% at both levels; mutants 100% at both, control 100% (partition) and 95% (top) | sign-off coverage and mutants |
+| partition setup / hold, routed | 0 ns or more | +1.994 ns (ss) / +0.116 ns (ff) | partition sign-off, PASS |
+| top setup / hold, routed | 0 ns or more | +0.691 ns (ss) / +0.031 ns (ff) | top sign-off, PASS |
+| flat timing across both levels | 0 ns or more | setup +0.377 ns, hold +0.261 ns (ss) and +0.032 ns (ff); partition inputs +0.185 ns (ff) | `make check-flat-timing` |
+| clock insertion, every sink | at most 6.0 ns | 4.473 / 2.486 / 1.630 ns (ss / tt / ff) | `make check-clock-tree` |
+| clock spread across all sinks | at most 0.8 ns | 0.536 / 0.305 / 0.208 ns (ss / tt / ff) | same |
+| hold buffers | under 2% of cell area | 0.95% at the top, 0% in the partition, 0.47% in all | `make check-hold-buffers` |
+| utilization at placement | 60% partition, 55% top | 61.1%, 54.9% | `make check-floorplan` |
 | channels between partitions | at most 40 um | 38.08 um | same |
-| die area | under 7.0 mm2 | 6.235 mm2 (2,190 x 2,847 um) | same |
-| IR drop (share of 3%) | 1.0% partition, 2.0% top | 0.037% (first partition run, commit 9df6082), 0.528% top | sign-off ir; `make check-ir-share` |
-| power at the workload | | 21.3 mW a partition, 356 mW the top with partitions and SRAMs | sign-off power |
+| die area | under 7.0 mm2; the outline's 6,234,930 um2 | 6.235 mm2 (2,190 x 2,847 um) | same; sign-off goals |
+| IR drop (share of 3%) | 1.0% partition, 2.0% top | 0.032% and 0.539%, 0.571% in all | sign-off ir; `make check-ir-share` |
+| power at the workload | | 24.4 mW a partition, 368 mW the top with partitions and SRAMs | sign-off power |
 | DRC, LVS, antennas, router | clean | clean at both levels | sign-off drc, lvs, antenna, routing |
 | equivalence, routed netlists | proved | proved at both levels | `make equiv-part equiv-top` |
 | four-state reset | no unknown control output | pass | `make sim-xcheck` |
-| scan shift, every chain | flushes | 4 partition chains (561-562 flops) and 24 top chains (up to 1,155) | `make sim-scan-shift` |
+| scan | every chain flushes; timesets kept | 4 partition chains (561-562 flops), 24 top chains (up to 1,155); 3,072 timesets read back after scan | `make sim-scan-shift`, `make sim-scan-timeset` |
+| hand-off views | read back | every view read back, flat timing on the handed-off files passes | `make check-handoff` |
 
-Closed: the bench and coverage, timing of both levels and flat, layout checks, IR, DRC, LVS and antennas at both levels, equivalence, hold-buffer area, the outline and RTL freeze, and the hand-off views. Open: the clock spread at ss (0.808 ns against 0.8 ns, 8 ps over) and the partition's control mutants (60% against 70%; the survivors sit in a term that no port can tell apart), both listed in `signoff/pending`. Seen and not changed: the SRAM select and write-enable registers shift random values in scan mode, so scan test can overwrite timesets; the locked cell limits (38,000 a partition, 40,000 the top) are about twice the requirements' estimates, which the counts meet from below.
+Closed: every target above, the clock spread (0.808 ns at RTL freeze, fixed at the gated trees), the partition's control mutants (by its own bench), the sign-off hold margin, the SRAMs in scan mode, and the hand-off (views, clock plan, partition budgets, integration notes). Open: nothing in `signoff/pending`. Known limits, written down and not changed: the SRAM has a typical Liberty only, so SRAM path figures at ss and ff are estimates; scan mode must be left through reset, as the interface specification's section "Scan" states, because the shifted SRAM select registers can write when `scan_mode` falls first; the partition's scan budget is held as part of the port-to-port scan path, not at its pins; the locked cell limits (38,000 a partition, 40,000 the top) are about twice the requirements' estimates, which the counts (7,949 and 16,060) meet from below.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | Verilog of both levels, one module per file; SRAM and clock gate behind wrappers |
-| `model/`, `tb/` | reference model and self-checking testbench (ten runs), four-state reset and scan shift benches, cell views for simulation |
+| `model/`, `tb/` | reference models and self-checking testbenches of the top (ten runs) and the partition (seven runs), four-state reset, scan shift and scan timeset benches, cell views for simulation |
 | `constraints/` | SDC of each level, modes func and shift |
 | `flow/` | floorplan, grid, placement, clock tree, routing and final stages of each level, driven by make |
-| `checks/` | the project's own checks: floorplan and scan targets, flat timing, clock tree, hold buffers, IR shares |
+| `checks/` | the project's own checks: floorplan and scan targets, flat timing, clock tree, hold buffers, IR shares, hand-off read-back |
 | `signoff/`, `designs/` | sign-off configuration of each level, locked limits, open items |
-| `doc/` | the plan (specification with floorplan and clocking), interface specification, design review, integration notes |
+| `doc/` | the plan (specification with floorplan and clocking), interface specification, design review, integration notes; generated tables of the clock plan, partition budgets, pins and supply in `doc/tables/` |
 | `runs/` | run table and records |
 | `scripts/`, `tests/` | CI and sign-off drivers, feed point and hand-off manifest scripts; bad inputs for the own checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools: see `tools/README.rst` |
@@ -57,11 +56,13 @@ The build needs the installed tools listed in `tools/README.rst`, OpenROAD, KLay
 ## Use
 
     make                 # both levels from RTL to routed GDS, and the hand-off views in build/handoff/
-    make sim-verilator   # the testbench runs
+    make sim-verilator   # the top testbench runs
+    make sim-part        # the partition testbench runs
     make check-targets   # flat timing, clock tree, hold buffers, supply feed points, IR shares
+    make check-handoff   # reads every hand-off view back
     make signoff         # every level from the sources, both whole sign-off runs, every own check
     make ci              # the test command: what CI runs on every landing
 
-`make ci` runs the sign-off's lock, design, bench, coverage and mutant checks, the four-state reset check, the flow of both levels through routing and the hand-off views, the early constraint checks on each placed design, the floorplan target check, equivalence of each routed netlist, the supply feed point check, and the routed layout and slack checks. It ends with a line `ci: N passed, N failed`.
+`make ci` runs the sign-off's lock, design, bench, coverage and mutant checks of both levels, the four-state reset check, the flow of both levels through routing and the hand-off views, the early constraint checks on each placed design, the floorplan target check, equivalence of each routed netlist, the supply feed point check, the scan shift and scan timeset benches, the hand-off read-back, and the routed layout and slack checks. It ends with a line `ci: N passed, N failed`.
 
-`make signoff` prints each sign-off verdict as it stands; only SIGNOFF PASS signs a level off. The top's IR feed points (`signoff/wcu_top.power.toml`) are generated from the routed layout by `make power-sources` and checked against it by `make check-power-sources`.
+`make signoff` prints each sign-off verdict as it stands; only SIGNOFF PASS signs a level off. It also writes the generated tables in `doc/tables/` from the run's layouts. `RECORD=1 make signoff` renews `runs/signoff.csv` after a change that moves the figures. The top's IR feed points (`signoff/wcu_top.power.toml`) are generated from the routed layout by `make power-sources` and checked against it by `make check-power-sources`.
