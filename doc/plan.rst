@@ -341,7 +341,7 @@ Power
 - **Partition.** met1 rails and met4 straps, with its supply pins on met4.
 - **Top.** met4 vertical and met5 horizontal straps. The met5 straps cross the SRAMs' met4 supply pins (``vccd1`` along each SRAM's east edge, ``vssd1`` along its west edge) and the partitions' met4 pins. The supply is fed at both ends of each met5 strap, on the west and east edges, where the chip grid continues.
 
-The static IR-drop limit is 3% per rail. The drops of the two levels add, because a partition's cells see the top's drop at the partition's pins and their own drop on top of it. We share the limit out as 2.0% at the top and 1.0% in each partition. In the top's analysis each SRAM draws 10 mW *(est.)*, and each partition draws the power measured in its sustained-workload run, at its met4 supply pins. The partitions hold about 76,000 of the 96,000 cells, and most of the current in the top's met5 straps is theirs.
+The static IR-drop limit is 3% per rail. The drops of the two levels add, because a partition's cells see the top's drop at the partition's pins and their own drop on top of it. We share the limit out as 2.0% at the top and 1.0% in each partition. In the top's analysis each SRAM draws 10 mW *(est.)*, and each partition draws the power measured in its sustained-workload run, at its met4 supply pins. In the closing run a partition draws 24.4 mW in its own workload run, and the top with its partitions and SRAMs 368 mW. The drops are 0.032% in the partition and 0.539% at the top, 0.571% in all. The partitions hold about 76,000 of the 96,000 cells, and most of the current in the top's met5 straps is theirs.
 
 Scan
 ====
@@ -414,6 +414,8 @@ We counted cells at the first synthesis of the full RTL of each level (slow corn
 The partition came out at well under half its estimate. A channel slice needs about 370 registers and 900 gates, where the estimate had assumed about three times as much logic, so we correct the planned size rather than the channel count: about 8,000 cells a partition and about 47,000 in all. ``CHANNELS_PER_PART`` stays at 6, since the throughput target needs 24 channels. The top's count and its 15 um2 a cell agree with the plan.
 
 The first partition outline followed from the measured area at 60%: 96,191 um2 of placed cells with scan flops and port buffers over 259 rows gave a core 231.4 um wide, and a die of 236.9 x 709.9 um. With partitions this narrow the top's nominal outline of 2,310 x 3,003 um placed at 49.9%, under its 55% start. Because the band height follows the die height (H = 1.3 W), the 55% outline needs shorter and slightly wider partitions.
+
+In the closing run (commit 3f02cc3) synthesis gives 7,949 cells a partition and 16,060 at the top, 47,856 in all, with 2,245 and 9,236 registers. Placed with scan, taps, the clock tree and repairs, a partition holds 8,878 cells (99,604 um2) and the top 33,060 of its own (395,353 um2).
 
 Outline at RTL freeze
 ---------------------

@@ -145,6 +145,14 @@ Release
 
 The top's mutant check, which draws from the partition's RTL too, catches 19 of 20 control mutants there; its survivor is the reset term of a partition gate enable, which only the partition's own bench can tell apart (bar 14 of 20).
 
+A plain ``make signoff`` on a clean clone of the release commit 9d35816 gave the same verdicts, its record check comparing every figure with ``signoff.csv``::
+
+    SIGNOFF PASS wcu_part: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+    SIGNOFF PASS wcu_top: 31 passed; not applicable: frozen, rebuilt, faults
+    signoff: 15 passed, 0 failed
+
+A CI run on another clean clone of that commit with an empty HOME ended ``ci: 15 passed, 0 failed``.
+
 Not checked
 ===========
 

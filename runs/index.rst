@@ -77,6 +77,16 @@ Each row is one run of a level's flow or sign-off that decided something. Slack 
      - 0 (after the counter guide moved)
      - 0
      - 386,621 routed
+   * - top-3a
+     - working tree after f56c263
+     - wcu_top
+     - final, own checks; the scan guard alone
+     - +0.902 (flow)
+     - 0
+     - +0.034 (flow)
+     - 0
+     - 0
+     - routed; clock spread 0.910 ns at ss, FAIL
    * - top-4
      - working tree after 7436928
      - wcu_top

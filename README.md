@@ -8,7 +8,7 @@ The routed top above and the routed partition (`doc/images/wcu_part_routed.png`)
 
 ## Status
 
-**Release 1.0.** Both levels are signed off: one `make signoff` from a clean checkout of commit 3f02cc3, with an empty build folder, gave SIGNOFF PASS at `wcu_part` and at `wcu_top`, and every own check passed (`signoff: 15 passed, 0 failed`, 37 minutes at 4 threads). `signoff run --release` passed at both levels on that layout. `signoff/pending` is empty. The RTL was frozen at commit efa19ea; one change followed, with its reason in the Falster-WCU design review (DR-16): the SRAM ports are held deselected in scan mode. The figures below are from that closing run unless the row says otherwise; `runs/closure_pass.rst` gives the causes and fixes, and `runs/index.rst` the run table.
+**Release 1.0.** Both levels are signed off: one `make signoff` from a clean checkout of commit 3f02cc3, with an empty build folder, gave SIGNOFF PASS at `wcu_part` and at `wcu_top`, and every own check passed (`signoff: 15 passed, 0 failed`, 37 minutes at 4 threads). `signoff run --release` passed at both levels on that layout. A plain `make signoff` on a clean clone of the release commit 9d35816 repeated it: SIGNOFF PASS at both levels with the record check within 2% of every figure here, and `signoff: 15 passed, 0 failed`. `signoff/pending` is empty. The RTL was frozen at commit efa19ea; one change followed, with its reason in the Falster-WCU design review (DR-16): the SRAM ports are held deselected in scan mode. The figures below are from that closing run unless the row says otherwise; `runs/closure_pass.rst` gives the causes and fixes, and `runs/index.rst` the run table.
 
 | target | limit | measured | run |
 |---|---|---|---|
