@@ -10,7 +10,7 @@ include $(FLOW_COMMON)/kit.mk
 # its inputs changes, and each stage depends on its stamp, never on the dates of its inputs.
 RUN   := $(FLOW_COMMON)/run.sh
 STAMP := $(FLOW_COMMON)/stamp.sh
-FLOW_COMMON_FILES := $(FLOW_COMMON)/flow.tcl $(FLOW_COMMON)/scan.tcl $(FLOW_COMMON)/kit.mk \
+FLOW_COMMON_FILES := $(FLOW_COMMON)/flow.tcl $(FLOW_COMMON)/scan.tcl $(FLOW_COMMON)/spares.tcl $(FLOW_COMMON)/kit.mk \
                      $(FLOW_COMMON)/common.mk $(FLOW_TOOL_HOOKS) $(ROOT)/tools/tools.mk
 
 # Pictures and the GDS merge are done by the open tools.
@@ -19,7 +19,7 @@ KLAYOUT  := klayout
 
 # The kit as the Tcl library reads it.
 export KIT_TECH_LEF KIT_CELL_LEF KIT_RC KIT_SITE KIT_TAP_CELL KIT_DIODE KIT_TIE_CELL
-export KIT_FILL KIT_POWER KIT_GROUND KIT_DONT_USE
+export KIT_FILL KIT_DECAP KIT_FILL_GAPS KIT_POWER KIT_GROUND KIT_DONT_USE
 export KIT_LIB_slow KIT_LIB_typ KIT_LIB_fast KIT_RCX_slow KIT_RCX_typ KIT_RCX_fast
 export KIT_CORNER_slow KIT_CORNER_typ KIT_CORNER_fast
 

@@ -106,6 +106,12 @@ proc flow_time {value} {
     return [format %.3f [sta::time_sta_ui $value]]
 }
 
+# Cells without function: fill, decaps and taps.
+proc flow_physical_cells {} {
+    concat [flow_setting KIT_FILL] [flow_setting KIT_DECAP] [flow_setting KIT_TAP_CELL]
+}
+
+# Fill and decaps are counted apart from the cells, and their area is not in the cell area.
 proc flow_cell_summary {} {
     set block [ord::get_db_block]
     set count 0
@@ -113,11 +119,19 @@ proc flow_cell_summary {} {
     set taps 0
     set fill 0
     set flops 0
+    set decaps 0
+    set decap_area 0.0
+    set decap_masters [flow_setting KIT_DECAP]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set type [$master getType]
         if {$type eq "CORE_SPACER"} {
             incr fill
+            continue
+        }
+        if {[$master getName] in $decap_masters} {
+            incr decaps
+            set decap_area [expr {$decap_area + [$master getWidth] * [$master getHeight]}]
             continue
         }
         if {$type eq "CORE_WELLTAP"} {
@@ -132,10 +146,11 @@ proc flow_cell_summary {} {
     }
     set unit [expr {double([$block getDbUnitsPerMicron])}]
     set area [expr {$area / $unit / $unit}]
+    set decap_area [expr {$decap_area / $unit / $unit}]
     set core [$block getCoreArea]
     set core_area [expr {double([$core dx]) * [$core dy] / $unit / $unit}]
     set utilization [expr {$core_area > 0 ? 100.0 * $area / $core_area : 0.0}]
-    return [dict create cells $count flops $flops taps $taps fill $fill area $area \
+    return [dict create cells $count flops $flops taps $taps fill $fill decaps $decaps decap_area $decap_area area $area \
                 core_area $core_area utilization $utilization]
 }
 
@@ -156,6 +171,10 @@ proc flow_report {stage {corners {slow fast}}} {
     dict with summary {
         append text [format "cells %d (flops %d), taps %d, cell area %.0f um2, core %.0f um2, utilization %.1f%%\n" \
                          $cells $flops $taps $area $core_area $utilization]
+        if {$decaps} {
+            append text [format "decaps %d, decap area %.0f um2 (%.1f%% of the core)\n" $decaps $decap_area \
+                             [expr {100.0 * $decap_area / $core_area}]]
+        }
         lappend line $cells $flops $taps [format %.0f $area] [format %.1f $utilization]
     }
     if {[info exists ::flow_notes]} {

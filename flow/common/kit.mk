@@ -26,6 +26,11 @@ KIT_TAP_CELL  := sky130_fd_sc_hd__tapvpwrvgnd_1
 KIT_DIODE     := sky130_fd_sc_hd__diode_2
 KIT_TIE_CELL  := sky130_fd_sc_hd__conb_1
 KIT_FILL      := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+# Free rows take decap cells where they fit (three sites and more), and plain fill only in
+# the gaps of one or two sites left. The placer fills each gap with the widest cell first.
+KIT_DECAP     := sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+                 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+KIT_FILL_GAPS := $(KIT_DECAP) sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 KIT_POWER     := VPWR
 KIT_GROUND    := VGND
 

@@ -225,3 +225,32 @@ proc scan_drive_output {port chain_net buffer last_flop} {
     $inst setPlacementStatus PLACED
     return $inst
 }
+
+# CHAIN REPORT
+# One line a chain: "chain <k> <flops>". A level above reads it to balance its own chains.
+proc scan_report {file lengths} {
+    set out [open $file w]
+    set chain 0
+    foreach length $lengths {
+        puts $out "chain $chain $length"
+        incr chain
+    }
+    close $out
+}
+
+proc scan_read_report {file} {
+    set in [open $file]
+    set lengths {}
+    foreach line [split [string trim [read $in]] \n] {
+        if {![regexp {^chain ([0-9]+) ([0-9]+)$} $line -> chain length] || $chain != [llength $lengths]} {
+            close $in
+            error "scan: unreadable line in $file: $line"
+        }
+        lappend lengths $length
+    }
+    close $in
+    if {![llength $lengths]} {
+        error "scan: no chains in $file"
+    }
+    return $lengths
+}

@@ -44,10 +44,11 @@ $(PART_STAMPS)/floorplan: $(PART_BUILD)/1_synth.v $(PART_FLOW)/floorplan.tcl $(P
 	@STAMP_SETTINGS='$(PART_SETTINGS)' $(STAMP) $@ $(filter-out FORCE,$^)
 
 # 3 PLACEMENT
-$(PART_BUILD)/3_place.odb $(PART_BUILD)/3_place.def &: $(PART_STAMPS)/place
+$(PART_BUILD)/3_place.odb $(PART_BUILD)/3_place.def $(PART_BUILD)/reports/3_place_scan.rpt &: $(PART_STAMPS)/place
 	$(PART_ENV) $(RUN) $(PART_LOGS)/3_place.log $(PNR) $(PART_FLOW)/place.tcl
 
-$(PART_STAMPS)/place: $(PART_BUILD)/2_floorplan.odb $(PART_FLOW)/place.tcl $(PART_TCL) FORCE
+$(PART_STAMPS)/place: $(PART_BUILD)/2_floorplan.odb $(PART_FLOW)/place.tcl $(PART_FLOW)/spares.tcl \
+		$(FLOW_COMMON)/spares.tcl $(PART_TCL) FORCE
 	@STAMP_SETTINGS='$(PART_SETTINGS)' $(STAMP) $@ $(filter-out FORCE,$^)
 
 $(PART_BUILD)/3_place.png: $(PART_BUILD)/3_place.def $(FLOW_COMMON)/image.tcl

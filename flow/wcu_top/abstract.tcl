@@ -38,7 +38,7 @@ if {$mode ne ""} {
     # LEF AND POWER NETLIST
     if {$corner eq "slow"} {
         write_abstract_lef -bloat_occupied_layers $folder/$level.lef.raw
-        write_verilog -include_pwr_gnd -remove_cells [concat [flow_setting KIT_FILL] [flow_setting KIT_TAP_CELL]] \
+        write_verilog -include_pwr_gnd -remove_cells [flow_physical_cells] \
             $folder/${level}_pg.v
     }
 }

@@ -3,13 +3,14 @@ set ::sdc_mode layout
 flow_start final [flow_path 5_route.odb]
 
 # FILL
-filler_placement [flow_setting KIT_FILL]
+filler_placement [flow_setting KIT_FILL_GAPS]
 global_connect
 check_placement -verbose
 
 # The database and DEF are written before extraction, which drops the router's patches.
 flow_save 6_final 1
-write_verilog -remove_cells [concat [flow_setting KIT_FILL] [flow_setting KIT_TAP_CELL]] [flow_path 6_final.v]
+# Fill, decaps and taps have no function, so the netlist leaves them out.
+write_verilog -remove_cells [flow_physical_cells] [flow_path 6_final.v]
 
 # PARASITICS
 foreach corner {slow typ fast} {

@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] .. common flow.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
 source [file join [file dirname [info script]] top.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 set ::sdc_mode layout
 flow_start place [flow_path 2_floorplan.odb]
 
@@ -21,10 +23,22 @@ top_join_groups $before
 global_placement -timing_driven -density 0.6 -keep_resize_below_overflow 0
 
 # SCAN CHAINS
-# Stitched by where the first placement put the flops. The partitions carry chains 0 to
-# 15, the top's own flops chains 16 to 23.
-top_stitch 16 8 sky130_fd_sc_hd__buf_2
+# Stitched by where the first placement put the flops. Chains 0 to 15 run through the
+# partitions, with top flops of the west strip in front of and behind each, and the top's
+# other flops make chains 16 to 23, all of about one length.
+set lengths [top_stitch [scan_read_report [flow_setting FLOW_PART_SCAN]] 8 sky130_fd_sc_hd__buf_2]
+scan_report [flow_path reports/3_place_scan.rpt] $lengths
 top_release_guides
+
+# SPARE CELLS
+# After the chains, so that no spare flop joins one, and after the guides, which would
+# keep the legalizer from the west strip's islands.
+set clock_port [get_full_name [lindex [[lindex [all_clocks] 0] sources] 0]]
+set without_spares [flow_cell_summary]
+set spares [spare_insert [top_spare_islands] [[[ord::get_db_block] findBTerm $clock_port] getNet] [flow_setting KIT_TIE_CELL]]
+set with_spares [flow_cell_summary]
+lappend ::flow_notes [format "spares %d cells, cell area %.0f um2 and utilization %.2f%% before them, %.0f um2 and %.2f%% with them" \
+    $spares [dict get $without_spares area] [dict get $without_spares utilization] [dict get $with_spares area] [dict get $with_spares utilization]]
 
 # REPAIR
 estimate_parasitics -placement

@@ -18,10 +18,13 @@ TOP_PART_VIEW_FILES := $(TOP_PART_LEF) $(foreach corner,$(TOP_CORNERS),$(TOP_PAR
 # insertion that the partition's own build reports.
 TOP_PART_CLOCK ?= $(PART_BUILD)/reports/6_final_clock.rpt
 
+# The top balances its scan chains against the lengths of the partition's chains.
+TOP_PART_SCAN ?= $(PART_BUILD)/reports/3_place_scan.rpt
+
 # The SRAM has a typical view only, which every corner reads.
 TOP_MACRO_LEFS := $(SRAM_LEF) $(TOP_PART_LEF)
 TOP_ENV = FLOW_LEVEL=wcu_top FLOW_BUILD=$(TOP_BUILD) FLOW_SDC=$(TOP_SDC) \
-	FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" FLOW_PART_CLOCK=$(TOP_PART_CLOCK) \
+	FLOW_MACRO_LEFS="$(TOP_MACRO_LEFS)" FLOW_PART_CLOCK=$(TOP_PART_CLOCK) FLOW_PART_SCAN=$(TOP_PART_SCAN) \
 	$(foreach corner,$(TOP_CORNERS),FLOW_MACRO_LIBS_$(corner)="$(SRAM_LIB) $(TOP_PART_LIB_$(corner))")
 TOP_SETTINGS = $(KIT_SETTINGS)
 TOP_TCL = $(FLOW_COMMON_FILES) $(TOP_SDC) $(TOP_FLOW)/top.mk $(TOP_FLOW)/top.tcl
@@ -56,7 +59,8 @@ $(TOP_STAMPS)/floorplan: $(TOP_BUILD)/1_synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_
 $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def &: $(TOP_STAMPS)/place
 	$(TOP_ENV) $(RUN) $(TOP_LOGS)/3_place.log $(PNR) $(TOP_FLOW)/place.tcl
 
-$(TOP_STAMPS)/place: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/place.tcl $(TOP_TCL) FORCE
+$(TOP_STAMPS)/place: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/spares.tcl \
+		$(FLOW_COMMON)/spares.tcl $(TOP_PART_SCAN) $(TOP_TCL) FORCE
 	@STAMP_SETTINGS='$(TOP_SETTINGS)' $(STAMP) $@ $(filter-out FORCE,$^)
 
 # The flow times its own layout mode. Each sign-off mode is reported from the saved stage.
@@ -113,11 +117,12 @@ CHECK_LEFS_wcu_top  := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(TOP_MACRO_LEFS)
 $(foreach level,wcu_part wcu_top,$(eval CHECK_$(level) = env CHECK_LEVEL=$(level) \
 	CHECK_DEF=$(BUILD)/$(level)/3_place.def CHECK_FLOW=$(ROOT)/flow/$(level) \
 	CHECK_LEFS="$(CHECK_LEFS_$(level))" CHECK_PENDING=$(ROOT)/signoff/pending \
+	CHECK_PART_SCAN=$(if $(filter wcu_top,$(level)),$(TOP_PART_SCAN)) \
 	$(VIEWER) -no_init -no_splash -exit $(CHECK_FLOORPLAN)))
 
 .PHONY: check-floorplan check-floorplan-top check-floorplan-part
 check-floorplan: check-floorplan-part check-floorplan-top
-check-floorplan-top: $(TOP_BUILD)/3_place.def
+check-floorplan-top: $(TOP_BUILD)/3_place.def $(TOP_PART_SCAN)
 	$(CHECK_wcu_top)
 check-floorplan-part: $(PART_BUILD)/3_place.def
 	$(CHECK_wcu_part)

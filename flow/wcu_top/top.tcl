@@ -293,43 +293,163 @@ proc top_swap_flops {} {
 }
 
 # SCAN STITCHING
-# Chains 0 to 15 run through the partitions, as the RTL joins them. The top's own flops
-# make chains 16 to 23: cut into equal columns by x, west to east, each going north along
-# its western half and back south along its eastern half, as the shared stitch orders them.
-proc top_stitch {first chains buffer} {
+# Chain 4b + k runs through partition b's chain k, as the RTL joins them, and chains 16 to
+# 23 hold the top's own flops. All 24 are brought within a flop or two of one length L,
+# the total of scan flops over 24, so that a scan load takes L shift cycles:
+# - chain 4b + k takes L - P_k top flops (P_k from the partition's chain report), half in
+#   front of the partition's scan_in[k] and half behind its scan_out[k]. They come from
+#   band b's west strip, from its south end, nearest the partition's scan pins (above the
+#   lowest 60 um in the southmost band): the strip's flops are sorted by height, and cut
+#   into slabs, one for each side of each chain (in front of chain 0, behind chain 0, in
+#   front of chain 1, ...). Each slab runs in 20 um bands of alternate direction. The
+#   partition's scan pins then have a top register on each side, as every other
+#   partition port has.
+# - the rest are cut into equal columns by x, west to east, each going north along its
+#   western half and back south along its eastern half, as the shared stitch orders them.
+proc top_stitch_order {flops} {
+    set half [expr {[llength $flops] / 2}]
+    concat [scan_band_order [lrange $flops 0 [expr {$half - 1}]] 1] \
+           [scan_band_order [lrange $flops $half end] 0]
+}
+
+# Joins each flop's scan input to the net before it, and returns the last flop's output net.
+proc top_stitch_run {previous order} {
+    set block [ord::get_db_block]
+    foreach inst $order {
+        set pin [$inst findITerm SCD]
+        $pin disconnect
+        $pin connect $previous
+        set previous [[$inst findITerm Q] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+            [$inst findITerm Q] connect $previous
+        }
+    }
+    return $previous
+}
+
+proc top_stitch {part_lengths own_chains buffer} {
     set block [ord::get_db_block]
     set unit [expr {double([top_unit])}]
+    set parts [top_partitions]
     set flops {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || ![$master isSequential] || [$master findMTerm SCD] eq "NULL"} continue
+        if {[string match spare_* [$inst getName]]} continue
         lassign [$inst getLocation] x y
         lappend flops [list $inst [expr {$x / $unit}] [expr {$y / $unit}]]
     }
-    set count [llength $flops]
-    set flops [lsort -real -index 1 $flops]
-    set lengths {}
-    for {set column 0} {$column < $chains} {incr column} {
-        set chain [expr {$first + $column}]
-        set part [lrange $flops [expr {$column * $count / $chains}] [expr {($column + 1) * $count / $chains - 1}]]
-        set half [expr {[llength $part] / 2}]
-        set order [concat [scan_band_order [lrange $part 0 [expr {$half - 1}]] 1] \
-                          [scan_band_order [lrange $part $half end] 0]]
-        set previous [scan_port_net "scan_in\[$chain\]"]
-        foreach inst $order {
-            set pin [$inst findITerm SCD]
-            $pin disconnect
-            $pin connect $previous
-            set previous [[$inst findITerm Q] getNet]
-            if {$previous eq "NULL"} {
-                set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
-                [$inst findITerm Q] connect $previous
-            }
+    set per_part [llength $part_lengths]
+    set chains [expr {[llength $parts] * $per_part + $own_chains}]
+    set total [expr {[llength $flops] + [llength $parts] * [tcl::mathop::+ {*}$part_lengths]}]
+    set length [expr {int(round(double($total) / $chains))}]
+    puts "scan: $total scan flops in $chains chains, $length a chain"
+
+    set used [dict create]
+    set lengths [dict create]
+    foreach part $parts {
+        set band [top_index $part]
+        set group [$block findGroup west_band$band]
+        if {$group eq "NULL"} {
+            error "scan: no west strip group for band $band"
         }
-        scan_drive_output "scan_out\[$chain\]" $previous $buffer [lindex $order end]
-        lappend lengths [llength $order]
+        set strip {}
+        foreach inst [$group getInsts] {
+            if {![[$inst getMaster] isSequential] || [[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+            lassign [$inst getLocation] x y
+            lappend strip [list $inst [expr {$x / $unit}] [expr {$y / $unit}]]
+        }
+        # The top's own chains 16 to 19 run through the rest of the west strips and end at
+        # the south end of band 3's strip, so the strip's lowest 60 um stay theirs. With
+        # those flops in slabs, the chains ended 350 um up the strip, and the wire from
+        # there to their ports east of partition 3 missed the output budget by 0.2 ns.
+        set strip [lsort -real -index 2 $strip]
+        if {$band == [llength $parts] - 1} {
+            set floor [expr {[lindex $strip 0 2] + 60.0}]
+            set kept {}
+            foreach entry $strip {
+                if {[lindex $entry 2] >= $floor} {
+                    lappend kept $entry
+                }
+            }
+            set strip $kept
+        }
+        set next 0
+        for {set k 0} {$k < $per_part} {incr k} {
+            set chain [expr {$band * $per_part + $k}]
+            set extra [expr {$length - [lindex $part_lengths $k]}]
+            if {$extra < 2} {
+                error "scan: partition chain $k has [lindex $part_lengths $k] flops, no room for top flops in chain $chain"
+            }
+            set front [expr {$extra / 2}]
+            set back [expr {$extra - $front}]
+            if {$next + $extra > [llength $strip]} {
+                error "scan: band $band's west strip has [llength $strip] flops, too few for its chains"
+            }
+            set before [top_stitch_order [lrange $strip $next [expr {$next + $front - 1}]]]
+            incr next $front
+            set after [top_stitch_order [lrange $strip $next [expr {$next + $back - 1}]]]
+            incr next $back
+            foreach inst [concat $before $after] {
+                dict set used [$inst getName] 1
+            }
+
+            # In front: from the port's net to the partition's scan_in[k].
+            set part_in [$part findITerm "scan_in\[$k\]"]
+            set in_net [$part_in getNet]
+            if {$in_net eq "NULL"} {
+                error "scan: [$part getName] scan_in\[$k\] is not connected"
+            }
+            $part_in disconnect
+            $part_in connect [top_stitch_run $in_net $before]
+
+            # Behind: from the partition's scan_out[k] to the port's own buffer, which stays
+            # beside the port. With a buffer beside the last flop instead, as the top's own
+            # chains have, the port was left at the end of a 2 mm wire (1.2 ns of slew).
+            set out_pin [$part findITerm "scan_out\[$k\]"]
+            set out_net [$out_pin getNet]
+            if {$out_net eq "NULL"} {
+                error "scan: [$part getName] scan_out\[$k\] is not connected"
+            }
+            set port_buffer {}
+            foreach iterm [$out_net getITerms] {
+                if {$iterm ne $out_pin && [$iterm isInputSignal]} {
+                    lappend port_buffer $iterm
+                }
+            }
+            if {[llength $port_buffer] != 1 || [llength [$out_net getBTerms]]} {
+                error "scan: [$part getName] scan_out\[$k\] drives [llength $port_buffer] cells, not the port's buffer alone"
+            }
+            set last [top_stitch_run $out_net $after]
+            [lindex $port_buffer 0] disconnect
+            [lindex $port_buffer 0] connect $last
+            dict set lengths $chain [expr {$front + [lindex $part_lengths $k] + $back}]
+        }
     }
-    puts "scan: chains $first to [expr {$first + $chains - 1}] of [join $lengths {, }] flops"
+
+    set own {}
+    foreach entry [lsort -real -index 1 $flops] {
+        if {![dict exists $used [[lindex $entry 0] getName]]} {
+            lappend own $entry
+        }
+    }
+    set count [llength $own]
+    set first [expr {[llength $parts] * $per_part}]
+    for {set column 0} {$column < $own_chains} {incr column} {
+        set chain [expr {$first + $column}]
+        set part [lrange $own [expr {$column * $count / $own_chains}] [expr {($column + 1) * $count / $own_chains - 1}]]
+        set order [top_stitch_order $part]
+        set last [top_stitch_run [scan_port_net "scan_in\[$chain\]"] $order]
+        scan_drive_output "scan_out\[$chain\]" $last $buffer [lindex $order end]
+        dict set lengths $chain [llength $order]
+    }
+    set report {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        lappend report [dict get $lengths $chain]
+    }
+    puts "scan: chains 0 to [expr {$chains - 1}] of [join $report {, }] flops"
+    return $report
 }
 
 # WEST STRIP
