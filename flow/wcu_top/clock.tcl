@@ -494,15 +494,16 @@ proc plan_input_arrival {name scene} {
 }
 
 # Pads go in one at a time while the node is more than half a pad short of the delay.
+# Each pad counts from its own input to the node's. A pad on a long globally routed net
+# takes that net's wire off its routes until the routes are mended, and the node's own
+# arrival then fell by more than the pad added.
 proc plan_delay {name delay scene} {
-    set start [plan_input_arrival $name $scene]
     set added 0.0
     set step [expr {[dict exists $::plan_step $scene] ? [dict get $::plan_step $scene] : 0.0}]
     while {$delay - $added > $step / 2} {
-        plan_insert $name $::plan_pad
-        set now [plan_input_arrival $name $scene]
-        set step [expr {$now - $start - $added}]
-        set added [expr {$now - $start}]
+        set pad [plan_insert $name $::plan_pad]
+        set step [expr {[plan_input_arrival $name $scene] - [plan_arrival [plan_pin [$pad findITerm A]] $scene]}]
+        set added [expr {$added + $step}]
         if {$step <= 0.0} {
             error "clock plan: a pad in front of $name adds no delay"
         }

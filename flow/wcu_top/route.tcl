@@ -169,6 +169,80 @@ for {set round 1} {$round <= 3} {incr round} {
     detailed_route -output_drc [flow_path reports/5_route_drc.rpt] \
         -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 {*}[flow_tool_args detailed_route]
 }
+
+# SLEW MARGIN
+# Sign-off's extraction read an SRAM address pin's slew 3.7% over the flow's (0.765 ns
+# against 0.738 ns, limit 0.75 ns). Counting the last rounds' near misses as misses made
+# each round buffer the same nets again, and setup fell by 1.4 ns. Instead, once the
+# rounds are done, the buffer or inverter that drives a pin above 0.72 ns is swapped for
+# the next size up, in place, and its nets are routed again.
+proc slew_near_misses {limit} {
+    set_max_transition $limit [current_design]
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    flow_read_sdc
+    set drivers [dict create]
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+        set found [get_pins -quiet $pin]
+        if {$found ne ""} {
+            set net [[sta::sta_to_db_pin $found] getNet]
+        } elseif {[get_ports -quiet $pin] ne ""} {
+            set net [[[ord::get_db_block] findBTerm [get_full_name [get_ports $pin]]] getNet]
+        } else {
+            error "route: no pin or port $pin in the slew report"
+        }
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                dict set drivers [[$other getInst] getName] [$other getInst]
+            }
+        }
+    }
+    return [dict values $drivers]
+}
+
+proc upsize {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*__(?:buf|clkbuf|inv|clkinv))_([0-9]+)$} $name -> family size]} {
+        return 0
+    }
+    foreach bigger {2 4 6 8 12 16} {
+        if {$bigger <= $size} continue
+        set master [[ord::get_db] findMaster ${family}_$bigger]
+        if {$master ne "NULL" && $master ne ""} {
+            $inst swapMaster $master
+            return 1
+        }
+    }
+    return 0
+}
+
+extract
+read_extracted
+set before [places]
+set drivers [slew_near_misses 0.72]
+set resized 0
+foreach inst $drivers {
+    incr resized [upsize $inst]
+}
+lappend ::flow_notes "slew margin: [llength $drivers] drivers of pins over 0.72 ns, $resized of them sized up"
+if {$resized} {
+    global_route -start_incremental
+    detailed_placement
+    set rerouted [unroute_changed $before]
+    foreach inst $drivers {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr rerouted
+            }
+        }
+    }
+    global_route -end_incremental
+    repair_antennas [flow_setting KIT_DIODE] -ratio_margin 30 -diode_only
+    check_placement -verbose
+    detailed_route -output_drc [flow_path reports/5_route_drc.rpt] \
+        -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 {*}[flow_tool_args detailed_route]
+}
 set antennas [check_antennas -report_file [flow_path reports/5_route_antennas.rpt]]
 
 # The router's report lists one violation a marker.
