@@ -167,7 +167,8 @@ foreach clock [all_clocks] {
 }
 
 # ANNOTATION
-# A tie cell's output may have no wire, and carries no timing.
+# A tie cell's output may have no wire, and carries no timing, nor does an output on no
+# net (the spare cells').
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.\n?(.*)$} \
           $text -> missing missing_list partial partial_list]} {
@@ -175,16 +176,21 @@ if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unann
 }
 set tie_cell [setting FLAT_TIE_CELL]
 set untied {}
+set unconnected 0
 foreach name [split [string trim $missing_list] \n] {
     set name [string trim $name]
     if {$name eq ""} continue
     set pin [get_pins -quiet $name]
+    if {$pin ne "" && [get_nets -quiet -of_objects $pin] eq ""} {
+        incr unconnected
+        continue
+    }
     if {$pin eq "" || [get_property [$pin instance] ref_name] ne $tie_cell} {
         lappend untied $name
     }
 }
 if {[llength $untied] + $partial == 0} {
-    set figure "every driver annotated but $missing tie cell outputs"
+    set figure "every driver annotated but [expr {$missing - $unconnected}] tie cell outputs and $unconnected outputs on no net"
 } else {
     set figure "[llength $untied] drivers without parasitics, $partial partly annotated"
     if {[llength $untied]} {

@@ -1,5 +1,8 @@
 # Usage: CHECK_LEVEL=wcu_top|wcu_part CHECK_DEF=placed.def CHECK_LEFS="tech cells macros"
-#        CHECK_FLOW=flow/LEVEL [CHECK_PENDING=signoff/pending] openroad -exit checks/floorplan.tcl
+#        CHECK_FLOW=flow/LEVEL [CHECK_PART_SCAN=partition chain report] [CHECK_PENDING=signoff/pending]
+#        openroad -exit checks/floorplan.tcl
+# At the top, CHECK_PART_SCAN (the partition's chain report, "chain <k> <flops>" a line)
+# adds each partition chain's flops to the top chain that runs through it.
 # A FAIL that signoff/pending lists as check-floorplan/LEVEL/TARGET is open, and only the
 # others set the exit status.
 
@@ -419,6 +422,39 @@ proc next_hop {net chain} {
     return [list none {}]
 }
 
+# The flops of the partition chain that a hop went through, by the partition pin that the
+# chain left it at; 0 without a chain report (the partition level itself has no blocks).
+set part_chains {}
+if {[info exists ::env(CHECK_PART_SCAN)] && $::env(CHECK_PART_SCAN) ne ""} {
+    if {![file exists $::env(CHECK_PART_SCAN)]} {
+        puts "FAIL setup: $::env(CHECK_PART_SCAN) is missing"
+        exit 1
+    }
+    set in [open $::env(CHECK_PART_SCAN)]
+    foreach line [split [string trim [read $in]] \n] {
+        if {![regexp {^chain ([0-9]+) ([0-9]+)$} $line -> k length]} {
+            puts "FAIL setup: unreadable line in $::env(CHECK_PART_SCAN): $line"
+            exit 1
+        }
+        dict set part_chains $k $length
+    }
+    close $in
+}
+proc part_chain_flops {inst_name net} {
+    global part_chains
+    set inst [[ord::get_db_block] findInst $inst_name]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst && [regexp {^scan_out\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> k]} {
+            if {[llength $part_chains] && ![dict exists $part_chains $k]} {
+                puts "FAIL setup: the partition chain report has no chain $k"
+                exit 1
+            }
+            return [expr {[llength $part_chains] ? [dict get $part_chains $k] : 0}]
+        }
+    }
+    return 0
+}
+
 proc trace_chain {chain} {
     set block [ord::get_db_block]
     set start [$block findBTerm "scan_in\[$chain\]"]
@@ -434,7 +470,10 @@ proc trace_chain {chain} {
             end   { return [list 1 $flops $through ""] }
             none  { return [list 0 $flops $through "ends after $flops flops at net [$net getName]"] }
             flop  { incr flops }
-            block { lappend through $name }
+            block {
+                lappend through $name
+                incr flops [part_chain_flops $name $next]
+            }
         }
         set net $next
     }
@@ -458,18 +497,28 @@ for {set chain 0} {$chain < $wanted} {incr chain} {
         lappend broken $chain
     }
 }
+# Spare flops (spare_*) stay off the chains until a fix uses them.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
-        incr scan_flops
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+        } else {
+            incr scan_flops
+        }
     }
+}
+if {[llength $part_chains]} {
+    set part_flops [tcl::mathop::+ {*}[dict values $part_chains]]
+    incr scan_flops [expr {$part_flops * [llength $parts]}]
 }
 set ports [llength [lsearch -all -regexp [lmap b [$block getBTerms] { $b getName }] {^scan_in\[}]]
 set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
 if {$stitched == $wanted && $ports == $wanted} {
     set limit [dict get $goal chain_flops]
     result scan_chains [expr {$longest <= $limit && $on_chains == $scan_flops}] \
-        "$stitched chains, longest $longest flops (limit $limit), $on_chains of $scan_flops scan flops on them"
+        "$stitched chains, longest $longest flops (limit $limit), shortest [tcl::mathfunc::min {*}$lengths], $on_chains of $scan_flops scan flops on them, $spare_flops spare flops off them"
 } else {
     result scan_chains 0 \
         "chains not stitched: $stitched of $wanted run from scan_in to scan_out ($ports scan_in ports), open: [lrange $broken 0 11]"

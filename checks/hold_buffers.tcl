@@ -7,7 +7,9 @@ proc stop {text} {
     exit 1
 }
 
-foreach name {HOLD_DBS HOLD_NAMES HOLD_CELLS} {
+# HOLD_DECAPS names the decap cells, which count as fill; HOLD_SPARES the spare cells,
+# whose area the share is given with and without.
+foreach name {HOLD_DBS HOLD_NAMES HOLD_CELLS HOLD_DECAPS HOLD_SPARES} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
         stop "$name is not set"
     }
@@ -153,6 +155,8 @@ foreach file $::env(HOLD_DBS) {
     set named_area 0.0
     set delay 0
     set delay_area 0.0
+    set spares 0
+    set spare_area 0.0
     set children [dict create]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -161,9 +165,13 @@ foreach file $::env(HOLD_DBS) {
             continue
         }
         if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+        if {[matches $::env(HOLD_DECAPS) [$master getName]]} continue
         set area [expr {[$master getWidth] * double([$master getHeight]) / $unit / $unit}]
         set total [expr {$total + $area}]
-        if {[matches $::env(HOLD_NAMES) [$inst getName]]} {
+        if {[matches $::env(HOLD_SPARES) [$inst getName]]} {
+            incr spares
+            set spare_area [expr {$spare_area + $area}]
+        } elseif {[matches $::env(HOLD_NAMES) [$inst getName]]} {
             incr named
             set named_area [expr {$named_area + $area}]
         } elseif {[matches $::env(HOLD_CELLS) [$master getName]]} {
@@ -178,7 +186,8 @@ foreach file $::env(HOLD_DBS) {
         report_places $block
     }
     dict set levels $level [dict create total $total named $named named_area $named_area \
-                                delay $delay delay_area $delay_area children $children]
+                                delay $delay delay_area $delay_area spares $spares spare_area $spare_area \
+                                children $children]
 }
 
 # ALL LEVELS
@@ -212,14 +221,17 @@ proc copies {level} {
 
 # REPORT
 set failed 0
-set sums [dict create total 0.0 named 0 named_area 0.0 delay 0 delay_area 0.0]
+set sums [dict create total 0.0 named 0 named_area 0.0 delay 0 delay_area 0.0 spares 0 spare_area 0.0]
 set parts {}
 proc line {scope figures limit} {
     dict with figures {
         set share [expr {100.0 * ($named_area + $delay_area) / $total}]
-        set pass [expr {$share < $limit}]
-        puts [format "%s hold_buffers %s: %.2f%% of the cell area (limit %.1f%%), %d hold cells of %.0f um2 and %d delay cells of %.0f um2 in %.0f um2" \
-                  [expr {$pass ? "PASS" : "FAIL"}] $scope $share $limit $named $named_area $delay $delay_area $total]
+        set bare [expr {$total - $spare_area}]
+        set share_bare [expr {100.0 * ($named_area + $delay_area) / $bare}]
+        set pass [expr {$share < $limit && $share_bare < $limit}]
+        puts [format "%s hold_buffers %s: %.2f%% of the cell area with spares, %.2f%% without (limit %.1f%%), %d hold cells of %.0f um2 and %d delay cells of %.0f um2 in %.0f um2, %d spares of %.0f um2" \
+                  [expr {$pass ? "PASS" : "FAIL"}] $scope $share $share_bare $limit $named $named_area $delay $delay_area $total \
+                  $spares $spare_area]
     }
     return $pass
 }
@@ -229,7 +241,7 @@ foreach level [dict keys $levels] {
         incr failed
     }
     set count [copies $level]
-    foreach key {total named named_area delay delay_area} {
+    foreach key {total named named_area delay delay_area spares spare_area} {
         dict set sums $key [expr {[dict get $sums $key] + $count * [dict get $figures $key]}]
     }
     lappend parts "$count x $level"

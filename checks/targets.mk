@@ -49,11 +49,20 @@ CHECKS_CLOCK_RUNS := $(foreach corner,$(CHECKS_CLOCK_CORNERS),\
 
 # HOLD BUFFERS
 # The repair names its buffers hold<n>, and may also turn existing buffers into delay cells.
-hold_env = env HOLD_DBS="$(1)" HOLD_NAMES="hold*" \
+hold_env = env HOLD_DBS="$(1)" HOLD_NAMES="hold*" HOLD_DECAPS="$(KIT_DECAP)" HOLD_SPARES="spare_*" \
 	HOLD_CELLS="sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf*"
 CHECKS_HOLD_INPUTS := $(CHECKS_PART)/6_final.odb $(CHECKS_TOP)/6_final.odb
 CHECKS_HOLD_RUNS := $(call check_run,$(CHECKS_BUILD)/hold_buffers.log,\
 	$(call hold_env,$(CHECKS_HOLD_INPUTS)) $(PNR) $(CHECKS)/hold_buffers.tcl) || failed=1;
+
+# SPARE CELLS AND DECAPS
+# Spares by island and kind from each routed database, with the farthest register from an
+# island, and the decap area.
+spares_env = env SPARES_LEVEL=$(1) SPARES_DB=$(2) SPARES_FLOW=$(ROOT)/flow SPARES_DECAPS="$(KIT_DECAP)" \
+	SPARES_TIE=$(KIT_TIE_CELL) SPARES_DIODE=$(KIT_DIODE)
+CHECKS_SPARES_INPUTS := $(CHECKS_PART)/6_final.odb $(CHECKS_TOP)/6_final.odb
+CHECKS_SPARES_RUNS := $(foreach level,wcu_part wcu_top,$(call check_run,$(CHECKS_BUILD)/spares_$(level).log,\
+	$(call spares_env,$(level),$(BUILD)/$(level)/6_final.odb) $(PNR) $(CHECKS)/spares.tcl) || failed=1;)
 
 # IR-DROP SHARES
 # A report names its layout relative to the project's root.
@@ -76,7 +85,9 @@ power-sources: $(CHECKS_TOP)/6_final.def
 check-power-sources: $(CHECKS_TOP)/6_final.def
 	@cd $(ROOT) && failed=0; $(CHECKS_POWER_RUNS) exit $$failed
 
-.PHONY: check-targets check-flat-timing check-clock-tree check-hold-buffers check-ir-share
+.PHONY: check-targets check-flat-timing check-clock-tree check-hold-buffers check-ir-share check-spares
+check-spares: $(CHECKS_SPARES_INPUTS)
+	@failed=0; $(CHECKS_SPARES_RUNS) exit $$failed
 check-flat-timing: $(CHECKS_FLAT_INPUTS)
 	@failed=0; $(CHECKS_FLAT_RUNS) exit $$failed
 check-clock-tree: $(CHECKS_FLAT_INPUTS)
@@ -85,8 +96,9 @@ check-hold-buffers: $(CHECKS_HOLD_INPUTS)
 	@failed=0; $(CHECKS_HOLD_RUNS) exit $$failed
 check-ir-share:
 	@failed=0; $(CHECKS_IR_RUNS) exit $$failed
-check-targets: $(CHECKS_FLAT_INPUTS) $(CHECKS_HOLD_INPUTS)
-	@failed=0; $(CHECKS_FLAT_RUNS) $(CHECKS_CLOCK_RUNS) $(CHECKS_HOLD_RUNS) $(CHECKS_POWER_RUNS) $(CHECKS_IR_RUNS) \
+check-targets: $(CHECKS_FLAT_INPUTS) $(CHECKS_HOLD_INPUTS) $(CHECKS_SPARES_INPUTS)
+	@failed=0; $(CHECKS_FLAT_RUNS) $(CHECKS_CLOCK_RUNS) $(CHECKS_HOLD_RUNS) $(CHECKS_SPARES_RUNS) $(CHECKS_POWER_RUNS) \
+	$(CHECKS_IR_RUNS) \
 	exit $$failed
 
 # BAD INPUTS
@@ -130,10 +142,24 @@ check-case-ir:
 check-case-power-sources: $(CHECKS_TOP)/6_final.def $(CHECKS_CASES)/power_sources_stale.toml
 	@cd $(ROOT) && $(call check_case,power_sources_stale,\
 	  $(call power_sources,$(CHECKS_CASES:$(ROOT)/%=%)/power_sources_stale.toml) --check,power sources)
+# Three faults in copies of the partition's spare cells: a missing island, a function
+# cell loaded by a spare, a spare driven by a function net.
+CHECKS_SPARE_CASES := missing load driven
+$(foreach fault,$(CHECKS_SPARE_CASES),$(eval $(CHECKS_BUILD)/cases/wcu_part_spares_$(fault).odb: \
+	$(CHECKS_PART)/6_final.odb $(CHECKS_CASES)/spares_broken.tcl ; @mkdir -p $$(@D) && \
+	env CASE_INPUT=$$< CASE_OUTPUT=$$@ CASE_FAULT=$(fault) $(PNR) $(CHECKS_CASES)/spares_broken.tcl > $$@.log 2>&1 \
+	|| { tail -n 20 $$@.log; exit 1; }))
+
+.PHONY: check-case-spares
+check-case-spares: $(foreach fault,$(CHECKS_SPARE_CASES),$(CHECKS_BUILD)/cases/wcu_part_spares_$(fault).odb)
+	@failed=0; $(foreach fault,$(CHECKS_SPARE_CASES),$(call check_case,spares_$(fault),\
+	  $(call spares_env,wcu_part,$(CHECKS_BUILD)/cases/wcu_part_spares_$(fault).odb) $(PNR) $(CHECKS)/spares.tcl,spares wcu_part island) \
+	  || failed=1;) exit $$failed
+
 # Each session takes the run's whole thread count, so the cases run one at a time.
 .NOTPARALLEL: check-targets-cases
 check-targets-cases: check-case-flat-hold check-case-flat-missing check-case-clock-spread \
-	check-case-hold-excess check-case-ir check-case-power-sources
+	check-case-hold-excess check-case-spares check-case-ir check-case-power-sources
 
 # HAND-OFF READ-BACK
 # Every view of the hand-off folder is read back as chip integration reads it: the LEFs and

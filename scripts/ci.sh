@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Every landing: bench, coverage and mutants, the four-state reset check, both levels
 # through routing, early constraint checks, floorplan targets, equivalence, the supply feed
-# points, the scan shift of every chain, the timesets kept through scan and the routed
-# layout checks.
+# points, the scan shift of every chain, the timesets kept through scan, the spare cells
+# and decaps, and the routed layout checks.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -46,6 +46,7 @@ step "supply feed points" make check-power-sources
 step "scan shift wcu_part" make sim-scan-shift LEVEL=wcu_part
 step "scan shift wcu_top" make sim-scan-shift LEVEL=wcu_top
 step "scan timeset wcu_top" make sim-scan-timeset
+step "spare cells and decaps" make check-spares check-case-spares
 step "hand-off read-back" make check-handoff
 step "routed wcu_part" signoff run signoff/wcu_part.toml -j "$THREADS" --only placement,macros,grid,routing,antenna,slack,constrained --out build/signoff/ci_part_routed
 step "routed wcu_top" signoff run signoff/wcu_top.toml -j "$THREADS" --only placement,macros,grid,routing,antenna,slack,constrained --out build/signoff/ci_top_routed

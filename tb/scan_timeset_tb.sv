@@ -7,7 +7,7 @@ module scan_timeset_tb;
   localparam int RAMS = 12;
   localparam int CHAINS = 24;
   localparam int INDICES = 128;
-  localparam int LONGEST_CHAIN = 1155;
+  localparam int LONGEST_CHAIN = 759;
   localparam int SHIFTS = LONGEST_CHAIN + 256;
   localparam int LOADS = 4;
   localparam int CAPTURES = 4;          // capture cycles between two loads

@@ -69,6 +69,8 @@ SCAN_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SCAN_MODELS = $(SCAN_CELLS)/primitives.v $(SCAN_CELLS)/sky130_fd_sc_hd.v
 SCAN_DEFINES = $(SIMULATOR_DEFINE)FUNCTIONAL $(SIMULATOR_DEFINE)UNIT_DELAY=
 SCAN_FLOP = '^ *sky130_fd_sc_hd__s?e?df[a-z]*_[0-9]+ '
+# Flops of a netlist that must lie on a chain: spare flops (spare_*) stay off the chains.
+scan_count = $$(grep -E $(SCAN_FLOP) $(1) | grep -cvE '^ *[^ ]+ +spare_')
 
 ifeq ($(LEVEL),wcu_top)
 SCAN_FILES = $(SCAN_NETLIST) $(SCAN_PART_NETLIST) tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
@@ -86,11 +88,11 @@ sim-scan-shift:
 	  if [ ! -f $$file ]; then echo "FAIL scan shift $(LEVEL): $$file not found"; exit 1; fi; \
 	done; \
 	if [ "$(LEVEL)" = wcu_top ]; then \
-	  part=$$(grep -cE $(SCAN_FLOP) $(SCAN_PART_NETLIST)); \
+	  part=$(call scan_count,$(SCAN_PART_NETLIST)); \
 	  copies=$$(grep -cE '^ *wcu_part ' $(SCAN_NETLIST)); \
-	  flops=$$(( $$(grep -cE $(SCAN_FLOP) $(SCAN_NETLIST)) + copies * part )); \
+	  flops=$$(( $(call scan_count,$(SCAN_NETLIST)) + copies * part )); \
 	else \
-	  flops=$$(grep -cE $(SCAN_FLOP) $(SCAN_NETLIST)); \
+	  flops=$(call scan_count,$(SCAN_NETLIST)); \
 	fi; \
 	$(SIMULATOR) $(SIMULATOR_FLAGS) $(SIMULATOR_NETLIST_FLAGS) $(SCAN_DEFINES) $(SCAN_LEVEL_DEFINE) \
 	  $(SIMULATOR_TOP) scan_shift_tb $(SCAN_MODELS) $(SCAN_FILES) tb/scan_shift_tb.sv +flops=$$flops \

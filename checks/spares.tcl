@@ -1,0 +1,260 @@
+# Usage: SPARES_LEVEL=wcu_part|wcu_top SPARES_DB=6_final.odb SPARES_FLOW=flow SPARES_DECAPS="cells"
+#        SPARES_TIE=tie cell SPARES_DIODE=diode cell, in the router's shell (make check-spares)
+# Lists the spare cells by island and kind, and fails when an island of the level's plan
+# is missing or short of its mix, or when a spare is driven or loaded by anything but its
+# island's tie cell and, at a flop's clock, the clock tree. Reports the farthest register
+# from an island and the decap and fill area. A level without decaps fails.
+set failures 0
+proc fail {what text} {
+    global failures
+    puts "FAIL spares $::level $what: $text"
+    incr failures
+}
+proc stop {text} {
+    puts "FAIL spares setup: $text"
+    exit 1
+}
+foreach name {SPARES_LEVEL SPARES_DB SPARES_FLOW SPARES_DECAPS SPARES_TIE SPARES_DIODE} {
+    if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+        stop "$name is not set"
+    }
+}
+set level $::env(SPARES_LEVEL)
+set flow $::env(SPARES_FLOW)
+set plan_files [list $flow/common/spares.tcl $flow/$level/spares.tcl]
+if {$level eq "wcu_top"} {
+    lappend plan_files $flow/wcu_top/top.tcl
+}
+foreach file [concat $plan_files [list $::env(SPARES_DB)]] {
+    if {![file exists $file]} {
+        stop "$file is missing"
+    }
+}
+foreach file $plan_files {
+    source $file
+}
+read_db $::env(SPARES_DB)
+set block [ord::get_db_block]
+if {$block eq "NULL" || [$block getName] ne $level} {
+    stop "$::env(SPARES_DB) holds no block $level"
+}
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+set islands [expr {$level eq "wcu_top" ? [top_spare_islands] : [part_spare_islands]}]
+if {![llength $islands]} {
+    stop "the plan of $level names no island"
+}
+
+# THE SPARES BY ISLAND
+set members [dict create]
+set planned [dict create]
+foreach island $islands {
+    dict set members [lindex $island 0] {}
+    dict set planned [lindex $island 0] [lrange $island 1 2]
+}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_([^_]+)_(.+)$} [$inst getName] -> island rest]} continue
+    if {![dict exists $members $island]} {
+        fail "island $island" "[$inst getName] belongs to no island of the plan"
+        continue
+    }
+    dict lappend members $island $inst
+}
+set is_spare [dict create]
+dict for {island insts} $members {
+    foreach inst $insts {
+        dict set is_spare $inst $island
+    }
+}
+
+proc inst_xy {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::unit}]
+}
+
+# A flop's clock comes from the clock tree: its driver is a clock buffer or inverter, or
+# the clock port, and every other load of the net is a clock pin or an antenna diode.
+proc clock_net_ok {net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal]} {
+            set driver [$master getName]
+        } elseif {[$master getName] ne $::env(SPARES_DIODE) && [[$iterm getMTerm] getName] ni {CLK GATE_CLK GCLK clk0 clk1 clk}} {
+            return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is no clock pin"
+        }
+    }
+    if {$driver eq ""} {
+        if {![llength [$net getBTerms]]} {
+            return "net [$net getName] has no driver"
+        }
+        return ""
+    }
+    if {![regexp {__clk(buf|inv)} $driver]} {
+        return "net [$net getName] is driven by $driver, not by the clock tree"
+    }
+    return ""
+}
+
+set kinds [dict create]
+foreach {kind cell count} [spare_mix] {
+    dict set kinds $kind [list $cell $count]
+}
+set table {}
+set total 0
+set by_kind [dict create]
+set centres {}
+dict for {island insts} $members {
+    set tie ""
+    set found [dict create]
+    foreach inst $insts {
+        if {[string match *_tie [$inst getName]]} {
+            set tie $inst
+        }
+    }
+    if {![llength $insts]} {
+        fail "island $island" "missing: no spare cell found"
+        continue
+    }
+    if {$tie eq "" || [[$tie getMaster] getName] ne $::env(SPARES_TIE)} {
+        fail "island $island" "no tie cell spare_${island}_tie of $::env(SPARES_TIE)"
+        continue
+    }
+    set low [[$tie findITerm LO] getNet]
+    if {$low eq "NULL"} {
+        fail "island $island" "the tie cell's LO drives no net"
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach inst $insts {
+        set name [$inst getName]
+        lassign [inst_xy $inst] x y
+        lappend xs $x
+        lappend ys $y
+        if {$inst eq $tie} {
+            foreach load [$low getITerms] {
+                if {[$load isOutputSignal]} continue
+                if {![dict exists $is_spare [$load getInst]] || [dict get $is_spare [$load getInst]] ne $island} {
+                    fail "island $island" "its tie net [$low getName] loads [[$load getInst] getName]/[[$load getMTerm] getName], which is no spare of the island"
+                }
+            }
+            if {[llength [$low getBTerms]]} {
+                fail "island $island" "its tie net [$low getName] reaches a port"
+            }
+            continue
+        }
+        if {![regexp {^spare_[^_]+_([a-z0-9]+)_[0-9]+$} $name -> kind] || ![dict exists $kinds $kind]} {
+            fail "island $island" "$name is of no kind of the mix"
+            continue
+        }
+        lassign [dict get $kinds $kind] cell count
+        if {[[$inst getMaster] getName] ne $cell} {
+            fail "island $island" "$name is [[$inst getMaster] getName], not $cell"
+        }
+        dict incr found $kind
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            set pin [$mterm getName]
+            if {[$mterm getIoType] eq "INPUT"} {
+                if {$net eq "NULL"} {
+                    fail "island $island" "$name/$pin is not connected"
+                } elseif {$pin eq "CLK"} {
+                    set why [clock_net_ok $net]
+                    if {$why ne ""} {
+                        fail "island $island" "$name/CLK: $why"
+                    }
+                } elseif {$net ne $low} {
+                    fail "island $island" "$name/$pin is driven by net [$net getName], not by the island's tie cell"
+                }
+            } elseif {$net ne "NULL"} {
+                set others [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+                if {[llength $others] || [llength [$net getBTerms]]} {
+                    set first [lindex $others 0]
+                    fail "island $island" "$name/$pin loads net [$net getName][expr {[llength $others] ? " ([[$first getInst] getName]/[[$first getMTerm] getName])" : ""}]"
+                }
+            }
+        }
+    }
+    set row {}
+    dict for {kind spec} $kinds {
+        lassign $spec cell count
+        set have [expr {[dict exists $found $kind] ? [dict get $found $kind] : 0}]
+        if {$have < $count} {
+            fail "island $island" "$have of $count $kind"
+        }
+        lappend row "$have $kind"
+        dict incr by_kind $kind $have
+        incr total $have
+    }
+    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set spread 0.0
+    foreach x $xs y $ys {
+        set spread [expr {max($spread, hypot($x - $cx, $y - $cy))}]
+    }
+    lassign [dict get $planned $island] px py
+    lappend centres [list $island $cx $cy]
+    puts [format "island %-8s at %7.1f %7.1f um (plan %7.1f %7.1f), cells within %5.1f um: %s" \
+              $island $cx $cy $px $py $spread [join $row {, }]]
+}
+
+# FARTHEST REGISTER
+set farthest 0.0
+set far_name ""
+set registers 0
+if {[llength $centres]} {
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [$master findMTerm Q] eq "NULL"} continue
+        if {[dict exists $is_spare $inst]} continue
+        incr registers
+        lassign [inst_xy $inst] x y
+        set near 1e30
+        foreach centre $centres {
+            lassign $centre island cx cy
+            set near [expr {min($near, hypot($x - $cx, $y - $cy))}]
+        }
+        if {$near > $farthest} {
+            set farthest $near
+            set far_name [$inst getName]
+        }
+    }
+}
+
+# DECAPS AND FILL
+set decaps 0
+set decap_area 0.0
+set fill 0
+set fill_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
+    if {[$master getName] in $::env(SPARES_DECAPS)} {
+        incr decaps
+        set decap_area [expr {$decap_area + $area}]
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+        incr fill
+        set fill_area [expr {$fill_area + $area}]
+    } elseif {[$master getType] ne "CORE_WELLTAP"} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $unit / $unit}]
+
+set kinds_text [join [lmap {kind count} $by_kind { list $count $kind }] {, }]
+if {$failures == 0} {
+    puts [format "PASS spares %s: %d spare cells in %d islands (%s), farthest of %d registers %.1f um from an island (%s)" \
+              $level $total [llength $centres] $kinds_text $registers $farthest $far_name]
+}
+if {$decaps == 0} {
+    fail decaps "no decap cell of $::env(SPARES_DECAPS) in the layout"
+} else {
+    puts [format "PASS decaps %s: %d decap cells of %.0f um2 (%.1f%% of the %.0f um2 core), %d fill cells of %.0f um2 in the gaps left, cell area %.0f um2" \
+              $level $decaps $decap_area [expr {100.0 * $decap_area / $core_area}] $core_area $fill $fill_area $cell_area]
+}
+exit [expr {$failures ? 1 : 0}]
