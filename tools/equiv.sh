@@ -1,7 +1,8 @@
 #!/bin/bash
 # Usage: tools/equiv.sh LEVEL [--broken]
 # Make passes the level's synthesis settings (SYNTH_*) and EQUIV_NETLIST, EQUIV_BUILD,
-# EQUIV_CLOCKS, EQUIV_HOLD (PORT=VALUE ...), EQUIV_REMOVE_PORTS and EQUIV_BUDGET_S.
+# EQUIV_CLOCKS, EQUIV_HOLD (PORT=VALUE ...), EQUIV_REMOVE_PORTS, EQUIV_TIE_PINS
+# (MODULE.PIN=WIDTH ...) and EQUIV_BUDGET_S.
 set -euo pipefail
 
 level=$1
@@ -63,6 +64,18 @@ done
 gatesyn ref "${ref_args[@]}" $SYNTH_RTL > "$work/ref.log" 2>&1 || fail "no reference, see $work/ref.log"
 [ -f "$work/in/ref.v" ] && [ -f "$work/in/ref.v.boxes" ] || fail "no reference, see $work/ref.log"
 
+# Block pins that the layout rewires and the block does not read in this mode (the
+# partitions' scan_in) are tied to 0 on both sides.
+if [ -n "${EQUIV_TIE_PINS:-}" ]; then
+    tie_args=(--top "$SYNTH_TOP")
+    for pin in $EQUIV_TIE_PINS; do
+        tie_args+=(--tie-pin "$pin")
+    done
+    python3 "$tools/equiv_netlist.py" "${tie_args[@]}" "$work/in/ref.v" "$work/in/ref_tied.v" > "$work/tie.log" \
+        || fail "no tied reference"
+    mv "$work/in/ref_tied.v" "$work/in/ref.v"
+fi
+
 # An x, an undriven net or a case pragma of the RTL leaves values open, and the job then lets
 # such an x match any value. A three-state driver or a stop has no place in this design.
 golden_x=free
@@ -80,6 +93,9 @@ fi
 copy_args=(--top "$SYNTH_TOP")
 for port in ${EQUIV_REMOVE_PORTS:-}; do
     copy_args+=(--remove-port "$port")
+done
+for pin in ${EQUIV_TIE_PINS:-}; do
+    copy_args+=(--tie-pin "$pin")
 done
 if [ $broken = 1 ]; then
     copy_args+=(--break)

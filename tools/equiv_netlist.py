@@ -1,4 +1,4 @@
-# Usage: equiv_netlist.py --top TOP [--remove-port PORT]... [--break] NETLIST OUT
+# Usage: equiv_netlist.py --top TOP [--remove-port PORT]... [--tie-pin MODULE.PIN=WIDTH]... [--break] NETLIST OUT
 import argparse
 import re
 import sys
@@ -35,6 +35,36 @@ def remove_port(text, top, port):
     return text
 
 
+def tie_pin(text, spec):
+    match = re.fullmatch(r"(\w+)\.(\w+)=(\d+)", spec)
+    if not match:
+        fail("--tie-pin wants MODULE.PIN=WIDTH, not %s" % spec)
+    module, pin, width = match.group(1), match.group(2), int(match.group(3))
+    instances = list(re.finditer(r"^\s*%s\s+(\S+)\s*\(" % re.escape(module), text, re.M))
+    if not instances:
+        fail("no instance of %s" % module)
+    # From the last instance back, so that earlier offsets stay valid.
+    for instance in reversed(instances):
+        start = text.find(".%s(" % pin, instance.end())
+        following = [m.start() for m in re.finditer(r"\);", text[instance.end():])]
+        if start < 0 or not following or start > instance.end() + following[0]:
+            fail("instance %s has no connection of %s" % (instance.group(1), pin))
+        depth = 0
+        end = start + len(pin) + 1
+        while True:
+            char = text[end]
+            if char == "(":
+                depth += 1
+            elif char == ")":
+                depth -= 1
+                if depth == 0:
+                    break
+            end += 1
+        text = text[:start] + ".%s(%d'b0)" % (pin, width) + text[end + 1:]
+        print("equiv_netlist: %s.%s tied to %d'b0" % (instance.group(1), pin, width))
+    return text
+
+
 def break_gate(text):
     for cell, other in SWAPS:
         match = re.search(r"^(\s*)%s(\s+(\S+)\s*\()" % re.escape(cell), text, re.M)
@@ -48,6 +78,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-port", action="append", default=[])
+    parser.add_argument("--tie-pin", action="append", default=[])
     parser.add_argument("--break", dest="broken", action="store_true")
     parser.add_argument("netlist")
     parser.add_argument("out")
@@ -57,6 +88,8 @@ def main():
         text = file.read()
     for port in args.remove_port:
         text = remove_port(text, args.top, port)
+    for spec in args.tie_pin:
+        text = tie_pin(text, spec)
     if args.broken:
         text = break_gate(text)
     with open(args.out, "w") as file:
