@@ -20,7 +20,10 @@ flow: $(FLOW_TARGETS)
 
 # EQUIVALENCE
 .PHONY: equiv-top
-equiv-top: $(TOP_BUILD)/6_final.v ; $(call flow_equiv,wcu_top,$<,SYNTH_TOP=wcu_top SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=$(SIGNOFF_HELPERS) SYNTH_CELL_LIB=$(KIT_LIB_slow) SYNTH_MACRO_LIBS="$(SRAM_LIB) $(TOP_PART_LIB_slow)" SYNTH_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(TOP_MACRO_LEFS)" SYNTH_DONT_USE="$(TOP_DONT_USE)")
+# The partitions' scan_in pins take top chain flops, where the RTL gives them the scan_in
+# ports. With scan_en at 0 the partition reads no scan_in (its own equivalence proves its
+# netlist equal to RTL that leaves it unread), so both sides tie them to 0.
+equiv-top: $(TOP_BUILD)/6_final.v ; $(call flow_equiv,wcu_top,$<,EQUIV_TIE_PINS=wcu_part.scan_in=4 SYNTH_TOP=wcu_top SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=$(SIGNOFF_HELPERS) SYNTH_CELL_LIB=$(KIT_LIB_slow) SYNTH_MACRO_LIBS="$(SRAM_LIB) $(TOP_PART_LIB_slow)" SYNTH_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(TOP_MACRO_LEFS)" SYNTH_DONT_USE="$(TOP_DONT_USE)")
 
 # SIGN-OFF
 # Every level from the sources to GDS, both whole sign-off runs and the own checks.

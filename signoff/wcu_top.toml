@@ -26,10 +26,10 @@ gds = "build/wcu_part/6_final.gds"
 lib = { slow = "build/wcu_part/abstract/wcu_part_ss_100C_1v60.lib", typical = "build/wcu_part/abstract/wcu_part_tt_025C_1v80.lib", fast = "build/wcu_part/abstract/wcu_part_ff_n40C_1v95.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_part*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by location after the first global placement; the RTL ties the top's own scan_out bits low"
+reason = "scan chains are stitched by location after the first global placement; the RTL ties the top's own scan_out bits low. The partitions' scan_in pins take top chain flops in place of the RTL's scan_in ports; with scan_en at 0 the partition reads no scan_in (its RTL leaves it unread, and its own equiv and rtl checks prove its netlist so), so they are held at 0 in both designs"
 
 # The SRAM view asks 0.04 ns of transition on these inputs, which no kit cell can drive;
 # they are held to the SDC's 0.75 ns limit instead.
