@@ -438,7 +438,8 @@ if {$step eq "constraints"} {
             "[llength $models] instances of the Liberty cell $part, $part_count expected"
     }
 
-    # A tie cell's output may have no wire.
+    # A tie cell's output may have no wire, and an output that drives nothing (a spare cell's)
+    # needs none.
     read_spef [view ${level}_$corner.spef]
     with_output_to_variable text {report_parasitic_annotation -report_unannotated}
     if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.} \
@@ -447,16 +448,24 @@ if {$step eq "constraints"} {
     }
     set tie_cell [setting READBACK_TIE_CELL]
     set untied {}
+    set unconnected 0
     foreach name [split [string trim $missing_list] \n] {
         set name [string trim $name]
         if {$name eq ""} continue
         set pin [get_pins -quiet $name]
+        if {$pin ne ""} {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq "" || ([llength [get_pins -quiet -of_objects $net]] <= 1 && [get_ports -quiet -of_objects $net] eq "")} {
+                incr unconnected
+                continue
+            }
+        }
         if {$pin eq "" || [get_property [$pin instance] ref_name] ne $tie_cell} {
             lappend untied $name
         }
     }
     result parasitics [expr {![llength $untied] && $partial == 0}] \
-        "[expr {$missing - [llength $untied]}] tie cell outputs without a wire, [llength $untied] other drivers[first $untied], $partial partly annotated"
+        "[expr {$missing - $unconnected - [llength $untied]}] tie cell outputs without a wire, $unconnected outputs that drive nothing, [llength $untied] other drivers[first $untied], $partial partly annotated"
 
     set sdc [view ${level}_$mode.sdc]
     wrap_object_commands
