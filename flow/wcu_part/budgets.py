@@ -13,8 +13,7 @@ GROUPS = {
     "enables": ("Channel enables", "``chan_en``"),
     "reset": ("Reset", "``rst_n``"),
     "fails": ("Fail classes", "``res_fail``, ``res_valid``"),
-    "scan_in": ("Scan inputs", "``scan_in``"),
-    "scan_controls": ("Scan controls", "``scan_en``, ``scan_mode``"),
+    "scan_in": ("Scan inputs", "``scan_in``, ``scan_en``, ``scan_mode``"),
     "scan_out": ("Scan outputs", "``scan_out``"),
 }
 SIDES = ["top_setup", "part_setup", "top_hold", "part_hold"]

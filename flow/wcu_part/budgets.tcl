@@ -104,8 +104,7 @@ set groups {
     enables input  {chan_en[*]}
     reset   input  {rst_n}
     fails   output {res_fail[*] res_valid}
-    scan_in input  {scan_in[*]}
-    scan_controls input {scan_en scan_mode}
+    scan_in input  {scan_in[*] scan_en scan_mode}
     scan_out output {scan_out[*]}
 }
 
