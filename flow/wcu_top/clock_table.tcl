@@ -111,7 +111,7 @@ if {$step eq "part"} {
     set ::clock_tree_built 1
     read_sdc $sdc
 
-    # Tie cell outputs may have no wire.
+    # Tie cell outputs may have no wire, and outputs that drive nothing (the spares') need none.
     with_output_to_variable text {report_parasitic_annotation -report_unannotated}
     if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.} \
               $text -> missing missing_list partial]} {
@@ -121,6 +121,12 @@ if {$step eq "part"} {
     set untied {}
     foreach name [split [string trim $missing_list] \n] {
         set pin [get_pins -quiet [string trim $name]]
+        if {$pin ne ""} {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq "" || ([llength [get_pins -quiet -of_objects $net]] <= 1 && [get_ports -quiet -of_objects $net] eq "")} {
+                continue
+            }
+        }
         if {$pin eq "" || [get_property [$pin instance] ref_name] ne $tie_cell} {
             lappend untied $name
         }
