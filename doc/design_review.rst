@@ -108,6 +108,26 @@ Falster-WCU is the window and edge strobe compare unit of the tester pin ASIC, a
      - minor
      - The clock-tree check runs at the typical corner too.
      - ``make check-clock-tree``
+   * - DR-20
+     - Release 1.0 has no spare cells at either level. Once the base layers are fixed, a functional fix of one gate or one register would need every mask again.
+     - serious
+     - Spare islands at both levels after the first global placement: 10 in the partition, 40 at the top (west strips, both sides of each SRAM, east strips), each with NAND, NOR, inverter, MUX, XOR, AOI, OAI, buffer, two scan flops and a tie cell. Inputs tied, outputs open, gates do-not-touch, flops on the local clock tree. The plan's "Spare cells" section gives the mix, count, islands and the farthest register.
+     - ``make check-spares`` and its three bad-input cases; run record "Release 1.1: spare cells, balanced chains and decaps"
+   * - DR-21
+     - The 16 top chains through the partitions hold 561 or 562 flops and the top's own 8 chains 1,154 or 1,155. A scan load takes 1,155 shift cycles (46.2 us at 25 MHz) where 24 even chains need about 760. The partition's scan pins also connect straight to top ports, so their shift budgets cannot split at the pins.
+     - moderate
+     - About 99 top flops of the band's west strip stand in front of and behind each partition chain, so every top chain holds 759 flops and a load takes 759 cycles (30.4 us). Each partition scan pin has a top register on its other side.
+     - ``make sim-scan-shift`` (24 chains of 759), ``make check-floorplan``, flat timing in shift at ss and ff, ``make partition-budgets``
+   * - DR-22
+     - The free rows of both levels hold plain fill only, while the 1,734 port registers and the partition registers switch on one edge.
+     - moderate
+     - The free rows take decap cells wherever three sites or more are free, and plain fill only in the gaps left. The netlists for equivalence and sign-off leave the decaps out as they leave the fill out. In release 1.1 they cover 33.2% of the partition's core and 41.1% of the top's.
+     - ``make check-spares`` (decap area of each level); sign-off drc and lvs
+   * - DR-23
+     - The plan's power section gave the partitions "about 76,000 of the 96,000 cells", an estimate from before synthesis. The release 1.0 closing run counts 4 x 7,949 of 47,856.
+     - minor
+     - The plan states the measured counts (in release 1.1, 4 x 7,949 of 47,422, with 15,626 at the top), and its other estimates that a run has measured now give the run's figure beside them. The integration notes held no such estimate.
+     - the plan's "Power" and "Size" sections
 
 The first review also worked these cases through the plan and found them sound:
 

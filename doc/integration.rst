@@ -115,10 +115,33 @@ Scan
 - Ports ``scan_en``, ``scan_mode``, ``scan_in[23:0]`` and ``scan_out[23:0]``, on the south edge.
 - Shift runs at 25 MHz (mode ``shift``), with input and output budgets of 25% of the 40 ns period.
 - ``scan_mode`` opens all clock gates. ``scan_en`` and ``scan_mode`` must be held at 0 in functional mode.
-- Chains 4b to 4b+3 pass through partition ``u_part<b>``, and chains 16 to 23 hold the top's own flops. The chains are stitched by location after the first global placement. Each partition chain holds 561 or 562 flops, and each top chain 1,154 or 1,155 (``make check-floorplan``).
+- Chains 4b to 4b+3 pass through partition ``u_part<b>``, with top flops of band *b*'s west strip in front of and behind the partition's chain, and chains 16 to 23 hold the rest of the top's flops. The chains are stitched by location after the first global placement. Each partition chain holds 561 or 562 flops, and every top chain 759 (``make check-floorplan``, ``make sim-scan-shift``). A scan load takes 759 shift cycles, 30.4 us at 25 MHz.
+- Spare flops are not on any chain.
 - The timeset SRAMs are not on the chains. An OR gate with ``scan_mode`` on each SRAM's ``csb0``, ``web0`` and ``csb1`` pins holds both ports deselected in scan mode, so the timesets loaded before scan are kept through shift and capture. Scan mode must be left through reset: ``rst_n`` low, with ``scan_en`` at 0, for at least two cycles before ``scan_mode`` falls and at least four after. With ``scan_mode`` falling first, the shifted select and write-enable registers can write some words at the next edges.
 - The SRAM outputs cannot be set by scan. In the SRAM's simulation model they are unknown after every clock edge without a read, so the 768 timeset registers beside the SRAMs (``ts_word0``, ``ts_word1``) capture unknown values, and later capture cycles carry them into the partitions. Pattern generation must treat the SRAM outputs as unknown. The SRAM pins and the OR gates in front of them are observed by no flop.
 - ``make sim-scan-timeset`` loads all 3,072 timeset words, shifts and captures on the final netlist, and reads them back after the reset exit.
+
+Spare cells
+===========
+
+Both levels hold spare cells for a fix in metal alone. Each island has two ``nand2_2``, one each of ``nor2_2``, ``inv_2``, ``mux2_2``, ``xor2_1``, ``a21oi_2``, ``o21ai_2`` and ``buf_2``, two scan flops (``sdfxtp_1``) and a tie cell. The cells are named ``spare_<island>_<kind>_<n>`` and the tie cell ``spare_<island>_tie``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - islands
+     - where
+   * - ``wcu_part``
+     - 10 (``r0c0`` to ``r4c1``)
+     - a grid of 2 columns and 5 rows over the compare logic
+   * - ``wcu_top``
+     - 40
+     - ``west<b>n``, ``west<b>s`` in each band's west strip; ``ram<k>s``, ``ram<k>n`` south and north of each SRAM, beside its port registers; ``east<b>n``, ``east<b>s`` in each band's east strip, beside the result registers and counters
+
+Every spare input is tied low by its island's tie cell, and no output is connected. A fix breaks the tie net at the spare's pins, and joins them to the function nets in metal. The spare flops take the clock from the tree of their neighbours. A spare flop that a fix uses joins the nearest chain: its ``SCE`` goes to ``scan_en``, its ``SCD`` to the ``Q`` of one chain flop, and its ``Q`` to the ``SCD`` of that flop's successor. That chain is then one flop longer, and the test program must shift one cycle more. ``make check-spares`` lists the spares by island and kind from the routed database, with the farthest register from an island (121 um in the partition and 317 um at the top in the release 1.1 layout (commit c1228b6)).
+
+The free rows hold decap cells wherever three sites or more are free, and fill in the gaps of one or two sites. The netlists leave both out, as they leave the taps out. In release 1.1 the decaps cover 33.2% of the partition's core and 41.1% of the top's.
 
 Estimates
 =========

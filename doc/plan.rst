@@ -4,7 +4,7 @@ Falster-WCU plan
 
 Falster-WCU checks the comparator states of 24 tester channels against their expect codes once per tester cycle, and reports three fail classes (level, glitch, conflict) for each channel. Each cycle it takes 1,536 sample bits and a vector from the west, reads one timeset per channel from 12 SRAMs of 256 x 32 bits, and sends a 72-bit result to the sequencer's fail capture in the east. It is built on sky130hd at 110 MHz as a top level with four copies of one hardened partition, six channels in each, and the SRAMs between the partitions and the east edge. What is seen at the ports and in the registers is given in the Falster-WCU interface specification. This plan covers the structure, floorplan, clocking and budgets.
 
-Figures marked *(est.)* are estimates made before the first synthesis. Figures that rest on the SRAM's timing are estimates too, because the kit gives the SRAM a typical Liberty view only.
+Figures marked *(est.)* are estimates. Most were made before the first synthesis, and where a run has since measured one, the measured figure follows it with the name of the run. Figures that rest on the SRAM's timing or pin capacitance are estimates too, because the kit gives the SRAM a typical Liberty view only. Among the measured figures these are the slacks into and out of the SRAMs, the lead of the SRAM clock pins and the spread of all sinks (Falster-WCU integration notes, section "Estimates").
 
 Levels and names
 ================
@@ -104,10 +104,12 @@ The SRAM input registers launch the address at edge 1 and the SRAM latches it at
      - -0.27
    * - left for the SRAM read delay, the wire and the register setup
      - 4.575
-   * - slack found with the typical Liberty and its derate
-     - about 3.8 *(est.)*
+   * - worst slack out of the SRAMs in the release 1.0 closing run, typical Liberty and its derate
+     - 3.475 *(est.)*
 
-The slack was worked out from the SRAM's typical Liberty with the sign-off's derate for a cell that has only a typical view. It stays an estimate until a slow-corner view of the SRAM exists, which the kit does not provide. The address path from edge 1 to edge 2 has a full cycle less the 0.3 ns offset and is not critical.
+Before layout we worked the slack out as about 3.8 ns from the SRAM's typical Liberty with the sign-off's derate for a cell that has only a typical view. Flat timing of the release 1.0 closing run measured 3.475 ns at the slow corner on the same view, with the SRAM clock pins 0.251 to 0.360 ns ahead of their timeset registers (Falster-WCU integration notes, section "Clock", and "Clock plan measurements"). Both stay estimates until a slow-corner view of the SRAM exists, which the kit does not provide.
+
+The paths into the SRAM from edge 1 to edge 2 have a full cycle less the 0.3 ns offset and are not critical. In the same run their worst setup slack is 5.560 ns at the slow corner and their worst hold slack 0.219 ns at the fast corner, again estimates.
 
 Floorplan
 =========
@@ -138,11 +140,13 @@ The die is split north to south into four bands of 750 um, one for each partitio
    * - east strip and gaps
      - 2,310 - 140 - 490 - 1,559.3 = 120.7 um, for the east strip and the gap east of the partition
 
+These are the nominal sizes. The outline fixed at RTL freeze makes the partition 247.94 x 677.28 um (see "Outline at RTL freeze"). In the release 1.0 closing run the channels between partitions measure 38.08 um.
+
 Regions
 -------
 
-- **West strip (140 um).** The input registers and the three sample alignment stages of the band, beside the partition's west pins. With 384 sample bits and 12 expect bits in a band, the strip holds about 4 x 396 = 1,584 flops *(est.)*. At about 26 um2 a scan flop (the 244,000 um2 that we expect for 9,300 top scan flops) that is about 41,600 um2, 42% of 140 x 710 um, with the rest left for the clock spine, the clock gates and buffering.
-- **Partition column.** One ``wcu_part`` per band, 490 x 710 um, with 40 um channels between neighbours. Samples and expect codes enter its west edge, timesets enter its east edge, and fail classes leave its east edge.
+- **West strip (140 um).** The input registers and the three sample alignment stages of the band, beside the partition's west pins. With 384 sample bits and 12 expect bits in a band, we planned about 4 x 396 = 1,584 flops for the strip. In the release 1.0 closing run a band has 396 input registers and 1,200 alignment registers. At about 26 um2 a scan flop *(est.)*, taken from our estimate of 244,000 um2 for about 9,300 top scan flops, the planned count is about 41,600 um2, 42% of 140 x 710 um, with the rest left for the clock spine, the clock gates and buffering.
+- **Partition column.** One ``wcu_part`` per band, planned at 490 x 710 um and fixed at 247.94 x 677.28 um at RTL freeze, with channels of at most 40 um between neighbours. Samples and expect codes enter its west edge, timesets enter its east edge, and fail classes leave its east edge.
 - **SRAM row.** Three SRAMs side by side, 60 um apart, in orientation N, centred in the band. That leaves about 176 um above and below each row within the band. The SRAM's LEF puts port 0's controls on its west and bottom edges with ``dout0`` on the bottom, and port 1's on its east and top edges with ``dout1`` on the top. The SRAM input registers therefore sit at the address edges, and the timeset registers above (``dout1``) and below (``dout0``).
 - **East strip.** The result register, the fail counters and the response logic, beside the output pins. The result capture registers sit east of each partition.
 
@@ -177,9 +181,10 @@ Utilization is instance area (standard cells, partitions and SRAMs) over core ar
      - 3.98 mm2
 
 - In a partition we take 11 um2 a cell. 19,000 cells then cover 209,000 um2, which at 60% needs 348,300 um2, the 490 x 710 um outline.
-- The top is flop-heavy, with about 9,300 scan flops, so we take 15 um2 a cell there.
+- The top is flop-heavy, with about 9,300 scan flops planned, so we take 15 um2 a cell there. The release 1.0 closing run has 9,236 registers at the top.
+- Synthesis in the release 1.0 closing run gives 7,949 cells a partition and 16,060 at the top. Routed, the cells cover 99,604 um2 in a partition and 395,353 um2 at the top (see "Measured sizes").
 - At 55% the top would need 3.98 / 0.55 = 7.24 mm2, about 7.25 mm2. The 7.0 mm2 limit binds first.
-- Over the nominal die (6.93 mm2) the top starts at 57%, and over a core that keeps only the 20 um margins north and south (2,310 x 2,960 um, 6.84 mm2) at 58%. The measured start is listed at RTL freeze.
+- Over the nominal die (6.93 mm2) the top starts at 57%, and over a core that keeps only the 20 um margins north and south (2,310 x 2,960 um, 6.84 mm2) at 58%. The measured start is listed at RTL freeze, and in the release 1.0 closing run the top places at 54.9%.
 
 Pins
 ----
@@ -215,7 +220,7 @@ Pins sit on the side of their interface, on met3 on the west and east edges. At 
      - 50
      - south
 
-The busiest edge carries 396 pins in a band of about 1,100 tracks. ``clk`` enters at the middle of the west edge, where the channel between partitions 1 and 2 meets it.
+The abstract of the release 1.0 closing run has the same pin counts (Falster-WCU integration notes, section "Pins"). The busiest edge carries 396 pins in a band of about 1,100 tracks. ``clk`` enters at the middle of the west edge, where the channel between partitions 1 and 2 meets it.
 
 Wires across the partition column
 ---------------------------------
@@ -271,7 +276,7 @@ The measured figures are from the closing run (commit 3f02cc3), flat, with each 
 Buffer delay falls about 2.75 times from the slow corner to the fast one (4.114 to 1.492 ns for the aligned registers). We therefore size each offset for hold at the fast corner and check the window at the slow one, where an offset of 0.05 ns at the fast corner is about 0.14 ns.
 
 - **Partition clock pins.** Each pin is driven ahead of the top's registers by the partition's mean insertion, as its own build reports it (1.600 ns ss, 0.590 ns ff), plus the launch offset. Behind the pin the partition takes 1.547 ns (ss) and 0.569 ns (ff) in flat timing, a little less than its build reports, because that build drives its clock port through the buffer that its constraints set on every input. The partition registers then lead the top by 0.056 to 0.066 ns at the fast corner, against the 0.05 ns aimed.
-- **Launch into the partitions.** Band *b*'s alignment and timeset registers launch into partition *b*. At the fast corner they run 0.055 to 0.089 ns after the partition's registers, so with a clock-to-output of about 0.19 ns the inputs change at least 0.24 ns after the partition's clock, against the 0.15 ns budget.
+- **Launch into the partitions.** Band *b*'s alignment and timeset registers launch into partition *b*. At the fast corner they run 0.053 to 0.089 ns after the partition's registers. With a clock-to-output of about 0.19 ns *(est.)* we expected the inputs to change at least 0.24 ns after the partition's clock, against the 0.15 ns budget. Flat timing in the release 1.0 closing run measured less margin than that, with a least hold slack of 0.016 ns on the top's side of the budget (west inputs, ff).
 - **Capture.** The capture registers run 0.027 to 0.039 ns ahead of their partition at the fast corner, a little less than aimed. Hold at the capture registers passes with 0.126 ns on the partition's side ("Partition budgets").
 - **SRAM.** The SRAM clock pins lead the aligned registers by 0.293 to 0.368 ns at the slow corner, and their own timeset registers by 0.251 to 0.360 ns, which widens the read window (see "SRAM read").
 - **Input registers.** The band input registers lead the aligned registers by 0.040 to 0.077 ns at the fast corner. This lead gives the paths from the input registers into the alignment registers hold margin. It does not spare the ports hold cells, because the port budgets count from the mean clock of the port registers, which are mostly the input registers themselves. The remaining hold cells (0.95% of the top's cell area) all sit in front of input registers.
@@ -303,9 +308,9 @@ For hold, inputs arrive no earlier than 0.15 ns after the partition's mean clock
 
 The first plan asked 0.3 ns at the partition inputs and took the launch offset as 0.15 ns. Sized at the slow corner, that offset shrinks to 0.15 / 2.8 = 0.054 ns at the fast corner, and the top then delivers 0.054 + 0.19 + 0.005 = 0.25 ns, short of 0.3 ns. Closing that gap on the top's side takes a delay cell on each of about 1,600 partition inputs, 1.3% of all cell area and two thirds of the hold-buffer allowance. The budget is therefore 0.15 ns at the fast corner, with the offsets sized there.
 
-In the closing run (commit 3f02cc3) both sides of every functional group meet their budgets at ss and ff in both modes. The least setup on the top's side is 0.165 ns (timesets, ss), and on the partition's side 2.134 ns (enables, ss). The least hold is 0.016 ns on the top's side (west inputs, ff) and 0.107 ns on the partition's side (timesets, ff).
+In the release 1.0 closing run (commit 3f02cc3) both sides of every functional group meet their budgets at ss and ff in both modes. The least setup on the top's side is 0.165 ns (timesets, ss), and on the partition's side 2.134 ns (enables, ss). The least hold is 0.016 ns on the top's side (west inputs, ff) and 0.107 ns on the partition's side (timesets, ff). In release 1.1 (commit c1228b6) they are 0.020 ns (reset, ss), 2.061 ns (enables, ss), 0.050 ns (west inputs, ff) and 0.109 ns (timesets, ff).
 
-The partition's scan ports connect straight to the top's scan ports, with no top register between. The top's side of a scan pin is then the top port's own budget and the wires to the partition, which already take 25% of the shift period, so the split at the partition's scan pins misses by up to 3.47 ns of setup (shift, ss) and 0.007 ns of hold (ff). The whole scan paths are held by flat timing from port to port: +26.358 ns of setup at the partition scan outputs in shift at ss, and +0.185 ns of hold at the partition scan inputs at ff. The partition's scan budgets are therefore a share of the port-to-port path and not a split at its pins.
+In release 1.0 the partition's scan ports connected straight to the top's scan ports, and the split at the partition's scan pins missed on the top's side by up to 3.47 ns of setup (shift, ss) and 0.007 ns of hold (ff), so those budgets were held only as part of the port-to-port path. In release 1.1 each partition scan pin has a top register on its other side, and the split holds like that of every other group. The least slack on the top's side is 2.114 ns of setup (scan inputs, func, ss) and 0.044 ns of hold (scan inputs, ff), and on the partition's side 2.799 ns (scan outputs, func, ss) and 0.163 ns (scan outputs, ff).
 
 Top port budgets
 ================
@@ -341,18 +346,68 @@ Power
 - **Partition.** met1 rails and met4 straps, with its supply pins on met4.
 - **Top.** met4 vertical and met5 horizontal straps. The met5 straps cross the SRAMs' met4 supply pins (``vccd1`` along each SRAM's east edge, ``vssd1`` along its west edge) and the partitions' met4 pins. The supply is fed at both ends of each met5 strap, on the west and east edges, where the chip grid continues.
 
-The static IR-drop limit is 3% per rail. The drops of the two levels add, because a partition's cells see the top's drop at the partition's pins and their own drop on top of it. We share the limit out as 2.0% at the top and 1.0% in each partition. In the top's analysis each SRAM draws 10 mW *(est.)*, and each partition draws the power measured in its sustained-workload run, at its met4 supply pins. In the closing run a partition draws 24.4 mW in its own workload run, and the top with its partitions and SRAMs 368 mW. The drops are 0.032% in the partition and 0.539% at the top, 0.571% in all. The partitions hold about 76,000 of the 96,000 cells, and most of the current in the top's met5 straps is theirs.
+The static IR-drop limit is 3% per rail. The drops of the two levels add, because a partition's cells see the top's drop at the partition's pins and their own drop on top of it. We share the limit out as 2.0% at the top and 1.0% in each partition. In the top's analysis each SRAM draws 10 mW *(est.)*, and each partition draws the power measured in its sustained-workload run, at its met4 supply pins. In the release 1.1 layout (commit c1228b6) a partition draws 24.7 mW in its own workload run, and the top with its partitions and SRAMs 370.3 mW. The drops are 0.039% in the partition and 0.538% at the top, 0.578% in all (release 1.0: 24.4 mW, 368 mW, 0.032% and 0.539%). The partitions hold 4 x 7,949 of the 47,422 synthesized cells (15,626 at the top) and draw 4 x 24.7 mW of the 370.3 mW, so the top's analysis must include their current in its met5 straps.
 
 Scan
 ====
 
 - Full scan. All flops are replaced by scan flops after the floorplan, and the chains are stitched by location after the first global placement.
-- Each partition has 4 chains. The top has 24: chains 4b to 4b+3 pass through ``u_part<b>``, and chains 16 to 23 hold the top's own flops.
-- Chains are balanced, with at most about 1,200 flops each. The top's 9,300 flops *(est.)* over 8 chains come to about 1,160 a chain. A partition can hold up to 4,800 flops within that length.
+- Each partition has 4 chains of 561 or 562 flops. The top has 24 chains, and every one holds 759 flops, the 18,216 scan flops of the die over 24.
+- Chain 4b + k starts with about 99 top flops from band *b*'s west strip, runs through the partition's chain *k*, and ends with about 99 more. The top takes them from the south end of the strip, nearest the partition's scan pins, in one slab of the strip for each side of each chain. In band 3 the slabs start above the strip's lowest 60 um, which the top's own chains keep, so that those chains end near the south edge and their ports. Chains 16 to 23 hold the rest of the top's flops, cut into columns by x.
+- Each partition scan pin therefore has a top register on its other side, and its shift budget splits at the pin like that of every other partition port.
+- Shift runs at 25 MHz. A load takes as many cycles as the longest chain: 759 cycles, 30.4 us. With the top's own flops on 8 chains of 1,155 it took 46.2 us.
 - ``scan_mode`` opens every clock gate through its test enable. ``scan_en`` gets a buffer tree.
-- Shift runs at 25 MHz. A chain of 1,200 flops loads in 48 us.
-- A scan shift simulation in the project flushes each chain.
+- A scan shift simulation in the project flushes each chain and measures its length.
 - Both ports of every timeset SRAM are held deselected while ``scan_mode`` is 1, because the select and write-enable registers are scan flops. Scan mode is left through reset, and a scan simulation on the final netlist loads every timeset, shifts and captures, and reads them back.
+- Spare flops are off the chains (see "Spare cells").
+
+Spare cells
+===========
+
+Both levels carry spare cells, so that a functional fix after the base layers are fixed can be made in metal alone. They are placed after the first global placement and the scan stitching, in islands spread over every region that holds logic.
+
+.. list-table:: Mix of one island
+   :header-rows: 1
+
+   * - cell
+     - count
+   * - ``nand2_2``
+     - 2
+   * - ``nor2_2``, ``inv_2``, ``mux2_2``, ``xor2_1``, ``a21oi_2``, ``o21ai_2``, ``buf_2``
+     - 1 each
+   * - ``sdfxtp_1`` (scan flop)
+     - 2
+   * - ``conb_1`` (tie)
+     - 1
+
+.. list-table:: Islands
+   :header-rows: 1
+
+   * - level
+     - islands
+     - spare cells
+     - share of the level's cells
+   * - ``wcu_part``
+     - 10, on a grid of 2 columns and 5 rows over the core
+     - 110
+     - 1.2% of its 9,003 placed cells (1.4% of 7,949 synthesized)
+   * - ``wcu_top``
+     - 40: 2 in each band's west strip, 1 south and 1 north of each SRAM beside its port registers, 2 in each band's east strip by the result registers and counters
+     - 440
+     - 1.4% of its 32,494 placed cells (2.8% of 15,626 synthesized)
+
+Every input of a spare is tied low through its island's tie cell, and every output is left unconnected. The gates, the tie cell and its net are marked do-not-touch, so that repair neither sizes, buffers nor removes them. The flops are left free, since the tree builder stops on a do-not-touch sink. They take the clock from the clock root, so the tree builder puts each one on the tree of its neighbours, and a flop used later is already balanced. They count in the clock insertion and spread like every other sink.
+
+A spare flop is a scan flop with its scan enable and scan input tied low. When a fix uses one, its ``SCE`` moves to the nearest ``scan_en`` net, and it is put into the nearest chain between two neighbouring flops: the first one's ``Q`` drives its ``SCD``, and its ``Q`` drives the second one's ``SCD``. That chain grows by one flop, and the scan shift simulation measures the new length.
+
+In the release 1.1 layout (commit c1228b6) no register of the partition lies more than 121 um from the middle of an island, and no register of the top more than 317 um (a second-port register at the end of an SRAM's north edge). Because the compare logic fills the rows around them, the legalizer moves a partition island's middle up to 42 um from its planned point and spreads its cells over up to 47 um from the middle (91 um in island ``r3c0``). The top's islands keep their cells within 22 um of the middle. Utilization at placement is 61.13% in the partition without the spares and 61.88% with them, and 53.85% and 53.93% at the top (instance area over core, as the placer counts it).
+
+Fill
+====
+
+The rows that the cells leave free hold decap cells (``decap_3`` to ``decap_12``) wherever three sites or more are free, and plain fill only in the gaps of one or two sites. The 1,734 port registers of the top and the partitions' registers switch on the same edge, and the decaps hold charge beside them. Decaps and fill are left out of the netlists that equivalence and sign-off read, as the taps are.
+
+In the release 1.1 layout (commit c1228b6) the decaps cover 54,116 um2 of the partition (33.2% of its core) and 2,514,958 um2 of the top (41.1%), and plain fill 5,186 um2 and 27,664 um2.
 
 Clock gating
 ============
@@ -369,16 +424,20 @@ Size
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - level
-     - cells *(est.)*
+     - planned cells *(est.)*
+     - synthesized, release 1.0 closing run
    * - ``wcu_part``, each of four
      - about 19,000
+     - 7,949
    * - ``wcu_top``, own cells
      - about 20,000
+     - 16,060
    * - all
      - about 96,000
+     - 47,856
 
 ``CHANNELS_PER_PART`` is 6, and its accepted range is 4 to 6. Four gives 16 channels and 8 SRAMs. The throughput target of 2.64 billion compares a second needs 24 channels at 110 MHz (24 x 110 MHz), and any smaller count misses it. A cell count off the estimate thus corrects the planned size (outline, utilization and chain lengths) rather than the channel count.
 
@@ -415,7 +474,9 @@ The partition came out at well under half its estimate. A channel slice needs ab
 
 The first partition outline followed from the measured area at 60%: 96,191 um2 of placed cells with scan flops and port buffers over 259 rows gave a core 231.4 um wide, and a die of 236.9 x 709.9 um. With partitions this narrow the top's nominal outline of 2,310 x 3,003 um placed at 49.9%, under its 55% start. Because the band height follows the die height (H = 1.3 W), the 55% outline needs shorter and slightly wider partitions.
 
-In the closing run (commit 3f02cc3) synthesis gives 7,949 cells a partition and 16,060 at the top, 47,856 in all, with 2,245 and 9,236 registers. Placed with scan, taps, the clock tree and repairs, a partition holds 8,878 cells (99,604 um2) and the top 33,060 of its own (395,353 um2).
+In the release 1.0 closing run (commit 3f02cc3) synthesis gives 7,949 cells a partition and 16,060 at the top, 47,856 in all, with 2,245 and 9,236 registers. Placed with scan, taps, the clock tree and repairs, a partition holds 8,878 cells (99,604 um2) and the top 33,060 of its own (395,353 um2).
+
+In the release 1.1 layout (commit c1228b6) synthesis gives 7,949 cells a partition, as before, and 15,626 at the top, which synthesizes against the partition's new timing views. With the spare cells a routed partition holds 9,003 cells (100,918 um2 without taps, decaps and fill), of which 120 are spares and their ties, and the top 32,494 of its own (391,723 um2), of which 480.
 
 Outline at RTL freeze
 ---------------------
@@ -442,4 +503,4 @@ The first placement of the top on the nominal outline held 3,375,437 um2 of inst
      - 6.235
      - 54.8% (target 55%)
 
-The die area of the top is 6,234,930 um2, under the 7.0 mm2 limit. The measured utilizations are from ``make check-floorplan`` on the flow at the commit that set this outline.
+The die area of the top is 6,234,930 um2, under the 7.0 mm2 limit. The measured utilizations are from ``make check-floorplan`` on the flow at the commit that set this outline. In the release 1.0 closing run the same check gives 61.1% in the partition and 54.9% at the top.

@@ -127,5 +127,75 @@ Each row is one run of a level's flow or sign-off that decided something. Slack 
      - 0
      - 0
      - 395,353 routed
+   * - top-7
+     - working tree
+     - wcu_top
+     - final; balanced chains, a partition chain's output buffer beside its last flop
+     - -0.002 (flow, ``scan_out[5]``)
+     - -0.002
+     - +0.035 (flow)
+     - 0
+     - 0
+     - not taken
+   * - top-8
+     - working tree
+     - wcu_top
+     - final, sign-off slack and electrical; the port's own buffer kept at the port
+     - +0.766 (flow), +0.805 (sign-off)
+     - 0
+     - +0.038 (flow), +0.033 (sign-off)
+     - 0
+     - 0
+     - 392,770 routed; sign-off electrical failed on one SRAM address pin (0.765 ns, limit 0.75 ns)
+   * - top-9
+     - working tree
+     - wcu_top
+     - final; slews over 0.72 ns counted as misses in the extracted rounds
+     - -1.233 (flow)
+     - -1.233
+     - +0.042 (flow)
+     - 0
+     - 0
+     - not taken; rejected
+   * - top-10
+     - working tree
+     - wcu_top
+     - final; slew margin stage after the rounds, band 3's strip bottom in the partition slabs
+     - -0.195 (flow, ``scan_out[16]``)
+     - -0.195
+     - +0.042 (flow)
+     - 0
+     - 0
+     - not taken; with band 3's slabs from the strip's north end -0.096 (``scan_in[12]``)
+   * - top-11
+     - working tree, committed as a3c9304 to bfcb0aa
+     - wcu_top
+     - final, sign-off slack, electrical, equiv and rtl; band 3 keeps its strip's lowest 60 um
+     - +0.397 (flow)
+     - 0
+     - +0.034 (flow)
+     - 0
+     - 0
+     - 391,723 routed; equiv and rtl failed on the partitions' ``scan_in`` pins, held at 0 from c1228b6
+   * - part-4
+     - c1228b6
+     - wcu_part
+     - whole sign-off, PASS (release 1.1, record)
+     - +1.977
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - 100,918 routed
+   * - top-12
+     - c1228b6
+     - wcu_top
+     - whole sign-off, PASS (release 1.1, record)
+     - +0.562
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 391,723 routed
 
-Records: `part_first_pass.rst`, `top_first_pass.rst`, `freeze_pass.rst`, `closure_pass.rst`. `signoff.csv` holds the figures of the closing run of both levels (part-3 and top-6, recorded by ``RECORD=1 make signoff``), which the sign-off's record check compares.
+Records: `part_first_pass.rst`, `top_first_pass.rst`, `freeze_pass.rst`, `closure_pass.rst`, `respin_1_1.rst`. `signoff.csv` holds the figures of the release 1.1 record run of both levels (part-4 and top-12, recorded by ``RECORD=1 make signoff`` at c1228b6), which the sign-off's record check compares.
