@@ -13,6 +13,14 @@ Release 1.0 met every target, but its base layers had no spare cells, its scan c
 
 ``signoff run --release`` then passed at both levels on that layout. Each fixed step was run again on the same layout from the working tree, and passed.
 
+The closing run is a plain ``make signoff`` on a clean clone of the release commit 3906315 with an empty build folder, 30 minutes at 4 threads. It built the same top DEF and ended with every step passing, the record check within 2% of the figures of c1228b6::
+
+    SIGNOFF PASS wcu_part: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+    SIGNOFF PASS wcu_top: 31 passed; not applicable: frozen, rebuilt, faults
+    signoff: 15 passed, 0 failed
+
+CI on the same commit (``.ci/run`` on a clean clone with an empty HOME) gave ``ci: 16 passed, 0 failed`` in 21 minutes.
+
 The layout is the same in every build of these sources: the top's routed DEF had one checksum at 8 threads in the working tree and at 4 threads in the clean clone.
 
 Experiments were run from the working tree in the project's build folder at 8 threads. Rows top-7 to top-11 of the run table are the ones that decided something.
@@ -107,6 +115,9 @@ Before and after
    * - sign-off setup / hold, top
      - +0.691 / +0.031 ns
      - +0.562 / +0.027 ns
+   * - hold at ff, the flow's report / sign-off
+     - +0.033 / +0.031 ns
+     - +0.034 / +0.027 ns
    * - flat timing setup; hold ss / ff
      - +0.377; +0.261 / +0.032 ns
      - +0.397; +0.265 / +0.035 ns
@@ -122,6 +133,8 @@ Before and after
    * - synthesized cells, partition / top
      - 7,949 / 16,060
      - 7,949 / 15,626
+
+The flow keeps its hold margin of 0.035 ns. On this layout sign-off's fast-corner hold is 0.007 ns below the flow's, against 0.002 ns in release 1.0, so the margin still leaves sign-off positive.
 
 The hold-cell share rose because repair turned more buffers into delay cells (351 of 3,501 um2, against 127 of 1,264 um2), while the hold cells named as such fell from 586 to 302. All 650 hold cells of the check's list still sit in front of band input registers. We have not traced why repair chose more delay cells in this layout. The top synthesizes against the partition's timing views, which changed with the partition's spares and decaps, and gave 434 cells fewer.
 

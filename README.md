@@ -8,12 +8,12 @@ The routed top above and the routed partition (`doc/images/wcu_part_routed.png`)
 
 ## Status
 
-**Release 1.1.** Both levels pass sign-off on the release 1.1 layout. `RECORD=1 make signoff` from a clean checkout of commit c1228b6, with an empty build folder, gave SIGNOFF PASS at `wcu_part` and at `wcu_top` and renewed the record (`runs/signoff.csv`); three of its own steps (hand-off read-back, clock plan table, partition budget table) failed on the new spare cells, and were fixed in scripts that neither the layout nor sign-off read (ddb115d, 2c713bd, 9b63f14). `signoff run --release` passed at both levels on that layout. `signoff/pending` is empty. The figures below are from those runs unless the row says otherwise; `runs/respin_1_1.rst` gives the causes and fixes of the respin, and `runs/index.rst` the run table.
+**Release 1.1.** Both levels pass sign-off on the release 1.1 layout. `RECORD=1 make signoff` from a clean checkout of commit c1228b6, with an empty build folder, gave SIGNOFF PASS at `wcu_part` and at `wcu_top` and renewed the record (`runs/signoff.csv`); three of its own steps (hand-off read-back, clock plan table, partition budget table) failed on the new spare cells, and were fixed in scripts that neither the layout nor sign-off read (ddb115d, 2c713bd, 9b63f14). `signoff run --release` passed at both levels on that layout. The closing run, a plain `make signoff` from a clean checkout of the release commit 3906315 with an empty build folder, built the same top DEF (one checksum) and gave SIGNOFF PASS at `wcu_part` (28 passed) and at `wcu_top` (31 passed) with the record check within 2% of every figure here, and `signoff: 15 passed, 0 failed` (30 minutes at 4 threads). CI on that commit, from a clean clone with an empty HOME, gave `ci: 16 passed, 0 failed` in 21 minutes. `signoff/pending` is empty. The figures below are from those runs unless the row says otherwise; `runs/respin_1_1.rst` gives the causes and fixes of the respin, and `runs/index.rst` the run table.
 
 | release | commit | what changed |
 |---|---|---|
 | 1.0 | 9d35816 (closing run at 3f02cc3) | both levels signed off: clock spread fixed at the gated trees, partition bench and control mutants, sign-off hold margin, SRAMs held in scan mode, hand-off views and integration notes |
-| 1.1 | c1228b6 (layout, record and sign-off) | base layers respun, RTL unchanged: spare cell islands at both levels (110 and 440 cells), 24 top scan chains of 759 flops (a load takes 759 shift cycles instead of 1,155), decap cells in the free rows, the plan's measured figures |
+| 1.1 | 3906315 (closing run; layout and record at c1228b6) | base layers respun, RTL unchanged: spare cell islands at both levels (110 and 440 cells), 24 top scan chains of 759 flops (a load takes 759 shift cycles instead of 1,155), decap cells in the free rows, the plan's measured figures |
 
 | target | limit | measured | run |
 |---|---|---|---|
