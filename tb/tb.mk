@@ -69,8 +69,11 @@ SCAN_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SCAN_MODELS = $(SCAN_CELLS)/primitives.v $(SCAN_CELLS)/sky130_fd_sc_hd.v
 SCAN_DEFINES = $(SIMULATOR_DEFINE)FUNCTIONAL $(SIMULATOR_DEFINE)UNIT_DELAY=
 SCAN_FLOP = '^ *sky130_fd_sc_hd__s?e?df[a-z]*_[0-9]+ '
-# Flops of a netlist that must lie on a chain: spare flops (spare_*) stay off the chains.
-scan_count = $$(grep -E $(SCAN_FLOP) $(1) | grep -cvE '^ *[^ ]+ +spare_')
+# Flops of a netlist that must lie on a chain: spare flops (spare_*) stay off the chains,
+# but for those that a metal fix has used (SCAN_USED_SPARES, in SCAN_NETLIST).
+SCAN_USED_SPARES ?=
+scan_count = $$(( $$(grep -E $(SCAN_FLOP) $(1) | grep -cvE '^ *[^ ]+ +spare_') \
+	+ $(if $(filter $(SCAN_NETLIST),$(1)),$(words $(SCAN_USED_SPARES)),0) ))
 
 ifeq ($(LEVEL),wcu_top)
 SCAN_FILES = $(SCAN_NETLIST) $(SCAN_PART_NETLIST) tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
