@@ -1,13 +1,22 @@
 # Usage: SPARES_LEVEL=wcu_part|wcu_top SPARES_DB=6_final.odb SPARES_FLOW=flow SPARES_DECAPS="cells"
-#        SPARES_TIE=tie cell SPARES_DIODE=diode cell, in the router's shell (make check-spares)
+#        SPARES_TIE=tie cell SPARES_DIODE=diode cell [SPARES_USED=used_spares.tsv]
+#        [SPARES_NAME=name in the messages, the level by default], in the router's shell
+#        (make check-spares)
 # Lists the spare cells by island and kind, and fails when an island of the level's plan
 # is missing or short of its mix, or when a spare is driven or loaded by anything but its
 # island's tie cell and, at a flop's clock, the clock tree. Reports the farthest register
 # from an island and the decap and fill area. A level without decaps fails.
+# SPARES_USED is an ECO's list of the spares that it uses: tab-separated, lines starting
+# with # are comments, a header line "instance<TAB>role", then one line for each used
+# spare. Each listed spare must be connected (an input off its island's tie LO net, or an
+# output with a load), and each connected spare must be listed. A used spare's inputs may
+# be on any net, its island's tie LO and HI nets included, and a used flop keeps its clock
+# on the tree. Free spares keep every rule above. The tables then count used and free
+# spares. A list that is missing, names no spare or has a line that does not parse fails.
 set failures 0
 proc fail {what text} {
     global failures
-    puts "FAIL spares $::level $what: $text"
+    puts "FAIL spares $::report_name $what: $text"
     incr failures
 }
 proc stop {text} {
@@ -20,16 +29,65 @@ foreach name {SPARES_LEVEL SPARES_DB SPARES_FLOW SPARES_DECAPS SPARES_TIE SPARES
     }
 }
 set level $::env(SPARES_LEVEL)
+set report_name $level
+if {[info exists ::env(SPARES_NAME)] && [string trim $::env(SPARES_NAME)] ne ""} {
+    set report_name $::env(SPARES_NAME)
+}
+set used_list ""
+if {[info exists ::env(SPARES_USED)]} {
+    set used_list [string trim $::env(SPARES_USED)]
+    if {$used_list eq ""} {
+        stop "SPARES_USED is set but names no file"
+    }
+}
 set flow $::env(SPARES_FLOW)
 set plan_files [list $flow/common/spares.tcl $flow/$level/spares.tcl]
 if {$level eq "wcu_top"} {
     lappend plan_files $flow/wcu_top/top.tcl
 }
-foreach file [concat $plan_files [list $::env(SPARES_DB)]] {
+foreach file [concat $plan_files [list $::env(SPARES_DB)] $used_list] {
     if {![file exists $file]} {
         stop "$file is missing"
     }
 }
+
+# THE ECO'S LIST
+set listed [dict create]
+if {$used_list ne ""} {
+    set channel [open $used_list]
+    set number 0
+    set header 0
+    while {[gets $channel line] >= 0} {
+        incr number
+        if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+        set fields [split $line \t]
+        lassign $fields instance role
+        if {!$header} {
+            set header 1
+            if {[llength $fields] != 2 || $instance ne "instance" || $role ne "role"} {
+                fail list "$used_list line $number is not the header \"instance<TAB>role\": $line"
+            }
+            continue
+        }
+        if {[llength $fields] != 2 || ![regexp {^\S+$} $instance] || [string trim $role] eq ""} {
+            fail list "$used_list line $number is not \"instance<TAB>role\": $line"
+        } elseif {[dict exists $listed $instance]} {
+            fail list "$used_list line $number names $instance a second time"
+        } else {
+            dict set listed $instance $role
+        }
+    }
+    close $channel
+    if {!$header} {
+        fail list "$used_list holds no header line"
+    } elseif {![dict size $listed] && !$failures} {
+        fail list "$used_list names no spare"
+    }
+    if {$failures} {
+        exit 1
+    }
+}
+
 foreach file $plan_files {
     source $file
 }
@@ -63,6 +121,14 @@ set is_spare [dict create]
 dict for {island insts} $members {
     foreach inst $insts {
         dict set is_spare $inst $island
+    }
+}
+dict for {instance role} $listed {
+    set inst [$block findInst $instance]
+    if {$inst eq "NULL"} {
+        fail list "$instance ($role) is not in the layout"
+    } elseif {![dict exists $is_spare $inst] || [string match *_tie $instance]} {
+        fail list "$instance ($role) is no spare cell"
     }
 }
 
@@ -99,13 +165,15 @@ set kinds [dict create]
 foreach {kind cell count} [spare_mix] {
     dict set kinds $kind [list $cell $count]
 }
-set table {}
 set total 0
+set used_total 0
 set by_kind [dict create]
+set used_by_kind [dict create]
 set centres {}
 dict for {island insts} $members {
     set tie ""
     set found [dict create]
+    set used_found [dict create]
     foreach inst $insts {
         if {[string match *_tie [$inst getName]]} {
             set tie $inst
@@ -124,6 +192,7 @@ dict for {island insts} $members {
         fail "island $island" "the tie cell's LO drives no net"
         continue
     }
+    set high [[$tie findITerm HI] getNet]
     set xs {}
     set ys {}
     foreach inst $insts {
@@ -131,15 +200,20 @@ dict for {island insts} $members {
         lassign [inst_xy $inst] x y
         lappend xs $x
         lappend ys $y
+        # Any spare of the island may load either tie net here. A free spare on the HI net
+        # fails once, by its own rule below.
         if {$inst eq $tie} {
-            foreach load [$low getITerms] {
-                if {[$load isOutputSignal]} continue
-                if {![dict exists $is_spare [$load getInst]] || [dict get $is_spare [$load getInst]] ne $island} {
-                    fail "island $island" "its tie net [$low getName] loads [[$load getInst] getName]/[[$load getMTerm] getName], which is no spare of the island"
+            foreach net [list $low $high] {
+                if {$net eq "NULL"} continue
+                foreach load [$net getITerms] {
+                    if {[$load isOutputSignal]} continue
+                    if {![dict exists $is_spare [$load getInst]] || [dict get $is_spare [$load getInst]] ne $island} {
+                        fail "island $island" "its tie net [$net getName] loads [[$load getInst] getName]/[[$load getMTerm] getName], which is no spare of the island"
+                    }
                 }
-            }
-            if {[llength [$low getBTerms]]} {
-                fail "island $island" "its tie net [$low getName] reaches a port"
+                if {[llength [$net getBTerms]]} {
+                    fail "island $island" "its tie net [$net getName] reaches a port"
+                }
             }
             continue
         }
@@ -152,6 +226,8 @@ dict for {island insts} $members {
             fail "island $island" "$name is [[$inst getMaster] getName], not $cell"
         }
         dict incr found $kind
+        set used [dict exists $listed $name]
+        set links {}
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
             if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -166,27 +242,46 @@ dict for {island insts} $members {
                         fail "island $island" "$name/CLK: $why"
                     }
                 } elseif {$net ne $low} {
-                    fail "island $island" "$name/$pin is driven by net [$net getName], not by the island's tie cell"
+                    lappend links "$name/$pin is driven by net [$net getName], not by the island's tie cell"
                 }
             } elseif {$net ne "NULL"} {
                 set others [lsearch -all -inline -not -exact [$net getITerms] $iterm]
                 if {[llength $others] || [llength [$net getBTerms]]} {
                     set first [lindex $others 0]
-                    fail "island $island" "$name/$pin loads net [$net getName][expr {[llength $others] ? " ([[$first getInst] getName]/[[$first getMTerm] getName])" : ""}]"
+                    lappend links "$name/$pin loads net [$net getName][expr {[llength $others] ? " ([[$first getInst] getName]/[[$first getMTerm] getName])" : ""}]"
                 }
             }
+        }
+        if {$used} {
+            dict incr used_found $kind
+            if {![llength $links]} {
+                fail "island $island" "$name is in the ECO's list ([dict get $listed $name]) but is not connected"
+            }
+        } elseif {$used_list eq ""} {
+            foreach link $links {
+                fail "island $island" $link
+            }
+        } elseif {[llength $links]} {
+            fail "island $island" "$name is connected but not in the ECO's list: [join $links {; }]"
         }
     }
     set row {}
     dict for {kind spec} $kinds {
         lassign $spec cell count
         set have [expr {[dict exists $found $kind] ? [dict get $found $kind] : 0}]
+        set have_used [expr {[dict exists $used_found $kind] ? [dict get $used_found $kind] : 0}]
         if {$have < $count} {
             fail "island $island" "$have of $count $kind"
         }
-        lappend row "$have $kind"
+        if {$used_list eq ""} {
+            lappend row "$have $kind"
+        } else {
+            lappend row "$have_used/[expr {$have - $have_used}] $kind"
+        }
         dict incr by_kind $kind $have
+        dict incr used_by_kind $kind $have_used
         incr total $have
+        incr used_total $have_used
     }
     set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
@@ -196,8 +291,8 @@ dict for {island insts} $members {
     }
     lassign [dict get $planned $island] px py
     lappend centres [list $island $cx $cy]
-    puts [format "island %-8s at %7.1f %7.1f um (plan %7.1f %7.1f), cells within %5.1f um: %s" \
-              $island $cx $cy $px $py $spread [join $row {, }]]
+    puts [format "island %-8s at %7.1f %7.1f um (plan %7.1f %7.1f), cells within %5.1f um: %s%s" \
+              $island $cx $cy $px $py $spread [expr {$used_list eq "" ? "" : "used/free "}] [join $row {, }]]
 }
 
 # FARTHEST REGISTER
@@ -246,15 +341,28 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $unit / $unit}]
 
-set kinds_text [join [lmap {kind count} $by_kind { list $count $kind }] {, }]
+set summary "$total spare cells in [llength $centres] islands"
+if {$used_list eq ""} {
+    append summary " ([join [lmap {kind count} $by_kind { list $count $kind }] {, }])"
+} else {
+    set used_text {}
+    dict for {kind count} $used_by_kind {
+        if {$count} {
+            lappend used_text "$count $kind"
+        }
+    }
+    set used_text [join $used_text {, }]
+    set free_text [join [lmap {kind count} $by_kind { list [expr {$count - [dict get $used_by_kind $kind]}] $kind }] {, }]
+    append summary ", $used_total used ($used_text) and [expr {$total - $used_total}] free ($free_text)"
+}
 if {$failures == 0} {
-    puts [format "PASS spares %s: %d spare cells in %d islands (%s), farthest of %d registers %.1f um from an island (%s)" \
-              $level $total [llength $centres] $kinds_text $registers $farthest $far_name]
+    puts [format "PASS spares %s: %s, farthest of %d registers %.1f um from an island (%s)" \
+              $report_name $summary $registers $farthest $far_name]
 }
 if {$decaps == 0} {
     fail decaps "no decap cell of $::env(SPARES_DECAPS) in the layout"
 } else {
     puts [format "PASS decaps %s: %d decap cells of %.0f um2 (%.1f%% of the %.0f um2 core), %d fill cells of %.0f um2 in the gaps left, cell area %.0f um2" \
-              $level $decaps $decap_area [expr {100.0 * $decap_area / $core_area}] $core_area $fill $fill_area $cell_area]
+              $report_name $decaps $decap_area [expr {100.0 * $decap_area / $core_area}] $core_area $fill $fill_area $cell_area]
 }
 exit [expr {$failures ? 1 : 0}]

@@ -1,12 +1,32 @@
-# Copies of the partition's routed database with a fault in its spare cells:
+# Copies of a routed database with a fault in its spare cells. In the partition's:
 # CASE_FAULT=missing removes every cell of island r0c0; CASE_FAULT=load moves the input
 # of one function cell onto the output of the spare NAND gate spare_r0c1_nand2_0; and
-# CASE_FAULT=driven puts that gate's input A on a function net.
+# CASE_FAULT=driven puts that gate's input A on a function net. In the top's ECO
+# database, CASE_FAULT=unlisted puts input A of the free gate spare_east0n_nand2_0 on a
+# function net, so that a connected spare is missing from the ECO's list.
 read_db $::env(CASE_INPUT)
 set block [ord::get_db_block]
-set spare [$block findInst spare_r0c1_nand2_0]
+set spare_name [expr {$::env(CASE_FAULT) eq "unlisted" ? "spare_east0n_nand2_0" : "spare_r0c1_nand2_0"}]
+set spare [$block findInst $spare_name]
 if {$spare eq "NULL"} {
-    error "no spare_r0c1_nand2_0 in $::env(CASE_INPUT)"
+    error "no $spare_name in $::env(CASE_INPUT)"
+}
+# The gate must still be free in the ECO's database, or the case would test nothing.
+if {$::env(CASE_FAULT) eq "unlisted"} {
+    set low [$block findNet spare_east0n_lo]
+    foreach iterm [$spare getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {[$mterm getIoType] eq "INPUT"} {
+            set free [expr {$net eq $low}]
+        } else {
+            set free [expr {$net eq "NULL" || [llength [$net getITerms]] == 1}]
+        }
+        if {!$free} {
+            error "$spare_name/[$mterm getName] is not free in $::env(CASE_INPUT)"
+        }
+    }
 }
 # A function cell: the first buffer of the netlist that is no spare.
 set victim ""
@@ -50,7 +70,8 @@ switch $::env(CASE_FAULT) {
         $pin connect $net
         puts "case: [$victim getName]/A now on the output of [$spare getName]"
     }
-    driven {
+    driven -
+    unlisted {
         set pin [$spare findITerm A]
         $pin disconnect
         $pin connect [[$victim findITerm A] getNet]
