@@ -287,7 +287,7 @@ A packet is one or two words on ``cfg_data``, each marked by ``cfg_valid``. The 
      - READ_STATUS
      - 1
      - none
-     - bit 0 running, bit 1 idle
+     - bit 0 running, bit 1 idle, bit 2 rejected
 
 Every packet gets exactly one response, in order, with ``rsp_valid`` high in cycle *t+5*, where *t* is the cycle of its last word. A response has ``rsp_error`` set, and data 0, when the packet is rejected:
 
@@ -296,7 +296,9 @@ Every packet gets exactly one response, in order, with ``rsp_valid`` high in cyc
 - a channel number above 23 in WRITE_TIMESET, READ_TIMESET or READ_COUNTER;
 - class 3 in READ_COUNTER.
 
-A rejected packet has no other effect. CLEAR_COUNTERS, READ_COUNTER, START, STOP and READ_STATUS are accepted in any state. READ_STATUS in cycle *t* reports the state that decides acceptance of a packet in cycle *t*, so it reports idle exactly when a write in its place would be accepted.
+Apart from its response and the rejected bit of READ_STATUS, a rejected packet has no effect. CLEAR_COUNTERS, READ_COUNTER, START, STOP and READ_STATUS are accepted in any state. READ_STATUS in cycle *t* reports the state that decides acceptance of a packet in cycle *t*, so it reports idle exactly when a write in its place would be accepted.
+
+Release 1.2 adds bit 2 of READ_STATUS, *rejected*, so that software can poll for rejected packets without matching every response. Release 1.1 returns 0 in that bit. For a READ_STATUS in cycle *t*, let *s* be the cycle of the previous READ_STATUS, or the last cycle in which ``rst_n`` was 0 if no READ_STATUS came after it. Bit 2 is 1 exactly when at least one packet whose last word is in cycles *s+1* to *t-1* was rejected. A packet rejected in the cycle just before a READ_STATUS is therefore reported by it, and a READ_STATUS that follows one which reported a rejection gives 0 unless another packet was rejected between them. Accepted packets neither set nor clear the bit, and reset clears it.
 
 Channel enables
 ===============
@@ -341,11 +343,13 @@ Requests that meet
      - not accepted, no response
    * - a packet half received when reset starts
      - discarded, no response
+   * - a rejected packet and READ_STATUS on the rejected bit
+     - never in one cycle, since each is a packet of its own. A rejection in the cycle before READ_STATUS is reported by it, and one in the cycle after it by the next READ_STATUS
 
 Reset
 =====
 
-``rst_n`` is synchronous and active low, and must stay low for at least 4 cycles. There is one clock domain, so reset acts on the whole unit. Reset clears every valid bit, the run state (stopped, idle), the counters, the channel enables (to all ones) and the configuration receiver, and keeps the SRAM contents.
+``rst_n`` is synchronous and active low, and must stay low for at least 4 cycles. There is one clock domain, so reset acts on the whole unit. Reset clears every valid bit, the run state (stopped, idle), the counters, the channel enables (to all ones), the rejected bit of READ_STATUS and the configuration receiver, and keeps the SRAM contents.
 
 - No port accepts a transfer in a cycle in which ``rst_n`` is 0.
 - If reset starts in cycle *r*, ``res_valid`` and ``rsp_valid`` can be 1 only in cycles *r* and *r+1*, and are 0 from cycle *r+2* until reset ends. Nothing that was in flight leaves after that.

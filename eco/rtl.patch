@@ -1,13 +1,12 @@
 --- a/rtl/wcu_top_config.v
 +++ b/rtl/wcu_top_config.v
-@@ -203,6 +203,30 @@
+@@ -203,6 +203,29 @@
      end
    end
  
 +  // REJECTION FLAG
-+  // Collects the registered rejections and is cleared by the READ_STATUS that reports it.
-+  // A READ_STATUS reports the flag together with the rejection of the packet just before it,
-+  // which is still in cmd_error, and that register holds no rejection of its own.
++  // Collects cmd_error and is cleared by the READ_STATUS that reports it. That READ_STATUS
++  // also reports cmd_error itself, which holds the rejection of the packet just before it.
 +  reg rejected_seen;
 +  reg cmd_rejected;
 +  reg stage2_rejected;
@@ -31,7 +30,7 @@
    // COUNTER CLEAR
    // Reset reaches the 1,152 counter bits through this register alone, to spare the reset
    // tree that load. They clear one cycle after the rest of the top, still inside the
-@@ -255,7 +279,7 @@
+@@ -255,7 +278,7 @@
        stage3_error <= stage2_error;
        stage3_read_timeset <= stage2_read_timeset;
        stage3_ram <= stage2_ram;

@@ -1,0 +1,1 @@
+s/cmd_rejected <= read_status & (rejected_seen | cmd_error);/cmd_rejected <= read_status \& rejected_seen;/

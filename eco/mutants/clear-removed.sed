@@ -1,0 +1,1 @@
+s/rejected_seen <= ~read_status & (rejected_seen | cmd_error);/rejected_seen <= rejected_seen | cmd_error;/
