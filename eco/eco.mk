@@ -142,3 +142,73 @@ $(ECO_TOP)/reports/eco_nets.rpt: $(TOP_BUILD)/6_final.def $(ECO_TOP)/eco.def $(E
 	mv $@.tmp $@
 
 eco: $(ECO_TOP)/reports/eco_nets.rpt
+
+# HAND-OFF VIEWS OF THE PATCHED TOP
+# The top's abstract sessions run on a folder that holds the patched database and SPEF
+# under the final stage's names. The partition's views are release 1.1's.
+ECO_VIEWS       := $(ECO_TOP)/views
+ECO_VIEW_FILES  := $(ECO_VIEWS)/abstract
+ECO_HANDOFF_DIR := $(ECO_BUILD)/handoff
+ECO_VIEW_ENV     = $(TOP_ENV) FLOW_BUILD=$(ECO_VIEWS)
+
+$(ECO_VIEWS)/6_final.odb: $(ECO_TOP)/eco.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_VIEWS)/6_final_%.spef: $(ECO_TOP)/eco_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+ECO_VIEW_INPUTS := $(ECO_VIEWS)/6_final.odb $(foreach corner,$(TOP_CORNERS),$(ECO_VIEWS)/6_final_$(corner).spef) \
+	$(TOP_FLOW)/abstract.tcl $(TOP_PART_VIEW_FILES) $(SRAM_LIB)
+
+$(ECO_VIEW_FILES)/wcu_top_$(KIT_CORNER_slow).lib $(ECO_VIEW_FILES)/wcu_top.lef.raw $(ECO_VIEW_FILES)/wcu_top_pg.v &: \
+		$(ECO_VIEW_INPUTS)
+	$(ECO_VIEW_ENV) SDC_PORT_DRIVERS=0 ABSTRACT_CORNER=slow $(RUN) $(ECO_TOP)/logs/8_abstract_slow.log $(PNR) $(TOP_FLOW)/abstract.tcl
+
+$(foreach corner,typ fast,$(eval $(ECO_VIEW_FILES)/wcu_top_$(KIT_CORNER_$(corner)).lib: $(ECO_VIEW_INPUTS) ; \
+	$(ECO_VIEW_ENV) SDC_PORT_DRIVERS=0 ABSTRACT_CORNER=$(corner) $(RUN) $(ECO_TOP)/logs/8_abstract_$(corner).log \
+	$(PNR) $(TOP_FLOW)/abstract.tcl))
+
+$(foreach mode,$(TOP_MODES),$(eval $(ECO_VIEW_FILES)/wcu_top_$(mode).sdc.raw: $(ECO_VIEW_INPUTS) ; \
+	$(ECO_VIEW_ENV) ABSTRACT_MODE=$(mode) $(RUN) $(ECO_TOP)/logs/8_abstract_$(mode).log $(PNR) $(TOP_FLOW)/abstract.tcl))
+
+$(ECO_VIEW_FILES)/wcu_top_%.sdc: $(ECO_VIEW_FILES)/wcu_top_%.sdc.raw
+	sed -E 's/ -library [^ ]+//' $< > $@.tmp
+	@! grep -q -e '-library' $@.tmp || { echo "eco: a library name is left in $@" >&2; exit 1; }
+	mv $@.tmp $@
+
+$(ECO_VIEW_FILES)/wcu_top.lef: $(ECO_VIEW_FILES)/wcu_top.lef.raw $(FLOW_COMMON)/lef_antennas.awk
+	awk -f $(FLOW_COMMON)/lef_antennas.awk $< > $@.tmp
+	mv $@.tmp $@
+
+# $(call eco_handoff_file,NAME,SOURCE)
+define eco_handoff_file
+ECO_HANDOFF_FILES += $(ECO_HANDOFF_DIR)/$(1)
+$(ECO_HANDOFF_DIR)/$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@.tmp
+	mv $$@.tmp $$@
+endef
+
+$(eval $(call eco_handoff_file,wcu_top.gds,$(ECO_TOP)/eco.gds))
+$(eval $(call eco_handoff_file,wcu_top.lef,$(ECO_VIEW_FILES)/wcu_top.lef))
+$(eval $(call eco_handoff_file,wcu_top.v,$(ECO_TOP)/eco.v))
+$(eval $(call eco_handoff_file,wcu_top_pg.v,$(ECO_VIEW_FILES)/wcu_top_pg.v))
+$(foreach mode,$(TOP_MODES),$(eval $(call eco_handoff_file,wcu_top_$(mode).sdc,$(ECO_VIEW_FILES)/wcu_top_$(mode).sdc)))
+$(foreach corner,$(TOP_CORNERS),\
+  $(eval $(call eco_handoff_file,wcu_top_$(KIT_CORNER_$(corner)).lib,$(ECO_VIEW_FILES)/wcu_top_$(KIT_CORNER_$(corner)).lib))\
+  $(eval $(call eco_handoff_file,wcu_top_$(KIT_CORNER_$(corner)).spef,$(ECO_TOP)/eco_$(corner).spef)))
+$(foreach file,$(filter $(HANDOFF_DIR)/wcu_part%,$(HANDOFF_FILES)),\
+  $(eval $(call eco_handoff_file,$(notdir $(file)),$(file))))
+
+$(ECO_HANDOFF_DIR)/MANIFEST: $(ECO_HANDOFF_FILES) $(ROOT)/scripts/handoff_manifest.py FORCE
+	$(or $(PYTHON_EXE),/usr/bin/python3) $(ROOT)/scripts/handoff_manifest.py --root $(ROOT) --out $@ $(ECO_HANDOFF_FILES)
+
+.PHONY: eco-handoff eco-check-handoff
+eco-handoff: $(ECO_HANDOFF_DIR)/MANIFEST
+eco: eco-handoff
+
+# Read back as chip integration reads the release 1.1 hand-off.
+eco-check-handoff: $(SRAM_LEF) $(SRAM_LIB)
+	@failed=0; $(call handoff_runs,$(abspath $(ECO_HANDOFF_DIR)),$(ECO_BUILD)/checks/handoff) exit $$failed

@@ -44,6 +44,9 @@ set out [open $report w]
 close $out
 foreach corner {slow fast} side {max min} {
     foreach net $nets {
+        set out [open $report a]
+        puts $out "# $corner $side through [get_full_name $net]"
+        close $out
         report_checks -corner $corner -path_delay $side -through $net -format end >> $report
     }
 }

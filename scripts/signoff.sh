@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Sign-off: every level from the committed sources to GDS, the whole sign-off of each level
-# (partition first), then the project's own target checks and simulations. The verdict of
-# each sign-off run is printed as it stands; only SIGNOFF PASS signs a level off.
+# Sign-off: every level from the committed sources to GDS, the release 1.2 patch on the
+# rebuilt release 1.1 top, the whole sign-off of each level (partition first, the patched
+# top last), then the project's own target checks and simulations. The verdict of each
+# sign-off run is printed as it stands; only SIGNOFF PASS signs a level off.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -32,6 +33,8 @@ step() {
 
 # BUILD
 step "flow" make flow THREADS="$THREADS"
+step "patched bench" make eco-bench eco-bench-old
+step "eco" make eco THREADS="$THREADS"
 
 # SIGN-OFF
 # One whole run at a time. OPEN (every miss on the pending list) exits 0, FAIL does not.
@@ -42,6 +45,7 @@ if [ "${RECORD:-0}" = 1 ]; then
 fi
 step "signoff wcu_part" signoff run signoff/wcu_part.toml -j "$THREADS" "${record[@]}"
 step "signoff wcu_top" signoff run signoff/wcu_top.toml -j "$THREADS" "${record[@]}"
+step "signoff wcu_top_eco" signoff run signoff/wcu_top_eco.toml -j "$THREADS" "${record[@]}"
 
 # OWN CHECKS
 step "floorplan targets" make check-floorplan
@@ -53,6 +57,10 @@ step "scan shift wcu_part" make sim-scan-shift LEVEL=wcu_part
 step "scan shift wcu_top" make sim-scan-shift LEVEL=wcu_top
 step "scan timeset wcu_top" make sim-scan-timeset
 step "hand-off read-back" make check-handoff
+step "patch mutants and coverage" make eco-mutants eco-coverage
+step "equivalence eco" make eco-equiv
+step "scan eco" make eco-scan
+step "flat timing eco" make eco-flat-timing THREADS="$THREADS"
 
 # TABLES OF THE HAND-OFF
 # Generated from this run's layouts into doc/tables.
