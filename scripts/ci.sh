@@ -56,7 +56,7 @@ step "routed wcu_part" signoff run signoff/wcu_part.toml -j "$THREADS" --only pl
 step "routed wcu_top" signoff run signoff/wcu_top.toml -j "$THREADS" --only placement,macros,grid,routing,antenna,slack,constrained --out build/signoff/ci_top_routed
 step "equivalence eco" make eco-equiv
 step "scan eco" make eco-scan
-step "patched wcu_top_eco" signoff run signoff/wcu_top_eco.toml -j "$THREADS" --only frozen,goals,equiv,placement,routing,antenna,slack,electrical --out build/signoff/ci_eco_routed
+step "patched wcu_top_eco" signoff run signoff/wcu_top_eco.toml -j "$THREADS" --only bench,frozen,goals,equiv,placement,routing,antenna,slack,electrical --out build/signoff/ci_eco_routed
 
 if [ "$failed" -gt 0 ]; then
   echo "ci: failed steps: ${failures[*]}"
