@@ -212,3 +212,15 @@ eco: eco-handoff
 # Read back as chip integration reads the release 1.1 hand-off.
 eco-check-handoff: $(SRAM_LEF) $(SRAM_LIB)
 	@failed=0; $(call handoff_runs,$(abspath $(ECO_HANDOFF_DIR)),$(ECO_BUILD)/checks/handoff) exit $$failed
+
+# CLOCK TREE AND HOLD CELLS OF THE PATCHED TOP
+ECO_CLOCK_RUNS := $(foreach corner,$(CHECKS_CLOCK_CORNERS),\
+	$(call check_run,$(ECO_BUILD)/checks/clock_$(corner).log,\
+	$(call flat_env,func,$(corner)) FLAT_TOP_NETLIST=$(ECO_TOP)/eco.v FLAT_TOP_SPEF=$(ECO_TOP)/eco_$(corner).spef \
+	FLAT_REPORTS=$(ECO_BUILD)/checks/flat $(PNR) $(CHECKS)/clock_tree.tcl) || failed=1;)
+ECO_HOLD_RUNS := $(call check_run,$(ECO_BUILD)/checks/hold_buffers.log,\
+	$(call hold_env,$(CHECKS_PART)/6_final.odb $(ECO_TOP)/eco.odb) $(PNR) $(CHECKS)/hold_buffers.tcl) || failed=1;
+
+.PHONY: eco-targets
+eco-targets: $(ECO_FINAL) $(PART_FINAL) $(SRAM_LIB) $(SRAM_LEF)
+	@failed=0; $(ECO_CLOCK_RUNS) $(ECO_HOLD_RUNS) exit $$failed

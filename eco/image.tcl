@@ -42,7 +42,7 @@ set margin [expr {60 * $unit}]
 set area [list [expr {($x0 - $margin) / $unit}] [expr {($y0 - $margin) / $unit}] \
               [expr {($x1 + $margin) / $unit}] [expr {($y1 + $margin) / $unit}]]
 puts "image: area $area um"
-save_image -area $area -width 900 $::env(IMAGE_PNG)
+save_image -area $area -width 500 $::env(IMAGE_PNG)
 if {![file exists $::env(IMAGE_PNG)]} {
     error "image: no picture was written to $::env(IMAGE_PNG)"
 }

@@ -61,6 +61,7 @@ step "patch mutants and coverage" make eco-mutants eco-coverage
 step "equivalence eco" make eco-equiv
 step "scan eco" make eco-scan
 step "flat timing eco" make eco-flat-timing THREADS="$THREADS"
+step "target checks eco" make eco-targets THREADS="$THREADS"
 step "hand-off read-back eco" make eco-check-handoff
 
 # TABLES OF THE HAND-OFF
