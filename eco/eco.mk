@@ -98,7 +98,7 @@ $(ECO_TOP)/eco.png: $(ECO_TOP)/eco.def $(FLOW_COMMON)/image.tcl
 
 .PHONY: eco-final eco
 eco-final: $(ECO_FINAL) $(ECO_TOP)/eco.gds
-eco: eco-final $(ECO_TOP)/eco.png
+eco: eco-final $(ECO_TOP)/eco.png $(ECO_TOP)/1_synth.v
 
 # EQUIVALENCE
 # The patched layout's netlist against the patched RTL, tied as the release 1.1 top is.
