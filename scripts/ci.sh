@@ -41,7 +41,7 @@ step "bench and mutants wcu_top_eco" signoff run signoff/wcu_top_eco.toml -j "$T
 
 # LAYOUT
 step "flow" make flow THREADS="$THREADS"
-step "eco" make eco-final THREADS="$THREADS"
+step "eco" make eco-final eco-synth THREADS="$THREADS"
 step "early wcu_part" signoff run signoff/wcu_part.toml -j "$THREADS" --early build/wcu_part/3_place.def --out build/signoff/ci_part_early
 step "early wcu_top" signoff run signoff/wcu_top.toml -j "$THREADS" --early build/wcu_top/3_place.def --out build/signoff/ci_top_early
 step "floorplan targets" make check-floorplan
