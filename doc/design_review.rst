@@ -112,7 +112,7 @@ Falster-WCU is the window and edge strobe compare unit of the tester pin ASIC, a
      - Release 1.0 has no spare cells at either level. Once the base layers are fixed, a functional fix of one gate or one register would need every mask again.
      - serious
      - Spare islands at both levels after the first global placement: 10 in the partition, 40 at the top (west strips, both sides of each SRAM, east strips), each with NAND, NOR, inverter, MUX, XOR, AOI, OAI, buffer, two scan flops and a tie cell. Inputs tied, outputs open, gates do-not-touch, flops on the local clock tree. The plan's "Spare cells" section gives the mix, count, islands and the farthest register.
-     - ``make check-spares`` and its three bad-input cases; run record "Release 1.1: spare cells, balanced chains and decaps"
+     - ``make check-spares`` and its bad-input cases; run record "Release 1.1: spare cells, balanced chains and decaps"
    * - DR-21
      - The 16 top chains through the partitions hold 561 or 562 flops and the top's own 8 chains 1,154 or 1,155. A scan load takes 1,155 shift cycles (46.2 us at 25 MHz) where 24 even chains need about 760. The partition's scan pins also connect straight to top ports, so their shift budgets cannot split at the pins.
      - moderate
@@ -128,6 +128,16 @@ Falster-WCU is the window and edge strobe compare unit of the tester pin ASIC, a
      - minor
      - The plan states the measured counts (in release 1.1, 4 x 7,949 of 47,422, with 15,626 at the top), and its other estimates that a run has measured now give the run's figure beside them. The integration notes held no such estimate.
      - the plan's "Power" and "Size" sections
+   * - DR-24
+     - The top's hold cells rose from 0.95% (release 1.0) to 1.21% (release 1.1) of cell area, with 351 delay cells where 1.0 had 127, and no cause was written down.
+     - minor
+     - Traced on the 1.1 layout and a rebuild of 1.0: all 351 are port input buffers on ``smp_hi``, ``smp_lo`` and ``vec_expect`` that repair resized for the fast corner, 341 of them in the clock-tree stage, after the same stage had moved the band-end channels' port buffers towards their registers. No spare, scan or SRAM pin has one. Listed for the next base-layer respin: keep the port buffers in place through that repair, and keep the delay cells out of it. Release 1.2 keeps the base layers, so nothing is changed.
+     - run record "Release 1.2: READ_STATUS reports rejected packets", section "Findings"
+   * - DR-25
+     - No fix had used a spare, so neither their reach nor a used flop's way into a chain had been tried. The plan gave the farthest register from an island (317 um) as the reach.
+     - moderate
+     - Release 1.2 makes READ_STATUS bit 2 on 15 spares of islands ``ram4s`` and ``ram7n`` in metal alone, with via3 to met5 kept. The reach is set by slew: one-strength function nets reach no island, a ``_2`` spare reaches about 280 um, and the islands of a row stand 540 um apart, so a patch is mapped where strong copies of its inputs and its merge point lie. The three flops found only chain 21 within 100 um and made it 762 flops. The plan's section "Spare cells" now says so.
+     - ``make eco``, ``make eco-equiv``, ``make eco-scan``, ``make check-spares``; sign-off of ``wcu_top_eco``; run record "Release 1.2: READ_STATUS reports rejected packets"
 
 The first review also worked these cases through the plan and found them sound:
 

@@ -9,7 +9,7 @@ The figures below were measured on the hand-off views of the closing run, a ``ma
 Hand-off views
 ==============
 
-``make handoff``, which the default ``make`` also runs, collects the views of both levels in ``build/handoff/``. The top is placed and routed in the chip on its own. The partition's views are needed for flat timing across both levels and for timing the top with the partitions as cells. In the file names, *corner* is one of ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``, and *mode* one of ``func`` (9.090 ns) and ``shift`` (40.0 ns).
+``make handoff``, which the default ``make`` also runs, collects the views of both levels in ``build/handoff/``. Those are the views of release 1.1. Release 1.2 changes the top in metal alone, and ``make eco`` collects its views in ``build/eco/handoff/`` under the same names, with the partition's views of release 1.1. The outline, pins and supply of the top are those of release 1.1, so its LEF is the same, and only the GDS, netlists, parasitics and timing models change. ``make eco-check-handoff`` reads that folder back as below. The top is placed and routed in the chip on its own. The partition's views are needed for flat timing across both levels and for timing the top with the partitions as cells. In the file names, *corner* is one of ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``, and *mode* one of ``func`` (9.090 ns) and ``shift`` (40.0 ns).
 
 .. list-table::
    :header-rows: 1
@@ -99,6 +99,11 @@ The feed points of sign-off's IR analysis are the strap ends, listed in ``signof
 
 The static IR-drop limit of 3% per rail is shared out as 2.0% in the top's grid and 1.0% in each partition, because a partition's cells see the top's drop at the partition's pins and their own drop on top of it. ``make check-ir-share`` (``checks/ir_share.py``) holds each level's sign-off figure to its share and their sum to the limit. In the top's analysis each SRAM draws an assumed 10 mW (Falster-WCU plan, section "Power"), and the worst drop of both rails is at an SRAM.
 
+Rejected packets
+================
+
+From release 1.2, bit 2 of the READ_STATUS response is set when at least one packet was rejected since the previous READ_STATUS, or since reset, and the READ_STATUS that reports it clears it. A packet rejected in the cycle just before the READ_STATUS counts in it. The rule, with its cycle relation, is in the Falster-WCU interface specification, section "Configuration packets". The sequencer can therefore poll READ_STATUS for errors and match responses with ``rsp_error`` only when the bit is set. A release 1.1 block returns 0 in that bit. Bits 0 and 1 and every other response are unchanged.
+
 Reset
 =====
 
@@ -116,7 +121,7 @@ Scan
 - Shift runs at 25 MHz (mode ``shift``), with input and output budgets of 25% of the 40 ns period.
 - ``scan_mode`` opens all clock gates. ``scan_en`` and ``scan_mode`` must be held at 0 in functional mode.
 - Chains 4b to 4b+3 pass through partition ``u_part<b>``, with top flops of band *b*'s west strip in front of and behind the partition's chain, and chains 16 to 23 hold the rest of the top's flops. The chains are stitched by location after the first global placement. Each partition chain holds 561 or 562 flops, and every top chain 759 (``make check-floorplan``, ``make sim-scan-shift``). A scan load takes 759 shift cycles, 30.4 us at 25 MHz.
-- Spare flops are not on any chain.
+- Free spare flops are not on any chain. In release 1.2 the three spare flops of the patch are in chain 21, which holds 762 flops, so a load takes 762 shift cycles (30.5 us at 25 MHz). The other 23 chains hold 759.
 - The timeset SRAMs are not on the chains. An OR gate with ``scan_mode`` on each SRAM's ``csb0``, ``web0`` and ``csb1`` pins holds both ports deselected in scan mode, so the timesets loaded before scan are kept through shift and capture. Scan mode must be left through reset: ``rst_n`` low, with ``scan_en`` at 0, for at least two cycles before ``scan_mode`` falls and at least four after. With ``scan_mode`` falling first, the shifted select and write-enable registers can write some words at the next edges.
 - The SRAM outputs cannot be set by scan. In the SRAM's simulation model they are unknown after every clock edge without a read, so the 768 timeset registers beside the SRAMs (``ts_word0``, ``ts_word1``) capture unknown values, and later capture cycles carry them into the partitions. Pattern generation must treat the SRAM outputs as unknown. The SRAM pins and the OR gates in front of them are observed by no flop.
 - ``make sim-scan-timeset`` loads all 3,072 timeset words, shifts and captures on the final netlist, and reads them back after the reset exit.
@@ -139,7 +144,9 @@ Both levels hold spare cells for a fix in metal alone. Each island has two ``nan
      - 40
      - ``west<b>n``, ``west<b>s`` in each band's west strip; ``ram<k>s``, ``ram<k>n`` south and north of each SRAM, beside its port registers; ``east<b>n``, ``east<b>s`` in each band's east strip, beside the result registers and counters
 
-Every spare input is tied low by its island's tie cell, and no output is connected. A fix breaks the tie net at the spare's pins, and joins them to the function nets in metal. The spare flops take the clock from the tree of their neighbours. A spare flop that a fix uses joins the nearest chain: its ``SCE`` goes to ``scan_en``, its ``SCD`` to the ``Q`` of one chain flop, and its ``Q`` to the ``SCD`` of that flop's successor. That chain is then one flop longer, and the test program must shift one cycle more. ``make check-spares`` lists the spares by island and kind from the routed database, with the farthest register from an island (121 um in the partition and 317 um at the top in the release 1.1 layout (commit c1228b6)).
+Every spare input is tied low by its island's tie cell, and no output is connected. A fix breaks the tie net at the spare's pins, and joins them to the function nets in metal. The spare flops take the clock from the tree of their neighbours. A spare flop that a fix uses joins the nearest chain: its ``SCE`` goes to ``scan_en``, its ``SCD`` to the ``Q`` of one chain flop, and its ``Q`` to the ``SCD`` of that flop's successor. Each such chain is then longer, and the test program must shift as many cycles as its longest chain holds flops. ``make check-spares`` lists the spares by island and kind from the routed database, with the farthest register from an island (121 um in the partition and 317 um at the top in the release 1.1 layout (commit c1228b6)). For the release 1.2 database it reads the patch's list of used spares (``build/eco/wcu_top/reports/used_spares.tsv``), and reports used and free spares by island.
+
+Release 1.2 uses 15 of the 440 top spares, all in islands ``ram4s`` and ``ram7n``. Left there are one ``nand2``, ``inv`` and ``xor2`` in ``ram4s``, and one ``nand2``, ``xor2``, ``a21oi`` and scan flop in ``ram7n``. The other 38 islands and all 10 partition islands are untouched. A next fix reaches the spares the same way: it is written as a patch to the RTL in ``eco/``, mapped in ``eco/map.tcl`` onto the islands nearest both its inputs and the register it changes, and tapped from nets with a strong driver. A net from a ``_2`` spare reaches about 280 um within the slew limit, less than the 540 um between islands of a row, so a fix of one channel uses the islands on either side of it. The release 1.2 run record gives the cases that did not reach.
 
 The free rows hold decap cells wherever three sites or more are free, and fill in the gaps of one or two sites. The netlists leave both out, as they leave the taps out. In release 1.1 the decaps cover 33.2% of the partition's core and 41.1% of the top's.
 

@@ -398,7 +398,9 @@ Both levels carry spare cells, so that a functional fix after the base layers ar
 
 Every input of a spare is tied low through its island's tie cell, and every output is left unconnected. The gates, the tie cell and its net are marked do-not-touch, so that repair neither sizes, buffers nor removes them. The flops are left free, since the tree builder stops on a do-not-touch sink. They take the clock from the clock root, so the tree builder puts each one on the tree of its neighbours, and a flop used later is already balanced. They count in the clock insertion and spread like every other sink.
 
-A spare flop is a scan flop with its scan enable and scan input tied low. When a fix uses one, its ``SCE`` moves to the nearest ``scan_en`` net, and it is put into the nearest chain between two neighbouring flops: the first one's ``Q`` drives its ``SCD``, and its ``Q`` drives the second one's ``SCD``. That chain grows by one flop, and the scan shift simulation measures the new length.
+A spare flop is a scan flop with its scan enable and scan input tied low. When a fix uses one, it is put into the chain link that it lengthens least, between two neighbouring flops: the first one's ``Q`` drives its ``SCD``, its ``Q`` drives the second one's ``SCD``, and its ``SCE`` takes the second one's ``scan_en`` net. Each used flop takes a chain of its own where one passes within 100 um of added chain wire, and otherwise joins the nearest link's chain, which then grows by more than one flop. The scan shift simulation measures the new lengths.
+
+The reach of a fix is set by slew, not by the distance to the farthest register. A tapped net keeps its driver, so a net driven by a one-strength cell reaches no island within the 0.75 ns limit once a few hundred um of wire are added, and a fix must find a strong copy of each input near its island. A net that a ``_2`` spare drives reaches about 280 um. The islands of a row stand 540 um apart, farther than any spare drives, so a fix stays in the islands beside both its inputs and its merge point, and two islands across one channel (279 um) can share it. Release 1.2 used islands ``ram4s`` and ``ram7n`` so (15 spares, all three flops in chain 21).
 
 In the release 1.1 layout (commit c1228b6) no register of the partition lies more than 121 um from the middle of an island, and no register of the top more than 317 um (a second-port register at the end of an SRAM's north edge). Because the compare logic fills the rows around them, the legalizer moves a partition island's middle up to 42 um from its planned point and spreads its cells over up to 47 um from the middle (91 um in island ``r3c0``). The top's islands keep their cells within 22 um of the middle. Utilization at placement is 61.13% in the partition without the spares and 61.88% with them, and 53.85% and 53.93% at the top (instance area over core, as the placer counts it).
 

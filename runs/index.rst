@@ -197,5 +197,55 @@ Each row is one run of a level's flow or sign-off that decided something. Slack 
      - 0
      - 0
      - 391,723 routed
+   * - eco-1
+     - working tree before d787f75
+     - wcu_top (release 1.2 patch)
+     - ECO stage; islands ``ram3s`` and ``ram6n``, rejection tapped at the next state of ``cmd_error``
+     - +0.398 (flow)
+     - 0
+     - +0.035 (flow)
+     - 0
+     - 0
+     - no cell changed; slew 1.20 ns on the tapped ``a21oi_2`` net, against 0.75 ns
+   * - eco-2
+     - working tree before d787f75
+     - wcu_top (release 1.2 patch)
+     - ECO stage; rejection tapped at the next state of ``stage2_error`` into ``ram3s``
+     - +0.399 (flow)
+     - 0
+     - +0.035 (flow)
+     - 0
+     - 0
+     - slew 0.78 ns, and 0.75 ns with a buffer as the only load in the island
+   * - eco-3
+     - d787f75
+     - wcu_top (release 1.2 patch)
+     - ECO stage; islands ``ram4s`` and ``ram7n``, merge at the inverter pair to stage 3
+     - +0.396 (flow)
+     - 0
+     - +0.035 (flow)
+     - 0
+     - 0
+     - worst slew on a touched net 0.63 ns; equivalence proved; frozen passed
+   * - eco-signoff-1
+     - ae8f88d
+     - wcu_top_eco
+     - whole sign-off in the working tree, without the partition's own run
+     - +0.565
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 29 passed; lvs, levels and record failed for want of the partition's run and a record row
+   * - eco-signoff-2
+     - c58ad3c
+     - wcu_top_eco (with wcu_part, wcu_top)
+     - whole sign-off at all three levels, PASS (release 1.2, record); ``--release`` passed
+     - +0.565
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 391,723 routed; no cell added, removed, resized or moved; 33 nets rerouted
 
-Records: `part_first_pass.rst`, `top_first_pass.rst`, `freeze_pass.rst`, `closure_pass.rst`, `respin_1_1.rst`. `signoff.csv` holds the figures of the release 1.1 record run of both levels (part-4 and top-12, recorded by ``RECORD=1 make signoff`` at c1228b6), which the sign-off's record check compares.
+Records: `part_first_pass.rst`, `top_first_pass.rst`, `freeze_pass.rst`, `closure_pass.rst`, `respin_1_1.rst`, `eco_1_2.rst`. `signoff.csv` holds the figures of the release 1.2 record run of all three levels (eco-signoff-2, recorded by ``RECORD=1 make signoff`` at c58ad3c; the figures of ``wcu_part`` and ``wcu_top`` are those of part-4 and top-12), which the sign-off's record check compares.
