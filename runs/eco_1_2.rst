@@ -11,7 +11,16 @@ Release 1.2 adds bit 2, *rejected*, to the response of READ_STATUS, as the Falst
     SIGNOFF PASS wcu_top_eco: 31 passed; not applicable: rebuilt, faults, record
     signoff: 24 passed, 0 failed
 
-``signoff run --release`` then passed at all three levels on that layout. The run before it, on a clean clone of 1ce9fbf, failed ``wcu_top_eco`` on size, equiv and gatesim only, because ``make eco`` did not yet synthesize the patched RTL that sign-off reads as its reference (fixed in c58ad3c); its other 22 steps passed. The top's routed DEF of release 1.1 had the same checksum in the working tree and in both clean clones, and so had the patched DEF.
+``signoff run --release`` then passed at all three levels on that layout. The run before it, on a clean clone of 1ce9fbf, failed ``wcu_top_eco`` on size, equiv and gatesim only, because ``make eco`` did not yet synthesize the patched RTL that sign-off reads as its reference (fixed in c58ad3c); its other 22 steps passed. The top's routed DEF of release 1.1 had the same checksum in the working tree and in the clean clones, and so had the patched DEF.
+
+The closing run is a plain ``make signoff`` on a clean clone of the release commit 031531c with an empty build folder (59 minutes at 4 threads). It built the same patched DEF and ended with every step passing and the record check within 2% of the figures of c58ad3c::
+
+    SIGNOFF PASS wcu_part: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+    SIGNOFF PASS wcu_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS wcu_top_eco: 32 passed; not applicable: rebuilt, faults
+    signoff: 24 passed, 0 failed
+
+CI on the same commit (``.ci/run`` on a clean clone with an empty HOME) gave ``ci: 22 passed, 0 failed`` in 36 minutes.
 
 Experiments were run from the working tree at 4 and 8 threads. Rows eco-1 to eco-signoff-2 of the run table are the ones that decided something.
 

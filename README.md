@@ -8,13 +8,13 @@ The routed top above is drawn from the DEF of the release 1.2 layout (the patche
 
 ## Status
 
-**Release 1.2.** READ_STATUS gains bit 2, *rejected* (Falster-WCU interface specification, section "Configuration packets"), made as an ECO in metal alone on the release 1.1 base layers: 15 spare cells of islands `ram4s` and `ram7n` take the patch, 33 nets are routed again on met1 to met3, and no cell is added, removed, resized or moved. The release 1.1 sources are unchanged; `eco/` holds the change as patches and the ECO stage, which `make` runs on the rebuilt release 1.1 routed top. `RECORD=1 make signoff` from a clean checkout of commit c58ad3c, with an empty build folder (4 threads, 55 minutes), gave SIGNOFF PASS at `wcu_part` (27 passed), `wcu_top` (30 passed) and `wcu_top_eco` (31 passed), renewed the record (`runs/signoff.csv`, which now holds `wcu_top_eco` too) and ended `signoff: 24 passed, 0 failed`. `signoff run --release` passed at all three levels on that layout. CI on commit d8fecda, from a clean clone with an empty HOME, gave `ci: 22 passed, 0 failed` in 32 minutes. `runs/eco_1_2.rst` gives the patch, the mapping, the masks and the before-and-after figures; `runs/respin_1_1.rst` the release 1.1 respin; `runs/index.rst` the run table. `signoff/pending` is empty.
+**Release 1.2.** READ_STATUS gains bit 2, *rejected* (Falster-WCU interface specification, section "Configuration packets"), made as an ECO in metal alone on the release 1.1 base layers: 15 spare cells of islands `ram4s` and `ram7n` take the patch, 33 nets are routed again on met1 to met3, and no cell is added, removed, resized or moved. The release 1.1 sources are unchanged; `eco/` holds the change as patches and the ECO stage, which `make` runs on the rebuilt release 1.1 routed top. `RECORD=1 make signoff` from a clean checkout of commit c58ad3c, with an empty build folder (4 threads, 55 minutes), gave SIGNOFF PASS at `wcu_part` (27 passed), `wcu_top` (30 passed) and `wcu_top_eco` (31 passed), renewed the record (`runs/signoff.csv`, which now holds `wcu_top_eco` too) and ended `signoff: 24 passed, 0 failed`. `signoff run --release` passed at all three levels on that layout. The closing run, a plain `make signoff` from a clean checkout of the release commit 031531c with an empty build folder, built the same patched DEF (one checksum) and gave SIGNOFF PASS at `wcu_part` (28 passed), `wcu_top` (31 passed) and `wcu_top_eco` (32 passed) with the record check within 2%, and `signoff: 24 passed, 0 failed` (59 minutes at 4 threads, beside a CI run). CI on 031531c from a clean clone with an empty HOME gave `ci: 22 passed, 0 failed` in 36 minutes, and on commit d8fecda from a clean clone with an empty HOME, gave `ci: 22 passed, 0 failed` in 32 minutes. `runs/eco_1_2.rst` gives the patch, the mapping, the masks and the before-and-after figures; `runs/respin_1_1.rst` the release 1.1 respin; `runs/index.rst` the run table. `signoff/pending` is empty.
 
 | release | commit | what changed |
 |---|---|---|
 | 1.0 | 9d35816 (closing run at 3f02cc3) | both levels signed off: clock spread fixed at the gated trees, partition bench and control mutants, sign-off hold margin, SRAMs held in scan mode, hand-off views and integration notes |
 | 1.1 | 3906315 (closing run; layout and record at c1228b6) | base layers respun, RTL unchanged: spare cell islands at both levels (110 and 440 cells), 24 top scan chains of 759 flops (a load takes 759 shift cycles instead of 1,155), decap cells in the free rows, the plan's measured figures |
-| 1.2 | the commit that adds this row (layout and record at c58ad3c) | READ_STATUS bit 2 (rejected) as a metal-only ECO of the top on 15 spares; via3, met4, via4 and met5 and every base layer kept; chain 21 holds 762 flops (a load takes 762 shift cycles) |
+| 1.2 | 031531c (closing run; layout and record at c58ad3c) | READ_STATUS bit 2 (rejected) as a metal-only ECO of the top on 15 spares; via3, met4, via4 and met5 and every base layer kept; chain 21 holds 762 flops (a load takes 762 shift cycles) |
 
 The figures below are those of the release 1.2 layout, measured in the runs above (commit c58ad3c) unless the row says otherwise. The partition is the release 1.1 one.
 
