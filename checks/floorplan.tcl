@@ -1,9 +1,9 @@
 # Usage: CHECK_LEVEL=wcu_top|wcu_part CHECK_DEF=placed.def CHECK_LEFS="tech cells macros"
-#        CHECK_FLOW=flow/LEVEL [CHECK_PART_SCAN=partition chain report] [CHECK_PENDING=signoff/pending]
+#        CHECK_FLOW=flow/LEVEL [CHECK_PART_SCAN=partition chain report] [CHECK_PENDING=tb/pending]
 #        openroad -exit checks/floorplan.tcl
 # At the top, CHECK_PART_SCAN (the partition's chain report, "chain <k> <flops>" a line)
 # adds each partition chain's flops to the top chain that runs through it.
-# A FAIL that signoff/pending lists as check-floorplan/LEVEL/TARGET is open, and only the
+# A FAIL that tb/pending lists as check-floorplan/LEVEL/TARGET is open, and only the
 # others set the exit status.
 
 # TARGETS

@@ -76,10 +76,12 @@ package wcu_model_pkg;
     COV_ACCEPT_AT_IDLE_EDGE, COV_SECOND_WORD_GAP, COV_WRITE_THEN_READ, COV_WRITE_TWICE,
     COV_START_WITH_VECTOR, COV_STOP_WITH_VECTOR, COV_START_RUNNING, COV_STOP_STOPPED,
     COV_STATUS_RUNNING, COV_STATUS_DRAIN, COV_STATUS_IDLE,
+    COV_STATUS_REJECTED, COV_STATUS_REJECT_BEFORE, COV_STATUS_TWICE, COV_STATUS_KEPT,
+    COV_STATUS_RESET_CLEARED, COV_REJECT_SECOND_GAP, COV_SECOND_WORD_AS_STATUS,
     COV_COUNTER_SATURATE, COV_READ_AT_INCREMENT, COV_CLEAR_AT_INCREMENT, COV_READ_AFTER_CLEAR,
     COV_DISABLED_NOT_COUNTED,
     COV_RESET_FULL, COV_RESET_MIN, COV_RESET_HALF_PACKET,
-    COV_FIRST_PACKET, COV_FIRST_START, COV_FIRST_VECTOR,
+    COV_FIRST_PACKET, COV_FIRST_START, COV_FIRST_VECTOR, COV_FIRST_REJECT,
     COV_COUNT
   } cover_e;
 
@@ -102,6 +104,14 @@ package wcu_model_pkg;
     bit          in_reset;
     longint      reset_start;
     longint      reset_end;
+
+    // Rejections since the last READ_STATUS
+    bit          rejected_since_status;
+    longint      last_reject_cycle;
+    bit          accepted_since_reject;
+    bit          cleared_by_reset;
+    bit          last_status_rejected;
+    longint      last_status_cycle;
 
     // Timeset store
     bit [31:0]   store [CHANNELS][INDICES];
@@ -127,10 +137,12 @@ package wcu_model_pkg;
     bit [767:0]  carry_hi;
     bit [767:0]  carry_lo;
 
-    // Vector results, for the bench's own measures
+    // Vector results and status reports, for the bench's own measures
     longint      result_vector [$];
     bit [71:0]   result_fail [$];
     bit [6:0]    result_index [$];
+    longint      status_cycle [$];
+    bit [2:0]    status_report [$];
 
     int unsigned hits [COV_COUNT];
     string       misuse [$];
@@ -164,6 +176,12 @@ package wcu_model_pkg;
       in_reset = 1'b0;
       reset_start = -1000;
       reset_end = -1000;
+      rejected_since_status = 1'b0;
+      last_reject_cycle = -1000;
+      accepted_since_reject = 1'b0;
+      cleared_by_reset = 1'b0;
+      last_status_rejected = 1'b0;
+      last_status_cycle = -1000;
       last_write_cycle = -1000;
       last_write_channel = -1;
       last_write_index = -1;
@@ -436,6 +454,8 @@ package wcu_model_pkg;
 
       case (opcode)
         OP_WRITE_TIMESET: begin
+          if (second[31:28] == OP_READ_STATUS && rejected_since_status)
+            hit(COV_SECOND_WORD_AS_STATUS);
           if (!idle_now) begin
             error = 1'b1;
             hit(running ? COV_REJECT_RUN_WRITE : COV_REJECT_DRAIN_WRITE);
@@ -455,6 +475,7 @@ package wcu_model_pkg;
             if (now - first_word_cycle > 1) hit(COV_SECOND_WORD_GAP);
             if (now == idle_from) hit(COV_ACCEPT_AT_IDLE_EDGE);
           end
+          if (error && now - first_word_cycle > 1) hit(COV_REJECT_SECOND_GAP);
         end
         OP_READ_TIMESET: begin
           if (!idle_now) begin
@@ -520,11 +541,24 @@ package wcu_model_pkg;
           hit(COV_ACCEPT_STOP);
         end
         OP_READ_STATUS: begin
-          data = {30'd0, idle_now, running};
+          data = {29'd0, rejected_since_status, idle_now, running};
           hit(COV_ACCEPT_READ_STATUS);
           if (running) hit(COV_STATUS_RUNNING);
           else if (idle_now) hit(COV_STATUS_IDLE);
           else hit(COV_STATUS_DRAIN);
+          if (rejected_since_status) begin
+            hit(COV_STATUS_REJECTED);
+            if (last_reject_cycle == now - 1) hit(COV_STATUS_REJECT_BEFORE);
+            if (accepted_since_reject) hit(COV_STATUS_KEPT);
+          end else begin
+            if (last_status_rejected && last_status_cycle == now - 1) hit(COV_STATUS_TWICE);
+            if (cleared_by_reset) hit(COV_STATUS_RESET_CLEARED);
+          end
+          status_cycle.push_back(now);
+          status_report.push_back(data[2:0]);
+          last_status_cycle = now;
+          rejected_since_status = 1'b0;
+          cleared_by_reset = 1'b0;
         end
         default: begin
           error = 1'b1;
@@ -532,8 +566,18 @@ package wcu_model_pkg;
         end
       endcase
 
-      if (error)
+      // A READ_STATUS is never rejected, so setting the flag here cannot undo its clear.
+      if (error) begin
         data = '0;
+        rejected_since_status = 1'b1;
+        last_reject_cycle = now;
+        accepted_since_reject = 1'b0;
+        cleared_by_reset = 1'b0;
+        if (now == reset_end) hit(COV_FIRST_REJECT);
+      end else if (opcode != OP_READ_STATUS && rejected_since_status) begin
+        accepted_since_reject = 1'b1;
+      end
+      last_status_rejected = (opcode == OP_READ_STATUS) && data[2];
       if (now == reset_end) hit(COV_FIRST_PACKET);
       predicted[where].rsp_valid = 1'b1;
       predicted[where].rsp_error = error;
@@ -550,6 +594,7 @@ package wcu_model_pkg;
             mode[slot(now + d)] = CHECK_ZERO_OR_EXACT;
         reset_start = now;
         if (half) hit(COV_RESET_HALF_PACKET);
+        if (rejected_since_status) cleared_by_reset = 1'b1;
         begin
           int in_flight;
           bit counting;
@@ -581,6 +626,8 @@ package wcu_model_pkg;
       enable = '1;
       half = 1'b0;
       carry_wait = 1'b0;
+      rejected_since_status = 1'b0;
+      last_status_rejected = 1'b0;
       for (int c = 0; c < CHANNELS; c++)
         for (int k = 0; k < 3; k++)
           counter[c][k] = '0;

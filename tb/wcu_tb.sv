@@ -470,6 +470,14 @@ class wcu_bench;
     end
   endfunction
 
+  // A cycle with cfg_valid low and a chosen word on cfg_data
+  function void idle_word(bit [31:0] word);
+    cfg_item_t item;
+    item.valid = 1'b0;
+    item.data = word;
+    cfg_queue.push_back(item);
+  endfunction
+
   function bit [31:0] channel_word(bit [3:0] opcode, int channel, int index);
     return gen.fill(32'hf01f_007f, {opcode, 7'd0, 5'(channel), 9'd0, 7'(index)});
   endfunction
@@ -510,6 +518,10 @@ class wcu_bench;
 
   function void read_status();
     simple_packet(OP_READ_STATUS);
+  endfunction
+
+  function void bad_opcode();
+    send(gen.fill(32'hf000_0000, {4'(9 + gen.below(7)), 28'd0}));
   endfunction
 
   task program_index(int index, bit [31:0] words [24]);
@@ -576,6 +588,27 @@ class wcu_bench;
 
   function void need(cover_e point);
     required.push_back(point);
+  endfunction
+
+  // READ_STATUS with its data worked out by hand, checked against the model in packet order
+  bit [2:0]  status_wanted [$];
+  string     status_labels [$];
+
+  function void expect_status(bit rejected, bit idle, bit running, string label);
+    read_status();
+    status_wanted.push_back({rejected, idle, running});
+    status_labels.push_back(label);
+  endfunction
+
+  function void check_status_reports();
+    if (model.status_report.size() != status_wanted.size())
+      bench_error($sformatf("status: model answered %0d reads, %0d were sent", model.status_report.size(),
+                            status_wanted.size()));
+    foreach (status_wanted[i])
+      if (i < model.status_report.size() && model.status_report[i] != status_wanted[i])
+        bench_error($sformatf("%s: model reports %03b in cycle %0d, worked out %03b", status_labels[i],
+                              model.status_report[i], model.status_cycle[i], status_wanted[i]));
+    $display("status: %0d reads checked against worked-out values", status_wanted.size());
   endfunction
 
   // TEST: WINDOWS
@@ -872,6 +905,172 @@ class wcu_bench;
     need(COV_REJECT_DRAIN_WRITE); need(COV_REJECT_DRAIN_READ); need(COV_REJECT_DRAIN_ENABLE);
     need(COV_ACCEPT_AT_IDLE_EDGE); need(COV_SECOND_WORD_GAP); need(COV_WRITE_THEN_READ); need(COV_WRITE_TWICE);
     need(COV_START_RUNNING); need(COV_STOP_STOPPED);
+    need(COV_STATUS_RUNNING); need(COV_STATUS_DRAIN); need(COV_STATUS_IDLE);
+    need(COV_STATUS_REJECTED); need(COV_STATUS_REJECT_BEFORE); need(COV_STATUS_KEPT);
+  endtask
+
+  // TEST: STATUS
+  // Bit 2 of READ_STATUS, worked out by hand for every read. No vector is compared, so idle
+  // follows from the packets alone (after STOP in cycle t the unit is idle from cycle t+10).
+  task test_status();
+    // First packet after reset rejected, then reads in a row
+    send(gen.fill(32'hf000_0000, {4'd12, 28'd0}));
+    expect_status(1, 1, 0, "rejected first packet after reset, read in the next cycle");
+    expect_status(0, 1, 0, "second of two reads in a row");
+    expect_status(0, 1, 0, "third read in a row");
+
+    // Opcodes outside the table, each read just before the next rejection
+    send(gen.fill(32'hf000_0000, 32'h0000_0000));
+    expect_status(1, 1, 0, "opcode 0 in the cycle before");
+    for (int op = 9; op < 16; op++) begin
+      send(gen.fill(32'hf000_0000, {4'(op), 28'd0}));
+      pause(op % 3);
+      expect_status(1, 1, 0, $sformatf("opcode %0d, %0d idle cycles before the read", op, op % 3));
+    end
+
+    // Channels above 23 and class 3
+    write_timeset(24, 0, gen.random32());
+    expect_status(1, 1, 0, "timeset write to channel 24");
+    read_timeset(31, 127);
+    expect_status(1, 1, 0, "timeset read of channel 31");
+    read_counter(25, 1);
+    pause(2);
+    expect_status(1, 1, 0, "counter read of channel 25, two idle cycles");
+    read_counter(7, 3);
+    expect_status(1, 1, 0, "counter read of class 3");
+    read_counter(29, 3);
+    expect_status(1, 1, 0, "counter read of channel 29 and class 3");
+    expect_status(0, 1, 0, "read after the class 3 read");
+
+    // Accepted packets alone leave the bit clear
+    write_timeset(4, 7, 32'h8123_4567);
+    read_timeset(4, 7);
+    write_enable(24'hffffff);
+    read_counter(4, 0);
+    read_counter(23, 2);
+    clear_counters();
+    stop_run();
+    start_run();
+    stop_run();
+    expect_status(0, 0, 0, "accepted packets only, read in the drain");
+    pause(8);
+    expect_status(0, 1, 0, "accepted packets only, read at t+10 after STOP");
+
+    // A rejection, then every accepted packet, then the read
+    bad_opcode();
+    write_timeset(4, 8, 32'h1111_2222);
+    read_timeset(4, 8);
+    write_enable(24'hfffffe);
+    read_counter(4, 0);
+    clear_counters();
+    stop_run();
+    write_enable(24'hffffff);
+    expect_status(1, 1, 0, "every accepted packet after a rejection");
+    expect_status(0, 1, 0, "read after that");
+
+    // Rejections while running and in the drain
+    start_run();
+    expect_status(0, 0, 1, "running, nothing rejected");
+    write_enable(24'h00ffff);
+    expect_status(1, 0, 1, "enable write while running");
+    read_timeset(4, 7);
+    pause(1);
+    expect_status(1, 0, 1, "timeset read while running, one idle cycle");
+    write_timeset(4, 7, gen.random32());
+    expect_status(1, 0, 1, "timeset write while running");
+    write_timeset(5, 7, gen.random32(), 4);
+    start_run();
+    expect_status(1, 0, 1, "second word after a gap while running, START after it");
+    stop_run();
+    write_enable(24'h0000ff);
+    expect_status(1, 0, 0, "enable write in cycle t+1 after STOP");
+    read_timeset(4, 7);
+    expect_status(1, 0, 0, "timeset read in cycle t+3 after STOP");
+    write_timeset(4, 7, gen.random32());
+    expect_status(1, 0, 0, "timeset write ending in cycle t+6 after STOP");
+    pause(2);
+    expect_status(0, 1, 0, "read at t+10 after STOP");
+    read_timeset(4, 7);
+    expect_status(0, 1, 0, "rejected writes left the timeset");
+
+    // Second word after a gap, rejected for its channel, with the READ_STATUS opcode in it
+    send(channel_word(OP_WRITE_TIMESET, 29, 3));
+    pause(5);
+    send({OP_READ_STATUS, 28'h000_0006});
+    expect_status(1, 1, 0, "second word after a gap, channel 29");
+    send(channel_word(OP_WRITE_TIMESET, 30, 3));
+    pause(2);
+    send(gen.random32());
+    pause(3);
+    expect_status(1, 1, 0, "second word after a gap, channel 30, three idle cycles");
+
+    // Second word after a gap, accepted after a rejection, with the READ_STATUS opcode
+    bad_opcode();
+    send(channel_word(OP_WRITE_TIMESET, 6, 9));
+    pause(6);
+    send({OP_READ_STATUS, 28'h000_0000});
+    expect_status(1, 1, 0, "accepted second word after a gap");
+    read_timeset(6, 9);
+    expect_status(0, 1, 0, "accepted timeset read");
+
+    // Words with cfg_valid low are not packets, whatever they hold
+    read_counter(30, 0);
+    idle_word({OP_READ_STATUS, 28'h000_0000});
+    idle_word({OP_READ_STATUS, 28'h5a5_a5a5});
+    send(channel_word(OP_WRITE_TIMESET, 7, 9));
+    idle_word({OP_READ_STATUS, 28'h000_0000});
+    send(32'h2468_ace0);
+    idle_word({OP_READ_STATUS, 28'h000_0000});
+    expect_status(1, 1, 0, "READ_STATUS words with cfg_valid low");
+
+    // Reset clears the bit: a rejection in the cycle before reset, read first after it
+    bad_opcode();
+    send_all();
+    reset_unit(RESET_MIN_CYCLES);
+    expect_status(0, 1, 0, "first packet after reset, rejection in the cycle before reset");
+
+    // Rejected first packet after a reset, read after a gap
+    send_all();
+    reset_unit(RESET_MIN_CYCLES);
+    read_counter(2, 3);
+    pause(4);
+    expect_status(1, 1, 0, "rejected first packet after reset, read after a gap");
+
+    // Words during reset are not packets, and a half packet is discarded
+    bad_opcode();
+    send(channel_word(OP_WRITE_TIMESET, 31, 0));
+    send_all();
+    bad_opcode();
+    read_status();
+    send(channel_word(OP_WRITE_TIMESET, 31, 0));
+    reset_unit(RESET_MIN_CYCLES + 2);
+    clear_counters();
+    write_enable(24'hffffff);
+    expect_status(0, 1, 0, "rejection before reset, packets during it, accepted after it");
+
+    // Reset while running after a rejection
+    start_run();
+    write_enable(24'h000000);
+    send_all();
+    run(3);
+    reset_unit(RESET_MIN_CYCLES);
+    start_run();
+    expect_status(0, 0, 1, "START first after reset, rejection before reset");
+    write_timeset(0, 0, gen.random32());
+    stop_run();
+    pause(9);
+    expect_status(1, 1, 0, "rejection while running, read at t+10 after STOP");
+    expect_status(0, 1, 0, "last read");
+    flush();
+    check_status_reports();
+
+    need(COV_STATUS_REJECTED); need(COV_STATUS_REJECT_BEFORE); need(COV_STATUS_TWICE); need(COV_STATUS_KEPT);
+    need(COV_STATUS_RESET_CLEARED); need(COV_REJECT_SECOND_GAP); need(COV_SECOND_WORD_AS_STATUS);
+    need(COV_FIRST_REJECT); need(COV_FIRST_PACKET); need(COV_RESET_HALF_PACKET); need(COV_SECOND_WORD_GAP);
+    need(COV_REJECT_OPCODE); need(COV_REJECT_CHANNEL_WRITE); need(COV_REJECT_CHANNEL_READ);
+    need(COV_REJECT_CHANNEL_COUNTER); need(COV_REJECT_CLASS);
+    need(COV_REJECT_RUN_WRITE); need(COV_REJECT_RUN_READ); need(COV_REJECT_RUN_ENABLE);
+    need(COV_REJECT_DRAIN_WRITE); need(COV_REJECT_DRAIN_READ); need(COV_REJECT_DRAIN_ENABLE);
     need(COV_STATUS_RUNNING); need(COV_STATUS_DRAIN); need(COV_STATUS_IDLE);
   endtask
 
@@ -1355,6 +1554,7 @@ class wcu_bench;
     settle();
 
     need(COV_LEVEL_WINDOW); need(COV_GLITCH); need(COV_CONFLICT_WINDOW); need(COV_CARRY_EVAL);
+    need(COV_STATUS_REJECTED); need(COV_STATUS_REJECT_BEFORE); need(COV_STATUS_KEPT);
   endtask
 
   // TEST: SWEEP
@@ -1812,6 +2012,7 @@ class wcu_bench;
       "random": test_random();
       "workload": test_workload();
       "sweep": test_sweep();
+      "status": test_status();
       default: bench_error($sformatf("no test named %s", test_name));
     endcase
     settle();

@@ -116,7 +116,7 @@ CHECK_LEFS_wcu_part := $(KIT_TECH_LEF) $(KIT_CELL_LEF)
 CHECK_LEFS_wcu_top  := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(TOP_MACRO_LEFS)
 $(foreach level,wcu_part wcu_top,$(eval CHECK_$(level) = env CHECK_LEVEL=$(level) \
 	CHECK_DEF=$(BUILD)/$(level)/3_place.def CHECK_FLOW=$(ROOT)/flow/$(level) \
-	CHECK_LEFS="$(CHECK_LEFS_$(level))" CHECK_PENDING=$(ROOT)/signoff/pending \
+	CHECK_LEFS="$(CHECK_LEFS_$(level))" CHECK_PENDING=$(ROOT)/tb/pending \
 	CHECK_PART_SCAN=$(if $(filter wcu_top,$(level)),$(TOP_PART_SCAN)) \
 	$(VIEWER) -no_init -no_splash -exit $(CHECK_FLOORPLAN)))
 
