@@ -12,7 +12,6 @@ include flow/wcu_top/clock_table.mk
 include flow/wcu_part/budgets.mk
 include tb/tb.mk
 include checks/targets.mk
-include eco/eco.mk
 
 # FLOW
 # Each level adds the targets that a full build needs to FLOW_TARGETS.

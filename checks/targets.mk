@@ -57,18 +57,14 @@ CHECKS_HOLD_RUNS := $(call check_run,$(CHECKS_BUILD)/hold_buffers.log,\
 
 # SPARE CELLS AND DECAPS
 # Spares by island and kind from each routed database, with the farthest register from an
-# island, and the decap area. The top's ECO database is checked against the ECO's list of
-# the spares that it uses.
-CHECKS_ECO_DB     ?= $(BUILD)/eco/wcu_top/eco.odb
-CHECKS_ECO_SPARES ?= $(BUILD)/eco/wcu_top/reports/used_spares.tsv
+# island, the reach of each island's strong spare buffer, and the decap area. A metal fix
+# names the spares that it uses in SPARES_USED (the check then fails on any other that is
+# connected); the base layers use none.
 spares_env = env SPARES_LEVEL=$(1) SPARES_DB=$(2) SPARES_FLOW=$(ROOT)/flow SPARES_DECAPS="$(KIT_DECAP)" \
 	SPARES_TIE=$(KIT_TIE_CELL) SPARES_DIODE=$(KIT_DIODE)
-spares_eco_env = $(call spares_env,wcu_top,$(1)) SPARES_USED=$(2) SPARES_NAME=wcu_top_eco
-CHECKS_SPARES_INPUTS := $(CHECKS_PART)/6_final.odb $(CHECKS_TOP)/6_final.odb $(CHECKS_ECO_DB) $(CHECKS_ECO_SPARES)
+CHECKS_SPARES_INPUTS := $(CHECKS_PART)/6_final.odb $(CHECKS_TOP)/6_final.odb
 CHECKS_SPARES_RUNS := $(foreach level,wcu_part wcu_top,$(call check_run,$(CHECKS_BUILD)/spares_$(level).log,\
-	$(call spares_env,$(level),$(BUILD)/$(level)/6_final.odb) $(PNR) $(CHECKS)/spares.tcl) || failed=1;) \
-	$(call check_run,$(CHECKS_BUILD)/spares_wcu_top_eco.log,\
-	$(call spares_eco_env,$(CHECKS_ECO_DB),$(CHECKS_ECO_SPARES)) $(PNR) $(CHECKS)/spares.tcl) || failed=1;
+	$(call spares_env,$(level),$(BUILD)/$(level)/6_final.odb) $(PNR) $(CHECKS)/spares.tcl) || failed=1;)
 
 # IR-DROP SHARES
 # A report names its layout relative to the project's root.
@@ -149,26 +145,18 @@ check-case-power-sources: $(CHECKS_TOP)/6_final.def $(CHECKS_CASES)/power_source
 	@cd $(ROOT) && $(call check_case,power_sources_stale,\
 	  $(call power_sources,$(CHECKS_CASES:$(ROOT)/%=%)/power_sources_stale.toml) --check,power sources)
 # Three faults in copies of the partition's spare cells: a missing island, a function
-# cell loaded by a spare, a spare driven by a function net. A fourth, in a copy of the
-# top's ECO database, connects a free spare that the ECO's list does not name.
+# cell loaded by a spare, a spare driven by a function net.
 CHECKS_SPARE_CASES := missing load driven
 $(foreach fault,$(CHECKS_SPARE_CASES),$(eval $(CHECKS_BUILD)/cases/wcu_part_spares_$(fault).odb: \
 	$(CHECKS_PART)/6_final.odb $(CHECKS_CASES)/spares_broken.tcl ; @mkdir -p $$(@D) && \
 	env CASE_INPUT=$$< CASE_OUTPUT=$$@ CASE_FAULT=$(fault) $(PNR) $(CHECKS_CASES)/spares_broken.tcl > $$@.log 2>&1 \
 	|| { tail -n 20 $$@.log; exit 1; }))
-CHECKS_ECO_UNLISTED := $(CHECKS_BUILD)/cases/wcu_top_eco_spares_unlisted.odb
-$(CHECKS_ECO_UNLISTED): $(CHECKS_ECO_DB) $(CHECKS_CASES)/spares_broken.tcl
-	@mkdir -p $(@D) && env CASE_INPUT=$< CASE_OUTPUT=$@ CASE_FAULT=unlisted $(PNR) $(CHECKS_CASES)/spares_broken.tcl > $@.log 2>&1 \
-	|| { tail -n 20 $@.log; exit 1; }
 
 .PHONY: check-case-spares
-check-case-spares: $(foreach fault,$(CHECKS_SPARE_CASES),$(CHECKS_BUILD)/cases/wcu_part_spares_$(fault).odb) \
-	$(CHECKS_ECO_UNLISTED) $(CHECKS_ECO_SPARES)
+check-case-spares: $(foreach fault,$(CHECKS_SPARE_CASES),$(CHECKS_BUILD)/cases/wcu_part_spares_$(fault).odb)
 	@failed=0; $(foreach fault,$(CHECKS_SPARE_CASES),$(call check_case,spares_$(fault),\
 	  $(call spares_env,wcu_part,$(CHECKS_BUILD)/cases/wcu_part_spares_$(fault).odb) $(PNR) $(CHECKS)/spares.tcl,spares wcu_part island) \
 	  || failed=1;) \
-	$(call check_case,spares_unlisted,$(call spares_eco_env,$(CHECKS_ECO_UNLISTED),$(CHECKS_ECO_SPARES)) \
-	  $(PNR) $(CHECKS)/spares.tcl,spares wcu_top_eco island east0n: spare_east0n_nand2_0 is connected but not in) || failed=1; \
 	exit $$failed
 
 # Each session takes the run's whole thread count, so the cases run one at a time.

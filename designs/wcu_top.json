@@ -12,7 +12,7 @@
     "seconds": 40,
     "plusargs": ["+test=windows", "+test=config", "+test=runstop", "+test=reset", "+test=counters",
                  "+test=enables", "+test=random +seed=1", "+test=random +seed=2", "+test=workload",
-                 "+test=sweep"]
+                 "+test=sweep", "+test=status"]
   },
   "spec": "doc/interface.rst",
   "model": "model/wcu_model.sv",

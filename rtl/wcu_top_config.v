@@ -173,6 +173,12 @@ module wcu_top_config #(
     end
   end
 
+  // REJECTION FLAG
+  // Collects every rejected packet (cmd_error) and is cleared by the READ_STATUS that
+  // reports it. That READ_STATUS reports cmd_error too, which holds the rejection of the
+  // packet just before it, so no rejection falls between two reads. Bit 2 of READ_STATUS.
+  reg rejected_seen;
+
   // COMMAND REGISTER
   wire [6:0] counter_index = {2'b00, cfg_data[20:16]} * 7'd3 + {5'b00000, fail_class};
 
@@ -181,7 +187,7 @@ module wcu_top_config #(
   reg       cmd_read_timeset;
   reg       cmd_read_counter;
   reg [3:0] cmd_ram;
-  reg [1:0] cmd_status;
+  reg [2:0] cmd_status;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -190,7 +196,7 @@ module wcu_top_config #(
       cmd_read_timeset <= 1'b0;
       cmd_read_counter <= 1'b0;
       cmd_ram <= 4'd0;
-      cmd_status <= 2'b00;
+      cmd_status <= 3'b000;
       counter_select <= 7'd0;
     end else begin
       cmd_valid <= packet;
@@ -198,8 +204,16 @@ module wcu_top_config #(
       cmd_read_timeset <= accept_read_timeset;
       cmd_read_counter <= accept_read_counter;
       cmd_ram <= ram_select;
-      cmd_status <= read_status ? {idle, running} : 2'b00;
+      cmd_status <= read_status ? {rejected_seen | cmd_error, idle, running} : 3'b000;
       counter_select <= counter_index;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rejected_seen <= 1'b0;
+    end else begin
+      rejected_seen <= ~read_status & (rejected_seen | cmd_error);
     end
   end
 
@@ -231,7 +245,7 @@ module wcu_top_config #(
       stage2_error <= cmd_error;
       stage2_read_timeset <= cmd_read_timeset;
       stage2_ram <= cmd_ram;
-      stage2_data <= cmd_read_counter ? counter_value : {14'd0, cmd_status};
+      stage2_data <= cmd_read_counter ? counter_value : {13'd0, cmd_status};
     end
   end
 

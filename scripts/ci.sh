@@ -36,12 +36,9 @@ step() {
 step "bench and mutants wcu_part" signoff run signoff/wcu_part.toml -j "$THREADS" --only lock,design,bench,coverage,mutants --out build/signoff/ci_part_bench
 step "bench and mutants wcu_top" signoff run signoff/wcu_top.toml -j "$THREADS" --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_bench
 step "four-state reset" make sim-xcheck
-step "patched bench" make eco-bench eco-bench-old eco-mutants eco-coverage
-step "bench and mutants wcu_top_eco" signoff run signoff/wcu_top_eco.toml -j "$THREADS" --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco_bench
 
 # LAYOUT
 step "flow" make flow THREADS="$THREADS"
-step "eco" make eco-final eco-synth THREADS="$THREADS"
 step "early wcu_part" signoff run signoff/wcu_part.toml -j "$THREADS" --early build/wcu_part/3_place.def --out build/signoff/ci_part_early
 step "early wcu_top" signoff run signoff/wcu_top.toml -j "$THREADS" --early build/wcu_top/3_place.def --out build/signoff/ci_top_early
 step "floorplan targets" make check-floorplan
@@ -54,9 +51,6 @@ step "spare cells and decaps" make check-spares check-case-spares
 step "hand-off read-back" make check-handoff
 step "routed wcu_part" signoff run signoff/wcu_part.toml -j "$THREADS" --only placement,macros,grid,routing,antenna,slack,constrained --out build/signoff/ci_part_routed
 step "routed wcu_top" signoff run signoff/wcu_top.toml -j "$THREADS" --only placement,macros,grid,routing,antenna,slack,constrained --out build/signoff/ci_top_routed
-step "equivalence eco" make eco-equiv
-step "scan eco" make eco-scan
-step "patched wcu_top_eco" signoff run signoff/wcu_top_eco.toml -j "$THREADS" --only bench,frozen,goals,equiv,placement,routing,antenna,slack,electrical --out build/signoff/ci_eco_routed
 
 if [ "$failed" -gt 0 ]; then
   echo "ci: failed steps: ${failures[*]}"

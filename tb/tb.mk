@@ -9,7 +9,7 @@ TB_SOURCES = model/wcu_model.sv tb/wcu_tb.sv
 TB_FILES = $(TB_MODELS) $(TB_RTL) $(TB_SOURCES)
 
 # Runs as test-seed
-TB_RUNS ?= windows-1 config-1 runstop-1 reset-1 counters-1 enables-1 random-1 random-2 workload-1 sweep-1
+TB_RUNS ?= windows-1 config-1 runstop-1 reset-1 counters-1 enables-1 random-1 random-2 workload-1 sweep-1 status-1
 TB_RANDOM_START_SEEDS ?= 1 2 3
 
 TB_VERILATOR = $(TB_BUILD)/verilator/V$(TB_TOP)
