@@ -11,8 +11,18 @@ if {$mode ni {flow func shift}} {
 }
 
 # CLOCK
-# 110 MHz tester cycle; shift runs the chains at 25 MHz.
+# Two grades share one layout: 110 MHz (9.090 ns, the default) and 125 MHz (8.000 ns). A
+# grade's sign-off and the flow name the functional period in FUNC_PERIOD, as a Tcl or an
+# environment variable. Shift runs the chains at 25 MHz in both.
 set period 9.090
+if {[info exists ::FUNC_PERIOD]} {
+    set period $::FUNC_PERIOD
+} elseif {[info exists ::env(FUNC_PERIOD)]} {
+    set period $::env(FUNC_PERIOD)
+}
+if {$period ni {9.090 8.000}} {
+    error "wcu_part.sdc: FUNC_PERIOD $period is neither grade's period (9.090 or 8.000 ns)"
+}
 if {$mode eq "shift"} {
     set period 40.0
 }
@@ -63,8 +73,10 @@ set_load 0.020 [all_outputs]
 
 # PORT BUDGETS
 # Budgets count from the partition's mean register clock, before the tree from the ideal edge.
-# Each side of a port takes half the 110 MHz period, and in shift a quarter of the 40 ns
-# shift period.
+# The top's side of each port keeps 4.5 ns at both grades, which it used up to 4.48 ns of in
+# release 1.1 (the reset, at ss); the partition keeps the rest less the setup uncertainty,
+# 4.32 ns at 9.090 ns and 3.23 ns at 8.000 ns, against at most 2.26 ns used. In shift each
+# side takes a quarter of the 40 ns shift period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget 4.5

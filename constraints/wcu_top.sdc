@@ -15,10 +15,22 @@ if {$sdc_mode ni {func shift layout}} {
 }
 
 # CLOCK
+# Two grades share one layout: 110 MHz (9.090 ns, the default) and 125 MHz (8.000 ns). A
+# grade's sign-off and the flow name the functional period in FUNC_PERIOD, as a Tcl or an
+# environment variable. Shift runs the chains at 25 MHz in both.
+set func_period 9.090
+if {[info exists ::FUNC_PERIOD]} {
+  set func_period $::FUNC_PERIOD
+} elseif {[info exists ::env(FUNC_PERIOD)]} {
+  set func_period $::env(FUNC_PERIOD)
+}
+if {$func_period ni {9.090 8.000}} {
+  error "FUNC_PERIOD $func_period is neither grade's period (9.090 or 8.000 ns)"
+}
 if {$sdc_mode eq "shift"} {
   set period 40.0
 } else {
-  set period 9.090
+  set period $func_period
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.27 [get_clocks clk]
@@ -120,8 +132,8 @@ if {$sdc_mode eq "shift"} {
 # LAYOUT MODE ONLY
 if {$sdc_mode eq "layout"} {
   # scan_en changes only for shift, whose clock runs at 40 ns, and its tree reaches every
-  # flop of the die. Its paths get three function cycles: 27.3 ns less the 3.6 ns budget
-  # is less than the 30 ns that shift leaves.
+  # flop of the die. Its paths get three function cycles: 27.3 ns (24.0 ns at 8.000 ns)
+  # less the 3.6 ns budget is less than the 30 ns that shift leaves.
   set_multicycle_path -setup 3 -from [get_ports scan_en]
   # Hold stays at the launch edge.
   set_multicycle_path -hold 2 -from [get_ports scan_en]

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-# Sign-off: every level from the committed sources to GDS, the release 1.2 patch on the
-# rebuilt release 1.1 top, the whole sign-off of each level (partition first, the patched
-# top last), then the project's own target checks and simulations. The verdict of each
-# sign-off run is printed as it stands; only SIGNOFF PASS signs a level off.
+# Sign-off: every level from the committed sources to GDS, the whole sign-off of each level
+# at both grades (partitions first), then the project's own target checks and simulations.
+# The verdict of each sign-off run is printed as it stands; only SIGNOFF PASS signs a level
+# off.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -33,8 +33,6 @@ step() {
 
 # BUILD
 step "flow" make flow THREADS="$THREADS"
-step "patched bench" make eco-bench eco-bench-old
-step "eco" make eco THREADS="$THREADS"
 
 # SIGN-OFF
 # One whole run at a time. OPEN (every miss on the pending list) exits 0, FAIL does not.
@@ -43,9 +41,12 @@ record=()
 if [ "${RECORD:-0}" = 1 ]; then
   record=(--record)
 fi
+# Each top names its own grade's partition run. The 110 MHz partition runs last, the order
+# in which a top that took the newest partition run would read the wrong grade's power.
+step "signoff wcu_part_125" signoff run signoff/wcu_part_125.toml -j "$THREADS" "${record[@]}"
 step "signoff wcu_part" signoff run signoff/wcu_part.toml -j "$THREADS" "${record[@]}"
 step "signoff wcu_top" signoff run signoff/wcu_top.toml -j "$THREADS" "${record[@]}"
-step "signoff wcu_top_eco" signoff run signoff/wcu_top_eco.toml -j "$THREADS" "${record[@]}"
+step "signoff wcu_top_125" signoff run signoff/wcu_top_125.toml -j "$THREADS" "${record[@]}"
 
 # OWN CHECKS
 step "floorplan targets" make check-floorplan
@@ -57,12 +58,6 @@ step "scan shift wcu_part" make sim-scan-shift LEVEL=wcu_part
 step "scan shift wcu_top" make sim-scan-shift LEVEL=wcu_top
 step "scan timeset wcu_top" make sim-scan-timeset
 step "hand-off read-back" make check-handoff
-step "patch mutants and coverage" make eco-mutants eco-coverage
-step "equivalence eco" make eco-equiv
-step "scan eco" make eco-scan
-step "flat timing eco" make eco-flat-timing THREADS="$THREADS"
-step "target checks eco" make eco-targets THREADS="$THREADS"
-step "hand-off read-back eco" make eco-check-handoff
 
 # TABLES OF THE HAND-OFF
 # Generated from this run's layouts into doc/tables.

@@ -9,13 +9,16 @@ gds = "build/wcu_part/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/wcu_part.sdc"]
+vars = { FUNC_PERIOD = "9.090" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/wcu_part.sdc"]
+vars = { FUNC_PERIOD = "9.090" }
 
-# Partition budgets of the plan: half the period each way, and 0.15 ns of minimum
-# input delay that the top's launch offset and clock-to-output give at the fast corner.
+# Partition budgets of the plan: the top's side of each port keeps 4.5 ns at both grades,
+# and 0.15 ns of minimum input delay is what the top's launch offset and clock-to-output
+# give at the fast corner.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

@@ -9,10 +9,12 @@ gds = "build/wcu_top/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/wcu_top.sdc"]
+vars = { FUNC_PERIOD = "9.090" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/wcu_top.sdc"]
+vars = { FUNC_PERIOD = "9.090" }
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
@@ -23,6 +25,7 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 name = "wcu_part"
 lef = "build/wcu_part/abstract/wcu_part.lef"
 gds = "build/wcu_part/6_final.gds"
+report = "build/signoff/wcu_part/report.json"
 lib = { slow = "build/wcu_part/abstract/wcu_part_ss_100C_1v60.lib", typical = "build/wcu_part/abstract/wcu_part_tt_025C_1v80.lib", fast = "build/wcu_part/abstract/wcu_part_ff_n40C_1v95.lib" }
 
 [[inserted]]

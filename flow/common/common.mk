@@ -23,7 +23,13 @@ export KIT_FILL KIT_DECAP KIT_FILL_GAPS KIT_POWER KIT_GROUND KIT_DONT_USE
 export KIT_LIB_slow KIT_LIB_typ KIT_LIB_fast KIT_RCX_slow KIT_RCX_typ KIT_RCX_fast
 export KIT_CORNER_slow KIT_CORNER_typ KIT_CORNER_fast
 
-KIT_SETTINGS = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_LIB_slow) $(KIT_LIB_fast) $(KIT_DONT_USE) $(TOOL_VERSIONS)
+# LAYOUT GRADE
+# One layout serves both grades, 110 MHz and 125 MHz, and is built for the faster one: the
+# constraints read the functional period from FUNC_PERIOD in every stage of both levels.
+LAYOUT_PERIOD := 8.000
+
+KIT_SETTINGS = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_LIB_slow) $(KIT_LIB_fast) $(KIT_DONT_USE) $(TOOL_VERSIONS) \
+	period=$(LAYOUT_PERIOD)
 
 # $(call flow_image,DEF,PNG): a picture of a placed or routed level.
 flow_image = env IMAGE_DEF=$(1) IMAGE_PNG=$(2) QT_QPA_PLATFORM=offscreen \
