@@ -123,12 +123,41 @@ detailed_placement
 set ::clock_tree_built 1
 flow_read_sdc
 
+# PORT BUFFERS
+# Left free, this repair moved the band-end channels' input buffers toward their registers
+# and sized them up, and hold repair at the routing stage then made delay cells of them.
+# They keep their place and size here, and no delay cell enters this repair.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || $net eq $clock_net} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock] && [string match input* [$inst getName]]} {
+            lappend port_buffers $inst
+        }
+    }
+}
+foreach inst $port_buffers {
+    $inst setDoNotTouch 1
+    $inst setPlacementStatus FIRM
+}
+set delay_cells [get_lib_cells {*/sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal* */sky130_fd_sc_hd__clkdlybuf*}]
+set_dont_use $delay_cells
+plan_note "[llength $port_buffers] port input buffers held through the setup repair"
+
 # REPAIR
 # Hold waits for the routing stage, where the tree is balanced again on routed wires.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 {*}[flow_tool_args repair_timing]
 detailed_placement
 check_placement -verbose
+
+unset_dont_use $delay_cells
+foreach inst $port_buffers {
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus PLACED
+}
 
 flow_hook cts
 estimate_parasitics -placement

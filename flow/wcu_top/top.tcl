@@ -296,8 +296,9 @@ proc top_swap_flops {} {
 # Chain 4b + k runs through partition b's chain k, as the RTL joins them, and chains 16 to
 # 23 hold the top's own flops. All 24 are brought within a flop or two of one length L,
 # the total of scan flops over 24, so that a scan load takes L shift cycles:
-# - chain 4b + k takes L - P_k top flops (P_k from the partition's chain report), half in
-#   front of the partition's scan_in[k] and half behind its scan_out[k]. They come from
+# - chain 4b + k takes L - P_k top flops (P_k from the partition's chain report). Its first
+#   and last are the free flops nearest its scan_in and scan_out pins. The others go half
+#   in front of the partition's scan_in[k] and half behind its scan_out[k]. They come from
 #   band b's west strip, from its south end, nearest the partition's scan pins (above the
 #   lowest 60 um in the southmost band): the strip's flops are sorted by height, and cut
 #   into slabs, one for each side of each chain (in front of chain 0, behind chain 0, in
@@ -348,6 +349,7 @@ proc top_stitch {part_lengths own_chains buffer} {
 
     set used [dict create]
     set lengths [dict create]
+    set slabs [dict create]
     foreach part $parts {
         set band [top_index $part]
         set group [$block findGroup west_band$band]
@@ -378,7 +380,7 @@ proc top_stitch {part_lengths own_chains buffer} {
         set next 0
         for {set k 0} {$k < $per_part} {incr k} {
             set chain [expr {$band * $per_part + $k}]
-            set extra [expr {$length - [lindex $part_lengths $k]}]
+            set extra [expr {$length - [lindex $part_lengths $k] - 2}]
             if {$extra < 2} {
                 error "scan: partition chain $k has [lindex $part_lengths $k] flops, no room for top flops in chain $chain"
             }
@@ -394,38 +396,90 @@ proc top_stitch {part_lengths own_chains buffer} {
             foreach inst [concat $before $after] {
                 dict set used [$inst getName] 1
             }
-
-            # In front: from the port's net to the partition's scan_in[k].
-            set part_in [$part findITerm "scan_in\[$k\]"]
-            set in_net [$part_in getNet]
-            if {$in_net eq "NULL"} {
-                error "scan: [$part getName] scan_in\[$k\] is not connected"
-            }
-            $part_in disconnect
-            $part_in connect [top_stitch_run $in_net $before]
-
-            # Behind: from the partition's scan_out[k] to the port's own buffer, which stays
-            # beside the port. With a buffer beside the last flop instead, as the top's own
-            # chains have, the port was left at the end of a 2 mm wire (1.2 ns of slew).
-            set out_pin [$part findITerm "scan_out\[$k\]"]
-            set out_net [$out_pin getNet]
-            if {$out_net eq "NULL"} {
-                error "scan: [$part getName] scan_out\[$k\] is not connected"
-            }
-            set port_buffer {}
-            foreach iterm [$out_net getITerms] {
-                if {$iterm ne $out_pin && [$iterm isInputSignal]} {
-                    lappend port_buffer $iterm
-                }
-            }
-            if {[llength $port_buffer] != 1 || [llength [$out_net getBTerms]]} {
-                error "scan: [$part getName] scan_out\[$k\] drives [llength $port_buffer] cells, not the port's buffer alone"
-            }
-            set last [top_stitch_run $out_net $after]
-            [lindex $port_buffer 0] disconnect
-            [lindex $port_buffer 0] connect $last
-            dict set lengths $chain [expr {$front + [lindex $part_lengths $k] + $back}]
+            dict set slabs $chain [list $part $k $before $after]
         }
+    }
+
+    # CHAIN ENDS BY THE PINS
+    # The scan pins of chains 0 to 15 lie on the south edge, up to 2.5 mm from their band.
+    # Each of these chains starts and ends at the free top flop nearest its own pin, so that
+    # the long wire runs between two flops with a whole cycle, and not on a port path with
+    # its budget.
+    set free {}
+    foreach entry $flops {
+        if {![dict exists $used [[lindex $entry 0] getName]]} {
+            lappend free $entry
+        }
+    }
+    set ends [dict create]
+    foreach chain [lsort -integer [dict keys $slabs]] {
+        foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+            set bterm [$block findBTerm $port]
+            if {$bterm eq "NULL"} {
+                error "scan: no port $port"
+            }
+            set box [[lindex [$bterm getBPins] 0] getBBox]
+            set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
+            set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
+            set best -1
+            set best_distance 0.0
+            set index 0
+            foreach entry $free {
+                lassign $entry inst x y
+                set distance [expr {abs($x - $px) + abs($y - $py)}]
+                if {$best < 0 || $distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+                incr index
+            }
+            if {$best < 0} {
+                error "scan: no free flop for the end of chain $chain at $port"
+            }
+            set inst [lindex $free $best 0]
+            set free [lreplace $free $best $best]
+            dict set used [$inst getName] 1
+            dict set ends $port $inst
+        }
+    }
+
+    dict for {chain slab} $slabs {
+        lassign $slab part k before after
+        set before [concat [list [dict get $ends "scan_in\[$chain\]"]] $before]
+        lappend after [dict get $ends "scan_out\[$chain\]"]
+        set front [llength $before]
+        set back [llength $after]
+
+        # In front: from the port's net to the partition's scan_in[k].
+        set part_in [$part findITerm "scan_in\[$k\]"]
+        set in_net [$part_in getNet]
+        if {$in_net eq "NULL"} {
+            error "scan: [$part getName] scan_in\[$k\] is not connected"
+        }
+        $part_in disconnect
+        $part_in connect [top_stitch_run $in_net $before]
+
+        # Behind: from the partition's scan_out[k] to the port's own buffer, which stays
+        # beside the port. With a buffer beside the last flop instead, as the top's own
+        # chains have, the port was left at the end of a 2 mm wire (1.2 ns of slew).
+        set out_pin [$part findITerm "scan_out\[$k\]"]
+        set out_net [$out_pin getNet]
+        if {$out_net eq "NULL"} {
+            error "scan: [$part getName] scan_out\[$k\] is not connected"
+        }
+        set port_buffer {}
+        foreach iterm [$out_net getITerms] {
+            if {$iterm ne $out_pin && [$iterm isInputSignal]} {
+                lappend port_buffer $iterm
+            }
+        }
+        if {[llength $port_buffer] != 1 || [llength [$out_net getBTerms]]} {
+            error "scan: [$part getName] scan_out\[$k\] drives [llength $port_buffer] cells, not the port's buffer alone"
+        }
+        set last [top_stitch_run $out_net $after]
+        [lindex $port_buffer 0] disconnect
+        [lindex $port_buffer 0] connect $last
+        dict set lengths $chain [expr {$front + [lindex $part_lengths $k] + $back}]
     }
 
     set own {}
