@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# Every landing: bench, coverage and mutants, the four-state reset check, both levels
-# through routing, early constraint checks, floorplan targets, equivalence, the supply feed
-# points, the scan shift of every chain, the timesets kept through scan, the spare cells
-# and decaps, and the routed layout checks. Then the release 1.2 patch: its bench, the
-# patch on the routed top and its equivalence with the patched RTL.
+# Every landing: bench, coverage and mutants (the bench again at 125 MHz), the four-state
+# reset check, both levels through routing, early constraint checks, floorplan targets,
+# equivalence, the supply feed points, the scan shift of every chain, the timesets kept
+# through scan, the spare cells and decaps, and the routed layout checks, with the slack
+# and constraints of the 125 MHz grade.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -35,6 +35,8 @@ step() {
 # FUNCTION
 step "bench and mutants wcu_part" signoff run signoff/wcu_part.toml -j "$THREADS" --only lock,design,bench,coverage,mutants --out build/signoff/ci_part_bench
 step "bench and mutants wcu_top" signoff run signoff/wcu_top.toml -j "$THREADS" --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_bench
+step "bench wcu_part_125" signoff run signoff/wcu_part_125.toml -j "$THREADS" --only lock,design,bench --out build/signoff/ci_part125_bench
+step "bench wcu_top_125" signoff run signoff/wcu_top_125.toml -j "$THREADS" --only lock,design,bench --out build/signoff/ci_top125_bench
 step "four-state reset" make sim-xcheck
 
 # LAYOUT
@@ -51,6 +53,8 @@ step "spare cells and decaps" make check-spares check-case-spares
 step "hand-off read-back" make check-handoff
 step "routed wcu_part" signoff run signoff/wcu_part.toml -j "$THREADS" --only placement,macros,grid,routing,antenna,slack,constrained --out build/signoff/ci_part_routed
 step "routed wcu_top" signoff run signoff/wcu_top.toml -j "$THREADS" --only placement,macros,grid,routing,antenna,slack,constrained --out build/signoff/ci_top_routed
+step "routed wcu_part_125" signoff run signoff/wcu_part_125.toml -j "$THREADS" --only slack,constrained --out build/signoff/ci_part125_routed
+step "routed wcu_top_125" signoff run signoff/wcu_top_125.toml -j "$THREADS" --only slack,constrained --out build/signoff/ci_top125_routed
 
 if [ "$failed" -gt 0 ]; then
   echo "ci: failed steps: ${failures[*]}"
