@@ -7,7 +7,27 @@ Falster-WCU compares the comparator states of 24 tester channels against their e
 Conventions
 ===========
 
-There is one clock, ``clk``, at 110 MHz (9.090 ns). Cycle *t* is the clock period in which a value stands on an input port. An input is sampled by the rising edge at the end of its cycle. An output "in cycle *t*" is driven by a register that was loaded by the rising edge at the start of cycle *t*.
+There is one clock, ``clk``. One layout of the unit is signed off at two grades, which differ only in the clock period. Their pins, function and latency are the same, so every rule below, given in cycles, holds at both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk`` period
+     - compares per cycle
+     - compares per second
+   * - 110 MHz
+     - 9.090 ns
+     - 24
+     - 2.64 billion
+   * - 125 MHz
+     - 8.000 ns
+     - 24
+     - 3.0 billion
+
+The port budgets are the same in ns at both grades. They are given in the Falster-WCU plan, section "Top port budgets".
+
+Cycle *t* is the clock period in which a value stands on an input port. An input is sampled by the rising edge at the end of its cycle. An output "in cycle *t*" is driven by a register that was loaded by the rising edge at the start of cycle *t*.
 
 All figures below are for ``CHANNELS_PER_PART`` = 6, which gives 24 channels (``c`` = 0 to 23), four partitions of six channels and 12 SRAMs. Channel ``c`` lives in partition ``c / 6`` as its local channel ``c mod 6``, and its timesets are in SRAM ``c / 2``.
 
@@ -298,7 +318,9 @@ Every packet gets exactly one response, in order, with ``rsp_valid`` high in cyc
 
 Apart from its response and the rejected bit of READ_STATUS, a rejected packet has no effect. CLEAR_COUNTERS, READ_COUNTER, START, STOP and READ_STATUS are accepted in any state. READ_STATUS in cycle *t* reports the state that decides acceptance of a packet in cycle *t*, so it reports idle exactly when a write in its place would be accepted.
 
-Release 1.2 adds bit 2 of READ_STATUS, *rejected*, so that software can poll for rejected packets without matching every response. Release 1.1 returns 0 in that bit. For a READ_STATUS in cycle *t*, let *s* be the cycle of the previous READ_STATUS, or the last cycle in which ``rst_n`` was 0 if no READ_STATUS came after it. Bit 2 is 1 exactly when at least one packet whose last word is in cycles *s+1* to *t-1* was rejected. A packet rejected in the cycle just before a READ_STATUS is therefore reported by it, and a READ_STATUS that follows one which reported a rejection gives 0 unless another packet was rejected between them. Accepted packets neither set nor clear the bit, and reset clears it.
+Bit 2 of READ_STATUS, *rejected*, lets software poll for rejected packets without matching every response. For a READ_STATUS in cycle *t*, let *s* be the cycle of the previous READ_STATUS, or the last cycle in which ``rst_n`` was 0 if no READ_STATUS came after it. Bit 2 is 1 exactly when at least one packet whose last word is in cycles *s+1* to *t-1* was rejected. A packet rejected in the cycle just before a READ_STATUS is therefore reported by it, and a READ_STATUS that follows one which reported a rejection gives 0 unless another packet was rejected between them. Accepted packets neither set nor clear the bit, and reset clears it.
+
+The bit is part of the unit from release 1.2 on, at both grades. Release 1.1 returns 0 in it.
 
 Channel enables
 ===============
@@ -358,7 +380,7 @@ Reset
 Scan
 ====
 
-Scan chain ``4b + j`` (``j`` = 0 to 3) runs from ``scan_in[4b+j]`` through top flops of band *b*, partition ``u_part<b>``'s chain *j* and more top flops of band *b* to ``scan_out[4b+j]``. Chains 16 to 23 hold the rest of the top's flops. All 24 chains have the same length (759 flops in release 1.1), so a scan load takes that many shift cycles. Until the chains are stitched, ``scan_out[23:16]`` and each partition's ``scan_out`` are 0.
+Scan chain ``4b + j`` (``j`` = 0 to 3) runs from ``scan_in[4b+j]`` through top flops of band *b*, partition ``u_part<b>``'s chain *j* and more top flops of band *b* to ``scan_out[4b+j]``. Chains 16 to 23 hold the rest of the top's flops. The 24 chains are balanced, and a scan load takes as many shift cycles as the longest chain holds flops (759 in release 1.1, where every chain had that length). Until the chains are stitched, ``scan_out[23:16]`` and each partition's ``scan_out`` are 0.
 
 While ``scan_mode`` is 1, both ports of every timeset SRAM are deselected, whatever the select and write-enable registers hold. Scan shift and capture therefore neither write nor read the timeset store, and a configuration packet received in scan mode does not reach it. The SRAM outputs are not set by scan, so the timeset registers beside the SRAMs capture unknown values in scan mode.
 
