@@ -2,7 +2,7 @@
 Falster-WCU plan
 ==================
 
-Falster-WCU checks the comparator states of 24 tester channels against their expect codes once per tester cycle, and reports three fail classes (level, glitch, conflict) for each channel. Each cycle it takes 1,536 sample bits and a vector from the west, reads one timeset per channel from 12 SRAMs of 256 x 32 bits, and sends a 72-bit result to the sequencer's fail capture in the east. It is built on sky130hd at 110 MHz as a top level with four copies of one hardened partition, six channels in each, and the SRAMs between the partitions and the east edge. What is seen at the ports and in the registers is given in the Falster-WCU interface specification. This plan covers the structure, floorplan, clocking and budgets.
+Falster-WCU checks the comparator states of 24 tester channels against their expect codes once per tester cycle, and reports three fail classes (level, glitch, conflict) for each channel. Each cycle it takes 1,536 sample bits and a vector from the west, reads one timeset per channel from 12 SRAMs of 256 x 32 bits, and sends a 72-bit result to the sequencer's fail capture in the east. It is built on sky130hd at 110 MHz as a top level with four copies of one hardened partition, six channels in each, and the SRAMs between the partitions and the east edge. From release 2.0 the same layout also serves a 125 MHz grade (see "Release 2.0: the 125 MHz grade"). What is seen at the ports and in the registers is given in the Falster-WCU interface specification. This plan covers the structure, floorplan, clocking and budgets.
 
 Figures marked *(est.)* are estimates. Most were made before the first synthesis, and where a run has since measured one, the measured figure follows it with the name of the run. Figures that rest on the SRAM's timing or pin capacitance are estimates too, because the kit gives the SRAM a typical Liberty view only. Among the measured figures these are the slacks into and out of the SRAMs, the lead of the SRAM clock pins and the spread of all sinks (Falster-WCU integration notes, section "Estimates").
 
@@ -24,7 +24,9 @@ The names below are used by the locked limits and the sign-off configuration, an
    * - clock
      - port and SDC clock ``clk`` at both levels
    * - modes
-     - ``func`` (9.090 ns) and ``shift`` (40.0 ns, scan shift at 25 MHz)
+     - ``func`` (9.090 ns at 110 MHz, 8.000 ns at 125 MHz) and ``shift`` (40.0 ns, scan shift at 25 MHz)
+   * - sign-off names of the 125 MHz grade
+     - ``wcu_top_125`` and ``wcu_part_125``, on the same modules and layout as ``wcu_top`` and ``wcu_part``
    * - reset
      - ``rst_n``, synchronous, active low
    * - sizing parameter
@@ -279,7 +281,7 @@ Buffer delay falls about 2.75 times from the slow corner to the fast one (4.114 
 - **Launch into the partitions.** Band *b*'s alignment and timeset registers launch into partition *b*. At the fast corner they run 0.053 to 0.089 ns after the partition's registers. With a clock-to-output of about 0.19 ns *(est.)* we expected the inputs to change at least 0.24 ns after the partition's clock, against the 0.15 ns budget. Flat timing in the release 1.0 closing run measured less margin than that, with a least hold slack of 0.016 ns on the top's side of the budget (west inputs, ff).
 - **Capture.** The capture registers run 0.027 to 0.039 ns ahead of their partition at the fast corner, a little less than aimed. Hold at the capture registers passes with 0.126 ns on the partition's side ("Partition budgets").
 - **SRAM.** The SRAM clock pins lead the aligned registers by 0.293 to 0.368 ns at the slow corner, and their own timeset registers by 0.251 to 0.360 ns, which widens the read window (see "SRAM read").
-- **Input registers.** The band input registers lead the aligned registers by 0.040 to 0.077 ns at the fast corner. This lead gives the paths from the input registers into the alignment registers hold margin. It does not spare the ports hold cells, because the port budgets count from the mean clock of the port registers, which are mostly the input registers themselves. The remaining hold cells (0.95% of the top's cell area) all sit in front of input registers.
+- **Input registers.** The band input registers lead the aligned registers by 0.040 to 0.077 ns at the fast corner. This lead gives the paths from the input registers into the alignment registers hold margin. The port budgets count from the sign-off's reference register (see "Top port budgets"), not from the input registers. The remaining hold cells (0.95% of the top's cell area) all sit in front of input registers.
 
 Hold buffers must stay under 2% of the cell area. Flat timing across both levels, with each partition's SPEF, measures all of this.
 
@@ -302,7 +304,7 @@ Every port of ``wcu_part`` has a budget that counts from the mean clock at the r
      - pin to capture register, 4.5 ns
      - register to pin, 9.09 - 4.5 - 0.27 = 4.32 ns
 
-The 0.27 ns setup uncertainty is charged where the partition's constraints time the port, at its input register or at its output pin. In shift each side gets 25% of the 40 ns period, and the other keeps 29.73 ns.
+The 0.27 ns setup uncertainty is charged where the partition's constraints time the port, at its input register or at its output pin. At 125 MHz the top keeps the same 4.5 ns and the partition's share is 3.23 ns (see "Release 2.0: the 125 MHz grade"). In shift each side gets 25% of the 40 ns period, and the other keeps 29.73 ns.
 
 For hold, inputs arrive no earlier than 0.15 ns after the partition's mean clock at the fast corner, and the partition keeps its input registers within 0.05 ns of that mean. The top meets the 0.15 ns with its launch offset, a fast-corner clock-to-output of about 0.19 ns and about 0.005 ns of wire. Outputs have a minimum of 0, because the top captures ahead of the partition's registers and meets hold there.
 
@@ -334,11 +336,50 @@ Top port budgets
    * - ``rsp_*``
      - func
      - 4.5 ns output delay
+   * - ``scan_en``, ``scan_mode``, ``scan_in``
+     - func
+     - 3.6 ns input delay (the default)
+   * - ``scan_out``
+     - func
+     - 4.1 ns output delay (the default)
    * - ``scan_*``
      - shift
      - 25% of 40 ns, in and out
 
-All port budgets count from the mean clock arrival at the top's port registers, at each corner, and not from the ``clk`` pin. The SDC sets the delays against that arrival. With the reference at the ``clk`` pin the budgets could not be met. A result output would have 9.09 - 0.27 - 4.1 = 4.72 ns for insertion, clock-to-output and the output buffer, against 6.0 ns of allowed insertion, and samples that change at 0 ns would meet registers clocked near 3 ns and miss hold by nearly that much. Against the mean arrival, the same output has 4.72 ns for clock-to-output and the buffer alone. All ports have a minimum delay of 0, because only the maximum is specified. The Falster-WCU integration notes, section "Clock", give this arrival as the point to which the sampler's and sequencer's clocks must be balanced, and the sign-off holds the port registers within 2% of the period or 300 ps of the mean.
+The budgets are in ns and are the same at both grades, because the neighbours' delays are physical. All ports have a minimum delay of 0, because only the maximum is specified.
+
+All port budgets count from the sign-off's reference, at each corner, and not from the ``clk`` pin. The reference is the clock pin of the top register whose arrival lies nearest the mean arrival of all the top's registers, and the SDC sets the delays against it. With the reference at the ``clk`` pin the budgets could not be met. A result output would have 9.09 - 0.27 - 4.1 = 4.72 ns for insertion, clock-to-output and the output buffer, against 6.0 ns of allowed insertion, and samples that change at 0 ns would meet registers clocked near 3 ns and miss hold by nearly that much.
+
+The reference is not the mean of the port registers. On the release 1.1 clock tree it lies 0.14 ns after them at ss (4.076 against 3.933 ns, in the hand-off tables of the release 1.2 record run at commit c58ad3c, whose clock tree is that of release 1.1). An input therefore has 0.14 ns less inside the block than its budget suggests, and an output 0.14 ns more. The table gives what is left at ss for the path between the port and its register, after the 0.27 ns setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ports
+     - budget
+     - inside at 9.090 ns
+     - inside at 8.000 ns
+   * - ``smp_*``
+     - 3.6 ns in
+     - about 5.08 ns
+     - about 3.99 ns
+   * - ``vec_*``, ``cfg_*``, ``rst_n``
+     - 4.5 ns in
+     - about 4.18 ns
+     - about 3.09 ns
+   * - ``res_*``
+     - 4.1 ns out
+     - about 4.86 ns
+     - about 3.77 ns
+   * - ``rsp_*``
+     - 4.5 ns out
+     - about 4.46 ns
+     - about 3.37 ns
+
+At 8.000 ns, for example, the vector inputs have 8.0 - 4.5 - 0.27 - 0.14 = 3.09 ns. In func the scan outputs have the same 4.1 ns as the results (see "Budgets at 8.000 ns").
+
+The Falster-WCU integration notes, section "Clock", give the reference register as the point to which the sampler's and sequencer's clocks must be balanced. The sign-off holds the registers on port paths within 3% of the period or 500 ps of the mean, the bar for a block with macros, which applies to the top.
 
 Power
 =====
@@ -506,3 +547,99 @@ The first placement of the top on the nominal outline held 3,375,437 um2 of inst
      - 54.8% (target 55%)
 
 The die area of the top is 6,234,930 um2, under the 7.0 mm2 limit. The measured utilizations are from ``make check-floorplan`` on the flow at the commit that set this outline. In the release 1.0 closing run the same check gives 61.1% in the partition and 54.9% at the top.
+
+Release 2.0: the 125 MHz grade
+==============================
+
+Release 2.0 respins the base layers and adds a 125 MHz grade (8.000 ns). We build one layout at 8.000 ns and sign it off twice:
+
+- at 110 MHz as ``wcu_top`` and ``wcu_part``, with the constraints at 9.090 ns and the limits unchanged;
+- at 125 MHz as ``wcu_top_125`` and ``wcu_part_125``, with the constraints at 8.000 ns.
+
+Both grades have the same pins, outline (2,190 x 2,847 um), function and 9-cycle latency, so the two parts are interchangeable and the sequencer sees nothing new but the faster clock. One layout keeps one set of masks and one set of hand-off views for both parts. Because the port budgets stay in ns, a layout that meets 8.000 ns also meets 9.090 ns, and hold does not depend on the period. At 125 MHz the unit makes 24 compares a cycle, 3.0 billion a second.
+
+READ_STATUS bit 2 (*rejected*) is now part of the RTL. Register ``rejected_seen`` collects ``cmd_error``, and the READ_STATUS command register ``cmd_status[2]`` takes ``rejected_seen | cmd_error``. Both are reset, and the behaviour and its cycle relation are those of release 1.2. The metal change of release 1.2 is no longer part of the build, and stays at its commit.
+
+Budgets at 8.000 ns
+-------------------
+
+The port budgets, the uncertainty (0.27 ns setup, 0.05 ns hold), the OCV, the corners and the shift mode (40 ns) are as at 110 MHz. Counted from the sign-off's reference, the vector, configuration and reset inputs keep about 3.09 ns inside the block, the least of any port (table in "Top port budgets").
+
+The scan outputs carry the default functional output budget of 4.1 ns, which leaves about 3.7 ns from a chain's last flop to its south pin. Builds before release 1.1 missed that budget by up to 0.195 ns at 9.090 ns, and a build like those would miss it by about 1.3 ns at 8.000 ns. No RTL change can mend it, so each chain ends at a flop placed by its south pin.
+
+The top's side of every partition port keeps 4.5 ns at both grades, because the top used up to 4.48 ns of it in release 1.1 (the reset at ss). The partition keeps the rest of the period less the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - side of a partition port
+     - 110 MHz
+     - 125 MHz
+     - used in release 1.1 (commit c1228b6)
+   * - top, launch to pin and pin to capture
+     - 4.5 ns
+     - 4.5 ns
+     - up to 4.48 ns (reset, ss)
+   * - partition, pin to input register
+     - 9.090 - 4.5 - 0.27 = 4.32 ns
+     - 8.000 - 4.5 - 0.27 = 3.23 ns
+     - at most 2.26 ns (enables, ss)
+   * - partition, output register to pin
+     - 4.32 ns
+     - 3.23 ns
+     - about 1.5 ns
+
+The hold budgets are unchanged: inputs arrive no earlier than 0.15 ns after the partition's mean clock at the fast corner, and outputs have a minimum of 0.
+
+SRAM read at 8.000 ns
+---------------------
+
+The read still has half a cycle, which is 4.0 ns at 125 MHz. With the SRAM clock pins 0.3 ns early and the 0.27 ns uncertainty, 4.03 ns are left for the read, the wire and the setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - half-cycle read, top clock as reference
+     - 110 MHz
+     - 125 MHz
+   * - left for the read, the wire and the setup
+     - 4.575 ns
+     - 4.03 ns
+   * - slack at ss on the typical Liberty and its derate, with the 1.1 ns used in the release 1.0 closing run
+     - 3.475 ns *(est.)*
+     - about 2.9 ns *(est.)*
+   * - left for the wire and the setup if the data comes 3 ns after the falling edge, as the SRAM's simulation model has it (typical corner)
+     - about 1.6 ns
+     - about 1.0 ns
+   * - slack at ss on a slow-corner view of the SRAM
+     - not known, the kit has none
+     - not known, the kit has none
+
+The two readings of the SRAM do not agree, and the kit has no slow-corner view to settle them. The half-cycle read is therefore a known limit of both grades, and both figures are stated with it.
+
+What binds
+----------
+
+The release 1.1 base layers had +0.565 ns of setup at the top, +1.977 ns in the partition and +0.397 ns flat at 9.090 ns (release 1.2 record run at commit c58ad3c, whose base layers and partition are those of release 1.1). The period is 1.09 ns shorter at 125 MHz, so the top and flat timing start about 0.5 to 0.7 ns short, and the partition keeps about 0.9 ns.
+
+Short paths are found at placement at 8.000 ns and fixed at their cause. Floorplan, placement and sizing come first, and then the RTL within the stage map, for example a register duplicated (one registered reset copy for each band in place of one for the die) or logic moved within its stage. Each RTL change comes with the report that asks for it. The latency stays 9 cycles, because a tenth stage would change the interface of both grades.
+
+Partition runs of each grade
+----------------------------
+
+``wcu_part`` and ``wcu_part_125`` sign off one partition GDS, and a top's sign-off takes the partition's power and verdict from a partition run on that GDS. Left to itself it takes the newest. The 125 MHz top would then read about 13 mW (3%) low whenever the 110 MHz partition ran last, and the record would fail at one grade or the other by run order. Each top configuration therefore names its own partition run (``report`` under the partition's ``[[macro]]``): ``wcu_top`` the run of ``wcu_part``, and ``wcu_top_125`` that of ``wcu_part_125``. ``make signoff`` runs the partitions in the order that would have failed, ``wcu_part_125`` first and ``wcu_part`` last, and then both tops.
+
+Power and IR drop
+-----------------
+
+Power scales with the clock, to about 420 mW *(est.)* at the workload at 125 MHz, against 370.3 mW at 110 MHz in the release 1.1 layout. The top's IR analysis takes each SRAM as 11.4 mW *(est.)* at 125 MHz and 10 mW *(est.)* at 110 MHz. The shares of the 3% limit stay 2.0% at the top and 1.0% in a partition at both grades.
+
+Base-layer fixes taken with the respin
+--------------------------------------
+
+- **Hold cells.** The port input buffers keep their place through the clock-tree stage's repair, and delay cells stay out of that repair, so that hold cells are no longer made from resized port buffers. In release 1.1 the top had 351 of them, 1.21% of its cell area.
+- **Spares.** Each island gets a strong spare buffer, which carries a net between neighbouring islands of a row within the 0.75 ns slew limit.
+- **Scan.** The 24 chains are balanced again, and no spare flop is on a chain. Release 1.2 had put the three flops of its metal change into chain 21 (762 flops).
+- **CI.** CI is brought back within its 30 minutes, from 36 minutes at commit 031531c.
