@@ -2,7 +2,7 @@
 Falster-WCU design review
 ===============================
 
-Falster-WCU is the window and edge strobe compare unit of the tester pin ASIC, a top level with 12 timeset SRAMs and four hardened compare partitions on sky130hd at 110 MHz. Its plan was reviewed before design work, on the customer's requirements and the plan alone, by working concrete cases through it. Only faults that could be shown with a failing case were kept. The plan was then fixed, and a second review of the fixed plan added DR-9 to DR-11. Each row gives the case, its severity, the fix and the run that covers it. The fixes are part of the Falster-WCU plan and the Falster-WCU interface specification.
+Falster-WCU is the window and edge strobe compare unit of the tester pin ASIC, a top level with 12 timeset SRAMs and four hardened compare partitions on sky130hd at 110 MHz. Its plan was reviewed before design work, on the customer's requirements and the plan alone, by working concrete cases through it. Only faults that could be shown with a failing case were kept. The plan was then fixed, and a second review of the fixed plan added DR-9 to DR-11. The plan's section on release 2.0, the 125 MHz grade, was reviewed in the same way against the budgets and limits at 125 MHz, and added DR-2.0-1 to DR-2.0-4. Each row gives the case, its severity, the fix and the run that covers it. The fixes are part of the Falster-WCU plan and the Falster-WCU interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -138,6 +138,26 @@ Falster-WCU is the window and edge strobe compare unit of the tester pin ASIC, a
      - moderate
      - Release 1.2 makes READ_STATUS bit 2 on 15 spares of islands ``ram4s`` and ``ram7n`` in metal alone, with via3 to met5 kept. The reach is set by slew: one-strength function nets reach no island, a ``_2`` spare reaches about 280 um, and the islands of a row stand 540 um apart, so a patch is mapped where strong copies of its inputs and its merge point lie. The three flops found only chain 21 within 100 um and made it 762 flops. The plan's section "Spare cells" now says so.
      - ``make eco``, ``make eco-equiv``, ``make eco-scan``, ``make check-spares``; sign-off of ``wcu_top_eco``; run record "Release 1.2: READ_STATUS reports rejected packets"
+   * - DR-2.0-1
+     - ``wcu_part`` and ``wcu_part_125`` sign off one partition GDS, and a top's sign-off takes the partition's power and verdict from the newest partition run on that GDS. When the 110 MHz partition ran last, the 125 MHz top reads about 13 mW (3%) low, and the record fails at one grade or the other depending on the run order.
+     - medium
+     - Each top configuration names its own partition run (``report`` under the partition's ``[[macro]]``): ``wcu_top`` the run of ``wcu_part``, and ``wcu_top_125`` that of ``wcu_part_125``.
+     - ``make signoff``, which runs the partitions in the order that would have failed (``wcu_part_125`` first, ``wcu_part`` last) and then both tops, and the record at both grades; the release 2.0 closing run (``respin-2.0-signoff``)
+   * - DR-2.0-2
+     - The port budgets count from the register nearest the mean arrival of all the top's registers, 0.14 ns after the port registers at ss, not from the port registers. At 8.000 ns the vector, configuration and reset inputs have about 3.09 ns inside the block, not 3.23 ns. The port skew bar is 3% of the period or 500 ps, the bar with macros, not 2% or 300 ps.
+     - low
+     - The plan's section "Top port budgets" states the reference, the windows left inside the block at both grades and the bar with macros.
+     - Top sign-off port budgets at 125 MHz (``wcu_top_125``, run ``respin-2.0-signoff``)
+   * - DR-2.0-3
+     - The scan outputs carry the default functional output budget of 4.1 ns, which leaves about 3.7 ns from a chain's last flop to its south pin. Builds before release 1.1 missed it by up to 0.195 ns at 9.090 ns, and such a build would miss it by about 1.3 ns at 8.000 ns. An RTL change cannot fix it.
+     - risk
+     - Each chain ends at a flop placed by its south pin.
+     - Top sign-off, func output paths of ``scan_out`` at both grades (run ``respin-2.0-signoff``); the run record of release 2.0 gives the worst ``scan_out`` slack in func at both grades
+   * - DR-2.0-4
+     - The half-cycle SRAM read has about 2.9 ns of slack on the typical Liberty at 8.000 ns, but about 1.0 ns at the typical corner if the data comes 3 ns after the falling edge, as the SRAM's simulation model has it, and nothing is known at ss.
+     - risk
+     - Stated as a known limit of both grades, with both figures, in the README and the integration notes.
+     - Flat timing of the SRAM read at both grades (``make check-flat-timing`` at 9.090 ns and the flat timing of ``make check-handoff`` on the constraints written at 8.000 ns, run ``respin-2.0-signoff``) and the integration notes, section "SRAM read"
 
 The first review also worked these cases through the plan and found them sound:
 
@@ -149,5 +169,7 @@ The first review also worked these cases through the plan and found them sound:
 - all four cases of the next-cycle bits, and open equal to close
 - the top's port budgets against the mean clock arrival, and the IR split of 2.0% and 1.0%
 - 24 scan chains of under 1,200 flops, and 2.64 billion compares a second
+
+The review of release 2.0 recomputed the port windows, the partition split, the SRAM half-cycle read, hold, the port skew bar, power and IR drop, and the shift budgets at 125 MHz, and found them sound apart from the four rows above.
 
 Later work that changes the architecture gets the same review, and its findings are added to this table.
