@@ -2,14 +2,40 @@
 Falster-WCU integration notes
 ==============================
 
-Falster-WCU is the window and edge strobe compare unit of the 24-channel tester pin ASIC. It sits between the comparators and sampler in the west and the sequencer's fail capture in the east, and runs on one 110 MHz clock on sky130hd. The block handed to chip integration is ``wcu_top``, which holds four hardened ``wcu_part`` partitions and 12 timeset SRAMs. Its outline, fixed at RTL freeze, is 2,190 x 2,847 um (6.235 mm2). What the block does at its ports is given in the Falster-WCU interface specification, and its floorplan, clocking and budgets in the Falster-WCU plan.
+Falster-WCU is the window and edge strobe compare unit of the 24-channel tester pin ASIC. It sits between the comparators and sampler in the west and the sequencer's fail capture in the east, and runs on one clock on sky130hd, at 110 MHz or 125 MHz by grade. The block handed to chip integration is ``wcu_top``, which holds four hardened ``wcu_part`` partitions and 12 timeset SRAMs. Its outline, fixed at RTL freeze, is 2,190 x 2,847 um (6.235 mm2). What the block does at its ports is given in the Falster-WCU interface specification, and its floorplan, clocking and budgets in the Falster-WCU plan.
 
-The figures below were measured on the hand-off views of the closing run, a ``make signoff`` of commit 3f02cc3 from a clean checkout. The tables under ``doc/tables/`` are written by ``make handoff-tables`` from the views in ``HANDOFF_DIR`` (``build/handoff/`` by default), and each names the commit that the views' ``MANIFEST`` gives. Running it again after ``make handoff`` brings them up to date. Figures in the text name the run they come from.
+Figures in the text name the run they come from. Most are from the release 1.0 closing run, a ``make signoff`` of commit 3f02cc3 from a clean checkout, or from the release 1.1 layout (commit c1228b6), and none of them is a measurement of the release 2.0 layout. The tables under ``doc/tables/`` give the figures of the run that wrote them. ``make handoff-tables`` writes them from the views in ``HANDOFF_DIR`` (``build/handoff/`` by default), and each table names the commit that the views' ``MANIFEST`` gives. Running it again after ``make handoff`` brings them to the layout at hand.
+
+Grades
+======
+
+From release 2.0 one layout, built at 8.000 ns, is signed off at two grades. The two parts have the same pins, outline, function and latency, so they are interchangeable in the chip. The sequencer sees nothing new at 125 MHz but the faster clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk`` period
+     - sign-off configurations
+     - result latency
+     - compares a second
+   * - 110 MHz
+     - 9.090 ns
+     - ``wcu_top``, ``wcu_part``
+     - 9 cycles, 81.8 ns
+     - 2.64 billion
+   * - 125 MHz
+     - 8.000 ns
+     - ``wcu_top_125``, ``wcu_part_125``
+     - 9 cycles, 72 ns
+     - 3.0 billion
+
+The clock plan is the same at both grades. The port budgets are the same in ns and count from the same reference register (see "Clock"), so the sampler and the sequencer keep their timing and only the period shortens. Inside the block the top's side of every partition port keeps 4.5 ns at both grades, and the partition keeps 9.090 - 4.5 - 0.27 = 4.32 ns at 110 MHz and 8.000 - 4.5 - 0.27 = 3.23 ns at 125 MHz. Each top's sign-off takes the partitions' power and verdict from the partition run of its own grade.
 
 Hand-off views
 ==============
 
-``make handoff``, which the default ``make`` also runs, collects the views of both levels in ``build/handoff/``. Those are the views of release 1.1. Release 1.2 changes the top in metal alone, and ``make eco`` collects its views in ``build/eco/handoff/`` under the same names, with the partition's views of release 1.1. The outline, pins and supply of the top are those of release 1.1, so its LEF is the same, and only the GDS, netlists, parasitics and timing models change. ``make eco-check-handoff`` reads that folder back as below. The top is placed and routed in the chip on its own. The partition's views are needed for flat timing across both levels and for timing the top with the partitions as cells. In the file names, *corner* is one of ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``, and *mode* one of ``func`` (9.090 ns) and ``shift`` (40.0 ns).
+``make handoff``, which the default ``make`` also runs, collects the views of both levels in ``build/handoff/``. One set of views serves both grades, because the layout is the same. The timing models and parasitics do not depend on the period. The ``func`` constraints are written at 8.000 ns, the period that the layout is built at. Those of the 110 MHz grade differ from them only in the clock period (9.090 ns). The outline and pins of the top are those of release 1.1. The top is placed and routed in the chip on its own. The partition's views are needed for flat timing across both levels and for timing the top with the partitions as cells. In the file names, *corner* is one of ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``, and *mode* one of ``func`` (8.000 ns as written) and ``shift`` (40.0 ns).
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +76,7 @@ Notes on the views:
 - The parasitics were extracted with the kit's maximum, nominal and minimum RC rules for the slow, typical and fast corner. For flat timing, each partition instance (``u_part0`` to ``u_part3``) reads the same partition SPEF, for example with ``read_spef -path u_part0``.
 - Each timing model was written with its own corner alone and without input drivers. The test pins were left free, so every model holds the arcs of both modes, and the chip's constraints must hold ``scan_en`` and ``scan_mode`` as the mode needs.
 - The ``area`` of each timing model is the sum of its cells and macros (3,082,321 um2 for the top and 99,604 um2 for the partition at commit 3f02cc3), not its outline. The size must be taken from the LEF.
-- The constraints are written out flat for each mode. We do not ship the source files in ``constraints/``, because they select their mode from a variable and take the reference register from a helper script of our sign-off setup. The written files hold plain SDC commands, without variables or sourced scripts. The input drivers and output loads are those that the budgets assume.
+- The constraints are written out flat for each mode. We do not ship the source files in ``constraints/``, because they select their mode and period from variables and take the reference register from a script of the sign-off setup. The written files hold plain SDC commands, without variables or sourced scripts. The input drivers and output loads are those that the budgets assume.
 - The kit's SRAM Liberty limits the address and mask pins to a 0.04 ns transition, which no kit cell can drive. Our timing drops that limit and holds these pins to the 0.75 ns of the constraints, so a tool that reads the kit's view unchanged will report them.
 - The GDS merge keeps the partition's own copies of the kit cells and vias, and gives those whose names clash with the top's a suffix (``sky130_fd_sc_hd__inv_1$1``, ``VIA_L1M1_PR$1``). ``wcu_top.gds`` holds 87 such cells at commit 3f02cc3. A flow that matches cells by name, for example to take kit cells as black boxes in LVS, must accept the suffix.
 
@@ -63,23 +89,23 @@ Reading the views back
 - ``wcu_top_pg.v`` links against the abstracts with the supply ports of the LEF, and every power and ground pin of every cell and macro is on ``VPWR`` or ``VGND``;
 - each corner's timing models carry the corner's temperature and voltage and the pins of their LEF, and the top's model, linked as a cell, times every data pin from ``clk``;
 - each mode's SDC of each level, read against its netlist and parasitics at every corner, names no object that is missing, and defines ``clk`` as one propagated clock. The top is read with the partitions as Liberty cells;
-- flat timing on the handed-off netlists, SPEF and SDC (the project's flat timing check with its inputs taken from the hand-off) meets setup and hold at ss and ff in both modes, and the typical SPEF annotates every driver but the tie cell outputs;
+- flat timing on the handed-off netlists, SPEF and SDC (the project's flat timing check with its inputs taken from the hand-off, so ``func`` at 8.000 ns) meets setup and hold at ss and ff in both modes, and the typical SPEF annotates every driver but the tie cell outputs;
 - every file matches its ``MANIFEST`` entry, and each GDS has its own top cell, the outline of its LEF, a label on every LEF pin, and the partitions and SRAMs of the LEF sizes, equal to their own layouts.
 
-On the hand-off views of the closing run every check passed, the partition constraints of both modes included. Flat timing of the handed-off files gave setup +0.377 ns (ss, func) and hold +0.260 ns (ss) and +0.033 ns (ff). The top's netlist timed with the partitions' Liberty models and the top's SPEF gave the same worst slacks. ``make check-case-handoff`` runs the checks on a copy of the folder with one LEF pin renamed and one SDC line on a missing port, and passes only when each of them fails.
+On the hand-off views of the release 1.0 closing run (commit 3f02cc3, at 9.090 ns) every check passed, the partition constraints of both modes included. Flat timing of the handed-off files gave setup +0.377 ns (ss, func) and hold +0.260 ns (ss) and +0.033 ns (ff). The top's netlist timed with the partitions' Liberty models and the top's SPEF gave the same worst slacks. ``make check-case-handoff`` runs the checks on a copy of the folder with one LEF pin renamed and one SDC line on a missing port, and passes only when each of them fails.
 
 Clock
 =====
 
-- ``clk`` enters at the middle of the west edge. It is the only clock, at 9.090 ns in functional mode and 40.0 ns in scan shift.
+- ``clk`` enters at the middle of the west edge. It is the only clock. In functional mode it runs at 9.090 ns in the 110 MHz grade and at 8.000 ns in the 125 MHz grade, and in scan shift at 40.0 ns in both.
 - The clock insertion delay is at most 6.0 ns to every sink, and the skew at most 0.8 ns, at every corner.
-- The port budgets count from the mean clock arrival at the top's port registers at that corner, not from the ``clk`` pin. The handed-off SDCs carry that point as the clock pin of one top register (``-reference_pin``), the one nearest the mean clock arrival at the slow and fast corners when the SDCs were written. The sampler's and sequencer's clocks must be balanced to the arrival at this register.
+- The port budgets count from the sign-off's reference, the clock pin of the top register whose arrival lies nearest the mean arrival of all the top's registers at that corner. They do not count from the ``clk`` pin, nor from the port registers. The handed-off SDCs carry that register as ``-reference_pin``, chosen at the slow and fast corners when the SDCs were written. The sampler's and sequencer's clocks must be balanced to the arrival at this register, at both grades.
 
 .. include:: tables/top_timing.rst
 
-The port registers are the top's registers that take a data input or drive a data output, scan ports left out. The arrivals come from the project's clock tree check (``checks/clock_tree.tcl``) on the handed-off netlists and parasitics. In the closing run the spread of all sinks is 0.536 ns at ss, 0.305 ns at tt and 0.208 ns at ff, against 0.8 ns. At ss it runs from ``u_ram1.u_sram/clk0``, which the clock plan leads, to a timeset register.
+The port registers are the top's registers that take a data input or drive a data output, scan ports left out. The arrivals come from the project's clock tree check (``checks/clock_tree.tcl``) on the handed-off netlists and parasitics. The reference trails the port registers, by 0.14 ns at ss in the table's layout, so an input has that much less inside the block than its budget suggests and an output that much more (Falster-WCU plan, section "Top port budgets"). In the release 1.0 closing run the spread of all sinks is 0.536 ns at ss, 0.305 ns at tt and 0.208 ns at ff, against 0.8 ns. At ss it runs from ``u_ram1.u_sram/clk0``, which the clock plan leads, to a timeset register.
 
-The budgets themselves are listed in the Falster-WCU plan, section "Top port budgets". They assume that a ``sky130_fd_sc_hd__buf_4`` drives each input and that each output drives 20 fF. All ports have a minimum delay of 0.
+The budgets themselves are listed in the Falster-WCU plan, section "Top port budgets", and are the same in ns at both grades. They assume that a ``sky130_fd_sc_hd__buf_4`` drives each input and that each output drives 20 fF. All ports have a minimum delay of 0.
 
 Pins
 ====
@@ -97,12 +123,12 @@ The top's grid uses met4 vertical and met5 horizontal straps. The supply pins ``
 
 The feed points of sign-off's IR analysis are the strap ends, listed in ``signoff/wcu_top.power.toml``. ``make power-sources`` writes that list from the routed layout (``scripts/power_sources.py``), and ``make check-power-sources`` fails when it no longer matches. The analysis takes the supply as ideal at these points, so the chip grid's own drop up to the strap ends comes on top of the figures above.
 
-The static IR-drop limit of 3% per rail is shared out as 2.0% in the top's grid and 1.0% in each partition, because a partition's cells see the top's drop at the partition's pins and their own drop on top of it. ``make check-ir-share`` (``checks/ir_share.py``) holds each level's sign-off figure to its share and their sum to the limit. In the top's analysis each SRAM draws an assumed 10 mW (Falster-WCU plan, section "Power"), and the worst drop of both rails is at an SRAM.
+The static IR-drop limit of 3% per rail is shared out as 2.0% in the top's grid and 1.0% in each partition, because a partition's cells see the top's drop at the partition's pins and their own drop on top of it. ``make check-ir-share`` (``checks/ir_share.py``) holds each level's sign-off figure to its share and their sum to the limit. The shares are the same at both grades. In the top's analysis each SRAM draws an assumed 10 mW at 110 MHz and 11.4 mW at 125 MHz (Falster-WCU plan, sections "Power" and "Release 2.0: the 125 MHz grade"), and in the table's layout the worst drop of both rails is at an SRAM.
 
 Rejected packets
 ================
 
-From release 1.2, bit 2 of the READ_STATUS response is set when at least one packet was rejected since the previous READ_STATUS, or since reset, and the READ_STATUS that reports it clears it. A packet rejected in the cycle just before the READ_STATUS counts in it. The rule, with its cycle relation, is in the Falster-WCU interface specification, section "Configuration packets". The sequencer can therefore poll READ_STATUS for errors and match responses with ``rsp_error`` only when the bit is set. A release 1.1 block returns 0 in that bit. Bits 0 and 1 and every other response are unchanged.
+Bit 2 of the READ_STATUS response is set when at least one packet was rejected since the previous READ_STATUS, or since reset, and the READ_STATUS that reports it clears it. A packet rejected in the cycle just before the READ_STATUS counts in it. The rule, with its cycle relation, is in the Falster-WCU interface specification, section "Configuration packets". The sequencer can therefore poll READ_STATUS for errors, and match responses with ``rsp_error`` only when the bit is set. The bit is part of the block from release 1.2 on, at both grades.
 
 Reset
 =====
@@ -112,16 +138,16 @@ Reset
 Result latency
 ==============
 
-The result of each vector leaves 9 cycles after the edge that loads its samples into the west input registers, for every channel and timeset, as the Falster-WCU interface specification gives in section "Results". The result of the vector presented in cycle *n* thus stands on the ports in cycle *n+10*. The fail capture can align fails with vectors by this fixed figure. The timing of configuration responses is in section "Configuration packets" of the same document.
+The result of each vector leaves 9 cycles after the edge that loads its samples into the west input registers, for every channel and timeset, as the Falster-WCU interface specification gives in section "Results". That is 81.8 ns at 110 MHz and 72 ns at 125 MHz. The result of the vector presented in cycle *n* thus stands on the ports in cycle *n+10*. The fail capture can align fails with vectors by this fixed figure. The timing of configuration responses is in section "Configuration packets" of the same document.
 
 Scan
 ====
 
 - Ports ``scan_en``, ``scan_mode``, ``scan_in[23:0]`` and ``scan_out[23:0]``, on the south edge.
-- Shift runs at 25 MHz (mode ``shift``), with input and output budgets of 25% of the 40 ns period.
+- Shift runs at 25 MHz (mode ``shift``) at both grades, with input and output budgets of 25% of the 40 ns period.
 - ``scan_mode`` opens all clock gates. ``scan_en`` and ``scan_mode`` must be held at 0 in functional mode.
-- Chains 4b to 4b+3 pass through partition ``u_part<b>``, with top flops of band *b*'s west strip in front of and behind the partition's chain, and chains 16 to 23 hold the rest of the top's flops. The chains are stitched by location after the first global placement. Each partition chain holds 561 or 562 flops, and every top chain 759 (``make check-floorplan``, ``make sim-scan-shift``). A scan load takes 759 shift cycles, 30.4 us at 25 MHz.
-- Free spare flops are not on any chain. In release 1.2 the three spare flops of the patch are in chain 21, which holds 762 flops, so a load takes 762 shift cycles (30.5 us at 25 MHz). The other 23 chains hold 759.
+- Chains 4b to 4b+3 pass through partition ``u_part<b>``, with top flops of band *b*'s west strip in front of and behind the partition's chain, and chains 16 to 23 hold the rest of the top's flops. The chains are stitched by location after the first global placement and balanced. A scan load takes as many shift cycles as the longest chain holds flops, which ``make sim-scan-shift`` measures on each build. In release 1.1 each partition chain held 561 or 562 flops and every top chain 759 (``make check-floorplan``, ``make sim-scan-shift``), so a load took 759 shift cycles, 30.4 us at 25 MHz.
+- No spare flop is on a chain until a fix uses it. Release 1.2 put the three spare flops of its patch into chain 21 (762 flops), and release 2.0 has them off the chains again.
 - The timeset SRAMs are not on the chains. An OR gate with ``scan_mode`` on each SRAM's ``csb0``, ``web0`` and ``csb1`` pins holds both ports deselected in scan mode, so the timesets loaded before scan are kept through shift and capture. Scan mode must be left through reset: ``rst_n`` low, with ``scan_en`` at 0, for at least two cycles before ``scan_mode`` falls and at least four after. With ``scan_mode`` falling first, the shifted select and write-enable registers can write some words at the next edges.
 - The SRAM outputs cannot be set by scan. In the SRAM's simulation model they are unknown after every clock edge without a read, so the 768 timeset registers beside the SRAMs (``ts_word0``, ``ts_word1``) capture unknown values, and later capture cycles carry them into the partitions. Pattern generation must treat the SRAM outputs as unknown. The SRAM pins and the OR gates in front of them are observed by no flop.
 - ``make sim-scan-timeset`` loads all 3,072 timeset words, shifts and captures on the final netlist, and reads them back after the reset exit.
@@ -144,25 +170,36 @@ Both levels hold spare cells for a fix in metal alone. Each island has two ``nan
      - 40
      - ``west<b>n``, ``west<b>s`` in each band's west strip; ``ram<k>s``, ``ram<k>n`` south and north of each SRAM, beside its port registers; ``east<b>n``, ``east<b>s`` in each band's east strip, beside the result registers and counters
 
-Every spare input is tied low by its island's tie cell, and no output is connected. A fix breaks the tie net at the spare's pins, and joins them to the function nets in metal. The spare flops take the clock from the tree of their neighbours. A spare flop that a fix uses joins the nearest chain: its ``SCE`` goes to ``scan_en``, its ``SCD`` to the ``Q`` of one chain flop, and its ``Q`` to the ``SCD`` of that flop's successor. Each such chain is then longer, and the test program must shift as many cycles as its longest chain holds flops. ``make check-spares`` lists the spares by island and kind from the routed database, with the farthest register from an island (121 um in the partition and 317 um at the top in the release 1.1 layout (commit c1228b6)). For the release 1.2 database it reads the patch's list of used spares (``build/eco/wcu_top/reports/used_spares.tsv``), and reports used and free spares by island.
+Every spare input is tied low by its island's tie cell, and no output is connected. A fix breaks the tie net at the spare's pins, and joins them to the function nets in metal. The spare flops take the clock from the tree of their neighbours. A spare flop that a fix uses joins the nearest chain: its ``SCE`` goes to ``scan_en``, its ``SCD`` to the ``Q`` of one chain flop, and its ``Q`` to the ``SCD`` of that flop's successor. Each such chain is then longer, and the test program must shift as many cycles as its longest chain holds flops. ``make check-spares`` lists the spares by island and kind from the routed database, with the farthest register from an island (121 um in the partition and 317 um at the top in the release 1.1 layout (commit c1228b6)). A metal fix names the spares that it uses (``SPARES_USED``), and the check then reports used and free spares by island and fails on any other spare that is connected.
 
-Release 1.2 uses 15 of the 440 top spares, all in islands ``ram4s`` and ``ram7n``. Left there are one ``nand2``, ``inv`` and ``xor2`` in ``ram4s``, and one ``nand2``, ``xor2``, ``a21oi`` and scan flop in ``ram7n``. The other 38 islands and all 10 partition islands are untouched. A next fix reaches the spares the same way: it is written as a patch to the RTL in ``eco/``, mapped in ``eco/map.tcl`` onto the islands nearest both its inputs and the register it changes, and tapped from nets with a strong driver. A net from a ``_2`` spare reaches about 280 um within the slew limit, less than the 540 um between islands of a row, so a fix of one channel uses the islands on either side of it. The release 1.2 run record gives the cases that did not reach.
+Release 1.2 made READ_STATUS bit 2 on 15 of the 440 top spares, all in islands ``ram4s`` and ``ram7n``. It left one ``nand2``, ``inv`` and ``xor2`` in ``ram4s`` and one ``nand2``, ``xor2``, ``a21oi`` and scan flop in ``ram7n``, and did not touch the other 38 islands or any partition island. That patch, its mapping onto the spares and its sign-off configuration stay at commit 031531c. From release 2.0 the bit is in the RTL, and the base layers use no spare. A next fix is written and mapped the same way: a patch to the RTL, mapped onto the islands nearest both its inputs and the register it changes, and tapped from nets with a strong driver. A net from a ``_2`` spare reaches about 280 um within the slew limit, less than the 540 um between islands of a row, so a fix of one channel uses the islands on either side of it. The release 1.2 run record gives the cases that did not reach.
 
 The free rows hold decap cells wherever three sites or more are free, and fill in the gaps of one or two sites. The netlists leave both out, as they leave the taps out. In release 1.1 the decaps cover 33.2% of the partition's core and 41.1% of the top's.
+
+SRAM read
+=========
+
+The SRAM's read data must reach the timeset registers in half a cycle (Falster-WCU plan, section "SRAM read"). With the SRAM clock pins about 0.3 ns early, that leaves 4.575 ns at 110 MHz and 4.03 ns at 125 MHz for the read, the wire and the setup. The SRAM's typical Liberty and its own simulation model disagree on how much of that the read takes, so the read is a known limit of both grades:
+
+- On the typical Liberty with its derate, the read had 3.475 ns *(est.)* of slack at ss at 9.090 ns in the release 1.0 closing run (commit 3f02cc3). At 8.000 ns that gives about 2.9 ns *(est.)*.
+- The SRAM's own simulation model puts the data 3 ns after the falling edge. That would leave about 1.6 ns at 110 MHz and about 1.0 ns at 125 MHz at the typical corner.
+- At ss nothing is known, because the kit has no slow-corner view of the SRAM.
+
+Flat timing checks the read on the typical view at both grades: ``make check-flat-timing`` at 9.090 ns, the constraints' default, and the flat timing of ``make check-handoff`` on the constraints written at 8.000 ns.
 
 Estimates
 =========
 
 The kit gives the SRAM a typical Liberty only, which every corner reads, with the SRAM's cell delays derated by 0.90 early and 1.10 late in place of the missing corners. These figures therefore rest on the typical view and are estimates at ss and ff:
 
-- the slack of every path out of or into an SRAM (table in "Clock"). In the closing run none of them is a worst path of flat timing, so the worst slacks quoted in "Reading the views back" are not set by them;
+- the slack of every path out of or into an SRAM (table in "Clock"). In the release 1.0 closing run none of them is a worst path of flat timing, so the worst slacks quoted in "Reading the views back" are not set by them;
 - the clock arrival at the SRAM clock pins, which loads the tree with the typical pin capacitance, and with it the spread of all sinks, whose earliest sink is an SRAM clock pin;
 - the lead of the SRAM clock pins ahead of their timeset registers in the clock plan, which was set against the typical read delay.
 
-No data port reaches an SRAM without a register between, so the arcs of the top's timing models do not pass through an SRAM. The 10 mW per SRAM of the IR analysis is an assumed figure, not one of the SRAM's view.
+No data port reaches an SRAM without a register between, so the arcs of the top's timing models do not pass through an SRAM. The 10 mW (110 MHz) and 11.4 mW (125 MHz) per SRAM of the IR analysis are assumed figures, not ones of the SRAM's view.
 
 Open items
 ==========
 
-- No sign-off item of either level is open (``signoff/pending`` is empty), and both levels are signed off in the closing run.
-- The figures here come from the closing run. ``make handoff-tables`` writes the tables again from any later hand-off; the IR table needs sign-off reports of the handed-off layouts (``HANDOFF_IR_REPORTS``), and refuses reports of any other GDS. Figures typed in the text are refreshed by hand.
+- Open items stand in ``tb/pending``, one row each with its figure. Releases 1.0 to 1.2 were signed off with nothing open. The verdicts of release 2.0 at all four configurations are those of its closing run (``respin-2.0-signoff`` in the run table).
+- ``make handoff-tables`` writes the tables again from any later hand-off; the IR table needs sign-off reports of the handed-off layouts (``HANDOFF_IR_REPORTS``), and refuses reports of any other GDS. Figures typed in the text are refreshed by hand.
