@@ -33,20 +33,3 @@ wcu_top,setup_slack_ns,0.562194
 wcu_top,synth_cells,15626
 wcu_top,timed_endpoints,43322
 wcu_top,wire_length_um,3.62781e+06
-wcu_top_eco,bench_compares_per_cycle,24
-wcu_top_eco,bench_cycles,3496
-wcu_top_eco,bench_latency_cycles,9
-wcu_top_eco,bench_workload_from_ns,3551.9
-wcu_top_eco,bench_workload_to_ns,30976.4
-wcu_top_eco,cell_area_um2,391723
-wcu_top_eco,core_area_um2,6.12618e+06
-wcu_top_eco,die_area_um2,6.23493e+06
-wcu_top_eco,excepted_endpoints,0
-wcu_top_eco,exceptions,4
-wcu_top_eco,hold_slack_ns,0.026583
-wcu_top_eco,period_ns,9.09
-wcu_top_eco,power_mw,370.311
-wcu_top_eco,setup_slack_ns,0.564731
-wcu_top_eco,synth_cells,15614
-wcu_top_eco,timed_endpoints,43334
-wcu_top_eco,wire_length_um,3.63057e+06
