@@ -11,6 +11,10 @@ set_placement_padding -masters [flow_setting KIT_TIE_CELL] -left 1 -right 1
 # Every switching port gets a buffer of its own beside the pin.
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
 
+# SPARE ROOM
+set spare_islands [part_spare_islands]
+set spare_room [spare_reserve $spare_islands [flow_setting KIT_TIE_CELL] [flow_setting KIT_DIODE]]
+
 # GLOBAL PLACEMENT
 # A target density near the 60% start leaves the cells spread evenly for the tree and
 # the repairs that follow.
@@ -23,8 +27,9 @@ scan_report [flow_path reports/3_place_scan.rpt] $lengths
 
 # SPARE CELLS
 # After the chains, so that no spare flop joins one.
+spare_release $spare_room
 set without_spares [flow_cell_summary]
-set spares [spare_insert [part_spare_islands] [[[ord::get_db_block] findBTerm clk] getNet] [flow_setting KIT_TIE_CELL]]
+set spares [spare_insert $spare_islands [[[ord::get_db_block] findBTerm clk] getNet] [flow_setting KIT_TIE_CELL] [flow_setting KIT_DIODE]]
 set with_spares [flow_cell_summary]
 lappend ::flow_notes [format "spares %d cells, cell area %.0f um2 and utilization %.2f%% before them, %.0f um2 and %.2f%% with them" \
     $spares [dict get $without_spares area] [dict get $without_spares utilization] [dict get $with_spares area] [dict get $with_spares utilization]]

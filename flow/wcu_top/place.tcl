@@ -15,6 +15,10 @@ set before [top_inst_names]
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
 top_join_groups $before
 
+# SPARE ROOM
+set spare_islands [top_spare_islands]
+set spare_room [spare_reserve $spare_islands [flow_setting KIT_TIE_CELL] [flow_setting KIT_DIODE]]
+
 # GLOBAL PLACEMENT
 # Cells take a tenth of the free core, so a target density of 0.6 keeps each cone
 # together without piling it up at its macro pins. The placer's own buffering while it
@@ -34,8 +38,9 @@ top_release_guides
 # After the chains, so that no spare flop joins one, and after the guides, which would
 # keep the legalizer from the west strip's islands.
 set clock_port [get_full_name [lindex [[lindex [all_clocks] 0] sources] 0]]
+spare_release $spare_room
 set without_spares [flow_cell_summary]
-set spares [spare_insert [top_spare_islands] [[[ord::get_db_block] findBTerm $clock_port] getNet] [flow_setting KIT_TIE_CELL]]
+set spares [spare_insert $spare_islands [[[ord::get_db_block] findBTerm $clock_port] getNet] [flow_setting KIT_TIE_CELL] [flow_setting KIT_DIODE]]
 set with_spares [flow_cell_summary]
 lappend ::flow_notes [format "spares %d cells, cell area %.0f um2 and utilization %.2f%% before them, %.0f um2 and %.2f%% with them" \
     $spares [dict get $without_spares area] [dict get $without_spares utilization] [dict get $with_spares area] [dict get $with_spares utilization]]
