@@ -2,10 +2,12 @@
 #        SPARES_TIE=tie cell SPARES_DIODE=diode cell [SPARES_USED=used_spares.tsv]
 #        [SPARES_NAME=name in the messages, the level by default], in the router's shell
 #        (make check-spares)
-# Lists the spare cells by island and kind, and fails when an island of the level's plan
-# is missing or short of its mix, or when a spare is driven or loaded by anything but its
-# island's tie cell and, at a flop's clock, the clock tree. Reports the farthest register
-# from an island and the decap and fill area. A level without decaps fails.
+# Lists the spare cells by island and kind with each island's strong buffer, and fails
+# when an island of the level's plan is missing, lacks its strong buffer or is short of
+# its mix, when a spare is driven or loaded by anything but its island's tie cell, its
+# own pin diode and, at a flop's clock, the clock tree, or when a free spare's output or
+# the tie's HI has no pin diode. Reports the farthest register from an island and the
+# decap and fill area. A level without decaps fails.
 # SPARES_USED is an ECO's list of the spares that it uses: tab-separated, lines starting
 # with # are comments, a header line "instance<TAB>role", then one line for each used
 # spare. Each listed spare must be connected (an input off its island's tie LO net, or an
@@ -127,7 +129,7 @@ dict for {instance role} $listed {
     set inst [$block findInst $instance]
     if {$inst eq "NULL"} {
         fail list "$instance ($role) is not in the layout"
-    } elseif {![dict exists $is_spare $inst] || [string match *_tie $instance]} {
+    } elseif {![dict exists $is_spare $inst] || [string match *_tie $instance] || [string match spare_*_diode_* $instance]} {
         fail list "$instance ($role) is no spare cell"
     }
 }
@@ -161,6 +163,20 @@ proc clock_net_ok {net} {
     return ""
 }
 
+# The diodes of an island that a net loads.
+proc pin_diodes {net diodes} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set count 0
+    foreach load [$net getITerms] {
+        if {[dict exists $diodes [$load getInst]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 set kinds [dict create]
 foreach {kind cell count} [spare_mix] {
     dict set kinds $kind [list $cell $count]
@@ -174,9 +190,13 @@ dict for {island insts} $members {
     set tie ""
     set found [dict create]
     set used_found [dict create]
+    set diodes [dict create]
+    set strong {}
     foreach inst $insts {
         if {[string match *_tie [$inst getName]]} {
             set tie $inst
+        } elseif {[string match spare_${island}_diode_* [$inst getName]]} {
+            dict set diodes $inst 1
         }
     }
     if {![llength $insts]} {
@@ -217,6 +237,26 @@ dict for {island insts} $members {
             }
             continue
         }
+        # A pin diode loads one spare output of its island, or the tie's HI.
+        if {[dict exists $diodes $inst]} {
+            if {[[$inst getMaster] getName] ne $::env(SPARES_DIODE)} {
+                fail "island $island" "$name is [[$inst getMaster] getName], not $::env(SPARES_DIODE)"
+            }
+            set pin [$inst findITerm DIODE]
+            set net [expr {$pin eq "NULL" ? "NULL" : [$pin getNet]}]
+            set driver ""
+            if {$net ne "NULL"} {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver [$iterm getInst]
+                    }
+                }
+            }
+            if {$driver eq "" || ![dict exists $is_spare $driver] || [dict get $is_spare $driver] ne $island} {
+                fail "island $island" "pin diode $name is on no spare output of the island"
+            }
+            continue
+        }
         if {![regexp {^spare_[^_]+_([a-z0-9]+)_[0-9]+$} $name -> kind] || ![dict exists $kinds $kind]} {
             fail "island $island" "$name is of no kind of the mix"
             continue
@@ -226,8 +266,12 @@ dict for {island insts} $members {
             fail "island $island" "$name is [[$inst getMaster] getName], not $cell"
         }
         dict incr found $kind
+        if {$kind eq "strong"} {
+            lappend strong $inst
+        }
         set used [dict exists $listed $name]
         set links {}
+        set free_faults {}
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
             if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -244,8 +288,17 @@ dict for {island insts} $members {
                 } elseif {$net ne $low} {
                     lappend links "$name/$pin is driven by net [$net getName], not by the island's tie cell"
                 }
-            } elseif {$net ne "NULL"} {
-                set others [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+            } else {
+                if {![pin_diodes $net $diodes]} {
+                    lappend free_faults "$name/$pin has no pin diode"
+                }
+                if {$net eq "NULL"} continue
+                set others {}
+                foreach load [$net getITerms] {
+                    if {$load ne $iterm && ![dict exists $diodes [$load getInst]]} {
+                        lappend others $load
+                    }
+                }
                 if {[llength $others] || [llength [$net getBTerms]]} {
                     set first [lindex $others 0]
                     lappend links "$name/$pin loads net [$net getName][expr {[llength $others] ? " ([[$first getInst] getName]/[[$first getMTerm] getName])" : ""}]"
@@ -258,19 +311,33 @@ dict for {island insts} $members {
                 fail "island $island" "$name is in the ECO's list ([dict get $listed $name]) but is not connected"
             }
         } elseif {$used_list eq ""} {
-            foreach link $links {
+            foreach link [concat $links $free_faults] {
                 fail "island $island" $link
             }
         } elseif {[llength $links]} {
             fail "island $island" "$name is connected but not in the ECO's list: [join $links {; }]"
+        } else {
+            foreach fault $free_faults {
+                fail "island $island" $fault
+            }
         }
+    }
+    if {![pin_diodes $high $diodes]} {
+        fail "island $island" "the tie cell's HI has no pin diode"
+    }
+    lassign [dict get $kinds strong] strong_cell
+    if {![llength $strong]} {
+        fail "island $island" "lacks its strong buffer ($strong_cell)"
+        set strong_text "no strong buffer"
+    } else {
+        set strong_text "strong buffer [join [lmap inst $strong { $inst getName }] {, }] ([[[lindex $strong 0] getMaster] getName])"
     }
     set row {}
     dict for {kind spec} $kinds {
         lassign $spec cell count
         set have [expr {[dict exists $found $kind] ? [dict get $found $kind] : 0}]
         set have_used [expr {[dict exists $used_found $kind] ? [dict get $used_found $kind] : 0}]
-        if {$have < $count} {
+        if {$have < $count && $kind ne "strong"} {
             fail "island $island" "$have of $count $kind"
         }
         if {$used_list eq ""} {
@@ -291,8 +358,26 @@ dict for {island insts} $members {
     }
     lassign [dict get $planned $island] px py
     lappend centres [list $island $cx $cy]
-    puts [format "island %-8s at %7.1f %7.1f um (plan %7.1f %7.1f), cells within %5.1f um: %s%s" \
-              $island $cx $cy $px $py $spread [expr {$used_list eq "" ? "" : "used/free "}] [join $row {, }]]
+    # The next island of the row is the nearest one planned within 60 um of its height. At
+    # the top that pairs each strip island with the SRAM island beside it.
+    if {[llength $strong]} {
+        lassign [inst_xy [lindex $strong 0]] sx sy
+        set next ""
+        dict for {other point} $planned {
+            lassign $point ox oy
+            if {$other eq $island || abs($oy - $py) > 60.0} continue
+            if {$next eq "" || abs($ox - $px) < $next_gap} {
+                set next $other
+                set next_gap [expr {abs($ox - $px)}]
+                set reach [expr {abs($ox - $sx) + abs($oy - $sy)}]
+            }
+        }
+        if {$next ne ""} {
+            append strong_text [format ", %.0f um from %s" $reach $next]
+        }
+    }
+    puts [format "island %-8s at %7.1f %7.1f um (plan %7.1f %7.1f), cells within %5.1f um, %s, %d pin diodes: %s%s" \
+              $island $cx $cy $px $py $spread $strong_text [dict size $diodes] [expr {$used_list eq "" ? "" : "used/free "}] [join $row {, }]]
 }
 
 # FARTHEST REGISTER

@@ -144,9 +144,11 @@ check-case-ir:
 check-case-power-sources: $(CHECKS_TOP)/6_final.def $(CHECKS_CASES)/power_sources_stale.toml
 	@cd $(ROOT) && $(call check_case,power_sources_stale,\
 	  $(call power_sources,$(CHECKS_CASES:$(ROOT)/%=%)/power_sources_stale.toml) --check,power sources)
-# Three faults in copies of the partition's spare cells: a missing island, a function
-# cell loaded by a spare, a spare driven by a function net.
-CHECKS_SPARE_CASES := missing load driven
+# Four faults in copies of the partition's spare cells: a missing island, a function
+# cell loaded by a spare, a spare driven by a function net, an island without its strong
+# buffer.
+CHECKS_SPARE_CASES := missing load driven strong
+spare_case_target = spares wcu_part island$(if $(filter strong,$(1)), r1c0: lacks its strong buffer)
 $(foreach fault,$(CHECKS_SPARE_CASES),$(eval $(CHECKS_BUILD)/cases/wcu_part_spares_$(fault).odb: \
 	$(CHECKS_PART)/6_final.odb $(CHECKS_CASES)/spares_broken.tcl ; @mkdir -p $$(@D) && \
 	env CASE_INPUT=$$< CASE_OUTPUT=$$@ CASE_FAULT=$(fault) $(PNR) $(CHECKS_CASES)/spares_broken.tcl > $$@.log 2>&1 \
@@ -155,7 +157,7 @@ $(foreach fault,$(CHECKS_SPARE_CASES),$(eval $(CHECKS_BUILD)/cases/wcu_part_spar
 .PHONY: check-case-spares
 check-case-spares: $(foreach fault,$(CHECKS_SPARE_CASES),$(CHECKS_BUILD)/cases/wcu_part_spares_$(fault).odb)
 	@failed=0; $(foreach fault,$(CHECKS_SPARE_CASES),$(call check_case,spares_$(fault),\
-	  $(call spares_env,wcu_part,$(CHECKS_BUILD)/cases/wcu_part_spares_$(fault).odb) $(PNR) $(CHECKS)/spares.tcl,spares wcu_part island) \
+	  $(call spares_env,wcu_part,$(CHECKS_BUILD)/cases/wcu_part_spares_$(fault).odb) $(PNR) $(CHECKS)/spares.tcl,$(call spare_case_target,$(fault))) \
 	  || failed=1;) \
 	exit $$failed
 

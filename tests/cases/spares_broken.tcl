@@ -1,7 +1,8 @@
 # Copies of a routed database with a fault in its spare cells. In the partition's:
 # CASE_FAULT=missing removes every cell of island r0c0; CASE_FAULT=load moves the input
-# of one function cell onto the output of the spare NAND gate spare_r0c1_nand2_0; and
-# CASE_FAULT=driven puts that gate's input A on a function net. In the top's ECO
+# of one function cell onto the output of the spare NAND gate spare_r0c1_nand2_0;
+# CASE_FAULT=driven puts that gate's input A on a function net; and CASE_FAULT=strong
+# removes the strong buffer of island r1c0 with its pin diode. In the top's ECO
 # database, CASE_FAULT=unlisted puts input A of the free gate spare_east0n_nand2_0 on a
 # function net, so that a connected spare is missing from the ECO's list.
 read_db $::env(CASE_INPUT)
@@ -63,12 +64,34 @@ switch $::env(CASE_FAULT) {
         puts "case: $removed cells of island r0c0 removed"
     }
     load {
-        set net [odb::dbNet_create $block spare_case_net]
-        [$spare findITerm Y] connect $net
+        set net [[$spare findITerm Y] getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block spare_case_net]
+            [$spare findITerm Y] connect $net
+        }
         set pin [$victim findITerm A]
         $pin disconnect
         $pin connect $net
         puts "case: [$victim getName]/A now on the output of [$spare getName]"
+    }
+    strong {
+        set buffer [$block findInst spare_r1c0_strong_0]
+        if {$buffer eq "NULL"} {
+            error "no spare_r1c0_strong_0 in $::env(CASE_INPUT)"
+        }
+        set net [[$buffer findITerm X] getNet]
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[string match spare_r1c0_diode_* [[$iterm getInst] getName]]} {
+                    odb::dbInst_destroy [$iterm getInst]
+                }
+            }
+        }
+        odb::dbInst_destroy $buffer
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        puts "case: spare_r1c0_strong_0 and its pin diode removed"
     }
     driven -
     unlisted {
