@@ -364,7 +364,7 @@ Scan
 Spare cells
 ===========
 
-Both levels carry spare cells, so that a functional fix after the base layers are fixed can be made in metal alone. They are placed after the first global placement and the scan stitching, in islands spread over every region that holds logic.
+Both levels carry spare cells, so that a functional fix after the base layers are fixed can be made in metal alone. They are inserted after the first global placement and the scan stitching, in islands spread over every region that holds logic.
 
 .. list-table:: Mix of one island
    :header-rows: 1
@@ -375,10 +375,14 @@ Both levels carry spare cells, so that a functional fix after the base layers ar
      - 2
    * - ``nor2_2``, ``inv_2``, ``mux2_2``, ``xor2_1``, ``a21oi_2``, ``o21ai_2``, ``buf_2``
      - 1 each
+   * - ``buf_8`` (strong buffer, kind ``strong``)
+     - 1
    * - ``sdfxtp_1`` (scan flop)
      - 2
    * - ``conb_1`` (tie)
      - 1
+   * - ``diode_2`` (pin diode on each output and on the tie's ``HI``)
+     - 13
 
 .. list-table:: Islands
    :header-rows: 1
@@ -386,23 +390,138 @@ Both levels carry spare cells, so that a functional fix after the base layers ar
    * - level
      - islands
      - spare cells
-     - share of the level's cells
+     - share of the level's placed cells
    * - ``wcu_part``
      - 10, on a grid of 2 columns and 5 rows over the core
-     - 110
-     - 1.2% of its 9,003 placed cells (1.4% of 7,949 synthesized)
+     - 120
+     - 1.3% of 9,029
    * - ``wcu_top``
      - 40: 2 in each band's west strip, 1 south and 1 north of each SRAM beside its port registers, 2 in each band's east strip by the result registers and counters
-     - 440
-     - 1.4% of its 32,494 placed cells (2.8% of 15,626 synthesized)
+     - 480
+     - 1.8% of 26,622
 
-Every input of a spare is tied low through its island's tie cell, and every output is left unconnected. The gates, the tie cell and its net are marked do-not-touch, so that repair neither sizes, buffers nor removes them. The flops are left free, since the tree builder stops on a do-not-touch sink. They take the clock from the clock root, so the tree builder puts each one on the tree of its neighbours, and a flop used later is already balanced. They count in the clock insertion and spread like every other sink.
+The ties and pin diodes are not counted as spare cells.
 
-A spare flop is a scan flop with its scan enable and scan input tied low. When a fix uses one, it is put into the chain link that it lengthens least, between two neighbouring flops: the first one's ``Q`` drives its ``SCD``, its ``Q`` drives the second one's ``SCD``, and its ``SCE`` takes the second one's ``scan_en`` net. Each used flop takes a chain of its own where one passes within 100 um of added chain wire, and otherwise joins the nearest link's chain, which then grows by more than one flop. The scan shift simulation measures the new lengths.
+Ties and contacts
+-----------------
 
-The reach of a fix is set by slew, not by the distance to the farthest register. A tapped net keeps its driver, so a net driven by a one-strength cell reaches no island within the 0.75 ns limit once a few hundred um of wire are added, and a fix must find a strong copy of each input near its island. A net that a ``_2`` spare drives reaches about 280 um. The islands of a row stand 540 um apart, farther than any spare drives, so a fix stays in the islands beside both its inputs and its merge point, and two islands across one channel (279 um) can share it. Release 1.2 used islands ``ram4s`` and ``ram7n`` so (15 spares, all three flops in chain 21).
+Every input of a spare is tied low through its island's tie cell. Every output, and the tie's ``HI``, drives a pin diode of its own placed beside it. The router therefore lands a contact (``mcon``) and a met1 wire on every spare pin in the base layers, where release 1.2 found the outputs and ``HI`` bare. In the final DEF of both levels every spare net is routed on met1 with an ``mcon`` at each pin, and no spare net has li1 wire. The gates, the tie cell, the diodes and the spare nets are marked do-not-touch, so that repair neither sizes, buffers nor removes them. The flops are left free, since the tree builder stops on a do-not-touch sink. They take the clock from the clock root, so the tree builder puts each one on the tree of its neighbours, and a flop used later is already balanced. They count in the clock insertion and spread like every other sink.
 
-In the release 1.1 layout (commit c1228b6) no register of the partition lies more than 121 um from the middle of an island, and no register of the top more than 317 um (a second-port register at the end of an SRAM's north edge). Because the compare logic fills the rows around them, the legalizer moves a partition island's middle up to 42 um from its planned point and spreads its cells over up to 47 um from the middle (91 um in island ``r3c0``). The top's islands keep their cells within 22 um of the middle. Utilization at placement is 61.13% in the partition without the spares and 61.88% with them, and 53.85% and 53.93% at the top (instance area over core, as the placer counts it).
+A metal fix keeps li1 and ``mcon`` as they are. It must change exactly these masks:
+
+- met1, to cut a used input's branch off its island's ``LO`` net and to join the pin's existing met1 landing to the new net.
+- via, met2, via2 and met3, which carry the new nets between the cells, and via3 and met4 only where a new net needs them.
+
+Release 1.2 changed li1, mcon, met1, via, met2, via2 and met3, seven masks, because the used outputs and the ``HI`` pins had no contact and the touched nets were routed again in full. The fix must therefore keep each touched pin's contact and met1 landing and route from it, instead of removing the net's wires. A used output keeps its diode. The diode is harmless on a signal net and counts as antenna protection for the new wire. A used input that needs a constant high takes it from the island's ``HI`` net, which already has its contact.
+
+A spare flop is a scan flop with its scan enable and scan input tied low. When a fix uses one, it is put into the chain link that it lengthens least, between two neighbouring flops: the first one's ``Q`` drives its ``SCD``, its ``Q`` drives the second one's ``SCD``, and its ``SCE`` takes the second one's ``scan_en`` net. Each used flop takes a chain of its own where one passes within 100 um of added chain wire, and otherwise joins the nearest link's chain, which then grows by more than one flop. The scan shift simulation measures the new lengths. In the base layers no spare flop is on a chain, and the chains are the same as without the islands (4 of 561 or 562 flops in the partition, 22 of 759 and 2 of 760 at the top).
+
+Reach
+-----
+
+The reach of a fix is set by slew, not by the distance to the farthest register. A tapped net keeps its driver, so the island's strong buffer is there to carry a net to the next island of its row. Its row neighbour stands 116 to 132 um away in the partition. At the top the SRAM islands of a row stand 545 to 552 um apart, an east strip island 336 to 360 um from the SRAM island beside it, and a west strip island 709 to 718 um from its SRAM island. These are distances from the buffer to the neighbour's middle, as the spare check reports them.
+
+We chose the cell by timing each buffer at ss_100C_1v60 in the static timer, with a 0.75 ns ramp at its input, into a wire of 20 RC sections and four ``nand2_2`` inputs at the far end. The wire takes 0.253 fF/um and 0.893 ohm/um, the highest capacitance per um of the 1,631 two-pin nets longer than 300 um in the routed top (slow extraction, median 0.185 fF/um).
+
+.. list-table:: Slew at the far end (ns), limit 0.75
+   :header-rows: 1
+
+   * - driver
+     - 134 um
+     - 540 um
+     - 720 um
+   * - ``buf_2``
+     - 0.41
+     - 1.17
+     - 1.52
+   * - ``buf_4``
+     - 0.24
+     - 0.68
+     - 0.88
+   * - ``buf_6``
+     - 0.18
+     - 0.49
+     - 0.64
+   * - ``buf_8``
+     - 0.15
+     - 0.40
+     - 0.52
+
+``buf_8`` is the smallest buffer that stays within 0.6 ns (the 20% slew margin that the top's repair keeps) at 720 um, so every island of both levels holds one. A fix can now run from an island to its row neighbour through the strong buffer, where release 1.2 had to stay in islands beside both its inputs and its merge point.
+
+Spread
+------
+
+Before global placement each island's room is reserved by a placement blockage over its point. The blockage is removed before insertion, and the island's cells are packed into the free legal sites of the three rows nearest the point and fixed there (placement status FIRM), so no later stage moves them. Without this, the partition's islands kept together at placement but were spread between placement and the final database, because the compare logic fills the rows around them.
+
+The table gives the largest distance of an island's cell from the island's middle, and the largest distance of that middle from its planned point, in the final database, from the spare check.
+
+.. list-table:: Island spread in the final database (um)
+   :header-rows: 1
+
+   * - level
+     - before: spread
+     - before: middle off plan
+     - now: spread
+     - now: middle off plan
+   * - ``wcu_part``
+     - 68.4 (``r1c1``)
+     - 57.9 (``r0c1``)
+     - 13.0 to 14.7
+     - 7.4
+   * - ``wcu_top``
+     - 18.1 (``ram9n``)
+     - 10.4 (``ram6n``)
+     - 11.6 to 15.6
+     - 7.7
+
+At placement the spread was already 14.2 um in the partition and 18.1 um at the top before the change. The middles now lie a few um east of the planned points, because the packing steps over the tap cells. No register of the partition lies more than 89.8 um from the middle of an island (122.9 um before), and no register of the top more than 315.2 um (362.4 um before).
+
+Placement and timing
+--------------------
+
+.. list-table:: Placement (3_place), slow and fast corners, WNS in ns
+   :header-rows: 1
+
+   * - level
+     - run
+     - utilization without / with spares
+     - slow setup
+     - slow hold
+     - fast setup
+     - fast hold
+   * - ``wcu_part``
+     - before
+     - 61.23% / 61.97%
+     - 0.866
+     - 0.419
+     - 2.409
+     - 0.166
+   * - ``wcu_part``
+     - now
+     - 61.27% / 62.31%
+     - 1.120
+     - 0.419
+     - 2.464
+     - 0.166
+   * - ``wcu_top``
+     - before
+     - 53.91% / 53.99%
+     - 0.615
+     - 0.373
+     - 2.360
+     - 0.079
+   * - ``wcu_top``
+     - now
+     - 53.91% / 54.02%
+     - 0.455
+     - 0.391
+     - 2.237
+     - 0.085
+
+Utilization is instance area over core, as the placer counts it. The strong buffers and the pin diodes add 0.30 points in the partition and 0.03 at the top. The top's slow setup at placement is 0.16 ns lower. Its worst path runs from ``scan_mode`` to the partitions' ``scan_mode`` pins and passes no island, and a trial run with the release 1.2 islands at the top against the new partition views (``make top-place`` in the working tree of 5136de2) gave 0.461 ns, so the change comes from the partition's new views and not from the top's islands. In the final database the top's slow setup WNS is 0.134 ns (0.019 before) and its slow hold WNS 0.291 ns (0.261). The partition ends at 0.865 and 0.215 ns (0.755 and 0.220 before).
+
+The figures of this section come from ``make flow THREADS=4`` at commit 5136de2 and, for "before", at commit 22b8c4a, with ``make check-spares`` on each final database.
 
 Fill
 ====
