@@ -9,6 +9,10 @@ set check_name clock
 set flat_load_only 1
 source [file join [file dirname [info script]] flat_timing.tcl]
 set sram_cell [setting FLAT_SRAM_CELL]
+set grades [setting LAYOUT_GRADES none]
+if {$grades ne "none"} {
+    note "$grades, and its clock arrivals do not depend on the period"
+}
 
 # SINK ARRIVALS
 # A sink's time is the rising clock edge at its pin, midway between early and late as

@@ -70,6 +70,13 @@ set scope $check_name
 set mode [setting FLAT_MODE]
 set corner [setting FLAT_CORNER]
 set scope "$check_name $mode $corner"
+
+# A grade names its functional period in FUNC_PERIOD, which the SDC reads.
+set grade [setting FLAT_GRADE none]
+if {$grade ne "none"} {
+    set scope "$check_name $grade $mode $corner"
+    set grade_period [setting FUNC_PERIOD]
+}
 set top [setting FLAT_TOP]
 set part_module [setting FLAT_PART_MODULE]
 set part_count [setting FLAT_PARTITIONS]
@@ -163,6 +170,22 @@ foreach extra [setting FLAT_EXTRA_SDC none] {
 foreach clock [all_clocks] {
     if {![$clock is_propagated]} {
         stop "clock [get_name $clock] is not propagated after $sdc"
+    }
+}
+
+# GRADE
+# The functional clock must run at the grade's period. Shift keeps its own period at
+# every grade.
+if {$grade ne "none"} {
+    set periods [lmap clock [all_clocks] {format "%s of %.3f ns" [get_name $clock] [get_property $clock period]}]
+    if {$mode eq "func"} {
+        set matching [lmap clock [all_clocks] {
+            expr {abs([get_property $clock period] - $grade_period) < 0.0005}
+        }]
+        result period [expr {[llength $matching] == 1 && [lindex $matching 0]}] \
+            "[join $periods {, }] against FUNC_PERIOD $grade_period ns"
+    } else {
+        note "[join $periods {, }] in $mode mode, at FUNC_PERIOD $grade_period ns"
     }
 }
 

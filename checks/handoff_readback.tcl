@@ -416,7 +416,11 @@ if {$step eq "constraints"} {
     set corner [setting READBACK_CORNER]
     set mode [setting READBACK_MODE]
     set level [setting READBACK_LEVEL $top]
-    set scope "handoff sdc $level $mode $corner"
+    set suffix [setting READBACK_SUFFIX none]
+    if {$suffix eq "none"} {
+        set suffix ""
+    }
+    set scope "handoff sdc $level $mode$suffix $corner"
     set libs [setting READBACK_LIBS]
     if {$level eq $top} {
         lappend libs [view ${part}_$corner.lib]
@@ -467,7 +471,7 @@ if {$step eq "constraints"} {
     result parasitics [expr {![llength $untied] && $partial == 0}] \
         "[expr {$missing - $unconnected - [llength $untied]}] tie cell outputs without a wire, $unconnected outputs that drive nothing, [llength $untied] other drivers[first $untied], $partial partly annotated"
 
-    set sdc [view ${level}_$mode.sdc]
+    set sdc [view ${level}_$mode$suffix.sdc]
     wrap_object_commands
     set failed [catch {read_sdc $sdc} message]
     unwrap_object_commands
@@ -481,15 +485,24 @@ if {$step eq "constraints"} {
         result objects 1 "every object that [file tail $sdc] names was found"
     }
 
+    # Each grade's file must carry its own period, READBACK_PERIOD.
     set clocks {}
     set pass [expr {[llength [all_clocks]] == 1}]
+    set period [setting READBACK_PERIOD none]
     foreach clock [all_clocks] {
         set propagated [$clock is_propagated]
         lappend clocks [format "%s of %.3f ns, %s" [get_name $clock] [get_property $clock period] \
                             [expr {$propagated ? "propagated" : "ideal"}]]
         set pass [expr {$pass && $propagated}]
+        if {$period ne "none" && abs([get_property $clock period] - $period) >= 0.0005} {
+            set pass 0
+        }
     }
-    result clocks $pass "[llength $clocks] defined ([join $clocks {; }]), one propagated clock expected"
+    set expected "one propagated clock expected"
+    if {$period ne "none"} {
+        set expected [format "one propagated clock of %.3f ns expected" $period]
+    }
+    result clocks $pass "[llength $clocks] defined ([join $clocks {; }]), $expected"
 
     # The top's slacks come from the partitions' models here, to set beside the flat ones.
     foreach side {max min} check {setup hold} {

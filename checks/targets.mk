@@ -35,21 +35,32 @@ flat_env = env FLAT_MODE=$(1) FLAT_CORNER=$(KIT_CORNER_$(2)) \
 	FLAT_SDC=$(ROOT)/constraints/wcu_top.sdc FLAT_TIE_CELL=$(KIT_TIE_CELL) FLAT_SRAM_CELL=$(SRAM) \
 	FLAT_REPORTS=$(CHECKS_BUILD)/flat
 
+# GRADES
+# One layout serves both grades. A grade's sessions pass its functional period to the SDC
+# in FUNC_PERIOD and name the grade in every result line.
+CHECKS_GRADES := $(GRADES)
+CHECKS_LAYOUT_GRADES := one layout serves both grades, 110 MHz at $(GRADE_PERIOD_110) ns and 125 MHz at $(GRADE_PERIOD_125) ns
+grade_env = FLAT_GRADE=$(1)MHz FUNC_PERIOD=$(GRADE_PERIOD_$(1))
+
 CHECKS_FLAT_INPUTS := $(PART_FINAL) $(TOP_FINAL) $(SRAM_LIB) $(SRAM_LEF)
-CHECKS_FLAT_RUNS := $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),\
-	$(call check_run,$(CHECKS_BUILD)/flat_$(mode)_$(corner).log,\
-	$(call flat_env,$(mode),$(corner)) $(PNR) $(CHECKS)/flat_timing.tcl) || failed=1;))
+CHECKS_FLAT_RUNS := $(foreach grade,$(CHECKS_GRADES),$(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),\
+	$(call check_run,$(CHECKS_BUILD)/flat_$(grade)_$(mode)_$(corner).log,\
+	$(call flat_env,$(mode),$(corner)) $(call grade_env,$(grade)) FLAT_REPORTS=$(CHECKS_BUILD)/flat_$(grade) \
+	$(PNR) $(CHECKS)/flat_timing.tcl) || failed=1;)))
 
 # CLOCK TREE
-# The clock limits hold at every corner, typical included.
+# The clock limits hold at every corner, typical included. The clock arrivals do not
+# depend on the period, so the tree is checked once, at the period it was built for.
 CHECKS_CLOCK_CORNERS := slow typ fast
 CHECKS_CLOCK_RUNS := $(foreach corner,$(CHECKS_CLOCK_CORNERS),\
 	$(call check_run,$(CHECKS_BUILD)/clock_$(corner).log,\
-	$(call flat_env,func,$(corner)) $(PNR) $(CHECKS)/clock_tree.tcl) || failed=1;)
+	$(call flat_env,func,$(corner)) FUNC_PERIOD=$(LAYOUT_PERIOD) LAYOUT_GRADES="$(CHECKS_LAYOUT_GRADES)" \
+	$(PNR) $(CHECKS)/clock_tree.tcl) || failed=1;)
 
 # HOLD BUFFERS
 # The repair names its buffers hold<n>, and may also turn existing buffers into delay cells.
 hold_env = env HOLD_DBS="$(1)" HOLD_NAMES="hold*" HOLD_DECAPS="$(KIT_DECAP)" HOLD_SPARES="spare_*" \
+	LAYOUT_GRADES="$(CHECKS_LAYOUT_GRADES)" \
 	HOLD_CELLS="sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf*"
 CHECKS_HOLD_INPUTS := $(CHECKS_PART)/6_final.odb $(CHECKS_TOP)/6_final.odb
 CHECKS_HOLD_RUNS := $(call check_run,$(CHECKS_BUILD)/hold_buffers.log,\
@@ -67,11 +78,18 @@ CHECKS_SPARES_RUNS := $(foreach level,wcu_part wcu_top,$(call check_run,$(CHECKS
 	$(call spares_env,$(level),$(BUILD)/$(level)/6_final.odb) $(PNR) $(CHECKS)/spares.tcl) || failed=1;)
 
 # IR-DROP SHARES
-# A report names its layout relative to the project's root.
-ir_command = $(CHECKS_PYTHON) $(CHECKS)/ir_share.py --root $(ROOT) --part $(1) --top $(2) \
+# A report names its layout relative to the project's root. Each grade's shares come from
+# its own pair of sign-off runs, at its own power (the SRAMs take 11.4 mW each at 125 MHz).
+CHECKS_IR_RUN_110 := wcu_part wcu_top
+CHECKS_IR_RUN_125 := wcu_part_125 wcu_top_125
+
+# $(call ir_command,GRADE,PART_REPORT,TOP_REPORT)
+ir_command = $(CHECKS_PYTHON) $(CHECKS)/ir_share.py --root $(ROOT) --grade $(1)MHz --part $(2) --top $(3) \
+	--part-name $(word 1,$(CHECKS_IR_RUN_$(1))) --top-name $(word 2,$(CHECKS_IR_RUN_$(1))) \
 	--part-def $(CHECKS_PART:$(ROOT)/%=%)/6_final.def --top-def $(CHECKS_TOP:$(ROOT)/%=%)/6_final.def
-CHECKS_IR_RUNS := $(call check_run,$(CHECKS_BUILD)/ir_share.log,\
-	$(call ir_command,build/signoff/wcu_part/report.json,build/signoff/wcu_top/report.json)) || failed=1;
+ir_reports = $(foreach run,$(CHECKS_IR_RUN_$(1)),build/signoff/$(run)/report.json)
+CHECKS_IR_RUNS := $(foreach grade,$(CHECKS_GRADES),$(call check_run,$(CHECKS_BUILD)/ir_share_$(grade).log,\
+	$(call ir_command,$(grade),$(call ir_reports,$(grade)))) || failed=1;)
 
 # SUPPLY FEED POINTS
 # Sign-off's IR run feeds the top at both ends of every met5 strap. The committed list must
@@ -117,7 +135,7 @@ $(CHECKS_HOLD_EXCESS): $(CHECKS_PART)/6_final.odb $(CHECKS_CASES)/hold_excess.tc
 	@mkdir -p $(@D)
 	env CASE_INPUT=$< CASE_OUTPUT=$@ $(PNR) $(CHECKS_CASES)/hold_excess.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 
-.PHONY: check-targets-cases check-case-flat-hold check-case-flat-missing check-case-clock-spread \
+.PHONY: check-targets-cases check-case-flat-hold check-case-flat-missing check-case-flat-period check-case-clock-spread \
 	check-case-hold-excess check-case-ir check-case-power-sources
 check-case-flat-hold: $(CHECKS_FLAT_INPUTS) $(CHECKS_CASES)/late_partition_clock.sdc
 	@$(call check_case,flat_late_partition_clock,\
@@ -127,19 +145,27 @@ check-case-flat-missing: $(CHECKS_FLAT_INPUTS)
 	@$(call check_case,flat_missing_spef,\
 	  $(call flat_env,func,fast) FLAT_PART_SPEF=$(CHECKS_BUILD)/cases/missing.spef \
 	  $(PNR) $(CHECKS)/flat_timing.tcl,flat func $(KIT_CORNER_fast) setup)
+check-case-flat-period: $(CHECKS_FLAT_INPUTS) $(CHECKS_CASES)/other_grade_clock.sdc
+	@$(call check_case,flat_other_grade_clock,\
+	  $(call flat_env,func,slow) $(call grade_env,125) FLAT_EXTRA_SDC=$(CHECKS_CASES)/other_grade_clock.sdc \
+	  FLAT_REPORTS=$(CHECKS_BUILD)/cases/flat $(PNR) $(CHECKS)/flat_timing.tcl,flat 125MHz func $(KIT_CORNER_slow) period)
 check-case-clock-spread: $(CHECKS_FLAT_INPUTS) $(CHECKS_CASES)/late_partition_clock.sdc
 	@$(call check_case,clock_late_partition_clock,\
 	  $(call flat_env,func,slow) $(CHECKS_LATE_CLOCK) $(PNR) $(CHECKS)/clock_tree.tcl,clock func $(KIT_CORNER_slow) spread)
 check-case-hold-excess: $(CHECKS_HOLD_EXCESS) $(CHECKS_TOP)/6_final.odb
 	@$(call check_case,hold_excess,\
 	  $(call hold_env,$(CHECKS_HOLD_EXCESS) $(CHECKS_TOP)/6_final.odb) $(PNR) $(CHECKS)/hold_buffers.tcl,hold_buffers wcu_part)
+# At 125 MHz, the 110 MHz partition report must not pass for the partition's own run.
 check-case-ir:
 	@failed=0; \
-	$(call check_run,$(CHECKS_BUILD)/cases/ir_within.log,$(call ir_command,$(IR_CASES)/part.json,$(IR_CASES)/top.json)) || failed=1; \
-	$(call check_case,ir_part_over,$(call ir_command,$(IR_CASES)/part_over.json,$(IR_CASES)/top.json),ir wcu_part) || failed=1; \
-	$(call check_case,ir_no_figure,$(call ir_command,$(IR_CASES)/part.json,$(IR_CASES)/no_figure.json),ir wcu_top) || failed=1; \
-	$(call check_case,ir_part_stale,$(call ir_command,$(IR_CASES)/part_stale.json,$(IR_CASES)/top.json),ir wcu_part) || failed=1; \
-	$(call check_case,ir_no_report,$(call ir_command,$(IR_CASES)/part.json,$(IR_CASES)/missing.json),ir wcu_top) || failed=1; \
+	$(call check_run,$(CHECKS_BUILD)/cases/ir_within.log,$(call ir_command,110,$(IR_CASES)/part.json,$(IR_CASES)/top.json)) || failed=1; \
+	$(call check_run,$(CHECKS_BUILD)/cases/ir_within_125.log,$(call ir_command,125,$(IR_CASES)/part_125.json,$(IR_CASES)/top_125.json)) || failed=1; \
+	$(call check_case,ir_part_over,$(call ir_command,110,$(IR_CASES)/part_over.json,$(IR_CASES)/top.json),ir 110MHz wcu_part) || failed=1; \
+	$(call check_case,ir_no_figure,$(call ir_command,110,$(IR_CASES)/part.json,$(IR_CASES)/no_figure.json),ir 110MHz wcu_top) || failed=1; \
+	$(call check_case,ir_part_stale,$(call ir_command,110,$(IR_CASES)/part_stale.json,$(IR_CASES)/top.json),ir 110MHz wcu_part) || failed=1; \
+	$(call check_case,ir_no_report,$(call ir_command,110,$(IR_CASES)/part.json,$(IR_CASES)/missing.json),ir 110MHz wcu_top) || failed=1; \
+	$(call check_case,ir_other_grade,$(call ir_command,125,$(IR_CASES)/part.json,$(IR_CASES)/top_125.json),ir 125MHz wcu_part) || failed=1; \
+	$(call check_case,ir_top_over_125,$(call ir_command,125,$(IR_CASES)/part_125.json,$(IR_CASES)/top_125_over.json),ir 125MHz wcu_top) || failed=1; \
 	exit $$failed
 check-case-power-sources: $(CHECKS_TOP)/6_final.def $(CHECKS_CASES)/power_sources_stale.toml
 	@cd $(ROOT) && $(call check_case,power_sources_stale,\
@@ -161,7 +187,7 @@ check-case-spares: $(foreach fault,$(CHECKS_SPARE_CASES),$(CHECKS_BUILD)/cases/w
 
 # Each session takes the run's whole thread count, so the cases run one at a time.
 .NOTPARALLEL: check-targets-cases
-check-targets-cases: check-case-flat-hold check-case-flat-missing check-case-clock-spread \
+check-targets-cases: check-case-flat-hold check-case-flat-missing check-case-flat-period check-case-clock-spread \
 	check-case-hold-excess check-case-spares check-case-ir check-case-power-sources
 
 # HAND-OFF READ-BACK
@@ -182,26 +208,38 @@ readback = $(call check_run,$(2)/$(4).log,$(call readback_env,$(1),$(2)) READBAC
 	$(PNR) $(HANDOFF_READBACK)) || failed=1;
 
 # Flat timing takes the project's settings with the hand-off's files in place of the build's.
+# $(call handoff_flat_env,MODE,CORNER,FOLDER,LOGS,GRADE): the grade's SDC, whose period must
+# be the grade's.
 handoff_flat_env = $(call flat_env,$(1),$(2)) FLAT_TOP_NETLIST=$(3)/wcu_top.v FLAT_PART_NETLIST=$(3)/wcu_part.v \
 	FLAT_TOP_SPEF=$(3)/wcu_top_$(KIT_CORNER_$(2)).spef FLAT_PART_SPEF=$(3)/wcu_part_$(KIT_CORNER_$(2)).spef \
-	FLAT_SDC=$(3)/wcu_top_$(1).sdc FLAT_REPORTS=$(4)/flat
+	FLAT_SDC=$(3)/wcu_top_$(1)$(GRADE_SUFFIX_$(5)).sdc FLAT_REPORTS=$(4)/flat_$(5) $(call grade_env,$(5))
+
+# The partition's budgets of each grade are its func SDC of that grade.
+handoff_budgets_command = $(CHECKS_PYTHON) $(CHECKS)/handoff_budgets.py --folder $(1) --level wcu_part --clock clk \
+	$(foreach grade,$(CHECKS_GRADES),--grade $(grade)MHz wcu_part_func$(GRADE_SUFFIX_$(grade)).sdc $(GRADE_PERIOD_$(grade)))
 
 handoff_files_command = $(CHECKS_PYTHON) $(CHECKS)/handoff_files.py --folder $(1) --layers $(KIT_LAYERS) \
 	--views $(HANDOFF_NAMES) --level wcu_top --level wcu_part \
 	--macro wcu_top:wcu_part:4:wcu_part.lef:wcu_part.gds --macro wcu_top:$(SRAM):12:$(SRAM_LEF):$(SRAM_GDS)
 
-# $(call handoff_runs,FOLDER,LOGS): a level's SDC is read for each mode that the hand-off
-# has one of, at every corner.
+# The period that a grade's SDC of a mode must carry
+handoff_period = $(if $(filter shift,$(1)),40.0,$(GRADE_PERIOD_$(2)))
+
+# $(call handoff_runs,FOLDER,LOGS): a level's SDC is read for each mode and grade that the
+# hand-off has one of, at every corner.
 handoff_runs = \
 	$(call readback,$(1),$(2),views,views) \
 	$(call readback,$(1),$(2),power,power) \
 	$(foreach corner,$(TOP_CORNERS),$(call readback,$(1),$(2),model,model_$(corner),$(call readback_corner,$(corner)))) \
-	$(foreach level,wcu_top wcu_part,$(foreach mode,$(CHECKS_MODES),$(foreach corner,$(TOP_CORNERS),\
-	  $(if $(filter $(level)_$(mode).sdc,$(HANDOFF_NAMES)),$(call readback,$(1),$(2),constraints,sdc_$(level)_$(mode)_$(corner),\
-	    READBACK_LEVEL=$(level) READBACK_MODE=$(mode) $(call readback_corner,$(corner))))))) \
-	$(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),\
-	  $(call readback,$(1),$(2),flat,flat_$(mode)_$(corner),$(call handoff_flat_env,$(mode),$(corner),$(1),$(2))))) \
-	$(call readback,$(1),$(2),parasitics,parasitics_typ,$(call handoff_flat_env,func,typ,$(1),$(2))) \
+	$(foreach grade,$(CHECKS_GRADES),$(foreach level,wcu_top wcu_part,$(foreach mode,$(CHECKS_MODES),$(foreach corner,$(TOP_CORNERS),\
+	  $(if $(filter $(level)_$(mode)$(GRADE_SUFFIX_$(grade)).sdc,$(HANDOFF_NAMES)),\
+	    $(call readback,$(1),$(2),constraints,sdc_$(level)_$(mode)$(GRADE_SUFFIX_$(grade))_$(corner),\
+	    READBACK_LEVEL=$(level) READBACK_MODE=$(mode) READBACK_SUFFIX=$(or $(GRADE_SUFFIX_$(grade)),none) \
+	    READBACK_PERIOD=$(call handoff_period,$(mode),$(grade)) $(call readback_corner,$(corner)))))))) \
+	$(foreach grade,$(CHECKS_GRADES),$(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),\
+	  $(call readback,$(1),$(2),flat,flat_$(grade)_$(mode)_$(corner),$(call handoff_flat_env,$(mode),$(corner),$(1),$(2),$(grade)))))) \
+	$(call readback,$(1),$(2),parasitics,parasitics_typ,$(call handoff_flat_env,func,typ,$(1),$(2),110)) \
+	$(call check_run,$(2)/budgets.log,$(call handoff_budgets_command,$(1))) || failed=1; \
 	$(call check_run,$(2)/files.log,$(call handoff_files_command,$(1))) || failed=1;
 
 .PHONY: check-handoff
@@ -209,8 +247,9 @@ check-handoff: $(SRAM_LEF) $(SRAM_LIB)
 	@failed=0; $(call handoff_runs,$(abspath $(HANDOFF_DIR)),$(HANDOFF_CHECK_BUILD)) exit $$failed
 
 # A copy of the hand-off folder in which the top's LEF renames a pin and the func SDC
-# names a port that the top does not have. The read-back of the LEF, the SDC, the GDS and
-# the manifest must each fail.
+# names a port that the top does not have, the top's 125 MHz func SDC is the 110 MHz one,
+# and the partition's 125 MHz budgets lose those of rst_n. The read-back of the LEF, both
+# SDCs, the budgets, the GDS and the manifest must each fail.
 HANDOFF_CASE := $(CHECKS_BUILD)/cases/handoff_broken
 HANDOFF_CASE_INPUTS := $(CHECKS_CASES)/handoff_renamed_pin.sed $(CHECKS_CASES)/handoff_unknown_port.sdc
 
@@ -218,15 +257,23 @@ HANDOFF_CASE_INPUTS := $(CHECKS_CASES)/handoff_renamed_pin.sed $(CHECKS_CASES)/h
 check-case-handoff: $(SRAM_LEF) $(SRAM_LIB) $(HANDOFF_CASE_INPUTS)
 	@rm -rf $(HANDOFF_CASE) && mkdir -p $(HANDOFF_CASE)
 	@for file in $(abspath $(HANDOFF_DIR))/*; do ln -s $$file $(HANDOFF_CASE)/; done
-	@rm $(HANDOFF_CASE)/wcu_top.lef $(HANDOFF_CASE)/wcu_top_func.sdc
+	@rm $(HANDOFF_CASE)/wcu_top.lef $(HANDOFF_CASE)/wcu_top_func.sdc $(HANDOFF_CASE)/wcu_top_func_125.sdc \
+	  $(HANDOFF_CASE)/wcu_part_func_125.sdc
 	sed -f $(CHECKS_CASES)/handoff_renamed_pin.sed $(HANDOFF_DIR)/wcu_top.lef > $(HANDOFF_CASE)/wcu_top.lef
 	cat $(HANDOFF_DIR)/wcu_top_func.sdc $(CHECKS_CASES)/handoff_unknown_port.sdc > $(HANDOFF_CASE)/wcu_top_func.sdc
+	cp $(HANDOFF_DIR)/wcu_top_func.sdc $(HANDOFF_CASE)/wcu_top_func_125.sdc
+	sed '/^set_input_delay .*\[get_ports {rst_n}\]$$/d' $(HANDOFF_DIR)/wcu_part_func_125.sdc > $(HANDOFF_CASE)/wcu_part_func_125.sdc
+	@! grep -q '^set_input_delay .*{rst_n}' $(HANDOFF_CASE)/wcu_part_func_125.sdc || { echo "case handoff: the budgets of rst_n are left"; exit 1; }
 	@test $$(grep -c '^  PIN rst_l$$' $(HANDOFF_CASE)/wcu_top.lef) -eq 1 || { echo "case handoff: the pin was not renamed"; exit 1; }
 	@failed=0; \
 	$(call check_case,handoff_views,$(call readback_env,$(HANDOFF_CASE),$(CHECKS_BUILD)/cases/handoff) \
 	  READBACK_STEP=views $(PNR) $(HANDOFF_READBACK),handoff views wcu_top pins) || failed=1; \
 	$(call check_case,handoff_sdc,$(call readback_env,$(HANDOFF_CASE),$(CHECKS_BUILD)/cases/handoff) \
 	  READBACK_STEP=constraints READBACK_MODE=func $(call readback_corner,slow) $(PNR) $(HANDOFF_READBACK),handoff sdc wcu_top func $(KIT_CORNER_slow) objects) || failed=1; \
+	$(call check_case,handoff_sdc_grade,$(call readback_env,$(HANDOFF_CASE),$(CHECKS_BUILD)/cases/handoff) \
+	  READBACK_STEP=constraints READBACK_MODE=func READBACK_SUFFIX=_125 READBACK_PERIOD=$(GRADE_PERIOD_125) \
+	  $(call readback_corner,slow) $(PNR) $(HANDOFF_READBACK),handoff sdc wcu_top func_125 $(KIT_CORNER_slow) clocks) || failed=1; \
+	$(call check_case,handoff_budgets,$(call handoff_budgets_command,$(HANDOFF_CASE)),handoff budgets wcu_part 125MHz ports) || failed=1; \
 	$(call check_case,handoff_gds,$(call handoff_files_command,$(HANDOFF_CASE)),handoff gds wcu_top pins) || failed=1; \
 	$(call check_case,handoff_manifest,$(call handoff_files_command,$(HANDOFF_CASE)),handoff files manifest) || failed=1; \
 	exit $$failed
@@ -245,10 +292,10 @@ HANDOFF_IR_REPORTS   ?= $(BUILD)/signoff/wcu_part/report.json $(BUILD)/signoff/w
 handoff-tables: $(SRAM_LEF) $(SRAM_LIB)
 	@mkdir -p $(HANDOFF_TABLES_BUILD)
 	@$(foreach corner,$(TOP_CORNERS),\
-	  $(call handoff_flat_env,func,$(corner),$(abspath $(HANDOFF_DIR)),$(HANDOFF_TABLES_BUILD)) \
+	  $(call handoff_flat_env,func,$(corner),$(abspath $(HANDOFF_DIR)),$(HANDOFF_TABLES_BUILD),110) FLAT_GRADE= \
 	  $(PNR) $(CHECKS)/clock_tree.tcl > $(HANDOFF_TABLES_BUILD)/clock_$(corner).log 2>&1; \
 	  $(call readback_env,$(abspath $(HANDOFF_DIR)),$(HANDOFF_TABLES_BUILD)) READBACK_STEP=integration \
-	  $(call handoff_flat_env,func,$(corner),$(abspath $(HANDOFF_DIR)),$(HANDOFF_TABLES_BUILD)) \
+	  $(call handoff_flat_env,func,$(corner),$(abspath $(HANDOFF_DIR)),$(HANDOFF_TABLES_BUILD),110) FLAT_GRADE= \
 	  $(PNR) $(HANDOFF_READBACK) > $(HANDOFF_TABLES_BUILD)/integration_$(corner).log 2>&1;)
 	$(CHECKS_PYTHON) $(ROOT)/scripts/integration_tables.py --handoff $(HANDOFF_DIR) \
 	  --power $(ROOT)/$(POWER_SOURCES_FILE) --ir $(HANDOFF_IR_REPORTS) \

@@ -15,23 +15,45 @@ $(TOP_VIEWS)/wcu_top_$(KIT_CORNER_typ).lib: $(TOP_STAMPS)/abstract
 $(TOP_VIEWS)/wcu_top_$(KIT_CORNER_fast).lib: $(TOP_STAMPS)/abstract
 	$(TOP_VIEW_ENV) ABSTRACT_CORNER=fast $(RUN) $(TOP_LOGS)/7_abstract_fast.log $(PNR) $(TOP_FLOW)/abstract.tcl
 
+# GRADES
+# Each grade's constraints are written from the one layout at its own functional period.
+# The 110 MHz files keep the names that chip integration already reads, and the 125 MHz
+# files carry the suffix of their sign-off runs.
+GRADES           := 110 125
+GRADE_PERIOD_110 := 9.090
+GRADE_PERIOD_125 := 8.000
+GRADE_SUFFIX_110 :=
+GRADE_SUFFIX_125 := _125
+
+# $(call grade_sdc,LEVEL,LEVEL_PREFIX,MODE): both grades' constraints of one mode. The
+# session always writes LEVEL_MODE.sdc.raw, so the 125 MHz one is written first and moved
+# aside, in one recipe, to avoid two sessions on one file. The level's settings pass the
+# layout's period, which the grade's FUNC_PERIOD after them overrides.
+define grade_sdc
+$($(2)_VIEWS)/$(1)_$(3).sdc.raw $($(2)_VIEWS)/$(1)_$(3)_125.sdc.raw &: $($(2)_STAMPS)/abstract
+	$$($(2)_ENV) FUNC_PERIOD=$(GRADE_PERIOD_125) ABSTRACT_MODE=$(3) $$(RUN) $$($(2)_LOGS)/7_abstract_$(3)_125.log \
+	  $$(PNR) $$($(2)_FLOW)/abstract.tcl
+	mv $($(2)_VIEWS)/$(1)_$(3).sdc.raw $($(2)_VIEWS)/$(1)_$(3)_125.sdc.raw
+	$$($(2)_ENV) FUNC_PERIOD=$(GRADE_PERIOD_110) ABSTRACT_MODE=$(3) $$(RUN) $$($(2)_LOGS)/7_abstract_$(3).log \
+	  $$(PNR) $$($(2)_FLOW)/abstract.tcl
+endef
+
 # The constraints keep their port drivers. The writer names the slow library in each
 # set_driving_cell, and the name is taken out so that every corner finds the buffer in its
 # own library, as with the source constraints.
-TOP_VIEW_SDC := $(foreach mode,$(TOP_MODES),$(TOP_VIEWS)/wcu_top_$(mode).sdc)
-
-$(TOP_VIEW_SDC:=.raw): $(TOP_VIEWS)/wcu_top_%.sdc.raw: $(TOP_STAMPS)/abstract
-	$(TOP_ENV) ABSTRACT_MODE=$* $(RUN) $(TOP_LOGS)/7_abstract_$*.log $(PNR) $(TOP_FLOW)/abstract.tcl
+TOP_VIEW_SDC := $(foreach grade,$(GRADES),$(foreach mode,$(TOP_MODES),\
+	$(TOP_VIEWS)/wcu_top_$(mode)$(GRADE_SUFFIX_$(grade)).sdc))
+$(foreach mode,$(TOP_MODES),$(eval $(call grade_sdc,wcu_top,TOP,$(mode))))
 
 # 7 CONSTRAINTS OF THE PARTITION
-# One session for each mode, with its port drivers, as for the top. The partition's
-# constraints take their mode from SIGNOFF_MODE, which the session sets.
+# One session for each mode and grade, with its port drivers, as for the top. The
+# partition's constraints take their mode from SIGNOFF_MODE, which the session sets, and
+# hold its budgets at each grade.
 PART_VIEWS    := $(PART_BUILD)/abstract
 PART_MODES    := func shift
-PART_VIEW_SDC := $(foreach mode,$(PART_MODES),$(PART_VIEWS)/wcu_part_$(mode).sdc)
-
-$(PART_VIEW_SDC:=.raw): $(PART_VIEWS)/wcu_part_%.sdc.raw: $(PART_STAMPS)/abstract
-	$(PART_ENV) ABSTRACT_MODE=$* $(RUN) $(PART_LOGS)/7_abstract_$*.log $(PNR) $(PART_FLOW)/abstract.tcl
+PART_VIEW_SDC := $(foreach grade,$(GRADES),$(foreach mode,$(PART_MODES),\
+	$(PART_VIEWS)/wcu_part_$(mode)$(GRADE_SUFFIX_$(grade)).sdc))
+$(foreach mode,$(PART_MODES),$(eval $(call grade_sdc,wcu_part,PART,$(mode))))
 
 # Both levels lose the library name in the same way.
 $(TOP_VIEW_SDC) $(PART_VIEW_SDC): %: %.raw
