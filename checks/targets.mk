@@ -87,9 +87,9 @@ CHECKS_IR_RUN_125 := wcu_part_125 wcu_top_125
 ir_command = $(CHECKS_PYTHON) $(CHECKS)/ir_share.py --root $(ROOT) --grade $(1)MHz --part $(2) --top $(3) \
 	--part-name $(word 1,$(CHECKS_IR_RUN_$(1))) --top-name $(word 2,$(CHECKS_IR_RUN_$(1))) \
 	--part-def $(CHECKS_PART:$(ROOT)/%=%)/6_final.def --top-def $(CHECKS_TOP:$(ROOT)/%=%)/6_final.def
-ir_reports = $(foreach run,$(CHECKS_IR_RUN_$(1)),build/signoff/$(run)/report.json)
+ir_report = build/signoff/$(word $(2),$(CHECKS_IR_RUN_$(1)))/report.json
 CHECKS_IR_RUNS := $(foreach grade,$(CHECKS_GRADES),$(call check_run,$(CHECKS_BUILD)/ir_share_$(grade).log,\
-	$(call ir_command,$(grade),$(call ir_reports,$(grade)))) || failed=1;)
+	$(call ir_command,$(grade),$(call ir_report,$(grade),1),$(call ir_report,$(grade),2))) || failed=1;)
 
 # SUPPLY FEED POINTS
 # Sign-off's IR run feeds the top at both ends of every met5 strap. The committed list must
