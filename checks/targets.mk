@@ -282,23 +282,47 @@ check-targets-cases: check-case-handoff
 
 # TABLES OF THE INTEGRATION NOTES
 # Pins, supply and clock figures of the integration notes, from the hand-off views and from
-# sign-off's IR reports of the same layouts. Each table names the commit in the MANIFEST.
+# sign-off's IR reports of the same layouts, at each grade where the period or the power
+# matters. Each table names the commit in the MANIFEST.
 HANDOFF_TABLES_BUILD := $(CHECKS_BUILD)/handoff_tables
-HANDOFF_IR_REPORTS   ?= $(BUILD)/signoff/wcu_part/report.json $(BUILD)/signoff/wcu_top/report.json
 
 # The clock check fails on a missed limit but still prints its figures, which the
-# generator requires.
+# generator requires. The clock arrivals are taken once, and the SRAM paths at each grade.
 .PHONY: handoff-tables
 handoff-tables: $(SRAM_LEF) $(SRAM_LIB)
 	@mkdir -p $(HANDOFF_TABLES_BUILD)
 	@$(foreach corner,$(TOP_CORNERS),\
 	  $(call handoff_flat_env,func,$(corner),$(abspath $(HANDOFF_DIR)),$(HANDOFF_TABLES_BUILD),110) FLAT_GRADE= \
 	  $(PNR) $(CHECKS)/clock_tree.tcl > $(HANDOFF_TABLES_BUILD)/clock_$(corner).log 2>&1; \
+	  $(foreach grade,$(CHECKS_GRADES),\
 	  $(call readback_env,$(abspath $(HANDOFF_DIR)),$(HANDOFF_TABLES_BUILD)) READBACK_STEP=integration \
-	  $(call handoff_flat_env,func,$(corner),$(abspath $(HANDOFF_DIR)),$(HANDOFF_TABLES_BUILD),110) FLAT_GRADE= \
-	  $(PNR) $(HANDOFF_READBACK) > $(HANDOFF_TABLES_BUILD)/integration_$(corner).log 2>&1;)
+	  $(call handoff_flat_env,func,$(corner),$(abspath $(HANDOFF_DIR)),$(HANDOFF_TABLES_BUILD),$(grade)) \
+	  $(PNR) $(HANDOFF_READBACK) > $(HANDOFF_TABLES_BUILD)/integration_$(grade)_$(corner).log 2>&1;))
 	$(CHECKS_PYTHON) $(ROOT)/scripts/integration_tables.py --handoff $(HANDOFF_DIR) \
-	  --power $(ROOT)/$(POWER_SOURCES_FILE) --ir $(HANDOFF_IR_REPORTS) \
+	  --power $(ROOT)/$(POWER_SOURCES_FILE) \
+	  $(foreach grade,$(CHECKS_GRADES),--ir $(grade)MHz \
+	    $(foreach run,$(CHECKS_IR_RUN_$(grade)),$(run) $(BUILD)/signoff/$(run)/report.json)) \
 	  --clock-logs $(foreach corner,$(TOP_CORNERS),$(HANDOFF_TABLES_BUILD)/clock_$(corner).log) \
-	  --figure-logs $(foreach corner,$(TOP_CORNERS),$(HANDOFF_TABLES_BUILD)/integration_$(corner).log) \
+	  --figure-logs $(foreach grade,$(CHECKS_GRADES),$(foreach corner,$(TOP_CORNERS),\
+	    $(HANDOFF_TABLES_BUILD)/integration_$(grade)_$(corner).log)) \
 	  --out $(ROOT)/doc/tables
+
+# The 110 MHz partition report given for the 125 MHz partition run must stop the generator
+# before any supply table is written.
+INTEGRATION_CASE := $(CHECKS_BUILD)/cases/integration_other_grade
+
+.PHONY: check-case-integration-tables
+check-case-integration-tables:
+	@rm -rf $(INTEGRATION_CASE) && mkdir -p $(INTEGRATION_CASE)
+	@if $(CHECKS_PYTHON) $(ROOT)/scripts/integration_tables.py --handoff $(HANDOFF_DIR) \
+	  --power $(ROOT)/$(POWER_SOURCES_FILE) \
+	  --ir 125MHz wcu_part_125 $(BUILD)/signoff/wcu_part/report.json wcu_top_125 $(BUILD)/signoff/wcu_top_125/report.json \
+	  --clock-logs $(INTEGRATION_CASE)/none.log --figure-logs $(INTEGRATION_CASE)/none.log \
+	  --out $(INTEGRATION_CASE) > $(INTEGRATION_CASE)/run.log 2>&1; then \
+	  echo "case integration_other_grade: the tables were written"; exit 1; \
+	elif grep -q "is the report of 'wcu_part', not of wcu_part_125" $(INTEGRATION_CASE)/run.log \
+	  && [ ! -f $(INTEGRATION_CASE)/top_supply.rst ]; then \
+	  echo "case integration_other_grade: fails as it must"; \
+	else cat $(INTEGRATION_CASE)/run.log; echo "case integration_other_grade: no stop on the report's name"; exit 1; fi
+
+check-targets-cases: check-case-integration-tables

@@ -183,13 +183,13 @@ def supply_rows(width, height, pins, sources):
 
 
 # IR DROP
-def ir_rows(reports, digests):
+def ir_rows(grade, reports, digests):
     rows = []
     total = 0.0
-    for level, path in reports:
+    for level, name, path in reports:
         report = json.loads(read(path))
-        if report.get("name") != level:
-            fail(f"{path} is the report of {report.get('name')!r}, not of {level}")
+        if report.get("name") != name:
+            fail(f"{path} is the report of {report.get('name')!r}, not of {name}")
         gds = digests.get(f"{level}.gds")
         if gds not in (report.get("inputs") or {}).values():
             fail(f"{path} was not made from the handed-off {level}.gds")
@@ -207,18 +207,21 @@ def ir_rows(reports, digests):
         worst = max(float(drops[net][0]) for net in drops)
         total += worst
         share = drops["VPWR"][1]
-        rows.append([f"``{level}``", f"{float(share):.1f}"] + [
+        rows.append([grade, f"``{level}``", f"{float(share):.1f}"] + [
             f"{float(drops[net][0]):.3f} ({float(drops[net][2]):.2f} mV at ``{drops[net][3]}``)" for net in ("VPWR", "VGND")
         ])
     return rows, total
 
 
 # CLOCK AND SRAM PATHS
+# The clock logs give one figure for each corner. The figure logs come for each grade and
+# corner, and name both in their lines.
 def read_figures(clock_logs, figure_logs):
     arrivals = []
     references = set()
     sram = []
-    for clock_log, figure_log in zip(clock_logs, figure_logs):
+    corners = []
+    for clock_log in clock_logs:
         text = read(clock_log)
         match = re.search(r"^note clock func (\S+): mean clock arrival at the top's (\d+) port registers ([0-9.]+) ns$",
                           text, re.M)
@@ -229,35 +232,49 @@ def read_figures(clock_logs, figure_logs):
         spread = re.search(rf"^\w+ clock func {corner} spread: ([0-9.]+) ns across (\d+) sinks", text, re.M)
         if not latest or not spread:
             fail(f"{clock_log} gives no insertion or spread")
+        corners.append(corner)
+        arrivals.append({"corner": corner, "mean": f"{float(mean):.3f}", "count": count,
+                         "latest": latest.group(1), "spread": spread.group(1)})
 
+    clocks = {}
+    for figure_log in figure_logs:
         text = read(figure_log)
-        reference = re.search(rf"^note handoff integration func {corner}: port budgets count from (\S+) \(clock at ([0-9.]+) ns\)$",
-                              text, re.M)
-        if not reference:
-            fail(f"{figure_log} gives no clock arrival at the port budgets' reference register at {corner}")
-        references.add(reference.group(1))
-        arrivals.append([corner, f"{float(mean):.3f}", count, reference.group(2), latest.group(1), spread.group(1)])
-
-        found = re.findall(rf"^(PASS|FAIL) handoff integration func {corner} (setup|hold) (from|to) SRAMs: "
+        scope = re.search(r"^note handoff integration (\S+) func (\S+): port budgets count from (\S+) "
+                          r"\(clock at ([0-9.]+) ns\)$", text, re.M)
+        if not scope:
+            fail(f"{figure_log} gives no clock arrival at the port budgets' reference register")
+        grade, corner, register, time = scope.groups()
+        references.add(register)
+        clocks.setdefault(corner, set()).add(time)
+        found = re.findall(rf"^(PASS|FAIL) handoff integration {grade} func {corner} (setup|hold) (from|to) SRAMs: "
                            r"worst slack (-?[0-9.]+) ns at (\S+)$", text, re.M)
         if len(found) != 4:
-            fail(f"{figure_log} gives {len(found)} of the 4 SRAM path slacks at {corner}")
+            fail(f"{figure_log} gives {len(found)} of the 4 SRAM path slacks at {grade} and {corner}")
         for _, check, direction, slack, pin in found:
-            sram.append([corner, f"{check}, {'out of' if direction == 'from' else 'into'} the SRAMs", slack, f"``{pin}``"])
+            sram.append([re.sub(r"MHz$", " MHz", grade), corner,
+                         f"{check}, {'out of' if direction == 'from' else 'into'} the SRAMs", slack, f"``{pin}``"])
     if len(references) != 1:
-        fail(f"the port budgets count from {len(references)} registers across the corners")
-    return arrivals, references.pop(), sram
+        fail(f"the port budgets count from {len(references)} registers across the grades and corners")
+    rows = []
+    for arrival in arrivals:
+        times = clocks.get(arrival["corner"], set())
+        if len(times) != 1:
+            fail(f"{len(times)} clock arrivals at the budget reference at {arrival['corner']}, one expected")
+        rows.append([arrival["corner"], arrival["mean"], arrival["count"], times.pop(), arrival["latest"],
+                     arrival["spread"]])
+    return rows, references.pop(), sram
 
 
 def main():
     parser = argparse.ArgumentParser(description="The tables of the integration notes, from the hand-off views.")
     parser.add_argument("--handoff", required=True, help="hand-off folder")
     parser.add_argument("--power", required=True, help="the top's feed points for the IR analysis")
-    parser.add_argument("--ir", nargs=2, required=True, metavar=("PART_REPORT", "TOP_REPORT"),
-                        help="sign-off reports of the partition and the top")
+    parser.add_argument("--ir", nargs=5, action="append", required=True,
+                        metavar=("GRADE", "PART_RUN", "PART_REPORT", "TOP_RUN", "TOP_REPORT"),
+                        help="a grade's sign-off runs and reports of the partition and the top")
     parser.add_argument("--clock-logs", nargs="+", required=True, help="clock tree check on the views, by corner")
     parser.add_argument("--figure-logs", nargs="+", required=True,
-                        help="budget reference and SRAM path slacks on the views, in the corners of --clock-logs")
+                        help="budget reference and SRAM path slacks on the views, by grade and corner")
     parser.add_argument("--out", required=True, help="folder of the tables")
     args = parser.parse_args()
 
@@ -283,15 +300,21 @@ def main():
         f"Each strap is horizontal and ends in a pin shape at both edges. Lowest and highest give the centre of "
         f"the lowest and highest strap of the net. The feed points of the IR analysis "
         f"(``{os.path.basename(args.power)}``) are the centres of these pin shapes.")
-    rows, total = ir_rows([("wcu_part", args.ir[0]), ("wcu_top", args.ir[1])], digests)
+    rows = []
+    totals = []
+    for grade, part_run, part_report, top_run, top_report in args.ir:
+        grade = re.sub(r"MHz$", " MHz", grade)
+        grade_rows, total = ir_rows(grade, [("wcu_part", part_run, part_report), ("wcu_top", top_run, top_report)],
+                                    digests)
+        rows += grade_rows
+        totals.append(f"{total:.3f}% at {grade}")
     supply += table(
         f"Static IR drop by sign-off ({label}), % of the supply",
-        ["level", "share", "VPWR", "VGND"], rows,
-        f"The worst drops of the two levels add up to {total:.3f}%.")
+        ["grade", "level", "share", "VPWR", "VGND"], rows,
+        f"Each grade is analysed at its own power, and its two levels' worst drops add up "
+        f"({' and '.join(totals)}).")
     write(args.out, "top_supply.rst", "the hand-off's wcu_top.lef, the feed points and sign-off's IR reports", supply)
 
-    if len(args.clock_logs) != len(args.figure_logs):
-        fail("--clock-logs and --figure-logs name different numbers of corners")
     arrivals, reference, sram = read_figures(args.clock_logs, args.figure_logs)
     timing = table(
         f"Clock at the top's registers in func mode ({label}), ns",
@@ -299,10 +322,11 @@ def main():
         arrivals,
         f"The budget reference is the arrival at ``{reference}``, the register whose clock pin the port budgets "
         f"of the handed-off SDC count from. The latest sink is its late arrival, and the spread is taken across "
-        f"every clock sink of the top, the partitions and the SRAMs.")
+        f"every clock sink of the top, the partitions and the SRAMs. One layout serves both grades, and its "
+        f"clock arrivals do not depend on the period.")
     timing += table(
         f"Worst slack of the paths out of and into the SRAMs in func mode ({label}), ns",
-        ["corner", "check", "slack", "endpoint"], sram,
+        ["grade", "corner", "check", "slack", "endpoint"], sram,
         "Only the tt_025C_1v80 rows use the SRAM's timing at its own corner. The others are estimates.")
     write(args.out, "top_timing.rst", "flat timing of the hand-off views", timing)
 

@@ -412,7 +412,9 @@ its copy, in func mode, each corner in a session of its own. Times are in ns fro
 the clk port, whose driver is the one the top's constraints set. A time is midway between the\
 early and late arrival of the rising edge, as sign-off takes it, but for the latest sink, which\
 is its late arrival. The top's aligned registers are all its registers but the input and\
-capture registers, and every offset is counted against their mean.\n\n"
+capture registers, and every offset is counted against their mean. One layout serves both\
+grades (110 MHz and 125 MHz). Its clock arrivals do not depend on the period, so these figures\
+hold at both.\n\n"
 append text "A partition's own insertion is measured on its routed database and parasitics alone, with\
 its own constraints. It counts from the arrival at its clock port, behind the driver that those\
 constraints set. The flat figure counts from the arrival at the partition's clock pin.\n\n"
