@@ -49,21 +49,30 @@ step "signoff wcu_top" signoff run signoff/wcu_top.toml -j "$THREADS" "${record[
 step "signoff wcu_top_125" signoff run signoff/wcu_top_125.toml -j "$THREADS" "${record[@]}"
 
 # OWN CHECKS
+# One layout serves both grades. Flat timing, the IR shares and the hand-off's constraints
+# and budgets are checked at 110 MHz and at 125 MHz, the clock tree and hold cells once.
 step "floorplan targets" make check-floorplan
 step "equivalence" make equiv-part equiv-top
-step "target checks" make check-targets THREADS="$THREADS"
+step "flat timing at both grades" make check-flat-timing THREADS="$THREADS"
+step "clock tree" make check-clock-tree THREADS="$THREADS"
+step "hold buffers" make check-hold-buffers THREADS="$THREADS"
+step "IR shares at both grades" make check-ir-share
+step "spare cells and decaps" make check-spares THREADS="$THREADS"
+step "supply feed points" make check-power-sources
 step "target check cases" make check-targets-cases THREADS="$THREADS"
+step "partition budget case" make partition-budgets-case THREADS="$THREADS"
 step "four-state reset" make sim-xcheck
 step "scan shift wcu_part" make sim-scan-shift LEVEL=wcu_part
 step "scan shift wcu_top" make sim-scan-shift LEVEL=wcu_top
 step "scan timeset wcu_top" make sim-scan-timeset
-step "hand-off read-back" make check-handoff
+step "hand-off read-back" make check-handoff THREADS="$THREADS"
 
 # TABLES OF THE HAND-OFF
-# Generated from this run's layouts into doc/tables.
-step "clock plan table" make clock-table
-step "integration tables" make handoff-tables
-step "partition budgets table" make partition-budgets
+# Generated from this run's layouts into doc/tables, at each grade where the period or the
+# power matters.
+step "clock plan table" make clock-table THREADS="$THREADS"
+step "integration tables" make handoff-tables THREADS="$THREADS"
+step "partition budgets table" make partition-budgets THREADS="$THREADS"
 
 if [ "$failed" -gt 0 ]; then
   echo "signoff: failed steps: ${failures[*]}"
