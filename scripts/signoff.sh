@@ -37,9 +37,13 @@ step "flow" make flow THREADS="$THREADS"
 # SIGN-OFF
 # One whole run at a time. OPEN (every miss on the pending list) exits 0, FAIL does not.
 # RECORD=1 renews runs/signoff.csv from this run, after a change that moves the figures.
+# RELEASE=1 holds every run to the release bars, on which nothing may be open.
 record=()
 if [ "${RECORD:-0}" = 1 ]; then
-  record=(--record)
+  record+=(--record)
+fi
+if [ "${RELEASE:-0}" = 1 ]; then
+  record+=(--release)
 fi
 # Each top names its own grade's partition run. The 110 MHz partition runs last, the order
 # in which a top that took the newest partition run would read the wrong grade's power.
