@@ -266,7 +266,7 @@ dict for {island insts} $members {
             fail "island $island" "$name is [[$inst getMaster] getName], not $cell"
         }
         dict incr found $kind
-        if {$kind eq "strong"} {
+        if {$kind eq $::spare_strong_kind} {
             lappend strong $inst
         }
         set used [dict exists $listed $name]
@@ -289,7 +289,7 @@ dict for {island insts} $members {
                     lappend links "$name/$pin is driven by net [$net getName], not by the island's tie cell"
                 }
             } else {
-                if {![pin_diodes $net $diodes]} {
+                if {$::spare_pin_diodes && ![pin_diodes $net $diodes]} {
                     lappend free_faults "$name/$pin has no pin diode"
                 }
                 if {$net eq "NULL"} continue
@@ -322,10 +322,10 @@ dict for {island insts} $members {
             }
         }
     }
-    if {![pin_diodes $high $diodes]} {
+    if {$::spare_pin_diodes && ![pin_diodes $high $diodes]} {
         fail "island $island" "the tie cell's HI has no pin diode"
     }
-    lassign [dict get $kinds strong] strong_cell
+    lassign [dict get $kinds $::spare_strong_kind] strong_cell
     if {![llength $strong]} {
         fail "island $island" "lacks its strong buffer ($strong_cell)"
         set strong_text "no strong buffer"
@@ -337,7 +337,7 @@ dict for {island insts} $members {
         lassign $spec cell count
         set have [expr {[dict exists $found $kind] ? [dict get $found $kind] : 0}]
         set have_used [expr {[dict exists $used_found $kind] ? [dict get $used_found $kind] : 0}]
-        if {$have < $count && $kind ne "strong"} {
+        if {$have < $count && $kind ne $::spare_strong_kind} {
             fail "island $island" "$have of $count $kind"
         }
         if {$used_list eq ""} {

@@ -416,13 +416,13 @@ Both levels carry spare cells, so that a functional fix after the base layers ar
      - 2
    * - ``nor2_2``, ``inv_2``, ``mux2_2``, ``xor2_1``, ``a21oi_2``, ``o21ai_2``, ``buf_2``
      - 1 each
-   * - ``buf_8`` (strong buffer, kind ``strong``)
+   * - ``buf_8`` (strong buffer, kind ``strong``), top only
      - 1
    * - ``sdfxtp_1`` (scan flop)
      - 2
    * - ``conb_1`` (tie)
      - 1
-   * - ``diode_2`` (pin diode on each output and on the tie's ``HI``)
+   * - ``diode_2`` (pin diode on each output and on the tie's ``HI``), top only
      - 13
 
 .. list-table:: Islands
@@ -434,14 +434,16 @@ Both levels carry spare cells, so that a functional fix after the base layers ar
      - share of the level's placed cells
    * - ``wcu_part``
      - 10, on a grid of 2 columns and 5 rows over the core
-     - 120
-     - 1.3% of 9,029
+     - 110
+     - 1.2% of 8,883
    * - ``wcu_top``
      - 40: 2 in each band's west strip, 1 south and 1 north of each SRAM beside its port registers, 2 in each band's east strip by the result registers and counters
      - 480
-     - 1.8% of 26,622
+     - 1.8% of 25,972
 
 The ties and pin diodes are not counted as spare cells.
+
+The partition's islands stand 116 to 132 um apart, within the 280 um that their ``buf_2`` drives under the slew limit, so that buffer is their strong one and they hold no ``buf_8``. They have no pin diodes either. With both, the partition placed at 62.31%, over its utilization band of 60% +/- 2, and without them at 61.94% (61.20% before the spares). A fix in the partition therefore lands new contacts on the spare outputs that it uses and changes li1 and ``mcon`` there too, as release 1.2 did. The rest of this section, on contacts and masks, holds for the top.
 
 Ties and contacts
 -----------------
@@ -562,7 +564,7 @@ Placement and timing
 
 Utilization is instance area over core, as the placer counts it. The strong buffers and the pin diodes add 0.30 points in the partition and 0.03 at the top. The top's slow setup at placement is 0.16 ns lower. Its worst path runs from ``scan_mode`` to the partitions' ``scan_mode`` pins and passes no island, and a trial run with the release 1.2 islands at the top against the new partition views (``make top-place`` in the working tree of 5136de2) gave 0.461 ns, so the change comes from the partition's new views and not from the top's islands. In the final database the top's slow setup WNS is 0.134 ns (0.019 before) and its slow hold WNS 0.291 ns (0.261). The partition ends at 0.865 and 0.215 ns (0.755 and 0.220 before).
 
-The figures of this section come from ``make flow THREADS=4`` at commit 5136de2 and, for "before", at commit 22b8c4a, with ``make check-spares`` on each final database.
+The figures of this section come from ``make flow THREADS=4`` at commit 5136de2 and, for "before", at commit 22b8c4a, with ``make check-spares`` on each final database. The partition's islands then lost their ``buf_8`` and pin diodes (above); in the release 2.0 layout its farthest register lies 88.9 um from an island and the top's 317.1 um (``make flow`` and ``make check-spares`` at the commit that made that change).
 
 Fill
 ====

@@ -14,8 +14,14 @@
 # do-not-touch sink: they take their clock from the clock net they are given and so join
 # the local tree, and a flop used later is already balanced with its neighbours. They are
 # scan flops with the scan enable tied low, off every chain.
+#
+# A level whose islands stand close enough for the buf_2 to reach the next one names that
+# kind as its strong buffer and adds no buf_8, and a level may leave out the pin diodes.
+set ::spare_strong_kind strong
+set ::spare_pin_diodes 1
+
 proc spare_mix {} {
-    return {
+    set mix {
         nand2  sky130_fd_sc_hd__nand2_2  2
         nor2   sky130_fd_sc_hd__nor2_2   1
         inv    sky130_fd_sc_hd__inv_2    1
@@ -24,9 +30,12 @@ proc spare_mix {} {
         aoi21  sky130_fd_sc_hd__a21oi_2  1
         oai21  sky130_fd_sc_hd__o21ai_2  1
         buf    sky130_fd_sc_hd__buf_2    1
-        strong sky130_fd_sc_hd__buf_8    1
-        flop   sky130_fd_sc_hd__sdfxtp_1 2
     }
+    if {$::spare_strong_kind eq "strong"} {
+        lappend mix strong sky130_fd_sc_hd__buf_8 1
+    }
+    lappend mix flop sky130_fd_sc_hd__sdfxtp_1 2
+    return $mix
 }
 
 # The cells of an island take three neighbouring rows.
@@ -47,7 +56,7 @@ proc spare_row_width {tie_cell diode_cell} {
     set unit [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
     set site [expr {[[spare_master $diode_cell] getWidth] / 2 / $unit}]
     set width [expr {[[spare_master $tie_cell] getWidth] / $unit + 2 * $site}]
-    set diode [expr {[[spare_master $diode_cell] getWidth] / $unit}]
+    set diode [expr {$::spare_pin_diodes ? [[spare_master $diode_cell] getWidth] / $unit : 0.0}]
     foreach {kind cell count} [spare_mix] {
         set master [spare_master $cell]
         set outputs 0
@@ -232,19 +241,22 @@ proc spare_island {name x y clock_net tie_cell diode_cell} {
     set tie [odb::dbInst_create $block [spare_master $tie_cell] spare_${name}_tie]
     set low [odb::dbNet_create $block spare_${name}_lo]
     [$tie findITerm LO] connect $low
-    set high [odb::dbNet_create $block spare_${name}_hi]
-    [$tie findITerm HI] connect $high
-    set diode [odb::dbInst_create $block [spare_master $diode_cell] spare_${name}_diode_0]
-    foreach pin [$diode getITerms] {
-        if {[[$pin getMTerm] getSigType] ni {POWER GROUND}} {
-            $pin connect $high
-        }
-    }
-    $diode setDoNotTouch 1
-    $tie setDoNotTouch 1
-    $high setDoNotTouch 1
     # The tie keeps one free site on each side.
-    set groups [list [list [list $tie 1] [list $diode 0]]]
+    set groups [list [list [list $tie 1]]]
+    if {$::spare_pin_diodes} {
+        set high [odb::dbNet_create $block spare_${name}_hi]
+        [$tie findITerm HI] connect $high
+        set diode [odb::dbInst_create $block [spare_master $diode_cell] spare_${name}_diode_0]
+        foreach pin [$diode getITerms] {
+            if {[[$pin getMTerm] getSigType] ni {POWER GROUND}} {
+                $pin connect $high
+            }
+        }
+        $diode setDoNotTouch 1
+        $high setDoNotTouch 1
+        set groups [list [list [list $tie 1] [list $diode 0]]]
+    }
+    $tie setDoNotTouch 1
     set cells 0
     foreach {kind cell count} [spare_mix] {
         for {set n 0} {$n < $count} {incr n} {
@@ -254,7 +266,9 @@ proc spare_island {name x y clock_net tie_cell diode_cell} {
                 set mterm [$iterm getMTerm]
                 if {[$mterm getSigType] in {POWER GROUND}} continue
                 if {[$mterm getIoType] eq "OUTPUT"} {
-                    lappend group [list [spare_pin_diode $block $iterm $name $diode_cell] 0]
+                    if {$::spare_pin_diodes} {
+                        lappend group [list [spare_pin_diode $block $iterm $name $diode_cell] 0]
+                    }
                 } elseif {[$mterm getName] eq "CLK"} {
                     $iterm connect $clock_net
                 } else {

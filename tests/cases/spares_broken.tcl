@@ -2,7 +2,7 @@
 # CASE_FAULT=missing removes every cell of island r0c0; CASE_FAULT=load moves the input
 # of one function cell onto the output of the spare NAND gate spare_r0c1_nand2_0;
 # CASE_FAULT=driven puts that gate's input A on a function net; and CASE_FAULT=strong
-# removes the strong buffer of island r1c0 with its pin diode. In the top's ECO
+# removes the strong buffer of island r1c0 with any pin diode of it. In the top's ECO
 # database, CASE_FAULT=unlisted puts input A of the free gate spare_east0n_nand2_0 on a
 # function net, so that a connected spare is missing from the ECO's list.
 read_db $::env(CASE_INPUT)
@@ -77,8 +77,12 @@ switch $::env(CASE_FAULT) {
     strong {
         set buffer [$block findInst spare_r1c0_strong_0]
         if {$buffer eq "NULL"} {
-            error "no spare_r1c0_strong_0 in $::env(CASE_INPUT)"
+            set buffer [$block findInst spare_r1c0_buf_0]
         }
+        if {$buffer eq "NULL"} {
+            error "no strong buffer of island r1c0 in $::env(CASE_INPUT)"
+        }
+        set buffer_name [$buffer getName]
         set net [[$buffer findITerm X] getNet]
         if {$net ne "NULL"} {
             foreach iterm [$net getITerms] {
@@ -91,7 +95,7 @@ switch $::env(CASE_FAULT) {
         if {$net ne "NULL"} {
             odb::dbNet_destroy $net
         }
-        puts "case: spare_r1c0_strong_0 and its pin diode removed"
+        puts "case: $buffer_name and any pin diode of it removed"
     }
     driven -
     unlisted {
