@@ -35,7 +35,7 @@ The clock plan is the same at both grades. The port budgets are the same in ns a
 Hand-off views
 ==============
 
-``make handoff``, which the default ``make`` also runs, collects the views of both levels in ``build/handoff/``. One set of views serves both grades, because the layout is the same. The timing models and parasitics do not depend on the period. The ``func`` constraints are written at 8.000 ns, the period that the layout is built at. Those of the 110 MHz grade differ from them only in the clock period (9.090 ns). The outline and pins of the top are those of release 1.1. The top is placed and routed in the chip on its own. The partition's views are needed for flat timing across both levels and for timing the top with the partitions as cells. In the file names, *corner* is one of ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``, and *mode* one of ``func`` (8.000 ns as written) and ``shift`` (40.0 ns).
+``make handoff``, which the default ``make`` also runs, collects the views of both levels in ``build/handoff/``. One set of views serves both grades, because the layout is the same. The timing models and parasitics do not depend on the period. The constraints are written for each grade: ``wcu_*_func.sdc`` and ``wcu_*_shift.sdc`` at 110 MHz (``func`` at 9.090 ns), and the same names with ``_125`` at 125 MHz (``func`` at 8.000 ns). The two differ only in the clock period and, for the partition, the budgets that follow from it. The outline and pins of the top are those of release 1.1. The top is placed and routed in the chip on its own. The partition's views are needed for flat timing across both levels and for timing the top with the partitions as cells. In the file names, *corner* is one of ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``, and *mode* one of ``func`` (9.090 ns, or 8.000 ns in the ``_125`` files) and ``shift`` (40.0 ns).
 
 .. list-table::
    :header-rows: 1
@@ -55,14 +55,14 @@ Hand-off views
      - the same netlist with the supply pins of every cell and macro connected, for LVS and power analysis
    * - ``wcu_top_``\ *corner*\ ``.spef``
      - parasitics of the top
-   * - ``wcu_top_``\ *mode*\ ``.sdc``
-     - constraints of the top in each mode
+   * - ``wcu_top_``\ *mode*\ ``.sdc``, ``wcu_top_``\ *mode*\ ``_125.sdc``
+     - constraints of the top in each mode, at 110 MHz (9.090 ns) and at 125 MHz (8.000 ns)
    * - ``wcu_part.v``, ``wcu_part_``\ *corner*\ ``.spef``
      - netlist and parasitics of the partition, for flat timing
    * - ``wcu_part.lef``, ``wcu_part_``\ *corner*\ ``.lib``
      - abstract and timing model of the partition, for timing the top's netlist with the partitions as cells
-   * - ``wcu_part_``\ *mode*\ ``.sdc``
-     - constraints of the partition alone in each mode
+   * - ``wcu_part_``\ *mode*\ ``.sdc``, ``wcu_part_``\ *mode*\ ``_125.sdc``
+     - constraints of the partition alone in each mode, at each grade, with the partition budgets of that grade
    * - ``wcu_part.gds``
      - layout of the partition alone, which ``wcu_top.gds`` already contains
    * - ``MANIFEST``
@@ -89,7 +89,7 @@ Reading the views back
 - ``wcu_top_pg.v`` links against the abstracts with the supply ports of the LEF, and every power and ground pin of every cell and macro is on ``VPWR`` or ``VGND``;
 - each corner's timing models carry the corner's temperature and voltage and the pins of their LEF, and the top's model, linked as a cell, times every data pin from ``clk``;
 - each mode's SDC of each level, read against its netlist and parasitics at every corner, names no object that is missing, and defines ``clk`` as one propagated clock. The top is read with the partitions as Liberty cells;
-- flat timing on the handed-off netlists, SPEF and SDC (the project's flat timing check with its inputs taken from the hand-off, so ``func`` at 8.000 ns) meets setup and hold at ss and ff in both modes, and the typical SPEF annotates every driver but the tie cell outputs;
+- flat timing on the handed-off netlists, SPEF and SDC (the project's flat timing check with its inputs taken from the hand-off, at both grades) meets setup and hold at ss and ff in both modes, and the typical SPEF annotates every driver but the tie cell outputs;
 - every file matches its ``MANIFEST`` entry, and each GDS has its own top cell, the outline of its LEF, a label on every LEF pin, and the partitions and SRAMs of the LEF sizes, equal to their own layouts.
 
 On the hand-off views of the release 1.0 closing run (commit 3f02cc3, at 9.090 ns) every check passed, the partition constraints of both modes included. Flat timing of the handed-off files gave setup +0.377 ns (ss, func) and hold +0.260 ns (ss) and +0.033 ns (ff). The top's netlist timed with the partitions' Liberty models and the top's SPEF gave the same worst slacks. ``make check-case-handoff`` runs the checks on a copy of the folder with one LEF pin renamed and one SDC line on a missing port, and passes only when each of them fails.
@@ -146,7 +146,7 @@ Scan
 - Ports ``scan_en``, ``scan_mode``, ``scan_in[23:0]`` and ``scan_out[23:0]``, on the south edge.
 - Shift runs at 25 MHz (mode ``shift``) at both grades, with input and output budgets of 25% of the 40 ns period.
 - ``scan_mode`` opens all clock gates. ``scan_en`` and ``scan_mode`` must be held at 0 in functional mode.
-- Chains 4b to 4b+3 pass through partition ``u_part<b>``, with top flops of band *b*'s west strip in front of and behind the partition's chain, and chains 16 to 23 hold the rest of the top's flops. The chains are stitched by location after the first global placement and balanced. A scan load takes as many shift cycles as the longest chain holds flops, which ``make sim-scan-shift`` measures on each build. In release 1.1 each partition chain held 561 or 562 flops and every top chain 759 (``make check-floorplan``, ``make sim-scan-shift``), so a load took 759 shift cycles, 30.4 us at 25 MHz.
+- Chains 4b to 4b+3 pass through partition ``u_part<b>``, with top flops of band *b*'s west strip in front of and behind the partition's chain, and chains 16 to 23 hold the rest of the top's flops. The chains are stitched by location after the first global placement and balanced. A scan load takes as many shift cycles as the longest chain holds flops, which ``make sim-scan-shift`` measures on each build. In release 2.0 each partition chain holds 561 or 562 flops and the top chains 759 or 760 (``make check-floorplan``, ``make sim-scan-shift``), so a load takes 760 shift cycles, 30.4 us at 25 MHz (759 in release 1.1). Chains 0 to 15 start and end at a top flop beside their scan pins.
 - No spare flop is on a chain until a fix uses it. Release 1.2 put the three spare flops of its patch into chain 21 (762 flops), and release 2.0 has them off the chains again.
 - The timeset SRAMs are not on the chains. An OR gate with ``scan_mode`` on each SRAM's ``csb0``, ``web0`` and ``csb1`` pins holds both ports deselected in scan mode, so the timesets loaded before scan are kept through shift and capture. Scan mode must be left through reset: ``rst_n`` low, with ``scan_en`` at 0, for at least two cycles before ``scan_mode`` falls and at least four after. With ``scan_mode`` falling first, the shifted select and write-enable registers can write some words at the next edges.
 - The SRAM outputs cannot be set by scan. In the SRAM's simulation model they are unknown after every clock edge without a read, so the 768 timeset registers beside the SRAMs (``ts_word0``, ``ts_word1``) capture unknown values, and later capture cycles carry them into the partitions. Pattern generation must treat the SRAM outputs as unknown. The SRAM pins and the OR gates in front of them are observed by no flop.

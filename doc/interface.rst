@@ -380,7 +380,7 @@ Reset
 Scan
 ====
 
-Scan chain ``4b + j`` (``j`` = 0 to 3) runs from ``scan_in[4b+j]`` through top flops of band *b*, partition ``u_part<b>``'s chain *j* and more top flops of band *b* to ``scan_out[4b+j]``. Chains 16 to 23 hold the rest of the top's flops. The 24 chains are balanced, and a scan load takes as many shift cycles as the longest chain holds flops (759 in release 1.1, where every chain had that length). Until the chains are stitched, ``scan_out[23:16]`` and each partition's ``scan_out`` are 0.
+Scan chain ``4b + j`` (``j`` = 0 to 3) runs from ``scan_in[4b+j]`` through top flops of band *b*, partition ``u_part<b>``'s chain *j* and more top flops of band *b* to ``scan_out[4b+j]``. Chains 16 to 23 hold the rest of the top's flops. The 24 chains are balanced, and a scan load takes as many shift cycles as the longest chain holds flops (760 in release 2.0, 759 in release 1.1). Until the chains are stitched, ``scan_out[23:16]`` and each partition's ``scan_out`` are 0.
 
 While ``scan_mode`` is 1, both ports of every timeset SRAM are deselected, whatever the select and write-enable registers hold. Scan shift and capture therefore neither write nor read the timeset store, and a configuration packet received in scan mode does not reach it. The SRAM outputs are not set by scan, so the timeset registers beside the SRAMs capture unknown values in scan mode.
 

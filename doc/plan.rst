@@ -393,10 +393,10 @@ Scan
 ====
 
 - Full scan. All flops are replaced by scan flops after the floorplan, and the chains are stitched by location after the first global placement.
-- Each partition has 4 chains of 561 or 562 flops. The top has 24 chains, and every one holds 759 flops, the 18,216 scan flops of the die over 24.
+- Each partition has 4 chains of 561 or 562 flops. The top has 24 chains, 22 of 759 flops and 2 of 760, the 18,218 scan flops of the die over 24 (release 2.0, whose RTL adds two flops to release 1.1's 18,216). Chains 0 to 15 start and end at the free top flop nearest their own scan pins, so that the wire from the south edge to their band lies between two flops and not on a port path.
 - Chain 4b + k starts with about 99 top flops from band *b*'s west strip, runs through the partition's chain *k*, and ends with about 99 more. The top takes them from the south end of the strip, nearest the partition's scan pins, in one slab of the strip for each side of each chain. In band 3 the slabs start above the strip's lowest 60 um, which the top's own chains keep, so that those chains end near the south edge and their ports. Chains 16 to 23 hold the rest of the top's flops, cut into columns by x.
 - Each partition scan pin therefore has a top register on its other side, and its shift budget splits at the pin like that of every other partition port.
-- Shift runs at 25 MHz. A load takes as many cycles as the longest chain: 759 cycles, 30.4 us. With the top's own flops on 8 chains of 1,155 it took 46.2 us.
+- Shift runs at 25 MHz. A load takes as many cycles as the longest chain: 760 cycles, 30.4 us. With the top's own flops on 8 chains of 1,155 it took 46.2 us.
 - ``scan_mode`` opens every clock gate through its test enable. ``scan_en`` gets a buffer tree.
 - A scan shift simulation in the project flushes each chain and measures its length.
 - Both ports of every timeset SRAM are held deselected while ``scan_mode`` is 1, because the select and write-enable registers are scan flops. Scan mode is left through reset, and a scan simulation on the final netlist loads every timeset, shifts and captures, and reads them back.
