@@ -3,7 +3,7 @@
 # reset check, both levels through routing, early constraint checks, floorplan targets,
 # equivalence, the supply feed points, the scan shift of every chain, the timesets kept
 # through scan, the spare cells and decaps, and the routed layout checks, with the slack
-# and constraints of the 125 MHz grade.
+# of the 125 MHz grade.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -53,8 +53,10 @@ step "spare cells and decaps" make check-spares check-case-spares
 step "hand-off read-back" make check-handoff
 step "routed wcu_part" signoff run signoff/wcu_part.toml -j "$THREADS" --only placement,macros,grid,routing,antenna,slack,constrained --out build/signoff/ci_part_routed
 step "routed wcu_top" signoff run signoff/wcu_top.toml -j "$THREADS" --only placement,macros,grid,routing,antenna,slack,constrained --out build/signoff/ci_top_routed
-step "routed wcu_part_125" signoff run signoff/wcu_part_125.toml -j "$THREADS" --only slack,constrained --out build/signoff/ci_part125_routed
-step "routed wcu_top_125" signoff run signoff/wcu_top_125.toml -j "$THREADS" --only slack,constrained --out build/signoff/ci_top125_routed
+# At 125 MHz only the slack differs: the constraint checks of the 110 MHz steps read the
+# same SDC, and make signoff runs every check at both grades.
+step "routed wcu_part_125" signoff run signoff/wcu_part_125.toml -j "$THREADS" --only slack --out build/signoff/ci_part125_routed
+step "routed wcu_top_125" signoff run signoff/wcu_top_125.toml -j "$THREADS" --only slack --out build/signoff/ci_top125_routed
 
 if [ "$failed" -gt 0 ]; then
   echo "ci: failed steps: ${failures[*]}"
