@@ -30,3 +30,8 @@ report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_c
     -format end > [flow_path reports]/${name}_slow_setup_ends.rpt
 report_checks -corner fast -path_delay min -group_path_count 20 -endpoint_path_count 1 \
     -format end > [flow_path reports]/${name}_fast_hold_ends.rpt
+
+# SCAN OUTPUTS
+# They carry the functional output budget in func, so their slack is watched apart.
+report_checks -corner slow -path_delay max -to [get_ports {scan_out[*]}] -group_path_count 24 \
+    -endpoint_path_count 1 -format end > [flow_path reports]/${name}_slow_scan_out.rpt
