@@ -247,5 +247,55 @@ Each row is one run of a level's flow or sign-off that decided something. Slack 
      - 0
      - 0
      - 391,723 routed; no cell added, removed, resized or moved; 33 nets rerouted
+   * - respin-2.0-trial-1
+     - 22b8c4a
+     - wcu_top (at 125 MHz)
+     - routed; sign-off slack, clocks and electrical of ``wcu_top_125``: setup failed on one endpoint (``scan_in[1]`` to chain 1's first flop, 2.5 mm away)
+     - -0.086
+     - -0.086
+     - +0.001
+     - 0
+     - 0 (router)
+     - not measured
+   * - respin-2.0-trial-3
+     - 0ec642e
+     - wcu_top (at 125 MHz)
+     - routed; chains 0 to 15 end by their pins, port buffers held in the tree stage: ``wcu_top_125`` slack PASS; flat +0.267 ns at 8.000 ns
+     - +0.321
+     - 0
+     - +0.004
+     - 0
+     - 0 (router)
+     - 403,343; hold cells 1.62%
+   * - respin-2.0-before
+     - 0ec642e without the held port buffers
+     - wcu_top
+     - routed, for the hold-cell comparison: hold cells 2.04%, over the 2% limit
+     - +0.081 (flow)
+     - 0
+     - +0.038 (flow)
+     - 0
+     - 0 (router)
+     - 404,168; 732 hold and 345 delay cells
+   * - respin-2.0-trial-4
+     - d95a6a4
+     - wcu_part, wcu_top (at 125 MHz)
+     - routed with a ``buf_8`` and pin diodes in every island: the partition placed at 62.3%, over its band
+     - +0.205 top, +0.854 partition
+     - 0
+     - +0.014 / +0.114
+     - 0
+     - 0 (router)
+     - 403,062 and 101,714
+   * - respin-2.0-record
+     - 0392220
+     - all four configurations
+     - whole sign-off, PASS at ``wcu_part_125``, ``wcu_part``, ``wcu_top``, ``wcu_top_125`` (release 2.0, record); 23 own-check steps passed
+     - +1.373 / +0.283 top, +2.002 / +0.912 partition
+     - 0
+     - +0.014 top, +0.112 partition
+     - 0
+     - 0
+     - 402,226 and 101,019
 
-Records: `part_first_pass.rst`, `top_first_pass.rst`, `freeze_pass.rst`, `closure_pass.rst`, `respin_1_1.rst`, `eco_1_2.rst`. `signoff.csv` holds the figures of the release 1.2 record run of all three levels (eco-signoff-2, recorded by ``RECORD=1 make signoff`` at c58ad3c; the figures of ``wcu_part`` and ``wcu_top`` are those of part-4 and top-12), which the sign-off's record check compares.
+Records: `part_first_pass.rst`, `top_first_pass.rst`, `freeze_pass.rst`, `closure_pass.rst`, `respin_1_1.rst`, `eco_1_2.rst`, `respin_2_0.rst`. `signoff.csv` holds the figures of the release 2.0 record run of all four configurations (respin-2.0-record, recorded by ``RECORD=1 make signoff`` at 0392220), which the sign-off's record check compares. WNS with two figures gives 110 MHz / 125 MHz.
