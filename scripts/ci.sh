@@ -19,24 +19,52 @@ step() {
   shift
   local log="build/ci/${name// /_}.log"
   local start=$SECONDS
+  local status=0
   echo "ci: ${name} ..."
   if "$@" > "$log" 2>&1; then
     passed=$((passed + 1))
     echo "ci: ${name}: pass ($((SECONDS - start)) s)"
   else
+    status=1
     failed=$((failed + 1))
     failures+=("$name")
     echo "ci: ${name}: FAIL ($((SECONDS - start)) s), last lines of ${log}:"
     tail -n 25 "$log"
   fi
   grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF ' "$log" || true
+  return $status
+}
+
+# SIDE BY SIDE
+# The 125 MHz steps run beside the 110 MHz ones, each with its own log and output folder,
+# and collect counts them once they end.
+waiting=()
+background() {
+  local name="$1"
+  shift
+  step "$name" "$@" > "build/ci/${name// /_}.out" 2>&1 &
+  waiting+=("$!" "$name")
+}
+collect() {
+  while [ "${#waiting[@]}" -gt 0 ]; do
+    local pid="${waiting[0]}" name="${waiting[1]}"
+    waiting=("${waiting[@]:2}")
+    if wait "$pid"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+    fi
+    cat "build/ci/${name// /_}.out"
+  done
 }
 
 # FUNCTION
 step "bench and mutants wcu_part" signoff run signoff/wcu_part.toml -j "$THREADS" --only lock,design,bench,coverage,mutants --out build/signoff/ci_part_bench
+background "bench wcu_top_125" signoff run signoff/wcu_top_125.toml -j "$THREADS" --only lock,design,bench --out build/signoff/ci_top125_bench
 step "bench and mutants wcu_top" signoff run signoff/wcu_top.toml -j "$THREADS" --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_bench
+collect
 step "bench wcu_part_125" signoff run signoff/wcu_part_125.toml -j "$THREADS" --only lock,design,bench --out build/signoff/ci_part125_bench
-step "bench wcu_top_125" signoff run signoff/wcu_top_125.toml -j "$THREADS" --only lock,design,bench --out build/signoff/ci_top125_bench
 step "four-state reset" make sim-xcheck
 
 # LAYOUT
@@ -51,12 +79,13 @@ step "scan shift wcu_top" make sim-scan-shift LEVEL=wcu_top
 step "scan timeset wcu_top" make sim-scan-timeset
 step "spare cells and decaps" make check-spares check-case-spares
 step "hand-off read-back" make check-handoff
-step "routed wcu_part" signoff run signoff/wcu_part.toml -j "$THREADS" --only placement,macros,grid,routing,antenna,slack,constrained --out build/signoff/ci_part_routed
-step "routed wcu_top" signoff run signoff/wcu_top.toml -j "$THREADS" --only placement,macros,grid,routing,antenna,slack,constrained --out build/signoff/ci_top_routed
 # At 125 MHz only the slack differs: the constraint checks of the 110 MHz steps read the
 # same SDC, and make signoff runs every check at both grades.
+background "routed wcu_top_125" signoff run signoff/wcu_top_125.toml -j "$THREADS" --only slack --out build/signoff/ci_top125_routed
+step "routed wcu_part" signoff run signoff/wcu_part.toml -j "$THREADS" --only placement,macros,grid,routing,antenna,slack,constrained --out build/signoff/ci_part_routed
 step "routed wcu_part_125" signoff run signoff/wcu_part_125.toml -j "$THREADS" --only slack --out build/signoff/ci_part125_routed
-step "routed wcu_top_125" signoff run signoff/wcu_top_125.toml -j "$THREADS" --only slack --out build/signoff/ci_top125_routed
+step "routed wcu_top" signoff run signoff/wcu_top.toml -j "$THREADS" --only placement,macros,grid,routing,antenna,slack,constrained --out build/signoff/ci_top_routed
+collect
 
 if [ "$failed" -gt 0 ]; then
   echo "ci: failed steps: ${failures[*]}"
