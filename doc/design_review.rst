@@ -157,7 +157,7 @@ Falster-WCU is the window and edge strobe compare unit of the tester pin ASIC, a
      - The half-cycle SRAM read has about 2.9 ns of slack on the typical Liberty at 8.000 ns, but about 1.0 ns at the typical corner if the data comes 3 ns after the falling edge, as the SRAM's simulation model has it, and nothing is known at ss.
      - risk
      - Stated as a known limit of both grades, with both figures, in the README and the integration notes.
-     - Flat timing of the SRAM read at both grades (``make check-flat-timing`` at 9.090 ns and the flat timing of ``make check-handoff`` on the constraints written at 8.000 ns, run ``respin-2.0-signoff``) and the integration notes, section "SRAM read"
+     - Flat timing of the SRAM read at both grades (``make check-flat-timing``, and the SRAM path table of ``make handoff-tables``, run ``respin-2.0-signoff``), the README and the integration notes, section "SRAM read"
 
 The first review also worked these cases through the plan and found them sound:
 

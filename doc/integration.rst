@@ -181,11 +181,11 @@ SRAM read
 
 The SRAM's read data must reach the timeset registers in half a cycle (Falster-WCU plan, section "SRAM read"). With the SRAM clock pins about 0.3 ns early, that leaves 4.575 ns at 110 MHz and 4.03 ns at 125 MHz for the read, the wire and the setup. The SRAM's typical Liberty and its own simulation model disagree on how much of that the read takes, so the read is a known limit of both grades:
 
-- On the typical Liberty with its derate, the read had 3.475 ns *(est.)* of slack at ss at 9.090 ns in the release 1.0 closing run (commit 3f02cc3). At 8.000 ns that gives about 2.9 ns *(est.)*.
-- The SRAM's own simulation model puts the data 3 ns after the falling edge. That would leave about 1.6 ns at 110 MHz and about 1.0 ns at 125 MHz at the typical corner.
+- On the typical Liberty, the worst read path (into ``word1_q[9]`` of band 2's slice 2) has +3.719 ns of slack at 110 MHz and +3.174 ns at 125 MHz at tt, and +3.495 and +2.950 ns *(est.)* at ss with the derate, in the release 2.0 layout (``doc/tables/top_timing.rst``, record run at commit 0392220).
+- The SRAM's own simulation model puts the data 3 ns after the falling edge, where the Liberty has 0.34 to 0.48 ns. Taken that way, the same path keeps about 1.2 ns at 110 MHz and about 0.7 ns at 125 MHz at the typical corner *(est.)*.
 - At ss nothing is known, because the kit has no slow-corner view of the SRAM.
 
-Flat timing checks the read on the typical view at both grades: ``make check-flat-timing`` at 9.090 ns, the constraints' default, and the flat timing of ``make check-handoff`` on the constraints written at 8.000 ns.
+Flat timing checks the read on the typical view at both grades (``make check-flat-timing``, and ``make handoff-tables``, which writes the SRAM path table).
 
 Estimates
 =========
