@@ -297,5 +297,15 @@ Each row is one run of a level's flow or sign-off that decided something. Slack 
      - 0
      - 0
      - 402,226 and 101,019
+   * - respin-2.0-signoff
+     - 5c9fd70
+     - all four configurations
+     - closing run, ``RELEASE=1 make signoff`` on a clean clone: PASS at all four with the release bars and the record compared; 23 own-check steps passed
+     - +1.373 / +0.283 top, +2.002 / +0.912 partition
+     - 0
+     - +0.014 top, +0.112 partition
+     - 0
+     - 0
+     - 402,226 and 101,019; same DEFs as respin-2.0-record
 
 Records: `part_first_pass.rst`, `top_first_pass.rst`, `freeze_pass.rst`, `closure_pass.rst`, `respin_1_1.rst`, `eco_1_2.rst`, `respin_2_0.rst`. `signoff.csv` holds the figures of the release 2.0 record run of all four configurations (respin-2.0-record, recorded by ``RECORD=1 make signoff`` at 0392220), which the sign-off's record check compares. WNS with two figures gives 110 MHz / 125 MHz.

@@ -14,6 +14,16 @@ Release 2.0 respins the base layers of both levels and builds one layout at 8.00
 
 The partitions ran in the order that design review DR-2.0-1 feared, the 125 MHz one first and the 110 MHz one last. Each top names its own grade's partition run under the partition's ``[[macro]]`` (``report``), and the tops read 374.2 mW (``wcu_top``, partitions at 24.9 mW) and 425.6 mW (``wcu_top_125``, partitions at 28.3 mW), each its own grade's figure. The routed DEFs of both levels had the same checksums there as in the working tree at 8 threads.
 
+The closing run is ``RELEASE=1 make signoff`` on a clean clone of the release commit 5c9fd70 with an empty build folder (66 minutes at 4 threads, beside two CI runs). ``RELEASE=1`` passes ``--release`` to every sign-off run, so this is also the release run of that layout. It built the same DEFs and ended with every step passing and the record check within 2% of the figures of 0392220::
+
+    SIGNOFF PASS wcu_part_125: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+    SIGNOFF PASS wcu_part: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+    SIGNOFF PASS wcu_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS wcu_top_125: 31 passed; not applicable: frozen, rebuilt, faults
+    signoff: 23 passed, 0 failed
+
+CI took 30.0 minutes on 0392220 and on 5c9fd70, both beside a sign-off run, against 32 and 36 minutes for release 1.2. With the 125 MHz top's bench and routed slack run beside the 110 MHz steps (commit 939f519) it took 27.4 minutes, also beside the closing run. No CI run was made on an idle machine.
+
 Trial at 8.000 ns
 =================
 

@@ -8,14 +8,14 @@ The routed top above and the routed partition (`doc/images/wcu_part_routed.png`,
 
 ## Status
 
-**Release 2.0.** Release 2.0 adds a 125 MHz grade on a new base layer set: one layout, built at 8.000 ns, is signed off at 110 MHz as `wcu_part` and `wcu_top` (constraints at 9.090 ns, limits unchanged) and at 125 MHz as `wcu_part_125` and `wcu_top_125` (constraints at 8.000 ns). Both grades have the same pins, outline, function and 9-cycle latency, so the two parts are interchangeable. READ_STATUS bit 2 (*rejected*) is now part of the RTL at both grades. `RECORD=1 make signoff` from a clean checkout of commit 0392220, with an empty build folder (4 threads, 58 minutes, beside a CI run), gave SIGNOFF PASS at `wcu_part_125` (27 passed), `wcu_part` (27), `wcu_top` (30) and `wcu_top_125` (30), renewed the record (`runs/signoff.csv`, with rows for all four) and ended `signoff: 23 passed, 0 failed`, every own check passing at both grades. The partitions ran in the order 125 MHz first, 110 MHz last, in which a top that read the newest partition run would have taken the wrong grade's power (design review DR-2.0-1); each top names its own grade's run and read 374.2 and 425.6 mW. The closing run, `RELEASE=1 make signoff` on a clean clone of the release commit, which holds every sign-off run to the release bars, is recorded in `runs/respin_2_0.rst`. `runs/respin_2_0.rst` gives the paths that bound at 8.000 ns, the fixes and the figures against release 1.2; `runs/index.rst` the run table. `tb/pending` is empty.
+**Release 2.0.** Release 2.0 adds a 125 MHz grade on a new base layer set: one layout, built at 8.000 ns, is signed off at 110 MHz as `wcu_part` and `wcu_top` (constraints at 9.090 ns, limits unchanged) and at 125 MHz as `wcu_part_125` and `wcu_top_125` (constraints at 8.000 ns). Both grades have the same pins, outline, function and 9-cycle latency, so the two parts are interchangeable. READ_STATUS bit 2 (*rejected*) is now part of the RTL at both grades. `RECORD=1 make signoff` from a clean checkout of commit 0392220, with an empty build folder (4 threads, 58 minutes, beside a CI run), gave SIGNOFF PASS at `wcu_part_125` (27 passed), `wcu_part` (27), `wcu_top` (30) and `wcu_top_125` (30), renewed the record (`runs/signoff.csv`, with rows for all four) and ended `signoff: 23 passed, 0 failed`, every own check passing at both grades. The partitions ran in the order 125 MHz first, 110 MHz last, in which a top that read the newest partition run would have taken the wrong grade's power (design review DR-2.0-1); each top names its own grade's run and read 374.2 and 425.6 mW. The closing run, `RELEASE=1 make signoff` on a clean clone of the release commit 5c9fd70 with an empty build folder (every sign-off run held to the release bars, 66 minutes at 4 threads beside two CI runs), built the same DEFs of both levels (one checksum each) and gave SIGNOFF PASS at `wcu_part_125` (28 passed), `wcu_part` (28), `wcu_top` (31) and `wcu_top_125` (31), with the record check within 2%, and `signoff: 23 passed, 0 failed`. CI (`.ci/run` on a clean clone with an empty HOME) gave `ci: 20 passed, 0 failed` in 30.0 minutes on 5c9fd70 and in 27.4 minutes on 939f519, which runs the 125 MHz steps beside the 110 MHz ones; both ran beside the closing run. `runs/respin_2_0.rst` gives the paths that bound at 8.000 ns, the fixes and the figures against release 1.2; `runs/index.rst` the run table. `tb/pending` is empty.
 
 | release | commit | what changed |
 |---|---|---|
 | 1.0 | 9d35816 (closing run at 3f02cc3) | both levels signed off: clock spread fixed at the gated trees, partition bench and control mutants, sign-off hold margin, SRAMs held in scan mode, hand-off views and integration notes |
 | 1.1 | 3906315 (closing run; layout and record at c1228b6) | base layers respun, RTL unchanged: spare cell islands at both levels (110 and 440 cells), 24 top scan chains of 759 flops (a load takes 759 shift cycles instead of 1,155), decap cells in the free rows, the plan's measured figures |
 | 1.2 | 031531c (closing run; layout and record at c58ad3c) | READ_STATUS bit 2 (rejected) as a metal-only ECO of the top on 15 spares; via3, met4, via4 and met5 and every base layer kept; chain 21 holds 762 flops. It is rebuilt from its own commit (`make`, which also runs its ECO stage). Its sign-off from that commit now fails the lock check, because the locked testbench, models and limits have changed since |
-| 2.0 | the commit that adds this row (closing run; layout and record at 0392220) | 125 MHz grade on a new base: one layout built at 8.000 ns and signed off at 110 MHz (`wcu_part`, `wcu_top`) and 125 MHz (`wcu_part_125`, `wcu_top_125`); READ_STATUS bit 2 in the RTL; scan chains 0 to 15 start and end beside their pins; port input buffers held through the clock-tree stage's repair (hold cells); a `buf_8` and pin diodes in every top spare island; 24 chains of 759 or 760 flops, no spare flop on a chain |
+| 2.0 | 5c9fd70 (closing run; layout and record at 0392220) | 125 MHz grade on a new base: one layout built at 8.000 ns and signed off at 110 MHz (`wcu_part`, `wcu_top`) and 125 MHz (`wcu_part_125`, `wcu_top_125`); READ_STATUS bit 2 in the RTL; scan chains 0 to 15 start and end beside their pins; port input buffers held through the clock-tree stage's repair (hold cells); a `buf_8` and pin diodes in every top spare island; 24 chains of 759 or 760 flops, no spare flop on a chain |
 
 The figures below are those of the release 2.0 layout, measured in the record run (`RECORD=1 make signoff` on a clean clone of commit 0392220) unless the row says otherwise. Where a figure differs by grade, the 110 MHz one comes first.
 
