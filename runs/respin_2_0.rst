@@ -86,6 +86,19 @@ Scan
 
 The RTL adds two flops (``rejected_seen`` and ``cmd_status[2]``), so the top's 24 chains hold 759 or 760 flops (22 and 2), and a load takes 760 shift cycles. No spare flop is on a chain at either level (the floorplan check counts 20 spare flops off the partition's chains and 80 off the top's).
 
+Other figures of the record run
+===============================
+
+The record run's own checks and the sign-off's bench, coverage and mutant reports gave these figures as well, at both grades unless a grade is named.
+
+- The bench workload makes 24.0 compares a cycle (2.64 billion a second at 110 MHz, 3.0 billion at 125 MHz), with a latency of 9 cycles for every channel and timeset.
+- Coverage is 100% of lines and branches at every level. The partition's mutants are all caught, and the top's mutant check catches 100% of all mutants and 95% of the control mutants (19 of 20).
+- Flat timing in shift (40 ns) has +18.950 ns of setup at ss, with hold as in func (+0.243 ns at ss, +0.027 ns at ff).
+- ``make check-floorplan`` gives 61.9% utilization at placement in the partition and 55.0% at the top, and 38.08 um channels between partitions.
+- ``make check-hold-buffers`` finds no hold cell in the partition, so the 945 hold cells and 5 delay cells of the top make 0.63% of the cell area of the die.
+- The clock spread is taken across all 18,402 sinks of the top, the partitions and the SRAMs.
+- ``tb/pending`` was empty at the release.
+
 Figures against release 1.2
 ===========================
 
@@ -158,3 +171,5 @@ Not done, or left alone
 - The spares' claim that a fix at the top keeps li1 and ``mcon`` rests on the layout (every spare pin of the top has a contact), not on a metal fix made on release 2.0.
 - A partition fix lands new contacts on the spare outputs it uses (no pin diodes there).
 - The SRAM read is timed on the typical Liberty alone at both grades (design review DR-2.0-4).
+- The locked cell limits (38,000 a partition, 40,000 the top) are about twice the estimates of the requirements. The synthesized counts (7,958 and 15,604) meet them from below.
+- Release 1.2 is still rebuilt from its own commit (``make``, which also runs its ECO stage), but its sign-off from that commit now fails the lock check, because the locked testbench, models and limits have changed since.
