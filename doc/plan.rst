@@ -764,3 +764,89 @@ Base-layer fixes taken with the respin
 - **Spares.** Each island gets a strong spare buffer, which carries a net between neighbouring islands of a row within the 0.75 ns slew limit.
 - **Scan.** The 24 chains are balanced again, and no spare flop is on a chain. Release 1.2 had put the three flops of its metal change into chain 21 (762 flops).
 - **CI.** CI is brought back within its 30 minutes, from 36 minutes at commit 031531c.
+
+Release 2.1: power recovery at 125 MHz
+======================================
+
+Release 2.1 recovers power on the release 2.0 layout. Pins, outline, function, the 9-cycle latency and both grades stay as they are, and the testbench, models and limits stay locked as release 2.0 has them. The layout is still built at 8.000 ns and signed off as ``wcu_part``, ``wcu_top``, ``wcu_part_125`` and ``wcu_top_125``.
+
+Baseline
+--------
+
+The baseline is the release 2.0 record run (``RECORD=1 make signoff`` on a clean clone of commit 0392220), in which ``wcu_top_125`` reads 425.6 mW at the workload. We split that figure as follows.
+
+.. list-table:: Power of ``wcu_top_125`` at the workload, release 2.0
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - part
+     - mW
+     - source
+   * - total of the top with its partitions and SRAMs
+     - 425.6
+     - sign-off power, record run at 0392220
+   * - SRAMs, the limits' fixed 11.4 mW for each of 12
+     - 136.8
+     - 125 MHz limits
+   * - SRAM clock pins, 9.589 pJ an edge on each of two pins, 12 SRAMs
+     - about 57.5
+     - SRAM Liberty (typical corner), at 125 MHz
+   * - four partitions, 28.3 mW each from the partition's own workload run
+     - 113.1
+     - ``wcu_part_125`` in the record run at 0392220
+   * - the top's own cells
+     - about 118
+     - the rest
+
+The SRAM clock pin energy is charged on every clock edge, whether or not the SRAM is read, and comes to 50.6 mW at 110 MHz. Subtracting the fixed allowance alone would put the top's cells at 175.7 mW (design review DR-2.1-2).
+
+In the same run the top has 9,238 registers, 34,119 placed cells (402,226 um2, of which 945 are hold cells and 1,627 port input buffers) and 3.70 m of signal wire. A partition has about 2,245 registers, 9,004 cells and 0.33 m of signal wire.
+
+Target
+------
+
+The power of the standard cells of both levels, everything but the SRAM instances, must fall by at least 10% at 125 MHz on the locked workloads. By the baseline that takes it from about 231 mW to about 208 mW, so ``wcu_top_125`` reads at most about 402.5 mW. The 110 MHz figure of the same layout is reported beside it, and every target of both grades still holds.
+
+We start from a measured split of the 125 MHz power of both levels, taken from the sign-off's own figures (the macro power and the instance table), with its sum held against the sign-off's total. Each level is measured on its own workload, because the top's figure takes each partition's power from the partition's own sign-off run, so a partition fix is predicted and measured on the partition's workload (DR-2.1-3). Each fix names the share of the split that it attacks and its expected gain, and is then measured. The measured split and the exact bar are in the generated table ``doc/tables/power_split.rst``.
+
+Where we expect the power
+-------------------------
+
+- **Clock network.** The top's 9,238 sinks are spread over 2.2 x 2.8 mm, with 4.727 ns of insertion at ss (release 2.0 clock table). Leaf and spine buffer sizes and the gated trees are reduced within the clock plan's offsets and its 0.8 ns spread. Each west-strip gate keeps its own tap, because with a band's six gates on one tap the gated trees differed by up to 0.36 ns and the spread reached 0.808 ns (DR-2.1-5).
+- **Registers that load rarely.** The SRAM write data, the data fields of the configuration receiver and the response data are clocked on every cycle but change only on a packet. They get clock gates behind the wrapper, each with the test enable and with its enable forced on during reset, like the existing gates.
+- **Sizing.** Cells that repair sized up on paths that now have slack at 8.000 ns are sized down again, keeping the flow's setup margin and hold.
+- **Long buses.** The drivers and repeaters of the timeset data from the SRAM rows to the partitions, and of the results to the east strip.
+
+A new gate opens on its stage's input valid or on its own valid, so that a stage that loads a response also loads the idle word after it (DR-2.1-1). The valid flops and any register that clears itself, such as the counter clear, are not gated. Each new gate has its own group and tap, and is placed at the middle of its registers. The sign-off's budget reference register (``u_config.stage3_data[3]`` in release 2.0) stays ungated, or the new reference is derived and stated in the hand-off (DR-2.1-7). The SRAM address registers and the sample and timeset paths load on every cycle and are not gated.
+
+Not taken
+---------
+
+- **Skipping an SRAM read when the index repeats.** The limits hold each SRAM at its fixed allowance and its Liberty charges the clock pins on every edge, so the sign-off's power figure cannot show the saving. The read on every cycle is also part of the stage map.
+- **Another cell library or supply.** Neither is in the kit or the limits.
+
+What must hold
+--------------
+
+- the stage map and the 9-cycle latency
+- scan, with every new gate open on ``scan_mode``, the chains balanced and no spare flop on a chain
+- the clock plan, with insertion at most 6.0 ns and spread at most 0.8 ns at every corner, and the offsets below
+- hold cells under 2% of the cell area, the IR shares, and equivalence of both routed netlists
+- the mutant bars and the release 2.0 review rows
+
+RTL changes are limited to clock gates and their enables, each with the line of the split that asks for it. A gate's reset-force term changes no port, like the partition gate term that the top's mutant run leaves alive. A new survivor therefore gets a better test, a bench run of the project's own that checks the enables and clocks of the gated groups, and never a design change. If it still survives, it is listed (DR-2.1-8).
+
+Clock plan offsets
+------------------
+
+In the release 2.0 clock table the clock pin of ``u_part1`` arrives 0.33 ns after the other three at ss (2.886 ns against 2.541 to 2.569 ns). Its registers then trail the top's aligned registers by 0.102 ns at ss and 0.050 ns at ff, where every partition's registers should lead the top's launching registers. In the release 2.0 partition budget table the top's side of the 0.15 ns input hold budget reads -0.099 ns on the west inputs and -0.057 ns on the timesets at ff, and the timesets keep 0.043 ns of flat hold. The pin driver of partition 1 is corrected first. The clock check then judges the offsets and the hold split at each partition boundary as well as insertion and spread, so that a tree change cannot break them unseen (DR-2.1-4).
+
+Hold at the top
+---------------
+
+Release 2.0 signs off with +0.014 ns of hold at the top at ff. The flow's hold loop stops at 0.025 ns and skips port endpoints, and the flow recorded only 0.002 ns between its own hold and the sign-off's on one database, so the cause of the gap is not known yet. We compare the flow's and the sign-off's hold slacks path by path on the same worst paths at ff before any margin is changed. A higher margin puts delay cells in front of about 1,584 band input bits that toggle on every cycle, which costs power, so it is taken only where the comparison shows a need (DR-2.1-6).
+
+Partition spares
+----------------
+
+The partition's spare islands have no pin diodes, because with them the partition placed at 62.31%, over its 60% +/- 2 band. If the recovered area makes room within the band, they get their pin diodes.
