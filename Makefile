@@ -12,6 +12,7 @@ include flow/wcu_top/clock_table.mk
 include flow/wcu_part/budgets.mk
 include tb/tb.mk
 include checks/targets.mk
+include checks/power_split.mk
 
 # FLOW
 # Each level adds the targets that a full build needs to FLOW_TARGETS.
