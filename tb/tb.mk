@@ -165,3 +165,63 @@ sim-scan-timeset:
 	grep -E '^(read|scan:|FAIL)' $$log | head -40; \
 	if [ $$status -eq 0 ] && grep -q '^SCAN TIMESET PASS' $$log; then grep '^SCAN TIMESET PASS' $$log; \
 	else grep '^SCAN TIMESET FAIL' $$log || echo "SCAN TIMESET FAIL: the simulator stopped ($$log)"; exit 1; fi
+
+# GATED GROUPS
+# Every clock gate of the top's configuration path and SRAM write data, checked cycle by
+# cycle against its enable, the reset and scan_mode. No port shows these gates, so the
+# top's testbench cannot see a fault in them.
+GATES_BUILD ?= $(TB_BUILD)/gates
+GATES_RTL_DIR ?= rtl
+GATES_RTL = $(sort $(wildcard $(GATES_RTL_DIR)/*.v))
+GATES_SEEDS ?= 1 2 3
+GATES_CASES_DIR = tests/cases
+
+# $(call gates_run,RTL FILES,SEED,LOG)
+gates_run = $(SIMULATOR) $(SIMULATOR_FLAGS) $(SIMULATOR_SEED) $(2) $(SIMULATOR_TOP) gates_tb \
+	$(TB_MODELS) $(1) tb/gates_tb.sv +seed=$(2) +period_ns=$(TB_PERIOD_NS) > $(3) 2>&1
+
+.PHONY: sim-gates sim-gates-cases
+
+sim-gates:
+	@mkdir -p $(GATES_BUILD); failed=""; \
+	for seed in $(GATES_SEEDS); do \
+	  log=$(GATES_BUILD)/gates-$$seed.log; \
+	  $(call gates_run,$(GATES_RTL),$$seed,$$log); status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^GATES PASS' $$log; then \
+	    if [ $$seed = $(firstword $(GATES_SEEDS)) ]; then sed -n '/^ enable/,/u_config.u_response_gate$$/p' $$log; fi; \
+	    echo "seed $$seed: $$(grep '^GATES PASS' $$log)"; \
+	  else \
+	    grep -E '^FAIL ' $$log | head -n 20; \
+	    echo "seed $$seed: $$(grep '^GATES FAIL' $$log || echo "GATES FAIL: the simulator stopped ($$log)")"; failed="$$failed $$seed"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "GATES FAIL: seeds$$failed"; exit 1; fi; \
+	echo "GATES PASS: seeds $(GATES_SEEDS)"
+
+# Each case is a copy of the RTL with one gate broken by a sed script from tests/cases,
+# given as NAME:FILE:GATE. It passes only when the bench fails on that gate. A script that
+# leaves the file unchanged fails the case, since it no longer matches the RTL.
+GATES_CASES ?= \
+	gates_reset_force_response:wcu_top_config.v:u_config.u_response_gate \
+	gates_reset_force_write:wcu_top_ram_slice.v:u_write_gate \
+	gates_enable_config:wcu_top.v:u_config_gate \
+	gates_test_enable_command:wcu_top_config.v:u_config.u_command_gate \
+	gates_own_valid_response:wcu_top_config.v:u_config.u_response_gate
+
+sim-gates-cases:
+	@failed=""; \
+	for item in $(GATES_CASES); do \
+	  name=$${item%%:*}; rest=$${item#*:}; file=$${rest%%:*}; gate=$${rest#*:}; \
+	  dir=$(GATES_BUILD)/cases/$$name; log=$$dir/gates.log; \
+	  rm -rf $$dir; mkdir -p $$dir/rtl; cp $(GATES_RTL) $$dir/rtl/; \
+	  if ! sed -f $(GATES_CASES_DIR)/$$name.sed $(GATES_RTL_DIR)/$$file > $$dir/rtl/$$file || cmp -s $(GATES_RTL_DIR)/$$file $$dir/rtl/$$file; then \
+	    echo "case $$name: $(GATES_CASES_DIR)/$$name.sed is missing or changes nothing in $(GATES_RTL_DIR)/$$file"; failed="$$failed $$name"; continue; \
+	  fi; \
+	  $(call gates_run,$$dir/rtl/*.v,1,$$log); status=$$?; \
+	  first=$$(grep '^FAIL cycle [0-9]* gate ' $$log | grep -F "$$gate" | head -n 1); \
+	  if [ $$status -ne 0 ] && grep -q '^GATES FAIL' $$log && [ -n "$$first" ]; then \
+	    echo "case $$name: fails as it must, first at $${first#FAIL }"; \
+	  else echo "case $$name: the bench did not fail on $$gate (status $$status), see $$log"; failed="$$failed $$name"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "GATES CASES FAIL:$$failed"; exit 1; fi; \
+	echo "GATES CASES PASS: the bench fails on each of $(words $(GATES_CASES)) broken gates"
