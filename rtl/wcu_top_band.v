@@ -124,6 +124,7 @@ module wcu_top_band #(
       ) u_slice (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_mode (scan_mode),
         .running   (running),
         .cmp       (cmp),
         .vec_tsidx (vec_tsidx),

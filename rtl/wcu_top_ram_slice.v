@@ -4,6 +4,7 @@ module wcu_top_ram_slice #(
 ) (
   input  wire        clk,
   input  wire        rst_n,         // registered reset
+  input  wire        scan_mode,
   input  wire        running,
   input  wire        cmp,
   input  wire [6:0]  vec_tsidx,
@@ -40,6 +41,21 @@ module wcu_top_ram_slice #(
   // compares read while running, and only configuration accesses are accepted while stopped.
   always @(posedge clk) begin
     addr0 <= running ? {1'b0, vec_tsidx} : ts_addr;
+  end
+
+  // WRITE DATA CLOCK GATE
+  // Opens on an access and again on the registered write strobe, so that the write data
+  // also loads in the cycle after a write, like the other gated stages.
+  wire write_clk;
+
+  wcu_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (ts_access | ~web0 | ~rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (write_clk)
+  );
+
+  always @(posedge write_clk) begin
     din0 <= ts_wdata;
   end
 
