@@ -36,7 +36,6 @@ module wcu_top #(
   reg       vec_valid_q;
   reg [6:0] vec_tsidx_q;
   reg       cfg_valid_q;
-  reg [31:0] cfg_data_q;
 
   always @(posedge clk) begin
     rst_q <= rst_n;
@@ -44,6 +43,22 @@ module wcu_top #(
     vec_valid_q <= vec_valid & rst_n;
     vec_tsidx_q <= vec_tsidx;
     cfg_valid_q <= cfg_valid & rst_n;
+  end
+
+  // CONFIGURATION WORD CLOCK GATE
+  // Opens on the port's valid and again on the stage's own valid, so that the register also
+  // loads in the cycle after a packet word, like the other gated stages.
+  wire       config_clk;
+  reg [31:0] cfg_data_q;
+
+  wcu_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (cfg_valid | cfg_valid_q | ~rst_q),
+    .test_enable (scan_mode),
+    .gated_clk   (config_clk)
+  );
+
+  always @(posedge config_clk) begin
     cfg_data_q <= cfg_data;
   end
 
@@ -67,6 +82,7 @@ module wcu_top #(
   ) u_config (
     .clk            (clk),
     .rst_n          (rst_q),
+    .scan_mode      (scan_mode),
     .cfg_valid      (cfg_valid_q),
     .cfg_data       (cfg_data_q),
     .running        (running),

@@ -7,6 +7,7 @@ module wcu_top_config #(
 ) (
   input  wire                 clk,
   input  wire                 rst_n,          // registered reset
+  input  wire                 scan_mode,
   input  wire                 cfg_valid,      // input register
   input  wire [31:0]          cfg_data,       // input register
 
@@ -68,7 +69,17 @@ module wcu_top_config #(
     end
   end
 
-  always @(posedge clk) begin
+  // RECEIVER CLOCK GATE
+  wire receiver_clk;  // also clocks the channel enables
+
+  wcu_clock_gate u_receiver_gate (
+    .clk         (clk),
+    .enable      (cfg_valid | ~rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (receiver_clk)
+  );
+
+  always @(posedge receiver_clk) begin
     if (starts_packet) begin
       first_channel <= cfg_data[20:16];
       first_index <= cfg_data[6:0];
@@ -124,7 +135,7 @@ module wcu_top_config #(
   end
 
   // CHANNEL ENABLES
-  always @(posedge clk) begin
+  always @(posedge receiver_clk) begin
     if (!rst_n) begin
       chan_en <= {CHANNELS{1'b1}};
     end else if (accept_write_enable) begin
@@ -195,14 +206,30 @@ module wcu_top_config #(
       cmd_error <= 1'b0;
       cmd_read_timeset <= 1'b0;
       cmd_read_counter <= 1'b0;
-      cmd_ram <= 4'd0;
-      cmd_status <= 3'b000;
-      counter_select <= 7'd0;
     end else begin
       cmd_valid <= packet;
       cmd_error <= rejected;
       cmd_read_timeset <= accept_read_timeset;
       cmd_read_counter <= accept_read_counter;
+    end
+  end
+
+  // COMMAND CLOCK GATE
+  wire command_clk;
+
+  wcu_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (cfg_valid | cmd_valid | ~rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (command_clk)
+  );
+
+  always @(posedge command_clk) begin
+    if (!rst_n) begin
+      cmd_ram <= 4'd0;
+      cmd_status <= 3'b000;
+      counter_select <= 7'd0;
+    end else begin
       cmd_ram <= ram_select;
       cmd_status <= read_status ? {rejected_seen | cmd_error, idle, running} : 3'b000;
       counter_select <= counter_index;
@@ -238,19 +265,36 @@ module wcu_top_config #(
       stage2_valid <= 1'b0;
       stage2_error <= 1'b0;
       stage2_read_timeset <= 1'b0;
-      stage2_ram <= 4'd0;
-      stage2_data <= 16'd0;
     end else begin
       stage2_valid <= cmd_valid;
       stage2_error <= cmd_error;
       stage2_read_timeset <= cmd_read_timeset;
+    end
+  end
+
+  // STAGE 2 CLOCK GATE
+  wire stage2_clk;
+
+  wcu_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (cmd_valid | stage2_valid | ~rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (stage2_clk)
+  );
+
+  always @(posedge stage2_clk) begin
+    if (!rst_n) begin
+      stage2_ram <= 4'd0;
+      stage2_data <= 16'd0;
+    end else begin
       stage2_ram <= cmd_ram;
       stage2_data <= cmd_read_counter ? counter_value : {13'd0, cmd_status};
     end
   end
 
   // RESPONSE STAGE 3: SRAM READ
-  // The timeset registers beside the SRAMs take the word at this edge.
+  // The timeset registers beside the SRAMs take the word at this edge. The stage stays on
+  // the free clock, because stage3_data[3] is the reference register of the port budgets.
   reg        stage3_valid;
   reg        stage3_error;
   reg        stage3_read_timeset;
@@ -288,10 +332,29 @@ module wcu_top_config #(
     if (!rst_n) begin
       rsp_valid <= 1'b0;
       rsp_error <= 1'b0;
-      rsp_data <= 32'd0;
     end else begin
       rsp_valid <= stage3_valid;
       rsp_error <= stage3_error;
+    end
+  end
+
+  // RESPONSE CLOCK GATE
+  // The gate also opens on rsp_valid, because the data must load the idle word in the cycle
+  // after a response. Otherwise the port would hold the response for a second cycle. The
+  // command and stage 2 gates open on their own valid for the same reason.
+  wire response_clk;
+
+  wcu_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (stage3_valid | rsp_valid | ~rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (response_clk)
+  );
+
+  always @(posedge response_clk) begin
+    if (!rst_n) begin
+      rsp_data <= 32'd0;
+    end else begin
       rsp_data <= stage3_read_timeset ? timeset_word : {16'd0, stage3_data};
     end
   end
