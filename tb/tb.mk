@@ -205,6 +205,7 @@ GATES_CASES ?= \
 	gates_reset_force_response:wcu_top_config.v:u_config.u_response_gate \
 	gates_reset_force_write:wcu_top_ram_slice.v:u_write_gate \
 	gates_enable_config:wcu_top.v:u_config_gate \
+	gates_test_enable_stage2:wcu_top_config.v:u_config.u_stage2_gate \
 	gates_test_enable_command:wcu_top_config.v:u_config.u_command_gate \
 	gates_own_valid_response:wcu_top_config.v:u_config.u_response_gate
 
