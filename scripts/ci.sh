@@ -66,6 +66,7 @@ step "bench and mutants wcu_top" signoff run signoff/wcu_top.toml -j "$THREADS" 
 collect
 step "bench wcu_part_125" signoff run signoff/wcu_part_125.toml -j "$THREADS" --only lock,design,bench --out build/signoff/ci_part125_bench
 step "four-state reset" make sim-xcheck
+step "gated groups" make sim-gates sim-gates-cases
 
 # LAYOUT
 step "flow" make flow THREADS="$THREADS"

@@ -66,6 +66,7 @@ step "supply feed points" make check-power-sources
 step "target check cases" make check-targets-cases THREADS="$THREADS"
 step "partition budget case" make partition-budgets-case THREADS="$THREADS"
 step "four-state reset" make sim-xcheck
+step "gated groups" make sim-gates sim-gates-cases
 step "scan shift wcu_part" make sim-scan-shift LEVEL=wcu_part
 step "scan shift wcu_top" make sim-scan-shift LEVEL=wcu_top
 step "scan timeset wcu_top" make sim-scan-timeset
@@ -77,6 +78,7 @@ step "hand-off read-back" make check-handoff THREADS="$THREADS"
 step "clock plan table" make clock-table THREADS="$THREADS"
 step "integration tables" make handoff-tables THREADS="$THREADS"
 step "partition budgets table" make partition-budgets THREADS="$THREADS"
+step "power split" make power-split
 
 if [ "$failed" -gt 0 ]; then
   echo "signoff: failed steps: ${failures[*]}"
