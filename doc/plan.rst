@@ -807,7 +807,7 @@ Target
 
 The power of the standard cells of both levels, everything but the SRAM instances, must fall by at least 10% at 125 MHz on the locked workloads. By the baseline that takes it from about 231 mW to about 208 mW, so ``wcu_top_125`` reads at most about 402.5 mW. The 110 MHz figure of the same layout is reported beside it, and every target of both grades still holds.
 
-We start from a measured split of the 125 MHz power of both levels, taken from the sign-off's own figures (the macro power and the instance table), with its sum held against the sign-off's total. Each level is measured on its own workload, because the top's figure takes each partition's power from the partition's own sign-off run, so a partition fix is predicted and measured on the partition's workload (DR-2.1-3). Each fix names the share of the split that it attacks and its expected gain, and is then measured. The measured split and the exact bar are in the generated table ``doc/tables/power_split.rst``.
+We start from a measured split of the 125 MHz power of both levels, taken from the sign-off's own figures (the macro power and the instance table), with its sum held against the sign-off's total. Each level is measured on its own workload, because the top's figure takes each partition's power from the partition's own sign-off run, so a partition fix is predicted and measured on the partition's workload (DR-2.1-3). Each fix names the share of the split that it attacks and its expected gain, and is then measured. The measured split of release 2.0 and the exact bar are in the generated table ``doc/tables/power_split_2_0.rst``, and ``make power-split`` writes the split of the current layout to ``doc/tables/power_split.rst`` against the same bar.
 
 Where we expect the power
 -------------------------
