@@ -375,7 +375,7 @@ proc plan_build {clock_net parts} {
             [plan_buffer clock_east_band${band}_row$half $plan_spine_x $y [dict get $nodes east $band]]
     }
 
-    # One tap a group at the middle of its sinks, and a driver beside each partition pin.
+    # One tap a group at the middle of its sinks, and a driver for each partition pin.
     # Registers behind a gate come a gate's delay later, so the east's gates hang from
     # the band node.
     set tap_nets {}
@@ -383,8 +383,14 @@ proc plan_build {clock_net parts} {
         lassign $key side band zone class
         set sinks [dict get $group sinks]
         lassign [plan_centre $sinks] x y
+
+        # A partition's pin driver stands beside its band node, and only its output net
+        # crosses the wires of the partition's input pins. Beside the pin, the global
+        # router took the short net from the driver's pad on a detour of about 110 um that
+        # the detailed router did not, and the correction taken from that difference put
+        # partition 1's pin 0.33 ns late (slow corner) once the pads were changed.
         if {$class eq "partition"} {
-            set x [expr {$::plan_column_x0 - 10.0}]
+            set x $::plan_west_x
         }
         if {$side eq "west" && $class ne "partition"} {
             set node [dict get $nodes strip $band]
