@@ -4,6 +4,15 @@
 set latest_limit 6.0
 set spread_limit 0.8
 
+# The partition's registers lead the top registers that launch into it, at every corner,
+# and the top delivers its side of the partition's input hold budget, which counts from
+# the mean clock of the partition's registers.
+set input_hold_budget 0.15
+set boundary_groups {
+    west    {smp_hi[*] smp_lo[*] smp_valid vec_expect[*] cmp_valid}
+    timeset {ts_data[*]}
+}
+
 # DESIGN
 set check_name clock
 set flat_load_only 1
@@ -32,6 +41,7 @@ proc sink_times {pin} {
 }
 
 set groups [dict create]
+set midway [dict create]
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
@@ -50,6 +60,7 @@ foreach pin [all_registers -clock_pins] {
         continue
     }
     dict lappend groups $group [list $name {*}$times]
+    dict set midway $name [lindex $times 0]
 }
 
 # PORT REGISTERS
@@ -157,6 +168,130 @@ if {[info exists inside]} {
     note "mean insertion inside each partition, from its clock pin: [join $inside {, }] ns"
 }
 
+# PARTITION BOUNDARY
+# Each input is taken at the partition's own cells on its net, so that the wire up to
+# them counts on the top's side, as the partition's budgets count it. An antenna diode
+# drives nothing and is passed over.
+proc drives {cell} {
+    set iterator [$cell pin_iterator]
+    set found 0
+    while {[$iterator has_next]} {
+        if {[get_property [$iterator next] direction] eq "output"} {
+            set found 1
+        }
+    }
+    $iterator finish
+    return $found
+}
+
+proc boundary_loads {port part} {
+    set loads {}
+    set iterator [$port connected_pin_iterator]
+    while {[$iterator has_next]} {
+        set pin [$iterator next]
+        if {[get_property $pin is_hierarchical] || ![string match $part/* [get_full_name $pin]]} continue
+        if {[get_property $pin direction] eq "input" && [drives [$pin instance]]} {
+            lappend loads $pin
+        }
+    }
+    $iterator finish
+    return $loads
+}
+
+proc finite {value} {
+    expr {[string is double -strict $value] && abs($value) < 1e6}
+}
+
+# The budgets' reference is the mean clock of the partition's edge-triggered registers.
+set register_times [dict create]
+foreach pin [all_registers -rise_clock $clock_name -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[dict exists $midway $name]} {
+        dict set register_times [get_full_name [$pin instance]] [dict get $midway $name]
+    }
+}
+
+set boundary [dict create]
+foreach part $partitions {
+    set own {}
+    dict for {name time} $register_times {
+        if {[string match $part/* $name]} {
+            lappend own $time
+        }
+    }
+    if {![llength $own]} {
+        stop "no edge-triggered register in $part"
+    }
+    set reference [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
+    dict set boundary $part reference $reference
+    foreach {group patterns} $boundary_groups {
+        set loads {}
+        set ports [dict create]
+        foreach pattern $patterns {
+            foreach port [get_pins -quiet $part/$pattern] {
+                foreach pin [boundary_loads $port $part] {
+                    lappend loads $pin
+                    dict set ports [get_full_name $pin] [get_full_name $port]
+                }
+            }
+        }
+        if {![llength $loads]} {
+            stop "$part has no cell on its $group inputs ($patterns)"
+        }
+
+        # Earliest change at the partition's cells, against the budget's edge
+        set worst {}
+        foreach pin $loads {
+            foreach edge {rise fall} {
+                set early [get_property $pin arrival_min_$edge]
+                if {![finite $early]} continue
+                set split [expr {$early - $reference - $input_hold_budget}]
+                if {![llength $worst] || $split < [lindex $worst 0]} {
+                    set worst [list $split [dict get $ports [get_full_name $pin]]]
+                }
+            }
+        }
+        if {![llength $worst]} {
+            stop "no data arrival at the $group inputs of $part"
+        }
+        dict set boundary $part $group hold $worst
+
+        # Top registers that launch into the group
+        set launch {}
+        foreach pin [get_fanin -to $loads -flat -startpoints_only] {
+            if {[get_property $pin is_port]} continue
+            set name [get_full_name [$pin instance]]
+            if {[string match $part/* $name] || ![dict exists $register_times $name]} continue
+            dict set launch $name [dict get $register_times $name]
+        }
+        if {![dict size $launch]} {
+            stop "no top register launches into the $group inputs of $part"
+        }
+        set times [dict values $launch]
+        dict set boundary $part $group launch [list [dict size $launch] \
+            [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+    }
+}
+
+# Times are the midway ones. The mean is that of the partition's registers, launch that of
+# the top registers that launch into the group, and the top's side of the hold budget is
+# the worst over the group's pins.
+puts [format "%-30s %7s %7s %9s %7s %7s %9s" "$scope, ns" pin mean launchers launch lead "top hold"]
+foreach part $partitions {
+    set pin_time [clock_entry $part]
+    if {$pin_time ne ""} {
+        set pin_time [format %.3f $pin_time]
+    }
+    set reference [dict get $boundary $part reference]
+    foreach {group patterns} $boundary_groups {
+        lassign [dict get $boundary $part $group launch] count mean
+        set lead [expr {$mean - $reference}]
+        dict set boundary $part $group lead $lead
+        puts [format "%-30s %7s %7.3f %9d %7.3f %7.3f %9.3f" "$part $group inputs" $pin_time $reference \
+                  $count $mean $lead [lindex [dict get $boundary $part $group hold] 0]]
+    }
+}
+
 # A group without sinks means that the design was not read as expected.
 set sinks {}
 foreach {group label} $labels {
@@ -186,5 +321,29 @@ set spread [expr {[lindex $last 1] - [lindex $first 1]}]
 result spread [expr {$spread <= $spread_limit}] \
     [format "%.3f ns across %d sinks, from %.3f ns at %s to %.3f ns at %s (limit %.1f ns)" \
          $spread [llength $sinks] [lindex $first 1] [lindex $first 0] [lindex $last 1] [lindex $last 0] $spread_limit]
+
+# Each partition against the top registers that launch into it
+foreach part $partitions {
+    set leads {}
+    set splits {}
+    set lead_pass 1
+    set split_pass 1
+    foreach {group patterns} $boundary_groups {
+        set lead [dict get $boundary $part $group lead]
+        lassign [dict get $boundary $part $group hold] split pin
+        lappend leads [format "%.3f ns on the %s inputs" $lead $group]
+        lappend splits [format "%+.3f ns on the %s inputs (%s)" $split $group $pin]
+        if {$lead <= 0.0} {
+            set lead_pass 0
+        }
+        if {$split < 0.0} {
+            set split_pass 0
+        }
+    }
+    result "offset $part" $lead_pass \
+        "launching registers after the partition's by [join $leads {, }] (must be later)"
+    result "hold split $part" $split_pass \
+        "top's side of the $input_hold_budget ns input hold budget [join $splits {, }] (limit 0)"
+}
 
 finish $scope

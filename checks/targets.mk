@@ -49,8 +49,10 @@ CHECKS_FLAT_RUNS := $(foreach grade,$(CHECKS_GRADES),$(foreach mode,$(CHECKS_MOD
 	$(PNR) $(CHECKS)/flat_timing.tcl) || failed=1;)))
 
 # CLOCK TREE
-# The clock limits hold at every corner, typical included. The clock arrivals do not
-# depend on the period, so the tree is checked once, at the period it was built for.
+# The clock limits hold at every corner, typical included, as do the partitions' lead over
+# the top registers that launch into them and the top's side of their input hold budget.
+# The clock arrivals do not depend on the period, so the tree is checked once, at the
+# period it was built for.
 CHECKS_CLOCK_CORNERS := slow typ fast
 CHECKS_CLOCK_RUNS := $(foreach corner,$(CHECKS_CLOCK_CORNERS),\
 	$(call check_run,$(CHECKS_BUILD)/clock_$(corner).log,\
@@ -127,16 +129,26 @@ check-targets: $(CHECKS_FLAT_INPUTS) $(CHECKS_HOLD_INPUTS) $(CHECKS_SPARES_INPUT
 # Partition 0's clock root gets 1.5 ns more delay, so that its inputs miss hold at the
 # fast corner and its registers leave the clock window.
 CHECKS_LATE_CLOCK := FLAT_EXTRA_SDC=$(CHECKS_CASES)/late_partition_clock.sdc
+# Partition 2's pin driver is a slower cell in a copy of the top's netlist. Spread and
+# insertion still pass at the fast corner, and the offset and the hold split must fail.
+CHECKS_SLOW_TAP := $(CHECKS_BUILD)/cases/wcu_top_slow_tap.v
 # 400 delay cells named as hold buffers, added to a copy of the partition's database.
 CHECKS_HOLD_EXCESS := $(CHECKS_BUILD)/cases/wcu_part_hold_excess.odb
 IR_CASES := $(CHECKS_CASES)/ir_share
+
+$(CHECKS_SLOW_TAP): $(CHECKS_TOP)/6_final.v $(CHECKS_CASES)/slow_partition_tap.sed
+	@mkdir -p $(@D)
+	sed -f $(CHECKS_CASES)/slow_partition_tap.sed $< > $@.tmp
+	@test $$(grep -c '__clkdlybuf4s25_1 clock_tap_west_2_0_partition ' $@.tmp) -eq 1 \
+	  || { echo "case clock_slow_tap: partition 2's pin driver was not found"; exit 1; }
+	mv $@.tmp $@
 
 $(CHECKS_HOLD_EXCESS): $(CHECKS_PART)/6_final.odb $(CHECKS_CASES)/hold_excess.tcl
 	@mkdir -p $(@D)
 	env CASE_INPUT=$< CASE_OUTPUT=$@ $(PNR) $(CHECKS_CASES)/hold_excess.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 
 .PHONY: check-targets-cases check-case-flat-hold check-case-flat-missing check-case-flat-period check-case-clock-spread \
-	check-case-hold-excess check-case-ir check-case-power-sources
+	check-case-clock-offset check-case-hold-excess check-case-ir check-case-power-sources
 check-case-flat-hold: $(CHECKS_FLAT_INPUTS) $(CHECKS_CASES)/late_partition_clock.sdc
 	@$(call check_case,flat_late_partition_clock,\
 	  $(call flat_env,func,fast) $(CHECKS_LATE_CLOCK) FLAT_REPORTS=$(CHECKS_BUILD)/cases/flat \
@@ -152,6 +164,13 @@ check-case-flat-period: $(CHECKS_FLAT_INPUTS) $(CHECKS_CASES)/other_grade_clock.
 check-case-clock-spread: $(CHECKS_FLAT_INPUTS) $(CHECKS_CASES)/late_partition_clock.sdc
 	@$(call check_case,clock_late_partition_clock,\
 	  $(call flat_env,func,slow) $(CHECKS_LATE_CLOCK) $(PNR) $(CHECKS)/clock_tree.tcl,clock func $(KIT_CORNER_slow) spread)
+check-case-clock-offset: $(CHECKS_FLAT_INPUTS) $(CHECKS_SLOW_TAP)
+	@failed=0; \
+	$(call check_case,clock_slow_tap_offset,$(call flat_env,func,fast) FLAT_TOP_NETLIST=$(CHECKS_SLOW_TAP) \
+	  $(PNR) $(CHECKS)/clock_tree.tcl,clock func $(KIT_CORNER_fast) offset u_part2) || failed=1; \
+	$(call check_case,clock_slow_tap_hold,$(call flat_env,func,fast) FLAT_TOP_NETLIST=$(CHECKS_SLOW_TAP) \
+	  $(PNR) $(CHECKS)/clock_tree.tcl,clock func $(KIT_CORNER_fast) hold split u_part2) || failed=1; \
+	exit $$failed
 check-case-hold-excess: $(CHECKS_HOLD_EXCESS) $(CHECKS_TOP)/6_final.odb
 	@$(call check_case,hold_excess,\
 	  $(call hold_env,$(CHECKS_HOLD_EXCESS) $(CHECKS_TOP)/6_final.odb) $(PNR) $(CHECKS)/hold_buffers.tcl,hold_buffers wcu_part)
@@ -190,7 +209,7 @@ check-case-spares: $(foreach fault,$(CHECKS_SPARE_CASES),$(CHECKS_BUILD)/cases/w
 # Each session takes the run's whole thread count, so the cases run one at a time.
 .NOTPARALLEL: check-targets-cases
 check-targets-cases: check-case-flat-hold check-case-flat-missing check-case-flat-period check-case-clock-spread \
-	check-case-hold-excess check-case-spares check-case-ir check-case-power-sources
+	check-case-clock-offset check-case-hold-excess check-case-spares check-case-ir check-case-power-sources
 
 # HAND-OFF READ-BACK
 # Every view of the hand-off folder is read back as chip integration reads it: the LEFs and
