@@ -5,7 +5,8 @@
 # a node in every band. A west band node drives the partition's clock pin through a
 # driver of its own, and a strip node for the taps of the band's west strip. An east band
 # node drives a row node on each side of the band's SRAM row, and these drive the taps
-# along the row. A tap serves the sinks of one place that share a target time. The tree
+# along the row. The taps of the east's clock gates hang from a gate node beside the band
+# node. A tap serves the sinks of one place that share a target time. The tree
 # builder builds the trees below the taps, and clock buffers in front of the nodes and
 # taps (pads) then bring each group to its target.
 
@@ -18,6 +19,8 @@ set plan_sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc
 # one, which the flow times.
 set plan_drive_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set plan_slew_limit 0.22
+# The counters' 72 gates, each in front of 16 registers, share their band zone's group.
+set plan_zone_gates {u_counters.*}
 set plan_groups [dict create]
 set plan_parent [dict create]
 set plan_pads [dict create]
@@ -258,10 +261,20 @@ proc plan_zone {x y} {
     return $zone
 }
 
+proc plan_shares_zone {name} {
+    foreach pattern $::plan_zone_gates {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc plan_group {clock_net parts classes} {
     set part_names [lmap part $parts { $part getName }]
     set gated {}
-    set west_gates [dict create]
+    set own_gates [dict create]
+    set zone_count [expr {2 * ([llength $::plan_zone_edges] + 1)}]
     foreach iterm [$clock_net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
@@ -282,13 +295,6 @@ proc plan_group {clock_net parts classes} {
             set band [plan_band $y]
             set zone [plan_zone $x $y]
         } elseif {[plan_is_gate $inst]} {
-            # The west strip's gates each drive a channel's 198 alignment registers over
-            # most of the band, so each is a group of its own with its own pads.
-            set class gate
-            if {$side eq "west"} {
-                dict incr west_gates $band
-                set zone [dict get $west_gates $band]
-            }
             set measure {}
             foreach output [$inst getITerms] {
                 if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
@@ -298,6 +304,23 @@ proc plan_group {clock_net parts classes} {
                         lappend measure $load
                     }
                 }
+            }
+
+            # A gated group is aligned with the top's registers, even where the gate drives
+            # input registers (cfg_data_q). The gate's delay and the input registers' lead
+            # together would set the top's time for the whole tree.
+            set class gate
+
+            # Each gate but the counters' is a group of its own with its own tap and pads.
+            # When a band's six west strip gates shared one, their gated trees differed by
+            # up to 0.36 ns and the spread reached 0.808 ns. In the east a gate of its own
+            # takes a zone number past the place zones, with the half of its place.
+            if {$side eq "west"} {
+                dict incr own_gates [list west $band]
+                set zone [dict get $own_gates [list west $band]]
+            } elseif {![plan_shares_zone $name]} {
+                dict incr own_gates [list east $band]
+                set zone [expr {$zone + $zone_count * [dict get $own_gates [list east $band]]}]
             }
         } elseif {[dict exists [dict get $classes in] $name]} {
             set class in
@@ -362,11 +385,23 @@ proc plan_build {clock_net parts} {
         dict set nodes east $band [plan_buffer clock_east_band$band $plan_spine_x [lindex $plan_band_ys $band] $spine]
     }
     set rows [dict create]
+    set gate_bands {}
     dict for {key group} $::plan_groups {
         lassign $key side band zone class
-        if {$side eq "east"} {
+        if {$side eq "east" && $class eq "gate"} {
+            lappend gate_bands $band
+        } elseif {$side eq "east"} {
             dict lappend rows [list $band [expr {$zone % 2}]] {*}[dict get $group sinks]
         }
+    }
+
+    # Registers behind a gate come a gate's delay later, so the east's gates hang from a
+    # node of their own beside the band node, at its depth. On the band node itself, the
+    # taps of the SRAM write gates and the configuration gates loaded band 1's node with
+    # 0.53 pF, and every east group came about 0.35 ns later (slow corner).
+    foreach band [lsort -unique $gate_bands] {
+        dict set nodes gates $band \
+            [plan_buffer clock_east_band${band}_gates $plan_spine_x [lindex $plan_band_ys $band] $spine]
     }
     dict for {place sinks} $rows {
         lassign $place band half
@@ -375,9 +410,7 @@ proc plan_build {clock_net parts} {
             [plan_buffer clock_east_band${band}_row$half $plan_spine_x $y [dict get $nodes east $band]]
     }
 
-    # One tap a group at the middle of its sinks, and a driver for each partition pin.
-    # Registers behind a gate come a gate's delay later, so the east's gates hang from
-    # the band node.
+    # One tap a group at the middle of its sinks, and a driver for each partition pin
     set tap_nets {}
     dict for {key group} $::plan_groups {
         lassign $key side band zone class
@@ -394,8 +427,10 @@ proc plan_build {clock_net parts} {
         }
         if {$side eq "west" && $class ne "partition"} {
             set node [dict get $nodes strip $band]
-        } elseif {$side eq "west" || $class eq "gate"} {
-            set node [dict get $nodes $side $band]
+        } elseif {$side eq "west"} {
+            set node [dict get $nodes west $band]
+        } elseif {$class eq "gate"} {
+            set node [dict get $nodes gates $band]
         } else {
             set node [dict get $nodes east [list $band [expr {$zone % 2}]]]
         }
