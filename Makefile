@@ -9,6 +9,7 @@ include flow/wcu_part/part.mk
 -include flow/wcu_top/top.mk
 include flow/handoff.mk
 include flow/wcu_top/clock_table.mk
+include flow/wcu_top/hold_compare.mk
 include flow/wcu_part/budgets.mk
 include tb/tb.mk
 include checks/targets.mk
