@@ -123,10 +123,10 @@ proc unroute_changed {before} {
     return [dict size $changed]
 }
 
-# The sign-off's own extraction put the fast corner's hold up to 0.034 ns below the
-# flow's while the gated alignment trees had long trunks, whose clock wires it measures
-# slower. With the gates beside their registers the two differ by 0.002 ns on the same
-# database, and this margin leaves the sign-off 0.03 ns.
+# Sign-off's extraction reads the clock trunks later than the flow's, and the fill after
+# this stage adds to the long east trunk. On the release 2.0 layout, ends that the west
+# strip captures lost at most 0.014 ns of hold from these rounds to sign-off, so this
+# margin leaves them 0.02 ns.
 set hold_margin 0.035
 set hold_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd3_1}
 for {set round 1} {$round <= 3} {incr round} {
@@ -165,6 +165,82 @@ for {set round 1} {$round <= 3} {incr round} {
     lappend ::flow_notes "round $round: [unroute_changed $before] nets routed again"
     global_route -end_incremental
     repair_antennas [flow_setting KIT_DIODE] -ratio_margin 30 -diode_only
+    check_placement -verbose
+    detailed_route -output_drc [flow_path reports/5_route_drc.rpt] \
+        -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 {*}[flow_tool_args detailed_route]
+}
+
+# EAST PORT ENDS
+# Ends that a port launches and the east tree captures lost up to 0.045 ns from the rounds
+# to sign-off, because a port's delay counts from the clock at a register near the mean
+# arrival, which moves less than the east trunk. Once the rounds are done they are brought
+# to a margin of their own on the last extraction, which leaves them the same 0.02 ns.
+# With that margin inside the rounds, each later round repaired other cells, and the third
+# left scan_out[7] 0.35 ns short of setup on its routed wires.
+set hold_east_margin 0.065
+
+# Port paths captured on the east tree
+proc east_port_ends {margin} {
+    set east [dict create]
+    dict for {key group} $::plan_groups {
+        if {[lindex $key 0] ne "east"} continue
+        foreach iterm [concat [dict get $group sinks] [dict get $group measure]] {
+            dict set east [$iterm getInst] 1
+        }
+    }
+    set found [dict create]
+    foreach end [sta::find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                     -corner fast -slack_max $margin] {
+        set pin [$end pin]
+        if {[get_property $pin is_port] || ![get_property [get_property $end startpoint] is_port]} continue
+        if {[dict exists $east [sta::sta_to_db_inst [$pin instance]]]} {
+            dict set found [get_full_name $pin] $margin
+        }
+    }
+    return $found
+}
+
+extract
+read_extracted
+set raised [east_port_ends $hold_east_margin]
+lappend ::flow_notes "east port ends: [dict size $raised] short of $hold_east_margin ns"
+if {[dict size $raised]} {
+    set before [places]
+    global_route -start_incremental
+
+    # Only the new cells are legalized, and only their short nets are routed again, with no
+    # antenna repair. Repair after this global route gave a net of the scan_out[7] path 14
+    # more diodes, which cost that path 0.04 ns of setup. The antenna check at the end of
+    # the stage still covers these nets.
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    top_fix_hold 0.0 $hold_cells $raised
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $before [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    lappend ::flow_notes "east port ends: [dict size $nets] nets routed again"
+    global_route -end_incremental
     check_placement -verbose
     detailed_route -output_drc [flow_path reports/5_route_drc.rpt] \
         -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 {*}[flow_tool_args detailed_route]

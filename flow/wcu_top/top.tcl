@@ -670,20 +670,28 @@ proc top_guide_counters {parts x0 x1} {
 # front of its pin: the first of the cells that brings it to the margin, and another
 # such cell while none does. A cell that costs the slow corner its setup slack is taken
 # back. The repair's own chains of the smallest buffers came to about ten cells an end.
-proc top_fix_hold {margin cells} {
+# An end named in raised, a dict of pin name and margin, is held to its own margin.
+proc top_fix_hold {margin cells {raised {}}} {
     set ends [sta::find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                  -corner fast -slack_max $margin]
+                  -corner fast -slack_max [tcl::mathfunc::max $margin {*}[dict values $raised]]]
+    set short 0
     set fixed 0
     set inserted 0
     foreach end $ends {
         set pin [$end pin]
         if {[get_property $pin is_port]} continue
+        set target $margin
+        if {[dict exists $raised [get_full_name $pin]]} {
+            set target [dict get $raised [get_full_name $pin]]
+        }
+        if {[top_slack $pin min fast] >= $target} continue
+        incr short
         set iterm [sta::sta_to_db_pin $pin]
         set box [$iterm getBBox]
         set location [list [expr {[$box xMin] / double([top_unit])}] [expr {[$box yMin] / double([top_unit])}]]
         for {set count 0} {$count < 4} {incr count} {
             set slack [top_slack $pin min fast]
-            if {$slack >= $margin} break
+            if {$slack >= $target} break
             set setup [top_slack $pin max slow]
             set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [list $pin] \
                 -location $location -buffer_name hold_fix -net_name hold_fix_net]]
@@ -703,15 +711,15 @@ proc top_fix_hold {margin cells} {
                     break
                 }
                 set previous $master
-                if {[top_slack $pin min fast] >= $margin} break
+                if {[top_slack $pin min fast] >= $target} break
             }
             if {$stop} break
         }
-        if {[top_slack $pin min fast] >= $margin} {
+        if {[top_slack $pin min fast] >= $target} {
             incr fixed
         }
     }
-    puts "hold: $inserted cells in front of $fixed of [llength $ends] ends short of $margin ns"
+    puts "hold: $inserted cells in front of $fixed of $short ends short of their margin ($margin ns, [dict size $raised] ends raised)"
 }
 
 proc top_slack {pin side corner} {
