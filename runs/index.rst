@@ -307,5 +307,15 @@ Each row is one run of a level's flow or sign-off that decided something. Slack 
      - 0
      - 0
      - 402,226 and 101,019; same DEFs as respin-2.0-record
+   * - hold-2.1
+     - 9e4c3a4
+     - wcu_top (both grades)
+     - routed; sign-off slack of ``wcu_top_125`` and ``wcu_top``: PASS, port ends of the east tree brought to 0.065 ns after the rounds (one cell)
+     - +1.373 / +0.283
+     - 0
+     - +0.027
+     - 0
+     - 0 (router)
+     - 402,230; hold cells 1.26%
 
-Records: `part_first_pass.rst`, `top_first_pass.rst`, `freeze_pass.rst`, `closure_pass.rst`, `respin_1_1.rst`, `eco_1_2.rst`, `respin_2_0.rst`. `signoff.csv` holds the figures of the release 2.0 record run of all four configurations (respin-2.0-record, recorded by ``RECORD=1 make signoff`` at 0392220), which the sign-off's record check compares. WNS with two figures gives 110 MHz / 125 MHz.
+Records: `part_first_pass.rst`, `top_first_pass.rst`, `freeze_pass.rst`, `closure_pass.rst`, `respin_1_1.rst`, `eco_1_2.rst`, `respin_2_0.rst`, `hold_2_1.rst`. `signoff.csv` holds the figures of the release 2.0 record run of all four configurations (respin-2.0-record, recorded by ``RECORD=1 make signoff`` at 0392220), which the sign-off's record check compares. WNS with two figures gives 110 MHz / 125 MHz.
