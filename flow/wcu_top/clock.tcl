@@ -6,9 +6,10 @@
 # driver of its own, and a strip node for the taps of the band's west strip. An east band
 # node drives a row node on each side of the band's SRAM row, and these drive the taps
 # along the row. The taps of the east's clock gates hang from a gate node beside the band
-# node. A tap serves the sinks of one place that share a target time. The tree
-# builder builds the trees below the taps, and clock buffers in front of the nodes and
-# taps (pads) then bring each group to its target.
+# node, or from the trunk where they stand beside it and drive a wide tree. A tap serves
+# the sinks of one place that share a target time. The tree builder builds the trees
+# below the taps, and clock buffers in front of the nodes and taps (pads) then bring each
+# group to its target.
 
 set plan_cell sky130_fd_sc_hd__clkbuf_16
 set plan_pad sky130_fd_sc_hd__clkbuf_2
@@ -384,12 +385,34 @@ proc plan_build {clock_net parts} {
     for {set band 0} {$band < $bands} {incr band} {
         dict set nodes east $band [plan_buffer clock_east_band$band $plan_spine_x [lindex $plan_band_ys $band] $spine]
     }
+    # A gate of its own group (zone past the place zones), nearer the trunk than its band's
+    # line, whose registers span more than trunk_span (half the perimeter of their box)
+    # hangs on the trunk itself and takes pads of its own. The configuration gates stand
+    # in the trunk's channel, and u_config.u_receiver_gate's registers lie up to 700 um
+    # north and south of it. Hung from a gate node on the trunk, they came 2.2 ns after
+    # the gate and 0.98 ns after the latest ungated group (slow corner, before pads), and
+    # every other group was padded to them. With every gate along the trunk hung on it,
+    # the trunk came 0.17 ns later and the compact gated groups on it overshot their
+    # target by up to 0.28 ns.
+    set trunk_span 1000.0
+    set zone_count [expr {2 * ([llength $::plan_zone_edges] + 1)}]
     set rows [dict create]
     set gate_bands {}
+    set trunk_gates {}
     dict for {key group} $::plan_groups {
         lassign $key side band zone class
         if {$side eq "east" && $class eq "gate"} {
-            lappend gate_bands $band
+            lassign [plan_centre [dict get $group sinks]] x y
+            set xs [lmap iterm [dict get $group measure] { lindex [plan_iterm_xy $iterm] 0 }]
+            set ys [lmap iterm [dict get $group measure] { lindex [plan_iterm_xy $iterm] 1 }]
+            set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            if {$zone >= $zone_count && $span > $trunk_span &&
+                abs($y - $plan_root_y) < abs($y - [lindex $plan_band_ys $band])} {
+                lappend trunk_gates $key
+            } else {
+                lappend gate_bands $band
+            }
         } elseif {$side eq "east"} {
             dict lappend rows [list $band [expr {$zone % 2}]] {*}[dict get $group sinks]
         }
@@ -429,6 +452,8 @@ proc plan_build {clock_net parts} {
             set node [dict get $nodes strip $band]
         } elseif {$side eq "west"} {
             set node [dict get $nodes west $band]
+        } elseif {$class eq "gate" && $key in $trunk_gates} {
+            set node $trunk
         } elseif {$class eq "gate"} {
             set node [dict get $nodes gates $band]
         } else {
