@@ -401,7 +401,7 @@ proc plan_build {clock_net parts} {
     set trunk_gates {}
     dict for {key group} $::plan_groups {
         lassign $key side band zone class
-        if {$side eq "east" && $class eq "gate"} {
+        if {$side eq "east" && $class eq "gate" && $zone >= $zone_count} {
             lassign [plan_centre [dict get $group sinks]] x y
             set xs [lmap iterm [dict get $group measure] { lindex [plan_iterm_xy $iterm] 0 }]
             set ys [lmap iterm [dict get $group measure] { lindex [plan_iterm_xy $iterm] 1 }]
@@ -418,6 +418,8 @@ proc plan_build {clock_net parts} {
         }
     }
 
+    # The counters' zone groups stay on their row nodes, as in release 2.0: on the gate node
+    # with the SRAM write gates, band 2's node reached 0.80 ns of slew (slow corner).
     # Registers behind a gate come a gate's delay later, so the east's gates hang from a
     # node of their own beside the band node, at its depth. On the band node itself, the
     # taps of the SRAM write gates and the configuration gates loaded band 1's node with
@@ -454,7 +456,7 @@ proc plan_build {clock_net parts} {
             set node [dict get $nodes west $band]
         } elseif {$class eq "gate" && $key in $trunk_gates} {
             set node $trunk
-        } elseif {$class eq "gate"} {
+        } elseif {$class eq "gate" && $zone >= $zone_count} {
             set node [dict get $nodes gates $band]
         } else {
             set node [dict get $nodes east [list $band [expr {$zone % 2}]]]
