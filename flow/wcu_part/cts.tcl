@@ -3,11 +3,9 @@ flow_start cts [flow_path 3_place.odb]
 set_placement_padding -masters [flow_setting KIT_TIE_CELL] -left 1 -right 1
 
 # CLOCK TREE
-# Leaves drive up to 64 registers. The leaf buffers' own power was the largest share of the
-# clock network, and the registers' clock pin power does not depend on the slew.
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -sink_clustering_size 64 {*}[flow_tool_args clock_tree_synthesis]
+    {*}[flow_tool_args clock_tree_synthesis]
 set_propagated_clock [all_clocks]
 detailed_placement
 

@@ -101,11 +101,10 @@ foreach inst $plan_cells {
 }
 
 # LEAF TREES
-# Leaves drive up to 64 registers, as in the partition.
 clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets $gated] { $net getName }] \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -sink_clustering_size 64 {*}[flow_tool_args clock_tree_synthesis]
+    {*}[flow_tool_args clock_tree_synthesis]
 set_propagated_clock [all_clocks]
 plan_note "[plan_fold_taps] taps folded into the roots of their trees"
 detailed_placement
