@@ -38,32 +38,32 @@ wcu_top,bench_cycles,3496
 wcu_top,bench_latency_cycles,9
 wcu_top,bench_workload_from_ns,3551.9
 wcu_top,bench_workload_to_ns,30976.4
-wcu_top,cell_area_um2,402226
+wcu_top,cell_area_um2,408151
 wcu_top,core_area_um2,6.12618e+06
 wcu_top,die_area_um2,6.23493e+06
 wcu_top,excepted_endpoints,0
 wcu_top,exceptions,4
-wcu_top,hold_slack_ns,0.013734
+wcu_top,hold_slack_ns,0.026885
 wcu_top,period_ns,9.09
-wcu_top,power_mw,374.191
-wcu_top,setup_slack_ns,1.37277
-wcu_top,synth_cells,15604
-wcu_top,timed_endpoints,43330
-wcu_top,wire_length_um,3.69647e+06
+wcu_top,power_mw,373.124
+wcu_top,setup_slack_ns,1.49288
+wcu_top,synth_cells,15637
+wcu_top,timed_endpoints,43364
+wcu_top,wire_length_um,3.74224e+06
 wcu_top_125,bench_compares_per_cycle,24
 wcu_top_125,bench_cycles,3496
 wcu_top_125,bench_latency_cycles,9
 wcu_top_125,bench_workload_from_ns,3126
 wcu_top_125,bench_workload_to_ns,27262
-wcu_top_125,cell_area_um2,402226
+wcu_top_125,cell_area_um2,408151
 wcu_top_125,core_area_um2,6.12618e+06
 wcu_top_125,die_area_um2,6.23493e+06
 wcu_top_125,excepted_endpoints,0
 wcu_top_125,exceptions,4
-wcu_top_125,hold_slack_ns,0.013734
+wcu_top_125,hold_slack_ns,0.026885
 wcu_top_125,period_ns,8
-wcu_top_125,power_mw,425.608
-wcu_top_125,setup_slack_ns,0.282766
-wcu_top_125,synth_cells,15604
-wcu_top_125,timed_endpoints,43330
-wcu_top_125,wire_length_um,3.69647e+06
+wcu_top_125,power_mw,424.397
+wcu_top_125,setup_slack_ns,0.402884
+wcu_top_125,synth_cells,15637
+wcu_top_125,timed_endpoints,43364
+wcu_top_125,wire_length_um,3.74224e+06
