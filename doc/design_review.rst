@@ -162,42 +162,42 @@ Falster-WCU is the window and edge strobe compare unit of the tester pin ASIC, a
      - A response register gated to load on a packet keeps its last value. READ_STATUS in cycle *t* gives ``rsp_valid`` with data 0x2 in *t+5*. In *t+6* the stage's input valid is 0, its gate stays shut, and ``rsp_valid`` and ``rsp_data`` hold, so the sequencer takes a second response and the bench fails in *t+6*. A counter-clear register gated the same way stays at 1 and clears the counters on every cycle.
      - serious
      - A gate opens on its stage's input valid or on its own valid, so the stage that loads a response also loads the idle word after it. Valid flops and registers that clear themselves are not gated, only data fields.
-     - open: the sign-off bench's configuration and status runs (``+test=config``, ``+test=status``) on the gated RTL and routed netlists, with a packet in every cycle and a lone packet followed by idle cycles
+     - The sign-off bench and gate-level runs of both top grades on the gated RTL and routed netlist (release 2.1 record run at e6b4665, bench 14 of 14, gatesim 22 of 22), and ``make sim-gates``, whose runs hold a lone READ_STATUS followed by idle cycles and packets on every cycle
    * - DR-2.1-2
      - The first baseline put the top's own cells at 425.6 - 136.8 - 113.1 = 175.7 mW. Beyond the fixed 11.4 mW of each SRAM, the SRAM Liberty charges each of its two clock pins 9.589 pJ an edge, about 57.5 mW for the 12 SRAMs at 125 MHz. The top's cells then give about 118 mW, and the 28.9 mW cut that the first baseline asked for would be 24% of them.
      - serious
      - The split is taken from the sign-off's macro power and instance table. The target is 10% of the cell power of both levels, from about 231 mW to about 208 mW, so ``wcu_top_125`` reads at most about 402.5 mW. The exact bar follows from the measured split.
-     - open: the measured split of the 125 MHz power, with its sum against the sign-off's total, in the release 2.1 run record
+     - ``make power-split``: ``doc/tables/power_split_2_0.rst`` (release 2.0) and ``doc/tables/power_split.rst`` (release 2.1 record run), each summed against the sign-off's total within 0.001%
    * - DR-2.1-3
      - The top's figure takes each partition's 28.3 mW from the partition's own workload run, which enables every channel and compares on every cycle. Under the top bench's activity a partition draws about 3 mW less. A partition fix that saves power in the idle cycles of the top's workload does not show in the figure.
      - medium
      - The split and every partition prediction use each level's own workload, and the plan says so.
-     - open: the split, and the sign-off power of ``wcu_part_125`` before and after each partition fix
+     - The split by level, and the partition's own power-only runs for each partition trial (28.29 mW before, 27.10 mW with larger leaf clusters, not kept), in the release 2.1 run record
    * - DR-2.1-4
      - In the release 2.0 clock table the clock pin of ``u_part1`` arrives 0.33 ns after the other three at ss (2.886 ns against 2.541 to 2.569 ns). Its registers then trail the top's aligned registers by 0.102 ns at ss and 0.050 ns at ff, where the plan has them lead. The top's side of the 0.15 ns input hold budget reads about -0.10 ns on the west inputs and -0.06 ns on the timesets at ff, and the timesets keep 0.043 ns of flat hold. The clock check judges only insertion and spread, so a tree change that slows the west branch by 0.05 ns at ff could break flat hold unseen.
      - serious
      - The pin driver of partition 1 is corrected first. The clock check also judges the offsets and the hold split at each partition boundary.
-     - open: clock check with a bad-input case that moves one partition clock pin (``make check-clock-tree``), and flat hold at ff (``make check-flat-timing``)
+     - ``make check-clock-tree`` with offsets and hold split at ss, tt and ff, and its case ``make check-case-clock-offset``; flat hold +0.038 ns at ff (release 2.1 record run)
    * - DR-2.1-5
      - Fewer taps would undo the spread fix. When a band's six west-strip gates shared one group, their gated trees differed by up to 0.36 ns and the spread reached 0.808 ns. New gates beside the SRAMs and in the east strip would share a band zone's group, as the counter gates did before their fix (3.78 to 4.25 ns).
      - medium
      - Each west-strip gate keeps its own tap. Each new gate gets its own group and tap, with the gate at the middle of its registers.
-     - open: spread and offsets at ss, tt and ff (``make check-clock-tree``)
+     - ``make check-clock-tree`` in the release 2.1 record run: spread 0.524 / 0.267 / 0.183 ns and every partition offset met
    * - DR-2.1-6
      - The hold item assumed that the sign-off's extraction reads hold lower than the flow. The flow's hold loop stops at 0.025 ns and skips port endpoints, and the flow recorded only 0.002 ns between its hold and the sign-off's on one database. Raising the margin by 0.03 ns puts delay cells in front of about 1,584 band input bits that toggle on every cycle, which costs power.
      - low
      - The flow's and the sign-off's hold slacks are compared path by path on the same worst paths at ff before the margin is changed.
-     - open: the comparison in the release 2.1 run record, top hold at ff and the hold-cell share before and after (``make check-hold-buffers``)
+     - ``make hold-compare`` and the run record of the top's hold; sign-off hold at ff +0.014 to +0.027 ns, hold cells 1.26% to 1.63% (release 2.1 record run)
    * - DR-2.1-7
      - The sign-off's port budget reference is ``u_config.stage3_data[3]``, a response register. Gating it moves the reference of the handed-off constraints and the balance point in the integration notes.
      - low
      - The reference register stays ungated, or the new reference is derived and stated in the hand-off.
-     - open: hand-off read-back (``make check-handoff``), and the integration notes, section "Clock"
+     - Stage 3 stays on the free clock. The reference follows the mean clock to ``gen_band[1].u_band.gen_channel[0].u_align.lo_1[28]`` and is named in every handed-off SDC, read back by ``make check-handoff`` (release 2.1 record run)
    * - DR-2.1-8
      - Each new gate's reset-force term has the form of the top's one surviving control mutant (19 of 20 caught). A gate stuck open changes no port, and the bar of 14 of 20 leaves room for five more survivors.
      - risk
      - A survivor gets a better test, a bench run of the project's own that checks the enables and clocks of the gated groups, and never a design change. A survivor that remains is listed.
-     - open: sign-off mutants of both levels
+     - Sign-off mutants in the release 2.1 record run: no survivor in a new gate (the one survivor is release 2.0's partition gate term); ``make sim-gates-cases`` catches each new gate's reset force removed
 
 The first review also worked these cases through the plan and found them sound:
 

@@ -99,7 +99,7 @@ Clock
 
 - ``clk`` enters at the middle of the west edge. It is the only clock. In functional mode it runs at 9.090 ns in the 110 MHz grade and at 8.000 ns in the 125 MHz grade, and in scan shift at 40.0 ns in both.
 - The clock insertion delay is at most 6.0 ns to every sink, and the skew at most 0.8 ns, at every corner.
-- The port budgets count from the sign-off's reference, the clock pin of the top register whose arrival lies nearest the mean arrival of all the top's registers at that corner. They do not count from the ``clk`` pin, nor from the port registers. The handed-off SDCs carry that register as ``-reference_pin``, chosen at the slow and fast corners when the SDCs were written. The sampler's and sequencer's clocks must be balanced to the arrival at this register, at both grades.
+- The port budgets count from the sign-off's reference, the clock pin of the top register whose arrival lies nearest the mean arrival of all the top's registers at that corner. They do not count from the ``clk`` pin, nor from the port registers. The handed-off SDCs carry that register as ``-reference_pin``, chosen at the slow and fast corners when the SDCs were written. In release 2.1 it is ``gen_band[1].u_band.gen_channel[0].u_align.lo_1[28]``, a register behind a channel gate of the west strip. In release 2.0 it was ``u_config.stage3_data[3]``, which stays on the free clock. The sampler's and sequencer's clocks must be balanced to the arrival at this register, at both grades.
 
 .. include:: tables/top_timing.rst
 
@@ -124,6 +124,11 @@ The top's grid uses met4 vertical and met5 horizontal straps. The supply pins ``
 The feed points of sign-off's IR analysis are the strap ends, listed in ``signoff/wcu_top.power.toml``. ``make power-sources`` writes that list from the routed layout (``scripts/power_sources.py``), and ``make check-power-sources`` fails when it no longer matches. The analysis takes the supply as ideal at these points, so the chip grid's own drop up to the strap ends comes on top of the figures above.
 
 The static IR-drop limit of 3% per rail is shared out as 2.0% in the top's grid and 1.0% in each partition, because a partition's cells see the top's drop at the partition's pins and their own drop on top of it. ``make check-ir-share`` (``checks/ir_share.py``) holds each level's sign-off figure to its share and their sum to the limit. The shares are the same at both grades. In the top's analysis each SRAM draws an assumed 10 mW at 110 MHz and 11.4 mW at 125 MHz (Falster-WCU plan, sections "Power" and "Release 2.0: the 125 MHz grade"), and in the table's layout the worst drop of both rails is at an SRAM.
+
+Power
+=====
+
+At the sign-off's workload the block draws 373.1 mW at 110 MHz and 424.4 mW at 125 MHz (release 2.1 record run at commit e6b4665, typical corner). Of that, the 12 SRAMs take 171.4 and 195.2 mW: the fixed 10 mW and 11.4 mW a macro that the IR analysis assumes, and the SRAM Liberty's own power, most of it on its two clock pins. The four partitions take 24.9 and 28.3 mW each, from the partition's own workload, which compares on every channel in every cycle. The top's own cells take 102.2 and 116.1 mW. ``doc/tables/power_split.rst`` splits these figures by group, unit and bus. The SRAM figures are estimates, since the kit gives the SRAM a typical Liberty only and no power of its array.
 
 Rejected packets
 ================
@@ -201,5 +206,5 @@ No data port reaches an SRAM without a register between, so the arcs of the top'
 Open items
 ==========
 
-- Open items stand in ``tb/pending``, one row each with its figure. Releases 1.0 to 1.2 were signed off with nothing open. The verdicts of release 2.0 at all four configurations are those of its closing run (``respin-2.0-signoff`` in the run table).
+- Open items stand in ``tb/pending``, one row each with its figure. Releases 1.0 to 1.2 were signed off with nothing open. Release 2.1 lists its missed power recovery there. The verdicts of release 2.0 at all four configurations are those of its closing run (``respin-2.0-signoff`` in the run table).
 - ``make handoff-tables`` writes the tables again from any later hand-off; the IR table needs sign-off reports of the handed-off layouts (``HANDOFF_IR_REPORTS``), and refuses reports of any other GDS. Figures typed in the text are refreshed by hand.

@@ -317,5 +317,75 @@ Each row is one run of a level's flow or sign-off that decided something. Slack 
      - 0
      - 0 (router)
      - 402,230; hold cells 1.26%
+   * - power-2.1-leaves
+     - 240f452 (trial)
+     - wcu_part, wcu_top
+     - routed; power-only sign-off runs: partition 27.10 mW, top cells 114.42 mW; leaves of up to 64 registers, later found over the 150 ps clock slew limit (158 ps at tt)
+     - +0.888 (flow, partition)
+     - 0
+     - +0.102 (flow, partition)
+     - 0
+     - 0 (router)
+     - 100,221 (partition)
+   * - power-2.1-spacing
+     - trial on 240f452
+     - wcu_top
+     - routed; timeset words at double spacing: top cells 114.54 mW, no gain; not kept
+     - +0.109 (flow)
+     - 0
+     - +0.036 (flow)
+     - 0
+     - 0 (router)
+     - --
+   * - power-2.1-recover
+     - trial on 240f452
+     - wcu_top
+     - routed; power recovery after the tree's setup repair: top cells 114.20 mW, setup missed; not kept
+     - -0.012 (flow)
+     - -0.012
+     - +0.035 (flow)
+     - 0
+     - 0 (router)
+     - --
+   * - power-2.1-pricing
+     - trial on 240f452
+     - wcu_part, wcu_top
+     - partition 26.89 to 27.00 mW; the top's detailed routes left 954 shorts; not kept
+     - --
+     - --
+     - --
+     - --
+     - 954 shorts
+     - --
+   * - power-2.1-gates
+     - f0b7cb2 (trial)
+     - wcu_top
+     - routed with the new gates' groups beside the band nodes: clock network 33.41 mW, 812 pad cells; plan changed
+     - +0.068 (flow, func)
+     - 0
+     - +0.037 (flow)
+     - 0
+     - 0 (router)
+     - --
+   * - power-2.1-slew
+     - 63b6ddd
+     - wcu_part_125
+     - whole sign-off (first attempt, record and release together refused); partition FAIL clocks: 158 ps slew at tt
+     - +0.903
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 100,221
+   * - power-2.1-record
+     - e6b4665
+     - wcu_part_125, wcu_part, wcu_top, wcu_top_125
+     - whole sign-off, PASS at all four (release 2.1, record); 25 own-check steps passed
+     - +1.493 / +0.403 top, +2.002 / +0.912 partition
+     - 0
+     - +0.027 top, +0.112 partition
+     - 0
+     - 0
+     - 408,151 and 101,019
 
-Records: `part_first_pass.rst`, `top_first_pass.rst`, `freeze_pass.rst`, `closure_pass.rst`, `respin_1_1.rst`, `eco_1_2.rst`, `respin_2_0.rst`, `hold_2_1.rst`. `signoff.csv` holds the figures of the release 2.0 record run of all four configurations (respin-2.0-record, recorded by ``RECORD=1 make signoff`` at 0392220), which the sign-off's record check compares. WNS with two figures gives 110 MHz / 125 MHz.
+Records: `part_first_pass.rst`, `top_first_pass.rst`, `freeze_pass.rst`, `closure_pass.rst`, `respin_1_1.rst`, `eco_1_2.rst`, `respin_2_0.rst`, `hold_2_1.rst`, `power_2_1.rst`. `signoff.csv` holds the figures of the release 2.1 record run of all four configurations (power-2.1-record, recorded by ``RECORD=1 make signoff`` at e6b4665), which the sign-off's record check compares. WNS with two figures gives 110 MHz / 125 MHz.

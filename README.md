@@ -4,11 +4,11 @@ Falster-WCU is the window and edge strobe compare unit of a 24-channel tester pi
 
 ![Routed top level: four partitions in the west column, twelve SRAMs in four bands](doc/images/wcu_top_routed.png)
 
-The picture is drawn from the routed DEF of the release 2.0 layout (commit 0392220). The routed partition is in `doc/images/wcu_part_routed.png`.
+The picture is drawn from the routed DEF of the release 2.1 layout (commit e6b4665). The routed partition is in `doc/images/wcu_part_routed.png`.
 
 ## Status
 
-Release 2.0 is signed off at both grades. Its closing run (`RELEASE=1 make signoff` on a clean clone of 5c9fd70) gave SIGNOFF PASS at `wcu_part`, `wcu_top`, `wcu_part_125` and `wcu_top_125`, with every own check passing and the record matched. Release 2.1, a power recovery at 125 MHz on the same pins, outline and function, is in progress. The run record `runs/respin_2_0.rst` has the runs, paths and fixes of release 2.0, and `runs/index.rst` the run table.
+Release 2.1 is a power recovery at 125 MHz on the release 2.0 layout, with the same pins, outline, function and latency at both grades. Its record run (`RECORD=1 make signoff` on a clean clone of e6b4665) gave SIGNOFF PASS at `wcu_part`, `wcu_top`, `wcu_part_125` and `wcu_top_125`, with every own check passing. The power target is missed: the cells of both levels draw 229.22 mW at 125 MHz against a bar of 207.45 mW, and the miss stands in `tb/pending`. The run record `runs/power_2_1.rst` has the split, the attempts and the figures against release 2.0, and `runs/index.rst` the run table.
 
 | release | commit | what changed |
 |---|---|---|
@@ -16,8 +16,9 @@ Release 2.0 is signed off at both grades. Its closing run (`RELEASE=1 make signo
 | 1.1 | 3906315 (closing run), layout and record at c1228b6 | base layers respun with spare cell islands, 24 balanced scan chains and decaps, RTL unchanged |
 | 1.2 | 031531c (closing run), layout and record at c58ad3c | READ_STATUS bit 2 as a metal-only ECO of the top on 15 spares |
 | 2.0 | 5c9fd70 (closing run), layout and record at 0392220 | 125 MHz grade on a new base, one layout for both grades, READ_STATUS bit 2 in the RTL |
+| 2.1 | declared here, layout and record at e6b4665 | clock gates on the SRAM write data, configuration and response registers, partition clock pins balanced, hold at the top's east ports, power split; 0.6% less cell power, target missed |
 
-The figures below are from the release 2.0 record run (`RECORD=1 make signoff` on a clean clone of commit 0392220), which the closing run matched. Where a figure differs by grade, the 110 MHz one comes first.
+The figures below are from the release 2.1 record run (`RECORD=1 make signoff` on a clean clone of commit e6b4665, 8 threads). Where a figure differs by grade, the 110 MHz one comes first.
 
 | target | limit | measured (110 MHz / 125 MHz) | run |
 |---|---|---|---|
@@ -28,18 +29,19 @@ The figures below are from the release 2.0 record run (`RECORD=1 make signoff` o
 | line and branch coverage | 90% | 100% at every level | sign-off coverage |
 | mutants caught, all / control | 85% / 70% | 100% in the partition, 100% / 95% at the top | sign-off mutants |
 | partition setup (ss), hold (ff) | 0 ns or more | +2.002 / +0.912 ns, hold +0.112 ns | partition sign-off |
-| top setup (ss), hold (ff) | 0 ns or more | +1.373 / +0.283 ns, hold +0.014 ns | top sign-off |
-| flat timing across both levels, func | 0 ns or more | setup +1.223 / +0.133 ns (ss), hold +0.243 ns (ss) and +0.027 ns (ff) | `make check-flat-timing` |
-| flat timing, shift (40 ns) | 0 ns or more | setup +18.950 ns (ss), hold +0.243 / +0.027 ns (ss / ff) | same |
-| `scan_out` in func (DR-2.0-3) | 0 ns or more | +3.08 / +1.99 ns (flow timing at ss) | top's `reports/6_final_func_slow_scan_out.rpt` |
-| clock insertion, every sink | at most 6.0 ns | 4.727 / 2.595 / 1.716 ns (ss / tt / ff) | `make check-clock-tree` |
-| clock spread, all 18,402 sinks | at most 0.8 ns | 0.533 / 0.288 / 0.212 ns (ss / tt / ff) | same |
-| hold cells | under 2% of cell area | 1.26% at the top (945 hold cells, 5 delay cells), 0% in the partition, 0.63% in all | `make check-hold-buffers` |
+| top setup (ss), hold (ff) | 0 ns or more | +1.493 / +0.403 ns, hold +0.027 ns | top sign-off |
+| flat timing across both levels, func | 0 ns or more | setup +1.344 / +0.254 ns (ss), hold +0.285 ns (ss) and +0.038 ns (ff) | `make check-flat-timing` |
+| `scan_out` in func (DR-2.0-3) | 0 ns or more | +1.46 / +0.37 ns (flow timing at ss) | top's `reports/6_final_func_slow_scan_out.rpt` |
+| clock insertion, every sink | at most 6.0 ns | 4.802 / 2.619 / 1.715 ns (ss / tt / ff) | `make check-clock-tree` |
+| clock spread, all 18,402 sinks | at most 0.8 ns | 0.524 / 0.267 / 0.183 ns (ss / tt / ff) | same |
+| partition clock offsets (DR-2.1-4) | every partition leads its launching registers, hold split met | met at ss, tt and ff for all four | same |
+| hold cells | under 2% of cell area | 1.63% at the top (1,123 hold cells, 38 delay cells), 0% in the partition, 0.82% in all | `make check-hold-buffers` |
 | utilization at placement | 60% partition, 55% top, each +/- 2 | 61.9%, 55.0% | `make check-floorplan` |
 | channels between partitions | at most 40 um | 38.08 um | same |
 | die area | under 7.0 mm2, outline 6,234,930 um2 | 6.235 mm2 (2,190 x 2,847 um) | sign-off goals |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.039% / 0.044%, top 0.541% / 0.615% | sign-off ir, `make check-ir-share` |
-| power at the workload | | partition 24.9 / 28.3 mW, top with partitions and SRAMs 374.2 / 425.6 mW | sign-off power |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.039% / 0.044%, top 0.539% / 0.614% | sign-off ir, `make check-ir-share` |
+| power at the workload | | partition 24.9 / 28.3 mW, top with partitions and SRAMs 373.1 / 424.4 mW (release 2.0: 374.2 / 425.6 mW) | sign-off power |
+| cell power of both levels, 125 MHz | at most 207.45 mW (90% of release 2.0) | 229.22 mW, missed (`tb/pending`) | `make power-split` |
 | DRC, LVS, antennas, router | clean | clean at both levels | sign-off |
 | equivalence, routed netlists | proved | partition and top proved | `make equiv-part equiv-top` |
 | four-state reset | no unknown control output | passes | `make sim-xcheck` |
@@ -50,25 +52,22 @@ The figures below are from the release 2.0 record run (`RECORD=1 make signoff` o
 
 Closed:
 
-- every target above, at both grades (`runs/respin_2_0.rst`)
-- the 125 MHz grade on the layout of the 110 MHz grade (`runs/respin_2_0.rst`, "Trial at 8.000 ns")
-- READ_STATUS bit 2 in the RTL
-- hold cells no longer made from resized port buffers (`runs/respin_2_0.rst`, "Hold cells")
-- a `buf_8` and pin diodes in every top spare island (`runs/respin_2_0.rst`, "Spare cells")
-- balanced scan chains with no spare flop on them (`runs/respin_2_0.rst`, "Scan")
-- CI within 30 minutes (`runs/respin_2_0.rst`)
-- design review rows DR-2.0-1 to DR-2.0-4 (`doc/design_review.rst`)
+- every target above but the power recovery, at both grades (`runs/power_2_1.rst`)
+- the power split of both levels, each on its own workload (`doc/tables/power_split_2_0.rst`, `doc/tables/power_split.rst`)
+- clock gates on the SRAM write data, configuration and response registers, each with its own plan group and tap, and a bench of the gated clocks with broken-gate cases (`make sim-gates sim-gates-cases`)
+- partition 1's late clock pin, and the clock check of partition offsets and boundary hold (`runs/power_2_1.rst`, "Partition clock pins")
+- the cause of the top's thin hold, and its fix at the east ports (`runs/hold_2_1.rst`)
+- design review rows DR-2.0-1 to DR-2.0-4 and DR-2.1-1 to DR-2.1-8 (`doc/design_review.rst`)
 
 Open:
 
-- nothing in `tb/pending`
-- design review rows DR-2.1-1 to DR-2.1-8, which the runs of release 2.1 will cover (`doc/design_review.rst`)
+- the release 2.1 power target, missed by 21.77 mW at 125 MHz (`tb/pending`, `runs/power_2_1.rst`, "The miss")
 
 Known limits, written down and left as they are:
 
 - the SRAM has a typical Liberty only, so its path figures at ss and ff are estimates (`runs/respin_2_0.rst`)
-- sign-off hold at the top is thin at ff (`runs/respin_2_0.rst`, "Not done, or left alone")
-- the partition's spare islands have no `buf_8` and no pin diodes (`runs/respin_2_0.rst`, "Spare cells")
+- the partition's spare islands have no `buf_8` and no pin diodes, which would place it at 62.2% (`runs/power_2_1.rst`, "Partition spares")
+- the flow's own layout mode times `scan_mode` as a functional input (`runs/power_2_1.rst`, "Not done, or left alone")
 - that a fix at the top keeps li1 and `mcon` rests on the layout, not on a fix made (`runs/respin_2_0.rst`)
 - scan mode must be left through reset (`doc/interface.rst`, "Scan")
 - sign-off's functional comparison holds the partitions' `scan_in` pins at 0 (`runs/respin_1_1.rst`)
