@@ -387,5 +387,15 @@ Each row is one run of a level's flow or sign-off that decided something. Slack 
      - 0
      - 0
      - 408,151 and 101,019
+   * - power-2.1-signoff
+     - d322591
+     - wcu_part_125, wcu_part, wcu_top, wcu_top_125
+     - whole sign-off, PASS at all four with ``--release`` and the record compared (release 2.1, closing run); 25 own-check steps passed
+     - +1.493 / +0.403 top, +2.002 / +0.912 partition
+     - 0
+     - +0.027 top, +0.112 partition
+     - 0
+     - 0
+     - 408,151 and 101,019; same layout as power-2.1-record
 
 Records: `part_first_pass.rst`, `top_first_pass.rst`, `freeze_pass.rst`, `closure_pass.rst`, `respin_1_1.rst`, `eco_1_2.rst`, `respin_2_0.rst`, `hold_2_1.rst`, `power_2_1.rst`. `signoff.csv` holds the figures of the release 2.1 record run of all four configurations (power-2.1-record, recorded by ``RECORD=1 make signoff`` at e6b4665), which the sign-off's record check compares. WNS with two figures gives 110 MHz / 125 MHz.

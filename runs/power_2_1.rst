@@ -110,6 +110,16 @@ Result
     SIGNOFF PASS wcu_top: 30 passed; not applicable: frozen, rebuilt, faults, record
     SIGNOFF PASS wcu_top_125: 30 passed; not applicable: frozen, rebuilt, faults, record
 
+The closing run is ``RELEASE=1 make signoff`` on a clean clone of the release commit d322591 with an empty build folder (14 threads, 53 minutes). It holds every sign-off run to the release bars and compares its figures with the record, and it passed with the missed power target on ``tb/pending``::
+
+    SIGNOFF PASS wcu_part_125: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+    SIGNOFF PASS wcu_part: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+    SIGNOFF PASS wcu_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS wcu_top_125: 31 passed; not applicable: frozen, rebuilt, faults
+    signoff: 25 passed, 0 failed
+
+No CI run was made on these commits in this session.
+
 The partition's layout is that of release 2.0 (the same DEF checksum), since no partition fix was kept. ``doc/tables/power_split.rst`` holds the split of this run against the same bar:
 
 - cell power at 125 MHz: 229.22 mW against 230.50 mW, 0.6% less, and 21.77 mW over the bar of 207.45 mW

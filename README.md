@@ -8,7 +8,7 @@ The picture is drawn from the routed DEF of the release 2.1 layout (commit e6b46
 
 ## Status
 
-Release 2.1 is a power recovery at 125 MHz on the release 2.0 layout, with the same pins, outline, function and latency at both grades. Its record run (`RECORD=1 make signoff` on a clean clone of e6b4665) gave SIGNOFF PASS at `wcu_part`, `wcu_top`, `wcu_part_125` and `wcu_top_125`, with every own check passing. The power target is missed: the cells of both levels draw 229.22 mW at 125 MHz against a bar of 207.45 mW, and the miss stands in `tb/pending`. The run record `runs/power_2_1.rst` has the split, the attempts and the figures against release 2.0, and `runs/index.rst` the run table.
+Release 2.1 is a power recovery at 125 MHz on the release 2.0 layout, with the same pins, outline, function and latency at both grades. Its record run (`RECORD=1 make signoff` on a clean clone of e6b4665) gave SIGNOFF PASS at `wcu_part`, `wcu_top`, `wcu_part_125` and `wcu_top_125`, with every own check passing, and its closing run (`RELEASE=1 make signoff` on a clean clone of d322591) passed all four at the release bars. The power target is missed: the cells of both levels draw 229.22 mW at 125 MHz against a bar of 207.45 mW, and the miss stands in `tb/pending`. The run record `runs/power_2_1.rst` has the split, the attempts and the figures against release 2.0, and `runs/index.rst` the run table.
 
 | release | commit | what changed |
 |---|---|---|
@@ -16,7 +16,7 @@ Release 2.1 is a power recovery at 125 MHz on the release 2.0 layout, with the s
 | 1.1 | 3906315 (closing run), layout and record at c1228b6 | base layers respun with spare cell islands, 24 balanced scan chains and decaps, RTL unchanged |
 | 1.2 | 031531c (closing run), layout and record at c58ad3c | READ_STATUS bit 2 as a metal-only ECO of the top on 15 spares |
 | 2.0 | 5c9fd70 (closing run), layout and record at 0392220 | 125 MHz grade on a new base, one layout for both grades, READ_STATUS bit 2 in the RTL |
-| 2.1 | declared here, layout and record at e6b4665 | clock gates on the SRAM write data, configuration and response registers, partition clock pins balanced, hold at the top's east ports, power split; 0.6% less cell power, target missed |
+| 2.1 | d322591 (closing run), layout and record at e6b4665 | clock gates on the SRAM write data, configuration and response registers, partition clock pins balanced, hold at the top's east ports, power split; 0.6% less cell power, target missed |
 
 The figures below are from the release 2.1 record run (`RECORD=1 make signoff` on a clean clone of commit e6b4665, 8 threads). Where a figure differs by grade, the 110 MHz one comes first.
 
