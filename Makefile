@@ -14,6 +14,7 @@ include flow/wcu_part/budgets.mk
 include tb/tb.mk
 include checks/targets.mk
 include checks/power_split.mk
+include eco/eco.mk
 
 # FLOW
 # Each level adds the targets that a full build needs to FLOW_TARGETS.

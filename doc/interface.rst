@@ -238,7 +238,9 @@ For a channel whose expect code is don't care, or that is disabled (see Channel 
 
 - **Level** is set when ``strobe_cmp`` is 1 and the vote differs from the expect code, or when ``window_cmp`` is 1 and the sample at any window position differs from the expect code. The vote takes the majority of hi at the three strobe phases and, separately, the majority of lo, and compares that pair with the expected pair.
 - **Glitch** is set when ``glitch_chk`` is 1 and the samples at two adjacent window positions ``p`` and ``p+1`` differ from each other (in hi or in lo). Positions 31 and 32 are adjacent, so a glitch across the cycle boundary counts when the window covers both.
-- **Conflict** is set when ``conflict_chk`` is 1 and hi and lo are both 1 at any window position or at any of the three strobe phases. The strobe phases are checked for conflict whatever ``strobe_cmp``, ``window_cmp`` and ``glitch_chk`` say, and the window is checked even when ``window_cmp`` is 0.
+- **Conflict** is set when ``conflict_chk`` is 1 and hi and lo are both 1 at any window position, or when ``conflict_chk`` and ``strobe_cmp`` are both 1 and hi and lo are both 1 at any of the three strobe phases. The window is checked for conflict even when ``window_cmp`` is 0, and in the carried part as for the other classes. The strobe phases are checked whatever ``window_cmp`` and ``glitch_chk`` say.
+
+The strobe rule of conflict is part of the unit from release 2.2 on, at both grades. Release 2.1 and earlier check the three strobe phases for conflict whatever ``strobe_cmp`` says, so that a timeset that judges by window alone (``strobe_cmp`` 0) can give a conflict at strobe phases that it does not judge. Both releases give the same result for every timeset with ``strobe_cmp`` 1, and for every timeset with ``conflict_chk`` 0.
 
 Checks that touch the carried part (window positions 32 to 63, and the pair 31, 32 for glitch) count only when that part is evaluated.
 
@@ -307,7 +309,7 @@ A packet is one or two words on ``cfg_data``, each marked by ``cfg_valid``. The 
      - READ_STATUS
      - 1
      - none
-     - bit 0 running, bit 1 idle, bit 2 rejected
+     - bit 0 running, bit 1 idle, bit 2 rejected, bit 3 missed
 
 Every packet gets exactly one response, in order, with ``rsp_valid`` high in cycle *t+5*, where *t* is the cycle of its last word. A response has ``rsp_error`` set, and data 0, when the packet is rejected:
 
@@ -321,6 +323,14 @@ Apart from its response and the rejected bit of READ_STATUS, a rejected packet h
 Bit 2 of READ_STATUS, *rejected*, lets software poll for rejected packets without matching every response. For a READ_STATUS in cycle *t*, let *s* be the cycle of the previous READ_STATUS, or the last cycle in which ``rst_n`` was 0 if no READ_STATUS came after it. Bit 2 is 1 exactly when at least one packet whose last word is in cycles *s+1* to *t-1* was rejected. A packet rejected in the cycle just before a READ_STATUS is therefore reported by it, and a READ_STATUS that follows one which reported a rejection gives 0 unless another packet was rejected between them. Accepted packets neither set nor clear the bit, and reset clears it.
 
 The bit is part of the unit from release 1.2 on, at both grades. Release 1.1 returns 0 in it.
+
+Bit 3 of READ_STATUS, *missed*, lets software see vectors that were dropped because the samples were not valid. A vector is *missed* in cycle *u* when the unit is running in cycle *u* (the run state that decides whether vector *u* is compared, see Run state), ``vec_valid`` is 1 and ``smp_valid`` is 0 in cycle *u*. A missed vector is not compared and leaves no result. A vector in a cycle in which ``rst_n`` is 0 is never missed, because no port accepts it.
+
+For a READ_STATUS in cycle *t*, let *s* be the cycle of the previous READ_STATUS, or the last cycle in which ``rst_n`` was 0 if no READ_STATUS came after it. Bit 3 is 1 exactly when at least one vector was missed in cycles *s* to *t-1*. Each missed vector is therefore reported by the first READ_STATUS after it, unless a reset comes between them, and a vector missed in the cycle of a READ_STATUS is reported by the next one. Reset clears the bit, and no other packet sets or clears it.
+
+A carried part that is not evaluated because ``smp_valid`` is 0 in cycle *n+1* (see Window) is not reported in bit 3. Which vectors carry depends on each channel's timeset, so reporting it would take an OR over the 24 channels' timesets, which the metal fix that brings this bit does not carry.
+
+The bit is part of the unit from release 2.2 on, at both grades. Release 2.1 and earlier return 0 in it.
 
 Channel enables
 ===============
@@ -367,11 +377,19 @@ Requests that meet
      - discarded, no response
    * - a rejected packet and READ_STATUS on the rejected bit
      - never in one cycle, since each is a packet of its own. A rejection in the cycle before READ_STATUS is reported by it, and one in the cycle after it by the next READ_STATUS
+   * - a missed vector and READ_STATUS in one cycle
+     - the vector is reported by the next READ_STATUS, not by this one. A vector missed in the cycle before READ_STATUS is reported by it
+   * - two READ_STATUS in consecutive cycles *t* and *t+1*
+     - the second reports bit 3 for a vector missed in cycle *t* alone
+   * - START or STOP and a vector with ``smp_valid`` 0 in the same cycle
+     - after START the vector is not missed, since the unit is still stopped in that cycle; after STOP it is missed
+   * - ``vec_valid`` without ``smp_valid`` while stopped
+     - not missed; bit 3 stays as it was
 
 Reset
 =====
 
-``rst_n`` is synchronous and active low, and must stay low for at least 4 cycles. There is one clock domain, so reset acts on the whole unit. Reset clears every valid bit, the run state (stopped, idle), the counters, the channel enables (to all ones), the rejected bit of READ_STATUS and the configuration receiver, and keeps the SRAM contents.
+``rst_n`` is synchronous and active low, and must stay low for at least 4 cycles. There is one clock domain, so reset acts on the whole unit. Reset clears every valid bit, the run state (stopped, idle), the counters, the channel enables (to all ones), the rejected and missed bits of READ_STATUS and the configuration receiver, and keeps the SRAM contents.
 
 - No port accepts a transfer in a cycle in which ``rst_n`` is 0.
 - If reset starts in cycle *r*, ``res_valid`` and ``rsp_valid`` can be 1 only in cycles *r* and *r+1*, and are 0 from cycle *r+2* until reset ends. Nothing that was in flight leaves after that.
