@@ -78,15 +78,15 @@ scan_count = $$(( $$(grep -E $(SCAN_FLOP) $(1) | grep -cvE '^ *[^ ]+ +spare_') \
 ifeq ($(LEVEL),wcu_top)
 SCAN_FILES = $(SCAN_NETLIST) $(SCAN_PART_NETLIST) tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
 SCAN_LEVEL_DEFINE = $(SIMULATOR_DEFINE)SCAN_TOP
+SCAN_CHAINS = 24
 else
 SCAN_FILES = $(SCAN_NETLIST)
 SCAN_LEVEL_DEFINE =
+SCAN_CHAINS = 4
 endif
 
-.PHONY: sim-scan-shift
-
-sim-scan-shift:
-	@mkdir -p $(SCAN_BUILD); log=$(SCAN_BUILD)/scan-shift-$(LEVEL).log; \
+# $(call scan_shift_run,PLUSARGS,LOG): the bench on LEVEL's netlist, after the files are checked
+scan_shift_run = \
 	for file in $(SCAN_FILES) $(SCAN_MODELS); do \
 	  if [ ! -f $$file ]; then echo "FAIL scan shift $(LEVEL): $$file not found"; exit 1; fi; \
 	done; \
@@ -98,11 +98,50 @@ sim-scan-shift:
 	  flops=$(call scan_count,$(SCAN_NETLIST)); \
 	fi; \
 	$(SIMULATOR) $(SIMULATOR_FLAGS) $(SIMULATOR_NETLIST_FLAGS) $(SCAN_DEFINES) $(SCAN_LEVEL_DEFINE) \
-	  $(SIMULATOR_TOP) scan_shift_tb $(SCAN_MODELS) $(SCAN_FILES) tb/scan_shift_tb.sv +flops=$$flops \
-	  > $$log 2>&1; status=$$?; \
+	  $(SIMULATOR_TOP) scan_shift_tb $(SCAN_MODELS) $(SCAN_FILES) tb/scan_shift_tb.sv +flops=$$flops $(1) \
+	  > $(2) 2>&1; status=$$?
+
+.PHONY: sim-scan-shift sim-scan-shift-cases
+
+sim-scan-shift:
+	@mkdir -p $(SCAN_BUILD); log=$(SCAN_BUILD)/scan-shift-$(LEVEL).log; \
+	$(call scan_shift_run,,$$log); \
 	grep -E '^(chain|FAIL)' $$log; \
 	if [ $$status -eq 0 ] && grep -q '^SCAN SHIFT PASS' $$log; then grep '^SCAN SHIFT PASS' $$log; \
 	else grep '^SCAN SHIFT FAIL' $$log || echo "FAIL scan shift $(LEVEL): the simulator stopped ($$log)"; exit 1; fi
+
+# The bench with the plusargs of tests/cases/NAME.args. scan_en_late moves every change of
+# scan_en 0.4 ns past its window and passes only when the bench fails on that rule alone, with
+# every chain measured. scan_en_window_end puts the changes at the end of the window and must
+# pass.
+SCAN_SHIFT_CASES_DIR = tests/cases
+SCAN_SHIFT_CASES_FAIL ?= scan_en_late
+SCAN_SHIFT_CASES_PASS ?= scan_en_window_end
+
+sim-scan-shift-cases:
+	@failed=""; \
+	for name in $(SCAN_SHIFT_CASES_FAIL) $(SCAN_SHIFT_CASES_PASS); do \
+	  dir=$(SCAN_BUILD)/cases/$$name; log=$$dir/scan-shift-$(LEVEL).log; args=$(SCAN_SHIFT_CASES_DIR)/$$name.args; \
+	  rm -rf $$dir; mkdir -p $$dir; \
+	  if [ ! -s $$args ]; then echo "case $$name: $$args is missing or empty"; failed="$$failed $$name"; continue; fi; \
+	  $(call scan_shift_run,$$(cat $$args),$$log); \
+	  rule=$$(grep -c 'FAIL scan_en changed to' $$log); \
+	  chains=$$(grep -c '^chain [0-9]*: length' $$log); \
+	  other=$$(grep -E '^FAIL ' $$log | grep -vc '^FAIL scan_en broke its timing rule'); \
+	  case " $(SCAN_SHIFT_CASES_FAIL) " in \
+	  *" $$name "*) \
+	    if [ $$status -ne 0 ] && grep -q '^SCAN SHIFT FAIL' $$log && [ $$rule -gt 0 ] && [ $$other -eq 0 ] \
+	        && [ $$chains -eq $(SCAN_CHAINS) ]; then \
+	      echo "case $$name: fails as it must, on $$rule scan_en changes, with $$chains chains measured"; \
+	    else echo "case $$name: the bench did not fail on the scan_en rule alone (status $$status), see $$log"; \
+	      failed="$$failed $$name"; fi ;; \
+	  *) \
+	    if [ $$status -eq 0 ] && grep -q '^SCAN SHIFT PASS' $$log; then echo "case $$name: passes as it must"; \
+	    else echo "case $$name: the bench failed (status $$status), see $$log"; failed="$$failed $$name"; fi ;; \
+	  esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SCAN SHIFT CASES FAIL:$$failed"; exit 1; fi; \
+	echo "SCAN SHIFT CASES PASS $(LEVEL): $(words $(SCAN_SHIFT_CASES_FAIL)) fail on the scan_en rule, $(words $(SCAN_SHIFT_CASES_PASS)) pass"
 
 # FOUR-STATE RESET CHECK
 # The RTL from an all-X start: no output may be X or Z once the reset has acted.
