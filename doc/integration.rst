@@ -151,6 +151,7 @@ Scan
 - Ports ``scan_en``, ``scan_mode``, ``scan_in[23:0]`` and ``scan_out[23:0]``, on the south edge.
 - Shift runs at 25 MHz (mode ``shift``) at both grades, with input and output budgets of 25% of the 40 ns period.
 - ``scan_mode`` opens all clock gates. ``scan_en`` and ``scan_mode`` must be held at 0 in functional mode.
+- In scan mode ``scan_en`` may change only in the window after a rising edge that the interface specification gives in section "Scan", because the layout times its tree over three functional cycles and not within one.
 - Chains 4b to 4b+3 pass through partition ``u_part<b>``, with top flops of band *b*'s west strip in front of and behind the partition's chain, and chains 16 to 23 hold the rest of the top's flops. The chains are stitched by location after the first global placement and balanced. A scan load takes as many shift cycles as the longest chain holds flops, which ``make sim-scan-shift`` measures on each build. In release 2.0 each partition chain holds 561 or 562 flops and the top chains 759 or 760 (``make check-floorplan``, ``make sim-scan-shift``), so a load takes 760 shift cycles, 30.4 us at 25 MHz (759 in release 1.1). Chains 0 to 15 start and end at a top flop beside their scan pins.
 - No spare flop is on a chain until a fix uses it. Release 1.2 put the three spare flops of its patch into chain 21 (762 flops), and release 2.0 has them off the chains again.
 - The timeset SRAMs are not on the chains. An OR gate with ``scan_mode`` on each SRAM's ``csb0``, ``web0`` and ``csb1`` pins holds both ports deselected in scan mode, so the timesets loaded before scan are kept through shift and capture. Scan mode must be left through reset: ``rst_n`` low, with ``scan_en`` at 0, for at least two cycles before ``scan_mode`` falls and at least four after. With ``scan_mode`` falling first, the shifted select and write-enable registers can write some words at the next edges.

@@ -398,7 +398,8 @@ Scan
 - Each partition scan pin therefore has a top register on its other side, and its shift budget splits at the pin like that of every other partition port.
 - Shift runs at 25 MHz. A load takes as many cycles as the longest chain: 760 cycles, 30.4 us. With the top's own flops on 8 chains of 1,155 it took 46.2 us.
 - ``scan_mode`` opens every clock gate through its test enable. ``scan_en`` gets a buffer tree.
-- A scan shift simulation in the project flushes each chain and measures its length.
+- Both sign-off modes hold ``scan_en`` constant, so only the top's layout mode in the flow times its tree. The tree reaches every flop of the die, and the layout mode gives the paths from the port a multicycle path of 3 for setup, with hold kept at the launch edge (multicycle 2), so that the tree need not settle within one functional cycle. This is sound because ``scan_en`` changes only in scan mode and only in the window after a rising edge that the interface specification gives in section "Scan", which leaves the tree those three cycles less the input budget.
+- A scan shift simulation in the project flushes each chain and measures its length. It drives ``scan_en`` at the shift clock, with one capture between two shift bursts, and asserts the window on every change of ``scan_en``. A case with the changes just past the window must make it fail.
 - Both ports of every timeset SRAM are held deselected while ``scan_mode`` is 1, because the select and write-enable registers are scan flops. Scan mode is left through reset, and a scan simulation on the final netlist loads every timeset, shifts and captures, and reads them back.
 - Spare flops are off the chains (see "Spare cells").
 
