@@ -77,6 +77,7 @@ step "equivalence" make equiv-part equiv-top
 step "supply feed points" make check-power-sources
 step "scan shift wcu_part" make sim-scan-shift LEVEL=wcu_part
 step "scan shift wcu_top" make sim-scan-shift LEVEL=wcu_top
+step "scan_en window cases" make sim-scan-shift-cases LEVEL=wcu_part
 step "scan timeset wcu_top" make sim-scan-timeset
 step "spare cells and decaps" make check-spares check-case-spares
 step "hand-off read-back" make check-handoff

@@ -69,6 +69,7 @@ step "four-state reset" make sim-xcheck
 step "gated groups" make sim-gates sim-gates-cases
 step "scan shift wcu_part" make sim-scan-shift LEVEL=wcu_part
 step "scan shift wcu_top" make sim-scan-shift LEVEL=wcu_top
+step "scan_en window cases" make sim-scan-shift-cases LEVEL=wcu_part
 step "scan timeset wcu_top" make sim-scan-timeset
 step "hand-off read-back" make check-handoff THREADS="$THREADS"
 
