@@ -60,3 +60,43 @@ eco-top-final: $(ECO_TOP_FINAL) $(ECO_TOP)/reports/eco_nets.rpt
 .PHONY: eco-top-equiv
 eco-top-equiv: $(ECO_TOP)/eco.v $(ECO_TOP)/1_synth.v
 	$(call flow_equiv,eco/wcu_top,$<,EQUIV_TIE_PINS=wcu_part.scan_in=4 $(ECO_TOP_SYNTH_ENV))
+
+# The release 2.1 netlist must fail against the patched RTL, since it lacks bit 3. The
+# reference is copied to a level folder of its own, so that this run keeps clear of the
+# ECO's own proof.
+ECO_OLD := $(ECO_BUILD)/old
+
+.PHONY: eco-top-equiv-old
+eco-top-equiv-old: $(TOP_BUILD)/6_final.v $(ECO_TOP)/1_synth.v
+	@mkdir -p $(ECO_OLD)/wcu_top $(ECO_BUILD)/cases; cp $(ECO_TOP)/1_synth.v $(ECO_OLD)/wcu_top/1_synth.v; \
+	log=$(ECO_BUILD)/cases/top_equiv_old.log; \
+	if $(call flow_equiv,eco/old/wcu_top,$<,EQUIV_TIE_PINS=wcu_part.scan_in=4 $(ECO_TOP_SYNTH_ENV)) > $$log 2>&1; then \
+	  echo "case top_equiv_old: the release 2.1 netlist passes against the patched RTL ($$log)"; exit 1; \
+	elif grep -q 'Verdict: NOT-EQUIVALENT' $$log; then echo "case top_equiv_old: fails as it must"; \
+	else echo "case top_equiv_old: failed without a verdict of difference ($$log)"; tail -5 $$log; exit 1; fi
+
+# SCAN ON THE PATCHED NETLIST
+# The used spare flops sit in chains now, and count with the chains' flops.
+ECO_SCAN_BUILD := $(ECO_BUILD)/scan
+eco_used_flops = $$(awk -F'\t' '$$1 ~ /^spare_.*_flop_[0-9]+$$/ { print $$1 }' $(1))
+
+.PHONY: eco-top-scan
+eco-top-scan: $(ECO_TOP)/eco.v $(ECO_TOP)/reports/used_spares.tsv
+	$(MAKE) --no-print-directory sim-scan-shift LEVEL=wcu_top SCAN_NETLIST=$(ECO_TOP)/eco.v \
+	  SCAN_PART_NETLIST=$(ECO_PART_NETLIST) SCAN_BUILD=$(ECO_SCAN_BUILD)/wcu_top \
+	  SCAN_USED_SPARES="$(call eco_used_flops,$(ECO_TOP)/reports/used_spares.tsv)"
+	$(MAKE) --no-print-directory sim-scan-timeset SCAN_TIMESET_NETLIST=$(ECO_TOP)/eco.v \
+	  SCAN_PART_NETLIST=$(ECO_PART_NETLIST) SCAN_BUILD=$(ECO_SCAN_BUILD)/wcu_top
+
+# LAYOUT
+# The GDS holds the ECO partition's own GDS, and the pictures are drawn from the patched DEF.
+$(ECO_TOP)/eco.gds: $(ECO_TOP)/eco.def $(FLOW_COMMON)/gds.py $(ECO_PART_GDS)
+	$(TOP_ENV) $(RUN) $(ECO_TOP)/logs/7_eco_gds.log \
+	  $(call flow_gds,$<,$@.tmp,$(SRAM_GDS) $(ECO_PART_GDS))
+	mv $@.tmp $@
+
+$(ECO_TOP)/eco.png: $(ECO_TOP)/eco.def $(FLOW_COMMON)/image.tcl
+	$(TOP_ENV) $(RUN) $(ECO_TOP)/logs/7_eco_image.log $(call flow_image,$<,$@)
+
+.PHONY: eco-top
+eco-top: $(ECO_TOP_FINAL) $(ECO_TOP)/reports/eco_nets.rpt $(ECO_TOP)/eco.gds $(ECO_TOP)/eco.png $(ECO_TOP)/1_synth.v
