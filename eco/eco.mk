@@ -65,3 +65,4 @@ $(ECO_STAMPS)/top_synth: $(ECO_SRC)/.done $(TOP_SDC) $(SRAM_LIB) $(SRAM_LEF) $(T
 eco-synth: $(ECO_PART)/1_synth.v $(ECO_TOP)/1_synth.v
 
 include $(ECO)/top.mk
+include $(ECO)/checks.mk

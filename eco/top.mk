@@ -27,7 +27,7 @@ $(ECO_TOP)/eco_route.def: $(ECO_STAMPS)/top_route
 $(ECO_STAMPS)/top_route: $(ECO_TOP_PREPARED) $(ECO_TOP_FLOW)/route.tcl $(ECO_TOP_TCL) FORCE
 	@STAMP_SETTINGS='$(TOP_SETTINGS)' $(STAMP) $@ $(filter-out FORCE,$^)
 
-$(ECO_TOP)/eco.def: $(ECO_TOP)/eco_edit.def $(ECO_TOP)/eco_route.def $(ECO_TOP)/reports/eco_plan.json \
+$(ECO_TOP)/6_final.def: $(ECO_TOP)/eco_edit.def $(ECO_TOP)/eco_route.def $(ECO_TOP)/reports/eco_plan.json \
 		$(ECO_TOP_FLOW)/splice.py $(ECO_TOP_FLOW)/defnets.py
 	$(ECO_PYTHON) $(ECO_TOP_FLOW)/splice.py --edited $(ECO_TOP)/eco_edit.def --routed $(ECO_TOP)/eco_route.def \
 	  --plan $(ECO_TOP)/reports/eco_plan.json --out $@.tmp
@@ -35,20 +35,20 @@ $(ECO_TOP)/eco.def: $(ECO_TOP)/eco_edit.def $(ECO_TOP)/eco_route.def $(ECO_TOP)/
 
 .PHONY: eco-top-edit eco-top-route
 eco-top-edit: $(ECO_TOP)/eco_edit.def
-eco-top-route: $(ECO_TOP)/eco.def
+eco-top-route: $(ECO_TOP)/6_final.def
 
-ECO_TOP_FINAL := $(ECO_TOP)/eco.odb $(ECO_TOP)/eco.v $(foreach corner,$(TOP_CORNERS),$(ECO_TOP)/eco_$(corner).spef)
+ECO_TOP_FINAL := $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.v $(foreach corner,$(TOP_CORNERS),$(ECO_TOP)/6_final_$(corner).spef)
 
 $(ECO_TOP_FINAL) &: $(ECO_STAMPS)/top_final
 	$(ECO_TOP_ENV) $(RUN) $(ECO_TOP)/logs/7_eco_final.log $(PNR) $(ECO_TOP_FLOW)/final.tcl
 
-$(ECO_STAMPS)/top_final: $(ECO_TOP)/eco.def $(ECO_TOP)/reports/eco_nets.txt $(ECO_TOP_FLOW)/final.tcl $(TOP_SDC) \
+$(ECO_STAMPS)/top_final: $(ECO_TOP)/6_final.def $(ECO_TOP)/reports/eco_nets.txt $(ECO_TOP_FLOW)/final.tcl $(TOP_SDC) \
 		$(ECO_TOP_TCL) FORCE
 	@STAMP_SETTINGS='$(TOP_SETTINGS)' $(STAMP) $@ $(filter-out FORCE,$^)
 
-$(ECO_TOP)/reports/eco_nets.rpt: $(TOP_BUILD)/6_final.def $(ECO_TOP)/eco.def $(ECO_TOP)/reports/eco_nets.txt \
+$(ECO_TOP)/reports/eco_nets.rpt: $(TOP_BUILD)/6_final.def $(ECO_TOP)/6_final.def $(ECO_TOP)/reports/eco_nets.txt \
 		$(ECO_TOP_FLOW)/nets.py $(ECO_TOP_FLOW)/defnets.py
-	$(ECO_PYTHON) $(ECO_TOP_FLOW)/nets.py --before $(TOP_BUILD)/6_final.def --after $(ECO_TOP)/eco.def \
+	$(ECO_PYTHON) $(ECO_TOP_FLOW)/nets.py --before $(TOP_BUILD)/6_final.def --after $(ECO_TOP)/6_final.def \
 	  --nets $(ECO_TOP)/reports/eco_nets.txt > $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 
@@ -58,7 +58,7 @@ eco-top-final: $(ECO_TOP_FINAL) $(ECO_TOP)/reports/eco_nets.rpt
 # EQUIVALENCE
 # The patched layout's netlist against the patched RTL, tied as the release 2.1 top is.
 .PHONY: eco-top-equiv
-eco-top-equiv: $(ECO_TOP)/eco.v $(ECO_TOP)/1_synth.v
+eco-top-equiv: $(ECO_TOP)/6_final.v $(ECO_TOP)/1_synth.v
 	$(call flow_equiv,eco/wcu_top,$<,EQUIV_TIE_PINS=wcu_part.scan_in=4 $(ECO_TOP_SYNTH_ENV))
 
 # The release 2.1 netlist must fail against the patched RTL, since it lacks bit 3. The
@@ -81,22 +81,22 @@ ECO_SCAN_BUILD := $(ECO_BUILD)/scan
 eco_used_flops = $$(awk -F'\t' '$$1 ~ /^spare_.*_flop_[0-9]+$$/ { print $$1 }' $(1))
 
 .PHONY: eco-top-scan
-eco-top-scan: $(ECO_TOP)/eco.v $(ECO_TOP)/reports/used_spares.tsv
-	$(MAKE) --no-print-directory sim-scan-shift LEVEL=wcu_top SCAN_NETLIST=$(ECO_TOP)/eco.v \
+eco-top-scan: $(ECO_TOP)/6_final.v $(ECO_TOP)/reports/used_spares.tsv
+	$(MAKE) --no-print-directory sim-scan-shift LEVEL=wcu_top SCAN_NETLIST=$(ECO_TOP)/6_final.v \
 	  SCAN_PART_NETLIST=$(ECO_PART_NETLIST) SCAN_BUILD=$(ECO_SCAN_BUILD)/wcu_top \
 	  SCAN_USED_SPARES="$(call eco_used_flops,$(ECO_TOP)/reports/used_spares.tsv)"
-	$(MAKE) --no-print-directory sim-scan-timeset SCAN_TIMESET_NETLIST=$(ECO_TOP)/eco.v \
+	$(MAKE) --no-print-directory sim-scan-timeset SCAN_TIMESET_NETLIST=$(ECO_TOP)/6_final.v \
 	  SCAN_PART_NETLIST=$(ECO_PART_NETLIST) SCAN_BUILD=$(ECO_SCAN_BUILD)/wcu_top
 
 # LAYOUT
 # The GDS holds the ECO partition's own GDS, and the pictures are drawn from the patched DEF.
-$(ECO_TOP)/eco.gds: $(ECO_TOP)/eco.def $(FLOW_COMMON)/gds.py $(ECO_PART_GDS)
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.def $(FLOW_COMMON)/gds.py $(ECO_PART_GDS)
 	$(TOP_ENV) $(RUN) $(ECO_TOP)/logs/7_eco_gds.log \
 	  $(call flow_gds,$<,$@.tmp,$(SRAM_GDS) $(ECO_PART_GDS))
 	mv $@.tmp $@
 
-$(ECO_TOP)/eco.png: $(ECO_TOP)/eco.def $(FLOW_COMMON)/image.tcl
+$(ECO_TOP)/6_final.png: $(ECO_TOP)/6_final.def $(FLOW_COMMON)/image.tcl
 	$(TOP_ENV) $(RUN) $(ECO_TOP)/logs/7_eco_image.log $(call flow_image,$<,$@)
 
 .PHONY: eco-top
-eco-top: $(ECO_TOP_FINAL) $(ECO_TOP)/reports/eco_nets.rpt $(ECO_TOP)/eco.gds $(ECO_TOP)/eco.png $(ECO_TOP)/1_synth.v
+eco-top: $(ECO_TOP_FINAL) $(ECO_TOP)/reports/eco_nets.rpt $(ECO_TOP)/6_final.gds $(ECO_TOP)/6_final.png $(ECO_TOP)/1_synth.v

@@ -7,7 +7,7 @@ set ::flow_started [clock seconds]
 set_thread_count [flow_setting THREADS 4]
 file mkdir [flow_path reports]
 flow_read_lefs
-read_def [flow_path eco.def]
+read_def [flow_path 6_final.def]
 flow_read_libs {slow fast}
 set ::clock_tree_built 1
 flow_read_sdc
@@ -15,16 +15,16 @@ flow_read_rc
 
 set antennas [check_antennas -report_file [flow_path reports/eco_antennas.rpt]]
 check_placement -verbose
-write_db [flow_path eco.odb]
-write_verilog -remove_cells [flow_physical_cells] [flow_path eco.v]
+write_db [flow_path 6_final.odb]
+write_verilog -remove_cells [flow_physical_cells] [flow_path 6_final.v]
 
 # PARASITICS
 foreach corner {slow typ fast} {
     extract_parasitics -ext_model_file [flow_setting KIT_RCX_$corner]
-    write_spef [flow_path eco_$corner.spef]
+    write_spef [flow_path 6_final_$corner.spef]
 }
 foreach corner {slow fast} {
-    read_spef -corner $corner [flow_path eco_$corner.spef]
+    read_spef -corner $corner [flow_path 6_final_$corner.spef]
 }
 flow_read_sdc
 lappend ::flow_notes "antenna violations $antennas"
