@@ -62,3 +62,4 @@ $(ECO_STAMPS)/top_synth: $(ECO_SRC)/.done $(TOP_SDC) $(SRAM_LIB) $(SRAM_LEF) $(T
 
 .PHONY: eco-synth
 eco-synth: $(ECO_PART)/1_synth.v $(ECO_TOP)/1_synth.v
+-include $(ECO)/part.mk
