@@ -77,3 +77,68 @@ eco-part-final: $(ECO_PART_FINAL) $(ECO_PART)/6_final.gds
 eco-part-abstract: $(ECO_PART_ABSTRACT)
 eco-part: eco-part-final eco-part-abstract $(ECO_PART)/1_synth.v $(ECO_PART)/reports/eco_nets.rpt
 
+# EQUIVALENCE
+# The ECO netlist against the patched RTL's synthesis, as equiv-part proves release 2.1.
+# eco-part-equiv-broken must fail to prove a copy with one gate changed.
+.PHONY: eco-part-equiv eco-part-equiv-broken
+eco-part-equiv: $(ECO_PART)/6_final.v $(ECO_PART)/1_synth.v
+	$(call flow_equiv,eco/wcu_part,$<,$(ECO_PART_SYNTH_ENV))
+eco-part-equiv-broken: $(ECO_PART)/6_final.v $(ECO_PART)/1_synth.v
+	$(call flow_equiv,eco/wcu_part,$<,$(ECO_PART_SYNTH_ENV)) --broken
+
+# SCAN SHIFT
+# The fix uses no spare flop, so the chains are those of release 2.1.
+.PHONY: eco-part-scan
+eco-part-scan: $(ECO_PART)/6_final.v
+	$(MAKE) --no-print-directory sim-scan-shift LEVEL=wcu_part SCAN_NETLIST=$(ECO_PART)/6_final.v \
+	  SCAN_BUILD=$(ECO_BUILD)/scan
+
+# SPARE CELLS
+# The spares of the ECO database with the fix's list. The case connects a free gate of
+# island r0c0 in a copy, which the list does not name, and the check must fail on it.
+ECO_PART_SPARES_ENV = $(call spares_env,wcu_part,$(1)) SPARES_USED=$(ECO_PART)/reports/used_spares.tsv SPARES_NAME=wcu_part_eco
+ECO_PART_SPARES_CASE := $(CHECKS_BUILD)/cases/wcu_part_eco_spares_unlisted.odb
+
+$(ECO_PART_SPARES_CASE): $(ECO_PART)/6_final.odb $(CHECKS_CASES)/spares_broken.tcl
+	@mkdir -p $(@D)
+	env CASE_INPUT=$< CASE_OUTPUT=$@ CASE_FAULT=unlisted CASE_SPARE=spare_r0c0_nand2_0 \
+	  $(PNR) $(CHECKS_CASES)/spares_broken.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+
+.PHONY: eco-part-spares check-case-eco-part-spares
+eco-part-spares: $(ECO_PART)/6_final.odb $(ECO_PART)/reports/used_spares.tsv
+	@failed=0; $(call check_run,$(ECO_BUILD)/checks/spares_wcu_part.log,\
+	  $(call ECO_PART_SPARES_ENV,$<) $(PNR) $(CHECKS)/spares.tcl) || failed=1; exit $$failed
+ECO_PART_SPARES_FAULT := spares wcu_part_eco island r0c0: spare_r0c0_nand2_0 is connected but not in the ECO
+check-case-eco-part-spares: $(ECO_PART_SPARES_CASE) $(ECO_PART)/reports/used_spares.tsv
+	@$(call check_case,eco_part_spares_unlisted,$(call ECO_PART_SPARES_ENV,$<) $(PNR) $(CHECKS)/spares.tcl,$(ECO_PART_SPARES_FAULT))
+
+# NETS AND MASKS
+# Each touched net's wires by layer before and after, and the layers whose shapes changed.
+# The report fails when a net that the fix left alone differs. The case hands it a list
+# without one touched net, which must fail.
+ECO_PART_NETS = $(ECO_PYTHON) $(ECO_PART_FLOW)/nets.py --before $(PART_BUILD)/6_final.def --after $(ECO_PART)/6_final.def
+ECO_PART_NETS_CASE := $(CHECKS_BUILD)/cases/eco_part_nets_short.txt
+
+$(ECO_PART)/reports/eco_nets.rpt: $(PART_BUILD)/6_final.def $(ECO_PART)/6_final.def $(ECO_PART)/reports/eco_nets.txt \
+		$(ECO_PART_FLOW)/nets.py
+	$(ECO_PART_NETS) --nets $(ECO_PART)/reports/eco_nets.txt > $@.tmp
+	mv $@.tmp $@
+
+.PHONY: eco-part-nets check-case-eco-part-nets
+eco-part-nets: $(ECO_PART)/reports/eco_nets.rpt
+	@tail -n 4 $<
+check-case-eco-part-nets: $(PART_BUILD)/6_final.def $(ECO_PART)/6_final.def $(ECO_PART)/reports/eco_nets.txt
+	@mkdir -p $(dir $(ECO_PART_NETS_CASE))
+	@grep -v '^eco_' $(ECO_PART)/reports/eco_nets.txt | sed 1d > $(ECO_PART_NETS_CASE)
+	@$(call check_case,eco_part_nets_short,$(ECO_PART_NETS) --nets $(ECO_PART_NETS_CASE),nets:)
+
+# CUT CHECK
+# The map's cut check on the ECO database must fail, because there every channel's cone
+# holds decode_strobe_cmp.
+.PHONY: check-case-eco-part-cut
+check-case-eco-part-cut: $(ECO_PART)/6_final.odb
+	@$(call check_case,eco_part_cut,env CUT_DB=$< KIT_LIB_slow=$(KIT_LIB_slow) $(PNR) $(ECO_PART_FLOW)/cut.tcl,cut wcu_part)
+
+.PHONY: eco-part-checks eco-part-cases
+eco-part-checks: eco-part-equiv eco-part-scan eco-part-spares eco-part-nets
+eco-part-cases: eco-part-equiv-broken check-case-eco-part-spares check-case-eco-part-nets check-case-eco-part-cut

@@ -4,17 +4,22 @@
 # CASE_FAULT=driven puts that gate's input A on a function net; and CASE_FAULT=strong
 # removes the strong buffer of island r1c0 with any pin diode of it. In the top's ECO
 # database, CASE_FAULT=unlisted puts input A of the free gate spare_east0n_nand2_0 on a
-# function net, so that a connected spare is missing from the ECO's list.
+# function net, so that a connected spare is missing from the ECO's list. CASE_SPARE names
+# another gate for it, such as one in the partition's ECO database.
 read_db $::env(CASE_INPUT)
 set block [ord::get_db_block]
 set spare_name [expr {$::env(CASE_FAULT) eq "unlisted" ? "spare_east0n_nand2_0" : "spare_r0c1_nand2_0"}]
+if {[info exists ::env(CASE_SPARE)]} {
+    set spare_name $::env(CASE_SPARE)
+}
 set spare [$block findInst $spare_name]
 if {$spare eq "NULL"} {
     error "no $spare_name in $::env(CASE_INPUT)"
 }
 # The gate must still be free in the ECO's database, or the case would test nothing.
 if {$::env(CASE_FAULT) eq "unlisted"} {
-    set low [$block findNet spare_east0n_lo]
+    regexp {^spare_([^_]+)_} $spare_name -> island
+    set low [$block findNet spare_${island}_lo]
     foreach iterm [$spare getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {POWER GROUND}} continue
