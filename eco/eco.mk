@@ -24,7 +24,6 @@ $(ECO_SRC)/.done: $(ECO_STAMPS)/src
 eco-src: $(ECO_SRC)/.done
 
 -include $(ECO)/bench.mk
--include $(ECO)/part.mk
 
 # REFERENCE SYNTHESIS
 # The patched RTL of each level is synthesized with that level's own settings. These
@@ -64,5 +63,6 @@ $(ECO_STAMPS)/top_synth: $(ECO_SRC)/.done $(TOP_SDC) $(SRAM_LIB) $(SRAM_LEF) $(T
 .PHONY: eco-synth
 eco-synth: $(ECO_PART)/1_synth.v $(ECO_TOP)/1_synth.v
 
+include $(ECO)/part.mk
 include $(ECO)/top.mk
 include $(ECO)/checks.mk

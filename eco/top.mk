@@ -2,7 +2,14 @@
 # Edit, prepare, route and splice on the rebuilt release 2.1 routed top. Every step is redone
 # when the content of its inputs changes.
 ECO_TOP_FLOW := $(ECO)/top
-ECO_TOP_ENV   = $(TOP_ENV) FLOW_BUILD=$(ECO_TOP) ECO_START=$(TOP_BUILD)/6_final.odb
+# The top's timing reads the ECO partition's views. Its layout does not depend on them, since
+# the partition keeps its outline and pins.
+ECO_PART_LEF     := $(ECO_PART)/abstract/wcu_part.lef
+ECO_PART_GDS     := $(ECO_PART)/6_final.gds
+ECO_PART_NETLIST := $(ECO_PART)/6_final.v
+ECO_TOP_ENV   = $(TOP_ENV) FLOW_BUILD=$(ECO_TOP) ECO_START=$(TOP_BUILD)/6_final.odb \
+	FLOW_MACRO_LEFS="$(SRAM_LEF) $(ECO_PART_LEF)" $(foreach corner,$(TOP_CORNERS),\
+	FLOW_MACRO_LIBS_$(corner)="$(SRAM_LIB) $(ECO_PART)/abstract/wcu_part_$(KIT_CORNER_$(corner)).lib")
 ECO_TOP_TCL   = $(ECO_TOP_FLOW)/map.tcl $(ECO)/top.mk $(FLOW_COMMON)/flow.tcl $(FLOW_TOOL_HOOKS) $(ROOT)/tools/tools.mk
 
 $(ECO_TOP)/eco_edit.def $(ECO_TOP)/reports/used_spares.tsv &: $(ECO_STAMPS)/top_edit
@@ -43,6 +50,7 @@ $(ECO_TOP_FINAL) &: $(ECO_STAMPS)/top_final
 	$(ECO_TOP_ENV) $(RUN) $(ECO_TOP)/logs/7_eco_final.log $(PNR) $(ECO_TOP_FLOW)/final.tcl
 
 $(ECO_STAMPS)/top_final: $(ECO_TOP)/6_final.def $(ECO_TOP)/reports/eco_nets.txt $(ECO_TOP_FLOW)/final.tcl $(TOP_SDC) \
+		$(ECO_PART_ABSTRACT) \
 		$(ECO_TOP_TCL) FORCE
 	@STAMP_SETTINGS='$(TOP_SETTINGS)' $(STAMP) $@ $(filter-out FORCE,$^)
 
