@@ -93,8 +93,11 @@ eco-top-scan: $(ECO_TOP)/6_final.v $(ECO_TOP)/reports/used_spares.tsv
 	$(MAKE) --no-print-directory sim-scan-shift LEVEL=wcu_top SCAN_NETLIST=$(ECO_TOP)/6_final.v \
 	  SCAN_PART_NETLIST=$(ECO_PART_NETLIST) SCAN_BUILD=$(ECO_SCAN_BUILD)/wcu_top \
 	  SCAN_USED_SPARES="$(call eco_used_flops,$(ECO_TOP)/reports/used_spares.tsv)"
+	@longest=$$(sed -n 's/^chain [0-9]*: length \([0-9]*\)$$/\1/p' $(ECO_SCAN_BUILD)/wcu_top/scan-shift-wcu_top.log \
+	  | sort -n | tail -n 1); test -n "$$longest" || { echo "eco-top-scan: no chain lengths measured"; exit 1; }; \
+	echo "eco-top-scan: longest chain $$longest"; \
 	$(MAKE) --no-print-directory sim-scan-timeset SCAN_TIMESET_NETLIST=$(ECO_TOP)/6_final.v \
-	  SCAN_PART_NETLIST=$(ECO_PART_NETLIST) SCAN_BUILD=$(ECO_SCAN_BUILD)/wcu_top
+	  SCAN_PART_NETLIST=$(ECO_PART_NETLIST) SCAN_BUILD=$(ECO_SCAN_BUILD)/wcu_top SCAN_TIMESET_ARGS=+longest_chain=$$longest
 
 # LAYOUT
 # The GDS holds the ECO partition's own GDS, and the pictures are drawn from the patched DEF.

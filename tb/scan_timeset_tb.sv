@@ -7,8 +7,7 @@ module scan_timeset_tb;
   localparam int RAMS = 12;
   localparam int CHAINS = 24;
   localparam int INDICES = 128;
-  localparam int LONGEST_CHAIN = 759;
-  localparam int SHIFTS = LONGEST_CHAIN + 256;
+  localparam int SHIFT_MARGIN = 256;    // shifts beyond the longest chain
   localparam int LOADS = 4;
   localparam int CAPTURES = 4;          // capture cycles between two loads
   localparam int RESET_CYCLES = 4;
@@ -214,6 +213,7 @@ module scan_timeset_tb;
   // aimed at loaded words, because in the RTL, whose registers do not shift, only such
   // packets can reach the SRAM selects.
   int   exit_reset;
+  int   longest_chain;
   bit   rtl;
   int   hostile;
   bit   hostile_second;
@@ -222,9 +222,9 @@ module scan_timeset_tb;
   int   chain_unknown [CHAINS];
 
   task automatic shift_load();
-    for (int t = 0; t < SHIFTS; t++) begin
+    for (int t = 0; t < longest_chain + SHIFT_MARGIN; t++) begin
       next_cycle();
-      if (t >= LONGEST_CHAIN)
+      if (t >= longest_chain)
         for (int k = 0; k < CHAINS; k++) begin
           if (scan_out[k] === 1'b0) chain_zero[k] = 1'b1;
           else if (scan_out[k] === 1'b1) chain_one[k] = 1'b1;
@@ -261,6 +261,9 @@ module scan_timeset_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     random_state = 64'h6a09_e667_f3bc_c908 ^ (64'(seed) * 64'h9e37_79b9_7f4a_7c15);
+    // A metal fix that puts spare flops into the chains makes them longer.
+    if (!$value$plusargs("longest_chain=%d", longest_chain))
+      longest_chain = 759;
     if (!$value$plusargs("exit_reset=%d", exit_reset))
       exit_reset = 2;
     rtl = $test$plusargs("rtl");
@@ -329,7 +332,7 @@ module scan_timeset_tb;
         next_cycle();
     end
     scan_mode = 1'b0;
-    $display("scan: %0d loads of %0d shifts, %0d capture cycles, %0d cycles in scan mode", LOADS, SHIFTS,
+    $display("scan: %0d loads of %0d shifts, %0d capture cycles, %0d cycles in scan mode", LOADS, longest_chain + SHIFT_MARGIN,
              (LOADS - 1) * CAPTURES, cycle - start_cycle);
 
     // The RTL has no chains yet (+rtl).
@@ -338,7 +341,7 @@ module scan_timeset_tb;
         if (chain_unknown[k] > 0 || !chain_zero[k] || !chain_one[k]) begin
           failures++;
           $display("FAIL scan_out[%0d]: %0d unknown, zeros %b, ones %b after the first %0d shifts of a load",
-                   k, chain_unknown[k], chain_zero[k], chain_one[k], LONGEST_CHAIN);
+                   k, chain_unknown[k], chain_zero[k], chain_one[k], longest_chain);
         end
 
     // Read back
@@ -351,7 +354,7 @@ module scan_timeset_tb;
       $fatal(1, "scan timeset failed");
     end
     $display("SCAN TIMESET PASS: %0d timesets in %0d SRAMs kept through %0d loads of %0d shifts, exit reset %0d, seed %0d",
-             word_value.size(), RAMS, LOADS, SHIFTS, exit_reset, seed);
+             word_value.size(), RAMS, LOADS, longest_chain + SHIFT_MARGIN, exit_reset, seed);
     $finish;
   end
 
