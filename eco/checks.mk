@@ -25,9 +25,11 @@ eco-top-spares: $(ECO_TOP)/6_final.odb $(ECO_TOP)/reports/used_spares.tsv
 # they stand (-o) and never rebuild from the release 2.1 flow.
 ECO_HANDOFF_DIR := $(ECO_BUILD)/handoff
 ECO_TAKEN := $(ECO_PART_FINAL) $(ECO_PART)/6_final.gds $(ECO_PART_ABSTRACT) $(ECO_PART)/abstract/wcu_part.lef.raw \
-	$(ECO_TOP_FINAL) $(ECO_TOP)/6_final.gds
+	$(ECO_TOP_FINAL) $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.gds $(ECO_TOP)/6_final.png
+# The ECO's own rules are moved out of the way in that make, so that none of them can start
+# on the ECO layouts.
 ECO_HANDOFF_VARS := TOP_BUILD=$(ECO_TOP) PART_BUILD=$(ECO_PART) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
-	HANDOFF_CHECK_BUILD=$(ECO_CHECKS_BUILD)/handoff CHECKS_BUILD=$(ECO_CHECKS_BUILD) \
+	HANDOFF_CHECK_BUILD=$(ECO_CHECKS_BUILD)/handoff CHECKS_BUILD=$(ECO_CHECKS_BUILD) ECO_BUILD=$(BUILD)/eco_unused \
 	$(addprefix -o ,$(ECO_TAKEN))
 
 .PHONY: eco-handoff eco-check-handoff
