@@ -66,3 +66,8 @@ eco-synth: $(ECO_PART)/1_synth.v $(ECO_TOP)/1_synth.v
 include $(ECO)/part.mk
 include $(ECO)/top.mk
 include $(ECO)/checks.mk
+
+# RELEASE 2.2
+# Both ECO levels from the rebuilt release 2.1 databases, and their hand-off views.
+.PHONY: eco
+eco: eco-src eco-synth eco-part eco-top eco-handoff

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Sign-off: every level from the committed sources to GDS, the whole sign-off of each level
-# at both grades (partitions first), then the project's own target checks and simulations.
+# at both grades (partitions first), then the project's own target checks and simulations,
+# and the same for the release 2.2 ECO of both levels.
 # The verdict of each sign-off run is printed as it stands; only SIGNOFF PASS signs a level
 # off.
 set -uo pipefail
@@ -80,6 +81,23 @@ step "clock plan table" make clock-table THREADS="$THREADS"
 step "integration tables" make handoff-tables THREADS="$THREADS"
 step "partition budgets table" make partition-budgets THREADS="$THREADS"
 step "power split" make power-split
+
+# RELEASE 2.2
+# The ECO of both levels on the release 2.1 databases just built, its four sign-off runs
+# (partitions first, as above) and the own checks on the ECO layouts.
+step "ECO of both levels" make eco THREADS="$THREADS"
+step "signoff wcu_part_eco_125" signoff run signoff/wcu_part_eco_125.toml -j "$THREADS" "${record[@]}"
+step "signoff wcu_part_eco" signoff run signoff/wcu_part_eco.toml -j "$THREADS" "${record[@]}"
+step "signoff wcu_top_eco" signoff run signoff/wcu_top_eco.toml -j "$THREADS" "${record[@]}"
+step "signoff wcu_top_eco_125" signoff run signoff/wcu_top_eco_125.toml -j "$THREADS" "${record[@]}"
+step "ECO benches, and the new tests on the release 2.1 RTL" make eco-bench eco-bench-part eco-bench-old
+step "ECO partition checks and cases" make eco-part-checks eco-part-cases
+step "ECO top equivalence, and the release 2.1 netlist against it" make eco-top-equiv-old eco-top-equiv
+step "ECO top spare cells" make eco-top-spares
+step "ECO top scan shift and timesets" make eco-top-scan
+step "ECO flat timing, clock tree and hold cells" make eco-targets THREADS="$THREADS"
+step "ECO IR shares at both grades" make eco-ir-share
+step "ECO hand-off read-back" make eco-check-handoff THREADS="$THREADS"
 
 if [ "$failed" -gt 0 ]; then
   echo "signoff: failed steps: ${failures[*]}"

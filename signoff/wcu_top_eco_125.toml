@@ -6,12 +6,12 @@ design = "designs/wcu_top_eco_125.json"
 # for equivalence.
 [files]
 synth = "build/eco/wcu_top/1_synth.v"
-def = "build/eco/wcu_top/eco.def"
-gds = "build/eco/wcu_top/eco.gds"
+def = "build/eco/wcu_top/6_final.def"
+gds = "build/eco/wcu_top/6_final.gds"
 
 [frozen]
 start = "build/wcu_top/6_final.def"
-keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["li1", "mcon", "via3", "met4", "via4", "met5"]
 reason = "a metal-only fix on the release 2.1 base layers, which changes met1, via, met2, via2 and met3 and keeps every contact, so li1 and mcon stay, as do via3 and the layers above it"
 
@@ -49,7 +49,7 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 [[macro]]
 name = "wcu_part"
 lef = "build/eco/wcu_part/abstract/wcu_part.lef"
-gds = "build/eco/wcu_part/eco.gds"
+gds = "build/eco/wcu_part/6_final.gds"
 report = "build/signoff/wcu_part_eco_125/report.json"
 lib = { slow = "build/eco/wcu_part/abstract/wcu_part_ss_100C_1v60.lib", typical = "build/eco/wcu_part/abstract/wcu_part_tt_025C_1v80.lib", fast = "build/eco/wcu_part/abstract/wcu_part_ff_n40C_1v95.lib" }
 
