@@ -24,7 +24,7 @@ eco-top-spares: $(ECO_TOP)/6_final.odb $(ECO_TOP)/reports/used_spares.tsv
 # databases, GDS and partition views are the ECO stages' own, which this make must take as
 # they stand (-o) and never rebuild from the release 2.1 flow.
 ECO_HANDOFF_DIR := $(ECO_BUILD)/handoff
-ECO_TAKEN := $(ECO_PART_FINAL) $(ECO_PART)/6_final.gds $(ECO_PART_ABSTRACT) $(ECO_PART)/abstract/wcu_part.lef.raw \
+ECO_TAKEN := $(ECO_PART_FINAL) $(ECO_PART)/6_final.gds $(ECO_PART)/6_final.png $(ECO_PART_ABSTRACT) $(ECO_PART)/abstract/wcu_part.lef.raw \
 	$(ECO_TOP_FINAL) $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.gds $(ECO_TOP)/6_final.png
 # The ECO's own rules are moved out of the way in that make, so that none of them can start
 # on the ECO layouts.

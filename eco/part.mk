@@ -142,3 +142,9 @@ check-case-eco-part-cut: $(ECO_PART)/6_final.odb
 .PHONY: eco-part-checks eco-part-cases
 eco-part-checks: eco-part-equiv eco-part-scan eco-part-spares eco-part-nets
 eco-part-cases: eco-part-equiv-broken check-case-eco-part-spares check-case-eco-part-nets check-case-eco-part-cut
+
+# PICTURE
+$(ECO_PART)/6_final.png: $(ECO_PART)/6_final.def $(FLOW_COMMON)/image.tcl
+	$(PART_ENV) $(RUN) $(ECO_PART_LOGS)/8_eco_image.log $(call flow_image,$<,$@)
+
+eco-part: $(ECO_PART)/6_final.png
