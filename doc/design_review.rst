@@ -198,6 +198,21 @@ Falster-WCU is the window and edge strobe compare unit of the tester pin ASIC, a
      - risk
      - A survivor gets a better test, a bench run of the project's own that checks the enables and clocks of the gated groups, and never a design change. A survivor that remains is listed.
      - Sign-off mutants in the release 2.1 record run: no survivor in a new gate (the one survivor is release 2.0's partition gate term); ``make sim-gates-cases`` catches each new gate's reset force removed
+   * - DR-2.2-1
+     - The bit 3 flops sit by ``rejected_seen``, where only chain 21 passes within 100 um and the next chain is 850 um away. All three would join chain 21, which grows to 762 or 763 against the 760 of the interface specification, and a scan check that counts used spare flops as off-chain fails by 3. A ``sdfxtp_1`` cannot drive 850 um to a far chain within the 0.75 ns slew limit.
+     - medium
+     - The specification's load length, the plan's chain table and the scan check follow the ECO netlist, with used spares counted as chain flops.
+     - ``make eco-top-scan`` on the ECO netlist: chain 21 of 761 and chain 22 of 760 flops (the stage 2 flop in island ``ram5s`` found chain 22 within 100 um), 18,221 flops, and the scan timeset bench with a load of 761; the spare check with the used list (``make eco-top-spares``)
+   * - DR-2.2-2
+     - The plan took the west-strip-to-SRAM-island reach as 709 to 718 um, a distance over a partition. Routed in the channel, ``west1s`` to ``ram3s`` is at least 952 um, where a ``buf_8`` reaches about 0.70 ns of slew, and ``vec_valid_q`` and ``smp_valid_q`` have small drivers.
+     - medium
+     - The crossing is planned as two hops or with a pipeline flop, and timed at ss on extracted wire before the mapping is fixed. If no mapping keeps slew, setup and hold, bit 3 needs a base-layer change.
+     - The mapping needs no crossing from the west strip: ``vec_valid_q`` and ``smp_valid_q`` stand in the channel between partitions 1 and 2, and their strong copies (``buf_12``, ``bufinv_8``) run along the configuration channel to the compare qualification at x 960 um. The patch taps them beside island ``ram3s`` and carries the miss and the READ_STATUS copy east in two 540 um hops through ``buf_8`` spares. The ECO stage's extracted timing gives 0.474 ns of slew at most on a touched pin at ss; sign-off timing and slew of ``wcu_top_eco`` and ``wcu_top_eco_125``
+   * - DR-2.2-3
+     - A vector is missed in cycle *u*, reset is low in *u*+1 to *u*+4 and READ_STATUS comes in *u*+8. The flag was cleared, so bit 3 reads 0, against the plan's "the first READ_STATUS after a missed vector reports it".
+     - low
+     - "Reported by the first READ_STATUS after it, unless a reset comes between them."
+     - The ECO bench's ``missed`` run (``+test=eco`` in the sign-off bench): a miss, reset, then READ_STATUS reads 0, and a READ_STATUS in the first cycle after reset
 
 The first review also worked these cases through the plan and found them sound:
 
@@ -211,6 +226,8 @@ The first review also worked these cases through the plan and found them sound:
 - 24 scan chains of under 1,200 flops, and 2.64 billion compares a second
 
 The review of release 2.0 recomputed the port windows, the partition split, the SRAM half-cycle read, hold, the port skew bar, power and IR drop, and the shift budgets at 125 MHz, and found them sound apart from the four rows above.
+
+The review of release 2.2 worked bit 3 through a READ_STATUS in the cycle of a miss and the cycle after it, back-to-back READ_STATUS, START and STOP in the cycle of a vector, and reset in mid-traffic and the first cycle after it, and found them sound with three flops, and the partition's change sound as one more input on each channel's strobe conflict term.
 
 The review of release 2.1 found these sound: the baseline sums, scan capture through the test enable, a packet in the first cycle after reset, the gate on the SRAM write data against the macro's idle pins, and the reset and four-state behaviour of gates forced open.
 

@@ -80,6 +80,11 @@ Notes on the views:
 - The kit's SRAM Liberty limits the address and mask pins to a 0.04 ns transition, which no kit cell can drive. Our timing drops that limit and holds these pins to the 0.75 ns of the constraints, so a tool that reads the kit's view unchanged will report them.
 - The GDS merge keeps the partition's own copies of the kit cells and vias, and gives those whose names clash with the top's a suffix (``sky130_fd_sc_hd__inv_1$1``, ``VIA_L1M1_PR$1``). ``wcu_top.gds`` holds 87 such cells at commit 3f02cc3. A flow that matches cells by name, for example to take kit cells as black boxes in LVS, must accept the suffix.
 
+Release 2.2 views
+-----------------
+
+``make eco-handoff`` collects the views of release 2.2 in ``build/eco/handoff/`` under the same names, from the ECO databases of both levels: the GDS, LEF, timing models of each corner, netlists, parasitics and the constraints of both modes at both grades. The top's outline, pins and pin order, and the partition's, are those of release 2.1, and the base layers are the same, so a chip that takes release 2.2 changes only the block's interconnect masks: li1, mcon and met1 to met4 with their vias inside the partitions, and met1 to met3 with their vias at the top. ``make eco-check-handoff`` reads them back as below.
+
 Reading the views back
 ======================
 
@@ -135,6 +140,16 @@ Rejected packets
 
 Bit 2 of the READ_STATUS response is set when at least one packet was rejected since the previous READ_STATUS, or since reset, and the READ_STATUS that reports it clears it. A packet rejected in the cycle just before the READ_STATUS counts in it. The rule, with its cycle relation, is in the Falster-WCU interface specification, section "Configuration packets". The sequencer can therefore poll READ_STATUS for errors, and match responses with ``rsp_error`` only when the bit is set. The bit is part of the block from release 1.2 on, at both grades.
 
+Missed vectors
+==============
+
+Bit 3 of the READ_STATUS response is set when at least one vector was missed since the previous READ_STATUS, or since reset: presented with ``vec_valid`` while the unit was running, but with ``smp_valid`` at 0, so that it was not compared and left no result. A vector missed in the cycle of a READ_STATUS is reported by the next one, and reset clears the bit. A carried part that is dropped because ``smp_valid`` is 0 in the next cycle is not reported. The rule is in the Falster-WCU interface specification, section "Configuration packets". The bit is part of the block from release 2.2 on, at both grades, and releases 2.1 and earlier return 0 in it.
+
+Strobe conflict
+===============
+
+From release 2.2 a channel flags a comparator conflict at its three strobe phases only when its timeset has ``strobe_cmp`` at 1. The window's conflict check is unchanged. A timeset that judges by window alone no longer gives conflict fails, or conflict counts, at strobe phases that it does not judge, and every timeset with ``strobe_cmp`` at 1 gives the results of release 2.1 (interface specification, section "Fail classes").
+
 Reset
 =====
 
@@ -153,7 +168,7 @@ Scan
 - ``scan_mode`` opens all clock gates. ``scan_en`` and ``scan_mode`` must be held at 0 in functional mode.
 - In scan mode ``scan_en`` may change only in the window after a rising edge that the interface specification gives in section "Scan", because the layout times its tree over three functional cycles and not within one.
 - Chains 4b to 4b+3 pass through partition ``u_part<b>``, with top flops of band *b*'s west strip in front of and behind the partition's chain, and chains 16 to 23 hold the rest of the top's flops. The chains are stitched by location after the first global placement and balanced. A scan load takes as many shift cycles as the longest chain holds flops, which ``make sim-scan-shift`` measures on each build. In release 2.0 each partition chain holds 561 or 562 flops and the top chains 759 or 760 (``make check-floorplan``, ``make sim-scan-shift``), so a load takes 760 shift cycles, 30.4 us at 25 MHz (759 in release 1.1). Chains 0 to 15 start and end at a top flop beside their scan pins.
-- No spare flop is on a chain until a fix uses it. Release 1.2 put the three spare flops of its patch into chain 21 (762 flops), and release 2.0 has them off the chains again.
+- No spare flop is on a chain until a fix uses it. Release 1.2 put the three spare flops of its patch into chain 21 (762 flops), and release 2.0 has them off the chains again. Release 2.2 puts its three into chains 21 and 22: the top's chains then hold 759 to 761 flops (chain 21 of 761, chain 22 of 760), 18,221 in all, and a load takes 761 shift cycles, 30.44 us at 25 MHz (``make eco-top-scan``). The partition's chains are unchanged.
 - The timeset SRAMs are not on the chains. An OR gate with ``scan_mode`` on each SRAM's ``csb0``, ``web0`` and ``csb1`` pins holds both ports deselected in scan mode, so the timesets loaded before scan are kept through shift and capture. Scan mode must be left through reset: ``rst_n`` low, with ``scan_en`` at 0, for at least two cycles before ``scan_mode`` falls and at least four after. With ``scan_mode`` falling first, the shifted select and write-enable registers can write some words at the next edges.
 - The SRAM outputs cannot be set by scan. In the SRAM's simulation model they are unknown after every clock edge without a read, so the 768 timeset registers beside the SRAMs (``ts_word0``, ``ts_word1``) capture unknown values, and later capture cycles carry them into the partitions. Pattern generation must treat the SRAM outputs as unknown. The SRAM pins and the OR gates in front of them are observed by no flop.
 - ``make sim-scan-timeset`` loads all 3,072 timeset words, shifts and captures on the final netlist, and reads them back after the reset exit.
@@ -179,6 +194,8 @@ Both levels hold spare cells for a fix in metal alone. Each island has two ``nan
 Every spare input is tied low by its island's tie cell, and no output is connected. A fix breaks the tie net at the spare's pins, and joins them to the function nets in metal. The spare flops take the clock from the tree of their neighbours. A spare flop that a fix uses joins the nearest chain: its ``SCE`` goes to ``scan_en``, its ``SCD`` to the ``Q`` of one chain flop, and its ``Q`` to the ``SCD`` of that flop's successor. Each such chain is then longer, and the test program must shift as many cycles as its longest chain holds flops. ``make check-spares`` lists the spares by island and kind from the routed database, with the farthest register from an island (121 um in the partition and 317 um at the top in the release 1.1 layout (commit c1228b6)). A metal fix names the spares that it uses (``SPARES_USED``), and the check then reports used and free spares by island and fails on any other spare that is connected.
 
 Release 1.2 made READ_STATUS bit 2 on 15 of the 440 top spares, all in islands ``ram4s`` and ``ram7n``. It left one ``nand2``, ``inv`` and ``xor2`` in ``ram4s`` and one ``nand2``, ``xor2``, ``a21oi`` and scan flop in ``ram7n``, and did not touch the other 38 islands or any partition island. That patch, its mapping onto the spares and its sign-off configuration stay at commit 031531c. From release 2.0 the bit is in the RTL, and the base layers use no spare. A next fix is written and mapped the same way: a patch to the RTL, mapped onto the islands nearest both its inputs and the register it changes, and tapped from nets with a strong driver. A net from a ``_2`` spare reaches about 280 um within the slew limit, less than the 540 um between islands of a row, so a fix of one channel uses the islands on either side of it. The release 1.2 run record gives the cases that did not reach.
+
+Release 2.2 uses 11 spare gates in partition islands ``r0c1`` to ``r4c1`` (no flop), and 11 gates and 3 flops in top islands ``ram3s``, ``ram4s`` and ``ram5s``. Its run record lists them by name, and ``make eco-part-spares eco-top-spares`` reports the used and free spares of each island.
 
 The free rows hold decap cells wherever three sites or more are free, and fill in the gaps of one or two sites. The netlists leave both out, as they leave the taps out. In release 1.1 the decaps cover 33.2% of the partition's core and 41.1% of the top's.
 

@@ -398,7 +398,7 @@ Reset
 Scan
 ====
 
-Scan chain ``4b + j`` (``j`` = 0 to 3) runs from ``scan_in[4b+j]`` through top flops of band *b*, partition ``u_part<b>``'s chain *j* and more top flops of band *b* to ``scan_out[4b+j]``. Chains 16 to 23 hold the rest of the top's flops. The 24 chains are balanced, and a scan load takes as many shift cycles as the longest chain holds flops (760 in release 2.0, 759 in release 1.1). Until the chains are stitched, ``scan_out[23:16]`` and each partition's ``scan_out`` are 0.
+Scan chain ``4b + j`` (``j`` = 0 to 3) runs from ``scan_in[4b+j]`` through top flops of band *b*, partition ``u_part<b>``'s chain *j* and more top flops of band *b* to ``scan_out[4b+j]``. Chains 16 to 23 hold the rest of the top's flops. The 24 chains are balanced, and a scan load takes as many shift cycles as the longest chain holds flops (761 in release 2.2, 760 in releases 2.0 and 2.1, 759 in release 1.1). Until the chains are stitched, ``scan_out[23:16]`` and each partition's ``scan_out`` are 0.
 
 In scan mode (``scan_mode`` 1) ``scan_en`` selects shift (1) or capture (0). It may change only from 0 to 19.6 ns after a rising edge of ``clk``, so that the edge before a change still sees the old value and the next edge is the first to see the new one. The buffer tree of ``scan_en`` reaches every flop and is timed for 20.4 ns from the port to the flops, three cycles of 8.000 ns less the 3.6 ns input budget, with hold checked at the edge where the change starts. At the 40 ns shift clock that leaves the window above, at both grades. The window counts from the rising edge as the port budgets do (Falster-WCU plan, section "Top port budgets"). In functional mode ``scan_en`` must stay at 0, because functional timing takes it as a constant.
 

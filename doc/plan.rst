@@ -397,11 +397,12 @@ Scan
 - Chain 4b + k starts with about 99 top flops from band *b*'s west strip, runs through the partition's chain *k*, and ends with about 99 more. The top takes them from the south end of the strip, nearest the partition's scan pins, in one slab of the strip for each side of each chain. In band 3 the slabs start above the strip's lowest 60 um, which the top's own chains keep, so that those chains end near the south edge and their ports. Chains 16 to 23 hold the rest of the top's flops, cut into columns by x.
 - Each partition scan pin therefore has a top register on its other side, and its shift budget splits at the pin like that of every other partition port.
 - Shift runs at 25 MHz. A load takes as many cycles as the longest chain: 760 cycles, 30.4 us. With the top's own flops on 8 chains of 1,155 it took 46.2 us.
+- Release 2.2 puts its three spare flops into the chains (section "Ties and contacts"). The top then has 20 chains of 759 flops, 3 of 760 and chain 21 of 761, 18,221 flops in all, and a load takes 761 cycles, 30.44 us. The partition's fix uses no flop, so its chains are as above.
 - ``scan_mode`` opens every clock gate through its test enable. ``scan_en`` gets a buffer tree.
 - Both sign-off modes hold ``scan_en`` constant, so only the top's layout mode in the flow times its tree. The tree reaches every flop of the die, and the layout mode gives the paths from the port a multicycle path of 3 for setup, with hold kept at the launch edge (multicycle 2), so that the tree need not settle within one functional cycle. This is sound because ``scan_en`` changes only in scan mode and only in the window after a rising edge that the interface specification gives in section "Scan", which leaves the tree those three cycles less the input budget.
 - A scan shift simulation in the project flushes each chain and measures its length. It drives ``scan_en`` at the shift clock, with one capture between two shift bursts, and asserts the window on every change of ``scan_en``. A case with the changes just past the window must make it fail.
 - Both ports of every timeset SRAM are held deselected while ``scan_mode`` is 1, because the select and write-enable registers are scan flops. Scan mode is left through reset, and a scan simulation on the final netlist loads every timeset, shifts and captures, and reads them back.
-- Spare flops are off the chains (see "Spare cells").
+- Spare flops are off the chains in the base layers (see "Spare cells"), and a fix that uses one puts it into a chain.
 
 Spare cells
 ===========
@@ -851,3 +852,27 @@ Partition spares
 ----------------
 
 The partition's spare islands have no pin diodes, because with them the partition placed at 62.31%, over its 60% +/- 2 band. If the recovered area makes room within the band, they get their pin diodes.
+
+Release 2.2: a functional ECO in metal
+======================================
+
+Release 2.2 changes two functions of the release 2.1 layout in metal alone, on the spare islands of both levels (interface specification, sections "Fail classes" and "Configuration packets"). Every cell keeps its place, and pins, outline, stage map, latency and both grades stay as they are. The release 2.1 RTL, testbench, models, constraints and flow are unchanged, so ``make`` still builds release 2.1. The change stands as patches in ``eco/``, which ``make eco-src`` applies to a copy, and each level has a scripted ECO stage on its routed release 2.1 database. The partition's stage runs first and writes the ECO partition under the final stage's names, with its views of each corner, and the top's stage reads those views. The ECO layouts are signed off as ``wcu_part_eco``, ``wcu_part_eco_125``, ``wcu_top_eco`` and ``wcu_top_eco_125``.
+
+- **Partition.** Each channel's strobe conflict term takes ``decode_strobe_cmp`` as one more input. In the netlist the strobe products meet the window terms at one or two gates in front of ``flag_conflict``, so the fix gates the strobe-only nets that enter those gates (the cut) with ``decode_strobe_cmp``: 11 spare gates in 5 islands, no flop.
+- **Top.** READ_STATUS bit 3 takes a flag beside ``rejected_seen``, its copy at the READ_STATUS decode and a stage 2 copy, merged into stage 3 of the response: 11 gates and 3 flops in islands ``ram3s``, ``ram4s`` and ``ram5s``.
+
+Reach
+-----
+
+The miss needs ``running``, ``vec_valid_q`` and ``smp_valid_q``. Their registers stand in the channel between partitions 1 and 2, not in the west strip, and strong copies of all three (``buf_12``, ``bufinv_8``, ``bufinv_16``) run along the configuration channel to the compare qualification at x 960 um. Island ``ram3s``, 133 um north of that channel, forms the complement of the miss from those taps. Its ``buf_8`` carries it 540 um east to ``ram4s``, which holds the flag and the READ_STATUS copy beside the decoder's ``~read_status`` (``buf_4``), and the ``buf_8`` of ``ram4s`` carries the copy 540 um on to ``ram5s``, which holds the stage 2 copy and merges bit 3 before the AND with reset that feeds ``stage3_data[3]``. So no net crosses from the west strip, and each hop runs from a ``buf_8``, which reaches about 0.40 ns of slew at 540 um (section "Reach"). The longest hop read 0.474 ns at ss on extracted wire in the ECO stage, before the mapping was fixed (DR-2.2-2).
+
+Masks
+-----
+
+At the top, every touched pin already has its contact and met1 landing. The routing step reaches each pin on its landing, on a scratch copy of the cell with a met1 pin there, and keeps every contact. Nets that only gain pins keep their wires and are extended from one of their own landings, and nets that lose a pin (the islands' LO nets, the scan links and ``stage2_data[3]``'s copy) are routed again from their contacts. The top's fix therefore changes met1, via, met2, via2 and met3, and keeps li1, ``mcon``, via3 and the layers above, as section "Ties and contacts" claims. The partition's fix lands new contacts on spare outputs without them, so it changes li1 and ``mcon`` too, and one window net that moves to another pin loses its 2 um met4 jumper, so via3 and met4 change at that one place. Each [frozen] table lists the layers that its fix keeps and names the ones it changes.
+
+Scan
+----
+
+Each used flop joins the chain link that lengthens its chain least (section "Ties and contacts"). The flag and the READ_STATUS copy join chain 21, and the stage 2 copy in ``ram5s`` finds chain 22 within 100 um. The top's chains then hold 759 to 761 flops (section "Scan"), and the scan shift and timeset benches run on the ECO netlist (DR-2.2-1).
+
