@@ -3,7 +3,7 @@
 # reset check, both levels through routing, early constraint checks, floorplan targets,
 # equivalence, the supply feed points, the scan shift of every chain, the timesets kept
 # through scan, the spare cells and decaps, and the routed layout checks, with the slack
-# of the 125 MHz grade.
+# of the 125 MHz grade, and the release 2.2 benches, ECO layouts and their frozen checks.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -60,11 +60,16 @@ collect() {
 }
 
 # FUNCTION
+# The release 2.2 benches run on the patched copy of the sources, beside the others.
+step "ECO sources" make eco-src
+background "bench wcu_top_eco" signoff run signoff/wcu_top_eco.toml -j "$THREADS" --only lock,design,bench --out build/signoff/ci_top_eco_bench
 step "bench and mutants wcu_part" signoff run signoff/wcu_part.toml -j "$THREADS" --only lock,design,bench,coverage,mutants --out build/signoff/ci_part_bench
 background "bench wcu_top_125" signoff run signoff/wcu_top_125.toml -j "$THREADS" --only lock,design,bench --out build/signoff/ci_top125_bench
 step "bench and mutants wcu_top" signoff run signoff/wcu_top.toml -j "$THREADS" --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_bench
 collect
 step "bench wcu_part_125" signoff run signoff/wcu_part_125.toml -j "$THREADS" --only lock,design,bench --out build/signoff/ci_part125_bench
+step "bench wcu_part_eco" signoff run signoff/wcu_part_eco.toml -j "$THREADS" --only lock,design,bench --out build/signoff/ci_part_eco_bench
+step "ECO tests on the release 2.1 RTL" make eco-bench-old
 step "four-state reset" make sim-xcheck
 step "gated groups" make sim-gates sim-gates-cases
 
@@ -87,6 +92,16 @@ background "routed wcu_top_125" signoff run signoff/wcu_top_125.toml -j "$THREAD
 step "routed wcu_part" signoff run signoff/wcu_part.toml -j "$THREADS" --only placement,macros,grid,routing,antenna,slack,constrained --out build/signoff/ci_part_routed
 step "routed wcu_part_125" signoff run signoff/wcu_part_125.toml -j "$THREADS" --only slack --out build/signoff/ci_part125_routed
 step "routed wcu_top" signoff run signoff/wcu_top.toml -j "$THREADS" --only placement,macros,grid,routing,antenna,slack,constrained --out build/signoff/ci_top_routed
+collect
+
+# RELEASE 2.2 LAYOUTS
+# The ECO stages of both levels on the databases just built, their equivalence, and the
+# frozen, routing and slack checks of sign-off on the ECO layouts.
+step "ECO layouts" make eco-part eco-top THREADS="$THREADS"
+step "ECO equivalence" make eco-part-equiv eco-top-equiv
+background "routed wcu_top_eco" signoff run signoff/wcu_top_eco.toml -j "$THREADS" --only frozen,routing,antenna,slack --out build/signoff/ci_top_eco_routed
+step "routed wcu_part_eco" signoff run signoff/wcu_part_eco.toml -j "$THREADS" --only frozen,routing,antenna,slack --out build/signoff/ci_part_eco_routed
+step "ECO scan shift" make eco-part-scan eco-top-scan
 collect
 
 if [ "$failed" -gt 0 ]; then
