@@ -408,4 +408,4 @@ Each row is one run of a level's flow or sign-off that decided something. Slack 
      - 0
      - 101,019; no cell added or moved
 
-Records: `part_first_pass.rst`, `top_first_pass.rst`, `freeze_pass.rst`, `closure_pass.rst`, `respin_1_1.rst`, `eco_1_2.rst`, `respin_2_0.rst`, `hold_2_1.rst`, `power_2_1.rst`, `eco_2_2_part.rst`. `signoff.csv` holds the figures of the release 2.1 record run of all four configurations (power-2.1-record, recorded by ``RECORD=1 make signoff`` at e6b4665), which the sign-off's record check compares. WNS with two figures gives 110 MHz / 125 MHz.
+Records: `part_first_pass.rst`, `top_first_pass.rst`, `freeze_pass.rst`, `closure_pass.rst`, `respin_1_1.rst`, `eco_1_2.rst`, `respin_2_0.rst`, `hold_2_1.rst`, `power_2_1.rst`, `eco_2_2.rst`. `signoff.csv` holds the figures of the release 2.1 record run of all four configurations (power-2.1-record, recorded by ``RECORD=1 make signoff`` at e6b4665), which the sign-off's record check compares. WNS with two figures gives 110 MHz / 125 MHz.
