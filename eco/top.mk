@@ -111,3 +111,10 @@ $(ECO_TOP)/6_final.png: $(ECO_TOP)/6_final.def $(FLOW_COMMON)/image.tcl
 
 .PHONY: eco-top
 eco-top: $(ECO_TOP_FINAL) $(ECO_TOP)/reports/eco_nets.rpt $(ECO_TOP)/6_final.gds $(ECO_TOP)/6_final.png $(ECO_TOP)/1_synth.v
+
+# A close-up of the patch: the touched nets over the cells around the used spares.
+$(ECO_TOP)/eco_patch.png: $(ECO_TOP)/6_final.def $(ECO_TOP)/reports/eco_nets.txt $(ECO_TOP_FLOW)/image.tcl
+	$(TOP_ENV) IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_NETS=$(ECO_TOP)/reports/eco_nets.txt QT_QPA_PLATFORM=offscreen \
+	  $(RUN) $(ECO_TOP)/logs/7_eco_patch_image.log $(VIEWER) -no_init -no_splash -threads $(THREADS) -gui -exit $(ECO_TOP_FLOW)/image.tcl
+
+eco-top: $(ECO_TOP)/eco_patch.png
