@@ -72,13 +72,13 @@ eco-top-equiv: $(ECO_TOP)/6_final.v $(ECO_TOP)/1_synth.v
 # The release 2.1 netlist must fail against the patched RTL, since it lacks bit 3. The
 # reference is copied to a level folder of its own, so that this run keeps clear of the
 # ECO's own proof.
-ECO_OLD := $(ECO_BUILD)/old
+ECO_EQUIV_OLD := $(ECO_BUILD)/equiv_old
 
 .PHONY: eco-top-equiv-old
 eco-top-equiv-old: $(TOP_BUILD)/6_final.v $(ECO_TOP)/1_synth.v
-	@mkdir -p $(ECO_OLD)/wcu_top $(ECO_BUILD)/cases; cp $(ECO_TOP)/1_synth.v $(ECO_OLD)/wcu_top/1_synth.v; \
+	@mkdir -p $(ECO_EQUIV_OLD)/wcu_top $(ECO_BUILD)/cases; cp $(ECO_TOP)/1_synth.v $(ECO_EQUIV_OLD)/wcu_top/1_synth.v; \
 	log=$(ECO_BUILD)/cases/top_equiv_old.log; \
-	if $(call flow_equiv,eco/old/wcu_top,$<,EQUIV_TIE_PINS=wcu_part.scan_in=4 $(ECO_TOP_SYNTH_ENV)) > $$log 2>&1; then \
+	if $(call flow_equiv,eco/equiv_old/wcu_top,$<,EQUIV_TIE_PINS=wcu_part.scan_in=4 $(ECO_TOP_SYNTH_ENV)) > $$log 2>&1; then \
 	  echo "case top_equiv_old: the release 2.1 netlist passes against the patched RTL ($$log)"; exit 1; \
 	elif grep -q 'Verdict: NOT-EQUIVALENT' $$log; then echo "case top_equiv_old: fails as it must"; \
 	else echo "case top_equiv_old: failed without a verdict of difference ($$log)"; tail -5 $$log; exit 1; fi
