@@ -38,3 +38,9 @@ eco-handoff: $(ECO_TAKEN)
 
 eco-check-handoff: eco-handoff
 	@$(MAKE) --no-print-directory check-handoff $(ECO_HANDOFF_VARS)
+
+# FOUR-STATE RESET
+# The reset check of release 2.1 on the patched RTL, as the base runs it on its own.
+.PHONY: eco-xcheck
+eco-xcheck: $(ECO_SRC)/.done
+	@$(MAKE) --no-print-directory sim-xcheck TB_BUILD=$(ECO_BUILD)/xcheck XCHECK_RTL="$$(echo $(ECO_SRC)/rtl/*.v)"

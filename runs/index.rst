@@ -407,5 +407,45 @@ Each row is one run of a level's flow or sign-off that decided something. Slack 
      - 0
      - 0
      - 101,019; no cell added or moved
+   * - eco-2.2-top-route-1
+     - working tree on bb756d3
+     - wcu_top_eco
+     - ECO routing with the kept contacts whole in the scratch layout: 295 router faults left after 16 rounds (194 li1 areas, 78 shorts, 23 spacing), all at kept contacts against scratch pins; not kept
+     - --
+     - --
+     - --
+     - 0
+     - 295 (router)
+     - --
+   * - eco-2.2-top
+     - bb756d3
+     - wcu_top_eco
+     - ECO stage, kept contacts as met1 landings: router clean, li1 and mcon unchanged, frozen check PASS (12 of 12), ECO netlist equivalent
+     - +0.003 (flow, layout mode)
+     - 0
+     - +0.037 (flow)
+     - 0
+     - 0
+     - 408,151; no cell added or moved
+   * - eco-2.2-trial
+     - c998bb9 (working tree)
+     - wcu_part_eco, wcu_top_eco
+     - whole sign-off runs, 8 threads: partition 29 passed, record failed (no row); top 29 passed, record, levels and lvs failed because the partition's run had not passed
+     - +2.001; +1.492
+     - 0
+     - +0.112; +0.027
+     - 0
+     - 0
+     - 101,019 and 408,151
+   * - ci-2.2-dry
+     - adc6097
+     - CI
+     - clean clone, empty HOME, 4 threads: 30 passed, eco-bench-old failed (the equivalence case's ECO_OLD took the bench's folder name; fixed in 7501c70); 35 minutes beside the record run
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Records: `part_first_pass.rst`, `top_first_pass.rst`, `freeze_pass.rst`, `closure_pass.rst`, `respin_1_1.rst`, `eco_1_2.rst`, `respin_2_0.rst`, `hold_2_1.rst`, `power_2_1.rst`, `eco_2_2.rst`. `signoff.csv` holds the figures of the release 2.1 record run of all four configurations (power-2.1-record, recorded by ``RECORD=1 make signoff`` at e6b4665), which the sign-off's record check compares. WNS with two figures gives 110 MHz / 125 MHz.

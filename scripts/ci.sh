@@ -70,6 +70,7 @@ collect
 step "bench wcu_part_125" signoff run signoff/wcu_part_125.toml -j "$THREADS" --only lock,design,bench --out build/signoff/ci_part125_bench
 step "bench wcu_part_eco" signoff run signoff/wcu_part_eco.toml -j "$THREADS" --only lock,design,bench --out build/signoff/ci_part_eco_bench
 step "ECO tests on the release 2.1 RTL" make eco-bench-old
+step "ECO four-state reset" make eco-xcheck
 step "four-state reset" make sim-xcheck
 step "gated groups" make sim-gates sim-gates-cases
 

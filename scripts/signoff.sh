@@ -91,6 +91,7 @@ step "signoff wcu_part_eco" signoff run signoff/wcu_part_eco.toml -j "$THREADS" 
 step "signoff wcu_top_eco" signoff run signoff/wcu_top_eco.toml -j "$THREADS" "${record[@]}"
 step "signoff wcu_top_eco_125" signoff run signoff/wcu_top_eco_125.toml -j "$THREADS" "${record[@]}"
 step "ECO benches, and the new tests on the release 2.1 RTL" make eco-bench eco-bench-part eco-bench-old
+step "ECO four-state reset" make eco-xcheck
 step "ECO partition checks and cases" make eco-part-checks eco-part-cases
 step "ECO top equivalence, and the release 2.1 netlist against it" make eco-top-equiv-old eco-top-equiv
 step "ECO top spare cells" make eco-top-spares
