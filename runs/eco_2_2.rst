@@ -245,6 +245,88 @@ Both ECO levels hold their layouts under the final stage's names, so the release
 
 ``make eco-handoff`` builds the release 2.2 views from the ECO databases through the release 2.1 hand-off rules, and ``make eco-check-handoff`` reads all 27 back at both grades.
 
+Sign-off runs
+=============
+
+``RECORD=1 make signoff`` on a clean clone of commit fa8be05 with an empty build folder (8 threads, beside a CI dry run for its first 35 minutes) rebuilt release 2.1, ran the ECO of both levels and all eight sign-off runs, and wrote the ECO configurations' rows into ``runs/signoff.csv``::
+
+    SIGNOFF PASS wcu_part_125: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS wcu_part: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS wcu_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS wcu_top_125: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS wcu_part_eco_125: 29 passed; not applicable: macros, rebuilt, levels, faults, record
+    SIGNOFF PASS wcu_part_eco: 29 passed; not applicable: macros, rebuilt, levels, faults, record
+    SIGNOFF PASS wcu_top_eco: 31 passed; not applicable: rebuilt, faults, record
+    SIGNOFF PASS wcu_top_eco_125: 31 passed; not applicable: rebuilt, faults, record
+
+The ECO DEFs of that run had the checksums of the working tree's (``0f2de6ddcf77`` partition, ``15f016e1f98f`` top). In the same run the own step ``make eco-bench-old`` failed, because at fa8be05 the top's equivalence case took the bench's folder variable (fixed in 7501c70, and the step passed on a clean clone after it). A whole trial before it (commit c998bb9, working tree) failed the top's ``levels`` and ``lvs`` checks and both ECO ``record`` checks only because the partition's run could not pass without its record row.
+
+Before and after
+================
+
+Sign-off figures of the release 2.1 configurations and of the ECO configurations, from the record run above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - partition, release 2.1
+     - partition, ECO
+     - top, release 2.1
+     - top, ECO
+   * - setup, ss, 110 MHz (ns)
+     - +2.002
+     - +2.001
+     - +1.493
+     - +1.492
+   * - setup, ss, 125 MHz (ns)
+     - +0.912
+     - +0.911
+     - +0.403
+     - +0.402
+   * - hold, ff (ns)
+     - +0.112
+     - +0.112
+     - +0.027
+     - +0.027
+   * - cells added, removed, resized, moved
+     - --
+     - 0, 0, 0, 0
+     - --
+     - 0, 0, 0, 0
+   * - nets routed again
+     - --
+     - 41
+     - --
+     - 30
+   * - wire length (um)
+     - 327,894
+     - 329,072
+     - 3,742,239
+     - 3,745,433
+   * - timed endpoints
+     - 9,038
+     - 9,038
+     - 43,364
+     - 43,376
+   * - static IR drop, 110 / 125 MHz
+     - 0.039% / 0.044%
+     - 0.039% / 0.044%
+     - 0.539% / 0.614%
+     - 0.539% / 0.614%
+   * - power at the workload, 110 / 125 MHz (mW)
+     - 24.9 / 28.3
+     - 24.9 / 28.3
+     - 373.1 / 424.4
+     - 373.2 / 424.5
+   * - clock slew, tt (ps)
+     - 108.7
+     - 108.7
+     - 136.1
+     - 136.1
+
+The top times 12 more endpoints, at the pins of the three used flops. The mutant runs of the patched RTL keep the bars: the partition catches 30 of 30 and 20 of 20 control mutants, the top 30 of 30 and 19 of 20 (95%). The trial run named its survivor: release 2.0's partition gate term (survivor 104), as in release 2.1.
+
 Not checked
 ===========
 

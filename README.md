@@ -4,11 +4,11 @@ Falster-WCU is the window and edge strobe compare unit of a 24-channel tester pi
 
 ![Routed top level: four partitions in the west column, twelve SRAMs in four bands](doc/images/wcu_top_routed.png)
 
-The picture is drawn from the routed DEF of the release 2.1 layout (commit e6b4665). The routed partition is in `doc/images/wcu_part_routed.png`.
+The picture is drawn from the routed DEF of the release 2.2 ECO layout (commit fa8be05). The routed partition is in `doc/images/wcu_part_routed.png`, and a close-up of the top's metal fix in `doc/images/wcu_top_eco_patch.png`.
 
 ## Status
 
-Release 2.1 is a power recovery at 125 MHz on the release 2.0 layout, with the same pins, outline, function and latency at both grades. Its record run (`RECORD=1 make signoff` on a clean clone of e6b4665) gave SIGNOFF PASS at `wcu_part`, `wcu_top`, `wcu_part_125` and `wcu_top_125`, with every own check passing, and its closing run (`RELEASE=1 make signoff` on a clean clone of d322591) passed all four at the release bars. The power target is missed: the cells of both levels draw 229.22 mW at 125 MHz against a bar of 207.45 mW, and the miss stands in `tb/pending`. The run record `runs/power_2_1.rst` has the split, the attempts and the figures against release 2.0, and `runs/index.rst` the run table.
+Release 2.2 changes two functions in metal alone, on the spare cells of the release 2.1 layout: the partition's strobe conflict follows `strobe_cmp`, and READ_STATUS bit 3 reports missed vectors (`doc/interface.rst`, "Fail classes" and "Configuration packets"). Every cell keeps its place, and the pins, outline, latency and both grades are those of release 2.1. `make` still builds release 2.1, and `make eco` runs the ECO stages of both levels on its routed databases. The ECO layouts are signed off as `wcu_part_eco`, `wcu_top_eco`, `wcu_part_eco_125` and `wcu_top_eco_125`, beside the four release 2.1 configurations. Its record run (`RECORD=1 make signoff` on a clean clone of fa8be05) gave SIGNOFF PASS at all eight configurations. Its closing run is `RELEASE=1 make signoff` on a clean clone of this commit, and its result goes into `runs/eco_2_2.rst` when it ends. The release 2.1 power target stays missed and listed in `tb/pending`. The run record `runs/eco_2_2.rst` has the patch, the mapping onto named spares, the masks and the figures against release 2.1, and `runs/index.rst` the run table.
 
 | release | commit | what changed |
 |---|---|---|
@@ -17,47 +17,48 @@ Release 2.1 is a power recovery at 125 MHz on the release 2.0 layout, with the s
 | 1.2 | 031531c (closing run), layout and record at c58ad3c | READ_STATUS bit 2 as a metal-only ECO of the top on 15 spares |
 | 2.0 | 5c9fd70 (closing run), layout and record at 0392220 | 125 MHz grade on a new base, one layout for both grades, READ_STATUS bit 2 in the RTL |
 | 2.1 | d322591 (closing run), layout and record at e6b4665 | clock gates on the SRAM write data, configuration and response registers, partition clock pins balanced, hold at the top's east ports, power split; 0.6% less cell power, target missed |
+| 2.2 | this commit (closing run), record at fa8be05 | strobe conflict follows `strobe_cmp` (11 spare gates in the partition) and READ_STATUS bit 3 (11 gates and 3 flops at the top), in metal on the release 2.1 layout |
 
-The figures below are from the release 2.1 record run (`RECORD=1 make signoff` on a clean clone of commit e6b4665, 8 threads). Where a figure differs by grade, the 110 MHz one comes first.
+The figures below are from the release 2.2 record run (`RECORD=1 make signoff` on a clean clone of commit fa8be05, 8 threads), on the ECO layouts. Where a figure differs by grade, the 110 MHz one comes first.
 
 | target | limit | measured (110 MHz / 125 MHz) | run |
 |---|---|---|---|
 | clock | 9.090 ns / 8.000 ns | both met on one layout built at 8.000 ns | sign-off slack |
 | compares per cycle (bench workload) | at least 24 | 24.0 (2.64 and 3.0 billion a second) | sign-off bench |
 | latency, sample register to result | at most 10, equal for all | 9 for every channel and timeset | sign-off bench |
-| READ_STATUS bit 2 | as specified | passes | sign-off bench, `+test=status` |
+| READ_STATUS bits 2 and 3, strobe conflict rule | as specified | pass (`+test=status`, `+test=eco`, partition `+test=conflict`); the release 2.1 RTL fails the new runs on the changed bits alone | sign-off bench, `make eco-bench-old` |
 | line and branch coverage | 90% | 100% at every level | sign-off coverage |
 | mutants caught, all / control | 85% / 70% | 100% in the partition, 100% / 95% at the top | sign-off mutants |
-| partition setup (ss), hold (ff) | 0 ns or more | +2.002 / +0.912 ns, hold +0.112 ns | partition sign-off |
-| top setup (ss), hold (ff) | 0 ns or more | +1.493 / +0.403 ns, hold +0.027 ns | top sign-off |
-| flat timing across both levels, func | 0 ns or more | setup +1.344 / +0.254 ns (ss), hold +0.285 ns (ss) and +0.038 ns (ff) | `make check-flat-timing` |
-| `scan_out` in func (DR-2.0-3) | 0 ns or more | +1.46 / +0.37 ns (flow timing at ss) | top's `reports/6_final_func_slow_scan_out.rpt` |
-| clock insertion, every sink | at most 6.0 ns | 4.802 / 2.619 / 1.715 ns (ss / tt / ff) | `make check-clock-tree` |
+| partition setup (ss), hold (ff) | 0 ns or more | +2.001 / +0.911 ns, hold +0.112 ns | partition sign-off |
+| top setup (ss), hold (ff) | 0 ns or more | +1.492 / +0.402 ns, hold +0.027 ns | top sign-off |
+| flat timing across both levels, func | 0 ns or more | setup +1.343 / +0.253 ns (ss), hold +0.285 ns (ss) and +0.038 ns (ff) | `make eco-targets` |
+| clock insertion, every sink | at most 6.0 ns | 4.802 / 2.619 / 1.715 ns (ss / tt / ff) | same |
 | clock spread, all 18,402 sinks | at most 0.8 ns | 0.524 / 0.267 / 0.183 ns (ss / tt / ff) | same |
 | partition clock offsets (DR-2.1-4) | every partition leads its launching registers, hold split met | met at ss, tt and ff for all four | same |
-| hold cells | under 2% of cell area | 1.63% at the top (1,123 hold cells, 38 delay cells), 0% in the partition, 0.82% in all | `make check-hold-buffers` |
-| utilization at placement | 60% partition, 55% top, each +/- 2 | 61.9%, 55.0% | `make check-floorplan` |
-| channels between partitions | at most 40 um | 38.08 um | same |
+| hold cells | under 2% of cell area | 1.63% at the top (1,123 hold cells, 38 delay cells), 0% in the partition, 0.82% in all | same |
+| metal-only fix | no cell added, removed, resized or moved | none, at both levels; top keeps li1, `mcon`, via3 and up | sign-off frozen and goals |
 | die area | under 7.0 mm2, outline 6,234,930 um2 | 6.235 mm2 (2,190 x 2,847 um) | sign-off goals |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.039% / 0.044%, top 0.539% / 0.614% | sign-off ir, `make check-ir-share` |
-| power at the workload | | partition 24.9 / 28.3 mW, top with partitions and SRAMs 373.1 / 424.4 mW (release 2.0: 374.2 / 425.6 mW) | sign-off power |
-| cell power of both levels, 125 MHz | at most 207.45 mW (90% of release 2.0) | 229.22 mW, missed (`tb/pending`) | `make power-split` |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.039% / 0.044%, top 0.539% / 0.614% | sign-off ir, `make eco-ir-share` |
+| power at the workload | | partition 24.9 / 28.3 mW, top with partitions and SRAMs 373.2 / 424.5 mW (release 2.1: 373.1 / 424.4 mW) | sign-off power |
+| cell power of both levels, 125 MHz | at most 207.45 mW (90% of release 2.0) | 229.22 mW on the release 2.1 layout, missed (`tb/pending`) | `make power-split` |
 | DRC, LVS, antennas, router | clean | clean at both levels | sign-off |
-| equivalence, routed netlists | proved | partition and top proved | `make equiv-part equiv-top` |
-| four-state reset | no unknown control output | passes | `make sim-xcheck` |
-| scan | every chain flushes, timesets kept | partition 4 chains of 561 or 562 flops, top 24 chains of 759 or 760, 3,072 timesets read back | `make sim-scan-shift`, `make sim-scan-timeset` |
-| spare cells | islands over all logic | 110 in 10 partition islands, 480 in 40 top islands | `make check-spares` |
-| hand-off views | read back at both grades | every view read back | `make check-handoff` |
+| equivalence, ECO netlists | proved against the patched RTL | partition and top proved, the release 2.1 netlists fail as they must | `make eco-part-equiv eco-top-equiv eco-top-equiv-old` |
+| four-state reset | no unknown control output | passes | sign-off gatesim, `make sim-xcheck` |
+| scan | every chain flushes, timesets kept | partition 4 chains of 561 or 562 flops, top 20 chains of 759, 3 of 760 and one of 761, 3,072 timesets read back | `make eco-part-scan eco-top-scan` |
+| spare cells | islands over all logic | partition 11 of 110 used, top 14 of 480 used | `make eco-part-spares eco-top-spares` |
+| hand-off views | read back at both grades | every view of release 2.2 read back | `make eco-check-handoff` |
 | SRAM half-cycle read (DR-2.0-4) | known limit | +3.719 / +3.174 ns at tt on the typical Liberty, about +1.2 / +0.7 ns by the macro model's 3 ns data delay *(est.)*, nothing known at ss | `make handoff-tables` |
+
+The release 2.1 configurations still sign off the release 2.1 layout in the same run, with the figures of `runs/power_2_1.rst`.
 
 Closed:
 
-- every target above but the power recovery, at both grades (`runs/power_2_1.rst`)
-- the power split of both levels, each on its own workload (`doc/tables/power_split_2_0.rst`, `doc/tables/power_split.rst`)
-- clock gates on the SRAM write data, configuration and response registers, each with its own plan group and tap, and a bench of the gated clocks with broken-gate cases (`make sim-gates sim-gates-cases`)
-- partition 1's late clock pin, and the clock check of partition offsets and boundary hold (`runs/power_2_1.rst`, "Partition clock pins")
-- the cause of the top's thin hold, and its fix at the east ports (`runs/hold_2_1.rst`)
-- design review rows DR-2.0-1 to DR-2.0-4 and DR-2.1-1 to DR-2.1-8 (`doc/design_review.rst`)
+- both release 2.2 changes at both grades, as ECOs in metal on the release 2.1 layout, with the RTL, model and bench changes as patches in `eco/`
+- the ECO scripts of both levels (`eco/part/`, `eco/top/`): mapping onto named spares, edit, routing of the touched nets alone, final database, views of each corner in a session of its own, hand-off
+- the masks: the top's fix changes met1, via, met2, via2 and met3 and keeps li1 and `mcon`, as the plan claimed; the partition's also lands contacts (li1, `mcon`) and changes via3 and met4 at one net (`runs/eco_2_2.rst`, "Partition routing and masks")
+- the timing rule of `scan_en` in scan mode, and its assertion in the scan shift bench with a case that breaks it (`make sim-scan-shift-cases`)
+- design review rows DR-2.0-1 to DR-2.0-4, DR-2.1-1 to DR-2.1-8 and DR-2.2-1 to DR-2.2-3 (`doc/design_review.rst`)
+- the release 2.1 items: power split, clock gates, partition clock pins, the top's hold (`runs/power_2_1.rst`, `runs/hold_2_1.rst`)
 
 Open:
 
@@ -66,10 +67,10 @@ Open:
 Known limits, written down and left as they are:
 
 - the SRAM has a typical Liberty only, so its path figures at ss and ff are estimates (`runs/respin_2_0.rst`)
+- the partition's fix leaves 0.733 ns of slew at ss on one touched net, within the 0.75 ns limit but over the 0.6 ns that the flow's repair keeps (`runs/eco_2_2.rst`, "Partition checks")
 - the partition's spare islands have no `buf_8` and no pin diodes, which would place it at 62.2% (`runs/power_2_1.rst`, "Partition spares")
 - the flow's own layout mode times `scan_mode` as a functional input (`runs/power_2_1.rst`, "Not done, or left alone")
-- that a fix at the top keeps li1 and `mcon` rests on the layout, not on a fix made (`runs/respin_2_0.rst`)
-- scan mode must be left through reset (`doc/interface.rst`, "Scan")
+- scan mode must be left through reset (`doc/interface.rst`, "Scan"), and the scan timeset bench changes `scan_en` outside the window that the specification gives for a tester (a zero-delay simulation, `runs/eco_2_2.rst`, "Not checked")
 - sign-off's functional comparison holds the partitions' `scan_in` pins at 0 (`runs/respin_1_1.rst`)
 - the top's mutant run leaves one control mutant in a partition gate enable, which only the partition's bench can show (`runs/closure_pass.rst`)
 - the locked cell limits are about twice the estimates of the requirements (`runs/respin_2_0.rst`)
@@ -84,7 +85,8 @@ Known limits, written down and left as they are:
 | `constraints/` | SDC of each level, modes func and shift |
 | `flow/` | floorplan, grid, placement, clock tree, routing and final stages of each level, driven by make |
 | `checks/` | the project's own checks: floorplan and scan targets, flat timing, clock tree, hold buffers, spare cells and decaps, IR shares, hand-off read-back |
-| `signoff/`, `designs/` | sign-off configuration of each level at each grade (`wcu_part`, `wcu_top` at 110 MHz, `wcu_part_125`, `wcu_top_125` at 125 MHz), locked limits |
+| `eco/` | the release 2.2 patches to the RTL, models and benches, and the ECO stages of both levels with their checks |
+| `signoff/`, `designs/` | sign-off configuration of each level at each grade (`wcu_part`, `wcu_top` at 110 MHz, `wcu_part_125`, `wcu_top_125` at 125 MHz, and the ECO layouts as `wcu_part_eco`, `wcu_top_eco`, `wcu_part_eco_125`, `wcu_top_eco_125`), locked limits |
 | `doc/` | the plan (specification with floorplan and clocking), interface specification, design review, integration notes, and generated tables in `doc/tables/` |
 | `runs/` | run table, run records and the sign-off record `signoff.csv` |
 | `scripts/`, `tests/` | CI and sign-off drivers, feed point and hand-off manifest scripts, bad inputs for the own checks |
@@ -101,9 +103,10 @@ The build needs the installed tools listed in `tools/README.rst`, OpenROAD, KLay
     make sim-part        # the partition testbench runs
     make check-targets   # flat timing, clock tree, hold buffers, spare cells and decaps, supply feed points, IR shares
     make check-handoff   # reads every hand-off view back
-    make signoff         # both levels from the sources, the four whole sign-off runs, every own check at both grades
+    make eco             # release 2.2: both ECO stages on the routed release 2.1 databases, and their hand-off in build/eco/handoff/
+    make signoff         # both levels and the ECO from the sources, the eight whole sign-off runs, every own check at both grades
     make ci              # the test command: what CI runs on every landing
 
-`make ci` runs the sign-off's lock, design, bench, coverage and mutant checks of both levels and their bench at 125 MHz, the four-state reset check, the flow of both levels through routing, the early constraint checks on each placed design, the floorplan targets, equivalence of each routed netlist, the supply feed points, the scan shift and scan timeset benches, the spare cell check with its bad-input cases, the hand-off read-back, and the routed layout and slack checks (slack alone at 125 MHz). It ends with a line `ci: N passed, N failed`.
+`make ci` runs the sign-off's lock, design, bench, coverage and mutant checks of both levels and their bench at 125 MHz, the four-state reset check, the flow of both levels through routing, the early constraint checks on each placed design, the floorplan targets, equivalence of each routed netlist, the supply feed points, the scan shift and scan timeset benches, the spare cell check with its bad-input cases, the hand-off read-back, and the routed layout and slack checks (slack alone at 125 MHz). For release 2.2 it runs the patched benches of both levels, the new tests on the release 2.1 RTL, the ECO stages of both levels with their equivalence and scan shift, and sign-off's frozen, routing, antenna and slack checks on the ECO layouts. It ends with a line `ci: N passed, N failed`.
 
 `make signoff` prints each sign-off verdict, and only SIGNOFF PASS signs a level off. It also writes the generated tables in `doc/tables/` from the run's layouts. `RECORD=1 make signoff` renews `runs/signoff.csv` after a change that moves the figures, and `RELEASE=1 make signoff` holds every sign-off run to the release bars. The layout is built at 8.000 ns (`LAYOUT_PERIOD` in `flow/common/common.mk`), and the constraints take each grade's period from `FUNC_PERIOD`. The top's IR feed points (`signoff/wcu_top.power.toml`) are generated from the routed layout by `make power-sources` and checked against it by `make check-power-sources`.
