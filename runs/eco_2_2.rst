@@ -261,6 +261,20 @@ Sign-off runs
 
 The ECO DEFs of that run had the checksums of the working tree's (``0f2de6ddcf77`` partition, ``15f016e1f98f`` top). In the same run the own step ``make eco-bench-old`` failed, because at fa8be05 the top's equivalence case took the bench's folder variable (fixed in 7501c70, and the step passed on a clean clone after it). A whole trial before it (commit c998bb9, working tree) failed the top's ``levels`` and ``lvs`` checks and both ECO ``record`` checks only because the partition's run could not pass without its record row.
 
+The closing run, ``RELEASE=1 make signoff`` on a clean clone of the release commit f9bed79 with an empty build folder (14 threads, 100 minutes), held every run to the release bars and compared each with the record::
+
+    SIGNOFF PASS wcu_part_125: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+    SIGNOFF PASS wcu_part: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+    SIGNOFF PASS wcu_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS wcu_top_125: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS wcu_part_eco_125: 30 passed; not applicable: macros, rebuilt, levels, faults
+    SIGNOFF PASS wcu_part_eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+    SIGNOFF PASS wcu_top_eco: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS wcu_top_eco_125: 32 passed; not applicable: rebuilt, faults
+    signoff: 40 passed, 0 failed
+
+It built the same ECO DEFs as the record run.
+
 Before and after
 ================
 

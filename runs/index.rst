@@ -457,5 +457,15 @@ Each row is one run of a level's flow or sign-off that decided something. Slack 
      - 0
      - 0
      - 101,019 and 408,151; no cell added, removed, resized or moved
+   * - eco-2.2-release
+     - f9bed79
+     - all eight
+     - ``RELEASE=1 make signoff``, clean clone, 14 threads, 100 min: SIGNOFF PASS at all eight with the release bars and the record compared; 40 own steps passed; same ECO DEFs as eco-2.2-record
+     - +2.001 / +0.911 partition, +1.492 / +0.402 top
+     - 0
+     - +0.112 partition, +0.027 top
+     - 0
+     - 0
+     - 101,019 and 408,151; no cell added, removed, resized or moved
 
 Records: `part_first_pass.rst`, `top_first_pass.rst`, `freeze_pass.rst`, `closure_pass.rst`, `respin_1_1.rst`, `eco_1_2.rst`, `respin_2_0.rst`, `hold_2_1.rst`, `power_2_1.rst`, `eco_2_2.rst`. `signoff.csv` holds the figures of the release 2.2 record run of all eight configurations (eco-2.2-record, recorded by ``RECORD=1 make signoff`` at fa8be05), which the sign-off's record check compares. WNS with two figures gives 110 MHz / 125 MHz.

@@ -8,7 +8,7 @@ The picture is drawn from the routed DEF of the release 2.2 ECO layout (commit f
 
 ## Status
 
-Release 2.2 changes two functions in metal alone, on the spare cells of the release 2.1 layout: the partition's strobe conflict follows `strobe_cmp`, and READ_STATUS bit 3 reports missed vectors (`doc/interface.rst`, "Fail classes" and "Configuration packets"). Every cell keeps its place, and the pins, outline, latency and both grades are those of release 2.1. `make` still builds release 2.1, and `make eco` runs the ECO stages of both levels on its routed databases. The ECO layouts are signed off as `wcu_part_eco`, `wcu_top_eco`, `wcu_part_eco_125` and `wcu_top_eco_125`, beside the four release 2.1 configurations. Its record run (`RECORD=1 make signoff` on a clean clone of fa8be05) gave SIGNOFF PASS at all eight configurations. Its closing run is `RELEASE=1 make signoff` on a clean clone of this commit, and its result goes into `runs/eco_2_2.rst` when it ends. The release 2.1 power target stays missed and listed in `tb/pending`. The run record `runs/eco_2_2.rst` has the patch, the mapping onto named spares, the masks and the figures against release 2.1, and `runs/index.rst` the run table.
+Release 2.2 changes two functions in metal alone, on the spare cells of the release 2.1 layout: the partition's strobe conflict follows `strobe_cmp`, and READ_STATUS bit 3 reports missed vectors (`doc/interface.rst`, "Fail classes" and "Configuration packets"). Every cell keeps its place, and the pins, outline, latency and both grades are those of release 2.1. `make` still builds release 2.1, and `make eco` runs the ECO stages of both levels on its routed databases. The ECO layouts are signed off as `wcu_part_eco`, `wcu_top_eco`, `wcu_part_eco_125` and `wcu_top_eco_125`, beside the four release 2.1 configurations. Its record run (`RECORD=1 make signoff` on a clean clone of fa8be05) gave SIGNOFF PASS at all eight configurations. Its closing run (`RELEASE=1 make signoff` on a clean clone of f9bed79, 14 threads, 100 minutes) gave SIGNOFF PASS at all eight at the release bars, with the record compared, and passed all 40 own steps. The release 2.1 power target stays missed and listed in `tb/pending`. The run record `runs/eco_2_2.rst` has the patch, the mapping onto named spares, the masks and the figures against release 2.1, and `runs/index.rst` the run table.
 
 | release | commit | what changed |
 |---|---|---|
@@ -17,7 +17,7 @@ Release 2.2 changes two functions in metal alone, on the spare cells of the rele
 | 1.2 | 031531c (closing run), layout and record at c58ad3c | READ_STATUS bit 2 as a metal-only ECO of the top on 15 spares |
 | 2.0 | 5c9fd70 (closing run), layout and record at 0392220 | 125 MHz grade on a new base, one layout for both grades, READ_STATUS bit 2 in the RTL |
 | 2.1 | d322591 (closing run), layout and record at e6b4665 | clock gates on the SRAM write data, configuration and response registers, partition clock pins balanced, hold at the top's east ports, power split; 0.6% less cell power, target missed |
-| 2.2 | this commit (closing run), record at fa8be05 | strobe conflict follows `strobe_cmp` (11 spare gates in the partition) and READ_STATUS bit 3 (11 gates and 3 flops at the top), in metal on the release 2.1 layout |
+| 2.2 | f9bed79 (closing run), record at fa8be05 | strobe conflict follows `strobe_cmp` (11 spare gates in the partition) and READ_STATUS bit 3 (11 gates and 3 flops at the top), in metal on the release 2.1 layout |
 
 The figures below are from the release 2.2 record run (`RECORD=1 make signoff` on a clean clone of commit fa8be05, 8 threads), on the ECO layouts. Where a figure differs by grade, the 110 MHz one comes first.
 
