@@ -15,6 +15,7 @@ include tb/tb.mk
 include checks/targets.mk
 include checks/power_split.mk
 include eco/eco.mk
+include sram/sram.mk
 
 # FLOW
 # Each level adds the targets that a full build needs to FLOW_TARGETS.
