@@ -35,6 +35,7 @@ lib = ["sram/views/sky130_sram_1kbyte_1rw1r_32x256_8_ff_n40C_1v95.lib"]
 cells = ["sky130_sram_1kbyte_1rw1r_32x256_8"]
 schematic = "build/sram/schematic/sky130_sram_1kbyte_1rw1r_32x256_8.spice"
 layout = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
+# The RC extraction of the whole macro does not finish within sign-off's time-out.
 parasitics = "c"
 netlist = "build/sram/netlist/{corner}/sky130_sram_1kbyte_1rw1r_32x256_8.sp"
 verilog = "sram/sky130_sram_1kbyte_1rw1r_32x256_8.v"

@@ -68,7 +68,8 @@ def read_deck(corner, netlist, clock_slew):
     deck.hold("csb1", 0)
     for net, high in cell_nets(FAR_ONES, ONES) + cell_nets(FAR_ZEROS, 0):
         deck.extra.append(f".ic v({net})={high * deck.vdd:.4g}")
-    stop = edges[-1][1] + 1e-9
+    # At ss and the largest load the return to zero ends well into the last low phase.
+    stop = edges[-1][1] + LOW / 2
     return deck, edges, stop
 
 
@@ -80,7 +81,10 @@ def measure_reads(corner, netlist, folder, clock_slew):
         alters = "\n".join(f"alter cload_dout{port}_{bit}_ = {load:.6g}" for port in (0, 1) for bit in range(32))
         loops.append(f"{alters}\ntran {STEP:.6g} {stop:.6g} 0 {STEP:.6g}\nwrdata wave{index}.txt {' '.join(probes)}\ndestroy all")
     seconds = run(folder, "read", deck.text(stop, STEP, probes, control="\n".join(loops)), timeout=6 * 3600)
+    return parse_reads(deck, edges, folder, clock_slew, seconds)
 
+
+def parse_reads(deck, edges, folder, clock_slew, seconds):
     results = []
     low, high, middle = 0.1 * deck.vdd, 0.9 * deck.vdd, 0.5 * deck.vdd
     read_fall = edges[1][1]
@@ -119,12 +123,19 @@ REGISTERS = (
     + [("csb0", "xcontrol0_cs_bar", False), ("web0", "xcontrol0_we_bar", False), ("csb1", "xcontrol1_cs_bar", False)]
 )
 OFFSETS = [(-0.3 + 0.1 * i) * 1e-9 for i in range(9)]
+# Hold at ss with a slow clock passes 0.5 ns, so hold trials reach further.
+HOLD_OFFSETS = [(-0.3 + 0.1 * i) * 1e-9 for i in range(19)]
 CAPTURE_PERIOD = 5e-9
 
 
-def register_trials(corner, netlist, folder, clock_slew, data_slew, kind, rising):
+def register_trials(corner, netlist, folder, clock_slew, data_slew, kind, rising, reuse=False):
     """Capture of each input register at each offset, for setup or hold. Where rising is true,
     the even inputs of the list rise and the odd ones fall, and the other way round."""
+    offsets = OFFSETS if kind == "setup" else HOLD_OFFSETS
+    record = os.path.join(folder, "offsets.json")
+    if reuse:
+        # Runs from before the hold offsets were widened kept no list, and used OFFSETS.
+        offsets = json.load(open(record)) if os.path.exists(record) else OFFSETS
     deck = Deck(corner, netlist)
     first, edge = START, START + CAPTURE_PERIOD
     for clock in ("clk0", "clk1"):
@@ -140,7 +151,7 @@ def register_trials(corner, netlist, folder, clock_slew, data_slew, kind, rising
     probes = ["v(clk0)"] + [f'v("xdut.{net}")' for _, net, _ in REGISTERS]
     stop = edge + 2.5e-9
     control = []
-    for index, offset in enumerate(OFFSETS):
+    for index, offset in enumerate(offsets):
         for pin, _, _ in REGISTERS:
             old, new = levels[pin]
             if kind == "setup":
@@ -154,10 +165,15 @@ def register_trials(corner, netlist, folder, clock_slew, data_slew, kind, rising
         control.append(f"tran {STEP:.6g} {stop:.6g} 0 {STEP:.6g}")
         control.append(f"wrdata trial{index}.txt {' '.join(probes)}")
         control.append("destroy all")
-    seconds = run(folder, "registers", deck.text(stop, STEP, probes, control="\n".join(control)), timeout=6 * 3600)
+    if reuse:
+        seconds = None
+    else:
+        seconds = run(folder, "registers", deck.text(stop, STEP, probes, control="\n".join(control)), timeout=6 * 3600)
+        with open(record, "w") as handle:
+            json.dump(offsets, handle)
 
     captured = {pin: [] for pin, _, _ in REGISTERS}
-    for index, offset in enumerate(OFFSETS):
+    for index, offset in enumerate(offsets):
         data = waves(os.path.join(folder, f"trial{index}.txt"))
         for pin, net, _ in REGISTERS:
             values = data[f'v(xdut.{net})'] if f'v(xdut.{net})' in data else data[f'v("xdut.{net}")']
@@ -169,7 +185,7 @@ def register_trials(corner, netlist, folder, clock_slew, data_slew, kind, rising
     limits = {}
     for pin, results in captured.items():
         limit = None
-        for offset, ok in sorted(zip(OFFSETS, results), reverse=True):
+        for offset, ok in sorted(zip(offsets, results), reverse=True):
             if not ok:
                 break
             limit = offset
@@ -181,14 +197,18 @@ def register_trials(corner, netlist, folder, clock_slew, data_slew, kind, rising
 
 
 # PULSE WIDTHS
-# Low phase: a read of ones on port 1 from row 0 and a write of zeros over ones on port 0 into
-# row 127 must both finish. High phase: after a read that leaves the bitlines discharged, the
-# precharge must let a read of zeros give zeros. Each phase is found by bisection.
-WIDTH_RANGE = {"low": (0.5e-9, 16.5e-9), "high": (0.1e-9, 4.1e-9)}
+# Low phase: a read of ones on port 1 from row 0 must come as late as with a long low phase,
+# no later, and a write of zeros over ones on port 0 into row 127 must finish. With the sense
+# enable cut off by the rising edge, the output still follows the bitline through the sense
+# amplifier's open pass devices and rises late, so a read that merely arrives is not enough.
+# High phase: after a read that leaves the bitlines discharged, the precharge must let a read
+# of zeros give zeros. Each phase is found by bisection.
+LATE_READ = 1.02
+WIDTH_RANGE = {"low": (0.5e-9, 16.5e-9), "high": (0.1e-9, 10.1e-9)}
 BISECTIONS = 7
 
 
-def pulse_trial(corner, netlist, folder, phase, width):
+def pulse_trial(corner, netlist, folder, phase, width, reuse=False):
     deck = Deck(corner, netlist)
     deck.hold("csb0", 0)
     deck.hold("csb1", 0)
@@ -219,27 +239,32 @@ def pulse_trial(corner, netlist, folder, phase, width):
         deck.extra.append(f".ic v({net})={high * deck.vdd:.4g}")
     cells = [f"v(xdut.xbank0_xbitcell_array_xbitcell_array_xbit_r127_c{2 * bit + 1}_q)" for bit in (0, 31)]
     outputs = [f"v(dout{port}_{bit}_)" for port in (0, 1) for bit in (0, 31)]
-    run(folder, f"pulse_{phase}", deck.text(stop, STEP, ["v(clk0)"] + outputs + cells), timeout=6 * 3600)
+    if not (reuse and os.path.exists(os.path.join(folder, "wave.txt"))):
+        run(folder, f"pulse_{phase}", deck.text(stop, STEP, ["v(clk0)"] + outputs + cells), timeout=6 * 3600)
     data = waves(os.path.join(folder, "wave.txt"))
     times = data["time"]
     middle = deck.vdd / 2
     if phase == "low":
-        read = all(crossing(times, data[f"v(dout1_{bit}_)"], middle, True, after=fall) is not None for bit in (0, 31))
+        delays = [crossing(times, data[f"v(dout1_{bit}_)"], middle, True, after=fall) for bit in (0, 31)]
+        if any(d is None for d in delays):
+            return None
         written = all(data[cell][-1] < middle for cell in cells)
-        return read and written
+        return max(d - fall for d in delays) if written else None
     late = [i for i, t in enumerate(times) if t > next_fall + 0.2e-9]
     return all(max(data[name][i] for i in late) < middle for name in outputs)
 
 
-def pulse_width(corner, netlist, folder, phase):
+def pulse_width(corner, netlist, folder, phase, reuse=False):
     start = time.time()
     failing, passing = WIDTH_RANGE[phase]
     trials = []
-    if not pulse_trial(corner, netlist, os.path.join(folder, "upper"), phase, passing):
+    reference = pulse_trial(corner, netlist, os.path.join(folder, "upper"), phase, passing, reuse)
+    if not reference:
         sys.exit(f"characterize.py: the {phase} phase fails at {passing * 1e9:.2f} ns at {corner}")
     for step in range(BISECTIONS):
         width = (failing + passing) / 2
-        ok = pulse_trial(corner, netlist, os.path.join(folder, f"trial{step}"), phase, width)
+        result = pulse_trial(corner, netlist, os.path.join(folder, f"trial{step}"), phase, width, reuse)
+        ok = bool(result) and (phase == "high" or result <= LATE_READ * reference)
         trials.append((width, ok))
         if ok:
             passing = width
@@ -252,7 +277,7 @@ def pulse_width(corner, netlist, folder, phase):
 CAP_GAP = 2e-9
 
 
-def capacitance(corner, netlist, folder):
+def capacitance(corner, netlist, folder, reuse=False):
     """Charge drawn from each input's source over its own rising and falling edge."""
     deck = Deck(corner, netlist)
     deck.hold("csb0", 1)
@@ -268,7 +293,10 @@ def capacitance(corner, netlist, folder):
         moment += 2 * CAP_GAP
     stop = moment
     probes = [f"i(v{pin})" for pin in pins]
-    seconds = run(folder, "capacitance", deck.text(stop, STEP, probes), timeout=6 * 3600)
+    if reuse and os.path.exists(os.path.join(folder, "wave.txt")):
+        seconds = None
+    else:
+        seconds = run(folder, "capacitance", deck.text(stop, STEP, probes), timeout=6 * 3600)
     data = waves(os.path.join(folder, "wave.txt"))
     times = data["time"]
     result = {}
@@ -286,7 +314,7 @@ def capacitance(corner, netlist, folder):
     return {"seconds": seconds, "capacitance": result}
 
 
-def leakage_and_energy(corner, netlist, folder):
+def leakage_and_energy(corner, netlist, folder, reuse=False):
     """Supply current at rest, and the supply energy of a read, a write and an idle cycle."""
     deck = Deck(corner, netlist)
     period = HIGH + LOW
@@ -328,25 +356,41 @@ def leakage_and_energy(corner, netlist, folder):
         f"tran {STEP:.6g} {stop:.6g} 0 {STEP:.6g}",
         "wrdata wave.txt i(vvccd1)",
     ])
-    seconds = run(folder, "energy", deck.text(stop, STEP, probes, control=control), timeout=6 * 3600)
-    log = open(os.path.join(folder, "energy.log")).read()
-    currents = [abs(float(v)) for v in re.findall(r"i\(vvccd1\) = ([-+0-9.eE]+)", log)]
-    if len(currents) != 2:
-        sys.exit(f"characterize.py: the leakage operating points were not printed at {corner}")
-    leakage = [c * deck.vdd for c in currents]
+    if reuse and os.path.exists(os.path.join(folder, "wave.txt")):
+        seconds = None
+    else:
+        seconds = run(folder, "energy", deck.text(stop, STEP, probes, control=control), timeout=6 * 3600)
+    # Leakage is the supply current at the end of the second idle cycle's phases, where
+    # nothing switches. The operating points that the deck also prints are not used: the
+    # macro's bistable nodes let them settle where a latch fights its driver.
     data = waves(os.path.join(folder, "wave.txt"))
     times, current = data["time"], data["i(vvccd1)"]
-    energies = {}
-    for cycle, kind in enumerate(kinds):
-        low, high = START + cycle * period, START + (cycle + 1) * period
+
+    def mean_current(low, high):
         charge = 0.0
         for i in range(1, len(times)):
             if low <= times[i - 1] and times[i] <= high:
                 charge += 0.5 * (current[i] + current[i - 1]) * (times[i] - times[i - 1])
-        energy = abs(charge) * deck.vdd - min(leakage) * period
+        return abs(charge) / (high - low)
+
+    idle_rise = START + period
+    leakage = {
+        "clock_high": mean_current(idle_rise + HIGH - 2e-9, idle_rise + HIGH - 0.1e-9) * deck.vdd,
+        "clock_low": mean_current(idle_rise + period - 2e-9, idle_rise + period - 0.1e-9) * deck.vdd,
+    }
+    rest = (leakage["clock_high"] * HIGH + leakage["clock_low"] * LOW) / period
+    energies = {}
+    for cycle, kind in enumerate(kinds):
+        low, high = START + cycle * period, START + (cycle + 1) * period
+        energy = mean_current(low, high) * (high - low) * deck.vdd - rest * period
         energies.setdefault(kind, []).append(energy)
-    return {"seconds": seconds, "leakage": {"clock_low": leakage[0], "clock_high": leakage[1]},
-            "energy": {kind: max(values) for kind, values in energies.items()}}
+    return {"seconds": seconds, "leakage": leakage, "energy": {kind: max(values) for kind, values in energies.items()}}
+
+
+def read_waves(corner, netlist, folder, clock_slew):
+    """The read figures from the waves of an earlier run of the same deck."""
+    deck, edges, stop = read_deck(corner, netlist, clock_slew)
+    return parse_reads(deck, edges, folder, clock_slew, seconds=None)
 
 
 def main():
@@ -355,32 +399,51 @@ def main():
     parser.add_argument("corner", choices=sorted(CORNERS))
     parser.add_argument("folder")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--only", default="reads,registers,pulses,capacitance,energy")
+    parser.add_argument("--reuse", action="store_true", help="read the waves of an earlier read run")
+    parser.add_argument("--merge", nargs="*", default=[], help="measured.json files whose parts are added")
     args = parser.parse_args()
     os.makedirs(args.folder, exist_ok=True)
     folder = lambda name: os.path.join(args.folder, name)
+    parts = args.only.split(",")
 
+    out = {"corner": args.corner}
     with concurrent.futures.ProcessPoolExecutor(args.jobs) as pool:
-        reads = {slew: pool.submit(measure_reads, args.corner, args.netlist, folder(f"read_{index}"), slew)
-                 for index, slew in enumerate(CLOCK_SLEWS)}
+        if "reads" in parts:
+            bench = read_waves if args.reuse else measure_reads
+            reads = {slew: pool.submit(bench, args.corner, args.netlist, folder(f"read_{index}"), slew)
+                     for index, slew in enumerate(CLOCK_SLEWS)}
         registers = {}
-        for related_index, related in enumerate(CONSTRAINT_SLEWS):
-            for data_index, data in enumerate(CONSTRAINT_SLEWS):
-                for kind in ("setup", "hold"):
-                    for rising in (True, False):
-                        name = f"{kind}_{'even' if rising else 'odd'}_{related_index}{data_index}"
-                        registers[(related, data, kind, rising)] = pool.submit(
-                            register_trials, args.corner, args.netlist, folder(name), related, data, kind, rising)
-        pulses = {phase: pool.submit(pulse_width, args.corner, args.netlist, folder(f"pulse_{phase}"), phase) for phase in ("low", "high")}
-        caps = pool.submit(capacitance, args.corner, args.netlist, folder("capacitance"))
-        energy = pool.submit(leakage_and_energy, args.corner, args.netlist, folder("energy"))
+        if "registers" in parts:
+            for related_index, related in enumerate(CONSTRAINT_SLEWS):
+                for data_index, data in enumerate(CONSTRAINT_SLEWS):
+                    for kind in ("setup", "hold"):
+                        for rising in (True, False):
+                            name = f"{kind}_{'even' if rising else 'odd'}_{related_index}{data_index}"
+                            registers[(related, data, kind, rising)] = pool.submit(
+                                register_trials, args.corner, args.netlist, folder(name), related, data, kind, rising, args.reuse)
+        if "pulses" in parts:
+            pulses = {phase: pool.submit(pulse_width, args.corner, args.netlist, folder(f"pulse_{phase}"), phase, args.reuse) for phase in ("low", "high")}
+        if "capacitance" in parts:
+            caps = pool.submit(capacitance, args.corner, args.netlist, folder("capacitance"), args.reuse)
+        if "energy" in parts:
+            energy = pool.submit(leakage_and_energy, args.corner, args.netlist, folder("energy"), args.reuse)
 
-        out = {"corner": args.corner}
-        out["reads"] = {f"{slew:.4g}": future.result() for slew, future in reads.items()}
-        out["registers"] = [{"related_slew": key[0], "data_slew": key[1], "kind": key[2], "rising": key[3], **future.result()}
-                            for key, future in registers.items()]
-        out["pulses"] = {phase: future.result() for phase, future in pulses.items()}
-        out["capacitance"] = caps.result()
-        out["energy"] = energy.result()
+        if "reads" in parts:
+            out["reads"] = {f"{slew:.4g}": future.result() for slew, future in reads.items()}
+        if "registers" in parts:
+            out["registers"] = [{"related_slew": key[0], "data_slew": key[1], "kind": key[2], "rising": key[3], **future.result()}
+                                for key, future in registers.items()]
+        if "pulses" in parts:
+            out["pulses"] = {phase: future.result() for phase, future in pulses.items()}
+        if "capacitance" in parts:
+            out["capacitance"] = caps.result()
+        if "energy" in parts:
+            out["energy"] = energy.result()
+    for path in args.merge:
+        for key, value in json.load(open(path)).items():
+            if key != "corner":
+                out.setdefault(key, value)
     with open(os.path.join(args.folder, "measured.json"), "w") as handle:
         json.dump(out, handle, indent=1)
 

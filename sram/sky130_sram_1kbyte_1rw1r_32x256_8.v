@@ -1,4 +1,5 @@
-// Timing-free model of the 256x32 dual-port SRAM macro as its transistors behave.
+// Model of the 256x32 dual-port SRAM macro as its transistors behave.
+`timescale 1ns / 1ps
 module sky130_sram_1kbyte_1rw1r_32x256_8 (
   input  wire        clk0,
   input  wire        csb0,
@@ -65,6 +66,23 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
       dout1 <= 32'b0;
     end
   end
+
+  // DELAYS AND LIMITS
+  // Values of the typical view at 0.05 ns of clock transition and 10 fF, rounded. Only the
+  // Liberty views carry the corners.
+  specify
+    (negedge clk0 => (dout0 : 1'b1)) = (5.1, 5.1);
+    (posedge clk0 => (dout0 : 1'b0)) = (2.7, 2.7);
+    (negedge clk1 => (dout1 : 1'b1)) = (5.3, 5.3);
+    (posedge clk1 => (dout1 : 1'b0)) = (2.5, 2.5);
+    $setuphold(posedge clk0, din0, -0.1, 0.3);
+    $setuphold(posedge clk0, addr0, -0.1, 0.3);
+    $setuphold(posedge clk0, wmask0, -0.1, 0.3);
+    $setuphold(posedge clk0, csb0, -0.1, 0.3);
+    $setuphold(posedge clk0, web0, -0.1, 0.3);
+    $setuphold(posedge clk1, addr1, -0.1, 0.3);
+    $setuphold(posedge clk1, csb1, -0.1, 0.3);
+  endspecify
 
   // FALLING EDGE: WORD LINE, WRITE DRIVERS AND SENSE AMPLIFIERS
   always @(negedge clk0) begin
