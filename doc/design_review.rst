@@ -213,6 +213,36 @@ Falster-WCU is the window and edge strobe compare unit of the tester pin ASIC, a
      - low
      - "Reported by the first READ_STATUS after it, unless a reset comes between them."
      - The ECO bench's ``missed`` run (``+test=eco`` in the sign-off bench): a miss, reset, then READ_STATUS reads 0, and a READ_STATUS in the first cycle after reset
+   * - DR-2.3-1
+     - The word line and the sense enable of the timeset SRAM run only while its clock is low, so an inverted SRAM clock, falling-edge timeset registers or one more stage move the capture but leave the read no longer. With an inverted clock at 110 MHz the timeset registers capture zeros, and the compare enables (bits 27 to 30) never report a fail.
+     - serious
+     - The plan states that a read that misses can only be given a longer low phase at the SRAM pins, by a shaped SRAM clock whose high phase stays at or above the characterized precharge, and names the other three as moving the capture only. Any such fix gets its own review.
+     - The measured window of ``dout`` in ``runs/sram_2_3.rst``, section "The circuit at each edge" (``sram/events.py`` at tt, ss and ff)
+   * - DR-2.3-2
+     - A falling-edge arc with rise and fall tables cannot be measured, because ``dout`` is low before every falling edge. Without a rising-edge arc, hold at the timeset registers is timed at edge 2 and never at edge 3, where the SRAM clock pins lead the registers by 0.25 to 0.36 ns at ss and 0.09 to 0.13 ns at ff, and the plan counted that lead as read time.
+     - serious
+     - The views give a falling-edge arc to ``dout`` rising, enabled by a read, and a rising-edge arc to ``dout`` falling at its least delay. The lead is hold debt at edge 3, not read time.
+     - The views' arcs (``sram/liberty.py``); open: the views' sign-off and top hold at ff on the characterized views have not run
+   * - DR-2.3-3
+     - At 125 MHz about 3.45 ns are left for the read after wire, setup and OCV. A read from a C-only extraction reads 9 to 15% faster than with RC, and one nominal extraction cannot give the RC corners.
+     - serious
+     - The read path carries extracted RC, maximum RC at ss and minimum at ff, or a stated wire-corner margin, and the views' sign-off gets the per-corner netlists.
+     - Open: sign-off's RC extraction of the macro had not finished after the time in ``runs/sram_2_3.rst``, section "Extraction", so the first views rest on its C-only extraction, scaled to the kit's wire corners
+   * - DR-2.3-4
+     - The views' sign-off simulates every ``dout`` bit at two table points, about 350 transients a corner, and one 12 ns transient of the whole schematic did not finish in 20 minutes. A left-out ``dout`` arc leaves the timeset registers unconstrained, and views built by make would put characterization into CI.
+     - serious
+     - The netlist is reduced by a script in the tree, each corner's run time is stated, the views are committed with their generator and compared under ``[[rebuilt]]``, and characterization, whole-netlist runs and the views' sign-off stay out of CI.
+     - ``sram/reduce.py`` and the run times in ``runs/sram_2_3.rst``; open: the views' sign-off run time
+   * - DR-2.3-5
+     - The views' reference check holds the tt tables to a median error against the kit's tt tables, whose 16 ps output slew at 27.6 fF no inverter of the macro's size gives.
+     - medium
+     - tt sets ``unlike_kit``, with the reason that the kit's tables are not from a circuit simulation.
+     - ``signoff/sram_1kbyte.toml``; open: the views' sign-off at tt
+   * - DR-2.3-6
+     - The 5.5 ns slow-corner read was built on the model's 3 ns data delay, which the kit's model marks as arbitrary.
+     - low
+     - The figure is called a scenario, not an estimate.
+     - The characterized read at ss in ``runs/sram_2_3.rst`` replaces it
 
 The first review also worked these cases through the plan and found them sound:
 
@@ -228,6 +258,8 @@ The first review also worked these cases through the plan and found them sound:
 The review of release 2.0 recomputed the port windows, the partition split, the SRAM half-cycle read, hold, the port skew bar, power and IR drop, and the shift budgets at 125 MHz, and found them sound apart from the four rows above.
 
 The review of release 2.2 worked bit 3 through a READ_STATUS in the cycle of a miss and the cycle after it, back-to-back READ_STATUS, START and STOP in the cycle of a vector, and reset in mid-traffic and the first cycle after it, and found them sound with three flops, and the partition's change sound as one more input on each channel's strobe conflict term.
+
+The review of release 2.3 worked the SRAM's control logic and sense amplifier through a read, the budget arithmetic, the bitcell devices' corner parameters, the pulse widths at 125 MHz, the SRAM input hold at ff, the ECO's frozen start and scan mode, and found them sound apart from the six rows above.
 
 The review of release 2.1 found these sound: the baseline sums, scan capture through the test enable, a packet in the first cycle after reset, the gate on the SRAM write data against the macro's idle pins, and the reset and four-state behaviour of gates forced open.
 

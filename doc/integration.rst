@@ -206,9 +206,11 @@ The SRAM's read data must reach the timeset registers in half a cycle (Falster-W
 
 - On the typical Liberty, the worst read path (into ``word1_q[9]`` of band 2's slice 2) has +3.719 ns of slack at 110 MHz and +3.174 ns at 125 MHz at tt, and +3.495 and +2.950 ns *(est.)* at ss with the derate, in the release 2.0 layout (``doc/tables/top_timing.rst``, record run at commit 0392220).
 - The SRAM's own simulation model puts the data 3 ns after the falling edge, where the Liberty has 0.34 to 0.48 ns. Taken that way, the same path keeps about 1.2 ns at 110 MHz and about 0.7 ns at 125 MHz at the typical corner *(est.)*.
-- At ss nothing is known, because the kit has no slow-corner view of the SRAM.
+- The first characterized views of the SRAM (``sram/views/``, Falster-WCU plan, section "Release 2.3: the timeset SRAM at its own corners") put the read at 8.9 to 9.9 ns at ss, 5.0 to 5.6 ns at tt and 3.5 to 3.8 ns at ff after the falling edge, on sign-off's C-only extraction of the macro. The read then does not fit the low phase at ss or tt at either grade, and the timeset registers capture the word of the previous selected read. These views are not yet signed off (``runs/sram_2_3.rst``).
 
-Flat timing checks the read on the typical view at both grades (``make check-flat-timing``, and ``make handoff-tables``, which writes the SRAM path table).
+The handed-off views and tables of release 2.2 were timed with the kit's typical view of the SRAM, not with the characterized ones. Flat timing checks the read on that view at both grades (``make check-flat-timing``, and ``make handoff-tables``, which writes the SRAM path table).
+
+The characterized views also correct the behaviour of ``dout`` between reads. It returns to 0 only when the next cycle selects the port, 1.6 to 2.1 ns after the rising edge at ff and 4.6 to 7.3 ns at ss, and keeps the word read through deselected cycles. During a write on port 0, ``dout0`` shows the bits written.
 
 Estimates
 =========

@@ -90,28 +90,28 @@ A long path found at placement is cut in the RTL within this map. The map itself
 SRAM read
 =========
 
-The SRAM input registers launch the address at edge 1 and the SRAM latches it at edge 2. The read data follows the falling edge of the SRAM clock, and the timeset registers beside ``dout0`` and ``dout1`` capture it at edge 3. The read thus has half a cycle. The SRAM clock pins are clocked about 0.3 ns early, which lengthens the read window and also gives margin for hold at the SRAM inputs.
+The SRAM input registers launch the address at edge 1 and the SRAM latches it at edge 2. The SRAM's word line and sense enable run only while its clock is low, so the read data follows the falling edge, and the timeset registers beside ``dout0`` and ``dout1`` capture it at edge 3. The read thus has the low phase, half a cycle. The SRAM clock pins are clocked 0.25 to 0.36 ns ahead of the timeset registers at ss (0.09 to 0.13 ns at ff). That lead is not read time: ``dout`` returns to 0 after the SRAM's own rising edge when the next cycle selects the port, so the lead is hold debt at edge 3 (design review row DR-2.3-2).
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
-   * - slow corner, top clock as reference
+   * - 110 MHz, top clock as reference
      - ns
-   * - falling edge at the SRAM clock pin after its rising edge
+   * - low phase at the SRAM clock pin
      - 4.545
-   * - SRAM clock pin ahead of the timeset registers
-     - about 0.3
-   * - setup uncertainty
+   * - setup uncertainty at ss
      - -0.27
-   * - left for the SRAM read delay, the wire and the register setup
-     - 4.575
-   * - worst slack out of the SRAMs in the release 1.0 closing run, typical Liberty and its derate
-     - 3.475 *(est.)*
+   * - left for the SRAM read, the wire and the register setup
+     - 4.275
+   * - read at ss, first characterized view (slowest bit, 0.05 ns clock transition, 10 fF)
+     - 9.54
+   * - read at tt and ff, same views
+     - 5.31 and 3.60
 
-Before layout we worked the slack out as about 3.8 ns from the SRAM's typical Liberty with the sign-off's derate for a cell that has only a typical view. Flat timing of the release 1.0 closing run measured 3.475 ns at the slow corner on the same view, with the SRAM clock pins 0.251 to 0.360 ns ahead of their timeset registers (Falster-WCU integration notes, section "Clock", and "Clock plan measurements"). Both stay estimates until a slow-corner view of the SRAM exists, which the kit does not provide.
+The first characterized views (section "Release 2.3: the timeset SRAM at its own corners", and its run record ``runs/sram_2_3.rst``) rest on sign-off's C-only extraction of the macro. On them the read does not fit at ss or tt, and fits at ff with 0.95 ns of the low phase left. The typical Liberty of the kit, on which release 1.0 to 2.2 were timed, gave the read 0.34 to 0.48 ns and the path 3.475 ns of slack at ss with its derate; it comes from no circuit simulation.
 
-The paths into the SRAM from edge 1 to edge 2 have a full cycle less the 0.3 ns offset and are not critical. In the same run their worst setup slack is 5.560 ns at the slow corner and their worst hold slack 0.219 ns at the fast corner, again estimates.
+The paths into the SRAM from edge 1 to edge 2 have a full cycle less the 0.3 ns offset and are not critical for setup. In the release 1.0 closing run, on the kit's view, their worst setup slack is 5.560 ns at the slow corner and their worst hold slack 0.219 ns at the fast corner. The characterized views ask for more hold than the kit's -0.056 ns, up to 0.5 ns at tt at the macro's own input registers, and are not yet timed at the top.
 
 Floorplan
 =========
@@ -718,7 +718,7 @@ The hold budgets are unchanged: inputs arrive no earlier than 0.15 ns after the 
 SRAM read at 8.000 ns
 ---------------------
 
-The read still has half a cycle, which is 4.0 ns at 125 MHz. With the SRAM clock pins 0.3 ns early and the 0.27 ns uncertainty, 4.03 ns are left for the read, the wire and the setup.
+The read still has the low phase, which is 4.0 ns at 125 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -727,20 +727,20 @@ The read still has half a cycle, which is 4.0 ns at 125 MHz. With the SRAM clock
    * - half-cycle read, top clock as reference
      - 110 MHz
      - 125 MHz
-   * - left for the read, the wire and the setup
-     - 4.575 ns
-     - 4.03 ns
-   * - slack at ss on the typical Liberty and its derate, with the 1.1 ns used in the release 1.0 closing run
-     - 3.475 ns *(est.)*
-     - about 2.9 ns *(est.)*
-   * - left for the wire and the setup if the data comes 3 ns after the falling edge, as the SRAM's simulation model has it (typical corner)
-     - about 1.6 ns
-     - about 1.0 ns
-   * - slack at ss on a slow-corner view of the SRAM
-     - not known, the kit has none
-     - not known, the kit has none
+   * - low phase at the SRAM clock pin
+     - 4.545 ns
+     - 4.0 ns
+   * - low phase less the read at ss, first characterized views (9.54 ns)
+     - -4.99 ns
+     - -5.54 ns
+   * - low phase less the read at tt (5.31 ns)
+     - -0.77 ns
+     - -1.31 ns
+   * - low phase less the read at ff (3.60 ns)
+     - +0.95 ns
+     - +0.40 ns
 
-The two readings of the SRAM do not agree, and the kit has no slow-corner view to settle them. The half-cycle read is therefore a known limit of both grades, and both figures are stated with it.
+These are before wire, register setup and uncertainty. At ss the 4.0 ns high phase also leaves the precharge short (section "Release 2.3: the timeset SRAM at its own corners"). The half-cycle read therefore fails at ss and tt at both grades on the first characterized views, and neither grade is signed off on it (``runs/sram_2_3.rst``, section "Budgets", which also weighs the fixes).
 
 What binds
 ----------
@@ -876,3 +876,16 @@ Scan
 
 Each used flop joins the chain link that lengthens its chain least (section "Ties and contacts"). The flag and the READ_STATUS copy join chain 21, and the stage 2 copy in ``ram5s`` finds chain 22 within 100 um. The top's chains then hold 759 to 761 flops (section "Scan"), and the scan shift and timeset benches run on the ECO netlist (DR-2.2-1).
 
+
+Release 2.3: the timeset SRAM at its own corners
+================================================
+
+The kit gives the timeset SRAM one Liberty, at tt, whose tables come from no circuit simulation: 0.339 to 0.484 ns from the falling clock edge to ``dout``, 2 to 16 ps of output transition, and 0.103 ns of setup and -0.056 ns of hold at every point. Every SRAM path of both grades rested on it. Release 2.3 characterizes the macro at the three sign-off corners, signs the views off on their own, and times the released layouts with them. The layouts of release 2.2 stay as they are, and the flow keeps the kit's view for its own repair (``SRAM_LIB``), so that ``make`` rebuilds release 2.1 exactly and the ECO still applies to it.
+
+- **The circuit.** The word line and the sense enable are gated by the clock's low phase, and the sense enable waits for the replica bitline and its delay chain. The read therefore exists only in the low phase. ``dout`` of a bit that reads 1 rises after the sense enable, and falls back to 0 when the next selected cycle precharges the bitlines. A deselected cycle has no precharge, so ``dout`` then keeps the last word read, and during a write ``dout0`` follows the bitlines that the write drivers pull.
+- **Corners.** ss 1.60 V 100 C, tt 1.80 V 25 C and ff 1.95 V -40 C, named as in the partition abstract (``ss_100C_1v60``, ``tt_025C_1v80``, ``ff_n40C_1v95``), with the kit's device models of each process corner. The bitcell devices have their own corner parameters in those models.
+- **Netlist.** Sign-off's extraction of the kit's GDS (``signoff extract``) is reduced by ``sram/reduce.py``: rows 0 and 127 stay whole, and every other row leaves the load of its devices on the kept nets. The wires of the extraction are scaled to the kit's maximum RC rules at ss and its minimum ones at ff. The reduction's error is measured against the whole extracted netlist on the read, the return to zero and a write of both ports (``sram/error.py``).
+- **Views.** ``sram/characterize.py`` measures, on the netlist of each corner, a falling-edge arc to ``dout`` rising, enabled by a read, and a rising-edge arc to ``dout`` falling, at its least delay, against clock transition and load; setup and hold of every input at the macro's own registers; the least low and high phases; pin capacitance, leakage and the energy of a read, a write and an idle cycle. ``sram/liberty.py`` writes a Liberty of each corner from them, committed in ``sram/views/`` with their generator, and ``make sram-views`` builds them again. ``signoff/sram_1kbyte.toml`` signs them off as kind models, with tt marked ``unlike_kit`` because the kit's tt tables are not a characterization. Characterization, the whole-netlist runs and this sign-off stay out of CI, and ``make signoff`` runs them.
+- **Timing.** The top configurations, the flat timing check, the clock table, the power split and the hand-off read-back take the characterized view of each corner. Timing at ss and ff then times each SRAM at its own corner, with the sign-off's 5% OCV in place of the 10% derate for a typical-only view. Hold at the timeset registers is timed at edge 3 through the rising-edge arc, with the SRAM clock pins' lead taken as hold debt.
+
+If a path fails, the failing paths, their figures and the measured window of ``dout`` go into the run record and ``tb/pending``, and the README says which grade is not signed off. The fix is then a base-layer change in a later release, reviewed before it is made (design review row DR-2.3-1).

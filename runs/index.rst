@@ -467,5 +467,25 @@ Each row is one run of a level's flow or sign-off that decided something. Slack 
      - 0
      - 0
      - 101,019 and 408,151; no cell added, removed, resized or moved
+   * - sram-2.3-extract
+     - 28f23f3
+     - SRAM macro
+     - ``signoff extract``: C-only in 12 min (127,368 devices); RC stopped at its 60 min time-out with 1,499 of 20,912 nets
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - sram-2.3-views-1
+     - 3aec949 and the working tree
+     - SRAM macro
+     - first views at ss, tt and ff on the reduced C-only netlists: read 8.86 to 9.94 / 5.04 to 5.60 / 3.47 to 3.83 ns after the falling edge; the half-cycle read does not fit at ss or tt
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
-Records: `part_first_pass.rst`, `top_first_pass.rst`, `freeze_pass.rst`, `closure_pass.rst`, `respin_1_1.rst`, `eco_1_2.rst`, `respin_2_0.rst`, `hold_2_1.rst`, `power_2_1.rst`, `eco_2_2.rst`. `signoff.csv` holds the figures of the release 2.2 record run of all eight configurations (eco-2.2-record, recorded by ``RECORD=1 make signoff`` at fa8be05), which the sign-off's record check compares. WNS with two figures gives 110 MHz / 125 MHz.
+Records: `part_first_pass.rst`, `top_first_pass.rst`, `freeze_pass.rst`, `closure_pass.rst`, `respin_1_1.rst`, `eco_1_2.rst`, `respin_2_0.rst`, `hold_2_1.rst`, `power_2_1.rst`, `eco_2_2.rst`, `sram_2_3.rst`. `signoff.csv` holds the figures of the release 2.2 record run of all eight configurations (eco-2.2-record, recorded by ``RECORD=1 make signoff`` at fa8be05), which the sign-off's record check compares. WNS with two figures gives 110 MHz / 125 MHz.

@@ -10,6 +10,8 @@ The picture is drawn from the routed DEF of the release 2.2 ECO layout (commit f
 
 Release 2.2 changes two functions in metal alone, on the spare cells of the release 2.1 layout: the partition's strobe conflict follows `strobe_cmp`, and READ_STATUS bit 3 reports missed vectors (`doc/interface.rst`, "Fail classes" and "Configuration packets"). Every cell keeps its place, and the pins, outline, latency and both grades are those of release 2.1. `make` still builds release 2.1, and `make eco` runs the ECO stages of both levels on its routed databases. The ECO layouts are signed off as `wcu_part_eco`, `wcu_top_eco`, `wcu_part_eco_125` and `wcu_top_eco_125`, beside the four release 2.1 configurations. Its record run (`RECORD=1 make signoff` on a clean clone of fa8be05) gave SIGNOFF PASS at all eight configurations. Its closing run (`RELEASE=1 make signoff` on a clean clone of f9bed79, 14 threads, 100 minutes) gave SIGNOFF PASS at all eight at the release bars, with the record compared, and passed all 40 own steps. The release 2.1 power target stays missed and listed in `tb/pending`. The run record `runs/eco_2_2.rst` has the patch, the mapping onto named spares, the masks and the figures against release 2.1, and `runs/index.rst` the run table.
 
+Release 2.3, in progress, characterizes the timeset SRAM at the three sign-off corners in place of the kit's typical Liberty, whose tables come from no circuit simulation (`sram/`, `signoff/sram_1kbyte.toml`, `runs/sram_2_3.rst`). On sign-off's C-only extraction of the kit's layout, reduced to the rows that the benches read, the read takes 8.9 to 9.9 ns at ss, 5.0 to 5.6 ns at tt and 3.5 to 3.8 ns at ff from the falling clock edge, against a low phase of 4.545 ns at 110 MHz and 4.0 ns at 125 MHz. The half-cycle read therefore does not fit at ss or tt at either grade, and `dout` returns to 0 only when the next cycle is selected. These first views are not yet signed off, and the top level is not yet timed with them, so the figures below still rest on the kit's view of the SRAM, and neither grade is signed off on the SRAM read.
+
 | release | commit | what changed |
 |---|---|---|
 | 1.0 | 9d35816 (closing run at 3f02cc3) | both levels signed off, with the clock spread fixed at the gated trees, the partition's own bench, SRAMs held in scan mode and the hand-off views |
@@ -47,7 +49,7 @@ The figures below are from the release 2.2 record run (`RECORD=1 make signoff` o
 | scan | every chain flushes, timesets kept | partition 4 chains of 561 or 562 flops, top 20 chains of 759, 3 of 760 and one of 761, 3,072 timesets read back | `make eco-part-scan eco-top-scan` |
 | spare cells | islands over all logic | partition 11 of 110 used, top 14 of 480 used | `make eco-part-spares eco-top-spares` |
 | hand-off views | read back at both grades | every view of release 2.2 read back | `make eco-check-handoff` |
-| SRAM half-cycle read (DR-2.0-4) | known limit | +3.719 / +3.174 ns at tt on the typical Liberty, about +1.2 / +0.7 ns by the macro model's 3 ns data delay *(est.)*, nothing known at ss | `make handoff-tables` |
+| SRAM half-cycle read (DR-2.0-4) | read within the SRAM clock's low phase, 4.545 / 4.0 ns | first characterized views (run sram-2.3-views-1, C-only extraction, not yet signed off): read 9.54 ns at ss, 5.31 ns at tt and 3.60 ns at ff (slowest bit, 10 fF), so the low phase less the read is -4.99 / -5.54 ns at ss, -0.77 / -1.31 ns at tt and +0.95 / +0.40 ns at ff, before wire and setup; not met at ss or tt. On the kit's typical view, +3.719 / +3.174 ns at tt | `make sram-views`, `runs/sram_2_3.rst` |
 
 The release 2.1 configurations still sign off the release 2.1 layout in the same run, with the figures of `runs/power_2_1.rst`.
 
@@ -57,16 +59,19 @@ Closed:
 - the ECO scripts of both levels (`eco/part/`, `eco/top/`): mapping onto named spares, edit, routing of the touched nets alone, final database, views of each corner in a session of its own, hand-off
 - the masks: the top's fix changes met1, via, met2, via2 and met3 and keeps li1 and `mcon`, as the plan claimed; the partition's also lands contacts (li1, `mcon`) and changes via3 and met4 at one net (`runs/eco_2_2.rst`, "Partition routing and masks")
 - the timing rule of `scan_en` in scan mode, and its assertion in the scan shift bench with a case that breaks it (`make sim-scan-shift-cases`)
-- design review rows DR-2.0-1 to DR-2.0-4, DR-2.1-1 to DR-2.1-8 and DR-2.2-1 to DR-2.2-3 (`doc/design_review.rst`)
+- design review rows DR-2.0-1 to DR-2.0-4, DR-2.1-1 to DR-2.1-8, DR-2.2-1 to DR-2.2-3, DR-2.3-1 and DR-2.3-6 (`doc/design_review.rst`)
+- the timeset SRAM's behaviour at each clock edge and its first views at ss, tt and ff, from sign-off's C-only extraction of the kit's layout, with their scripts (`sram/`, `runs/sram_2_3.rst`)
 - the release 2.1 items: power split, clock gates, partition clock pins, the top's hold (`runs/power_2_1.rst`, `runs/hold_2_1.rst`)
 
 Open:
 
 - the release 2.1 power target, missed by 21.77 mW at 125 MHz (`tb/pending`, `runs/power_2_1.rst`, "The miss")
+- release 2.3: the SRAM's half-cycle read does not fit at ss or tt at either grade on the first characterized views; the views' sign-off, sign-off's RC extraction of the macro, the reduction's error against the whole netlist, and the top's timing, flat timing, clock table, power split and hand-off with the characterized views are not done yet (`runs/sram_2_3.rst`, "What failed or was not checked")
+- design review rows DR-2.3-2 to DR-2.3-5, whose covering runs are among those above (`doc/design_review.rst`)
 
 Known limits, written down and left as they are:
 
-- the SRAM has a typical Liberty only, so its path figures at ss and ff are estimates (`runs/respin_2_0.rst`)
+- the figures of the table rest on the kit's typical view of the SRAM, with the sign-off's derate for a typical-only view, until the top is timed with the characterized views (`runs/respin_2_0.rst`, `runs/sram_2_3.rst`)
 - the partition's fix leaves 0.733 ns of slew at ss on one touched net, within the 0.75 ns limit but over the 0.6 ns that the flow's repair keeps (`runs/eco_2_2.rst`, "Partition checks")
 - the partition's spare islands have no `buf_8` and no pin diodes, which would place it at 62.2% (`runs/power_2_1.rst`, "Partition spares")
 - the flow's own layout mode times `scan_mode` as a functional input (`runs/power_2_1.rst`, "Not done, or left alone")
@@ -86,6 +91,7 @@ Known limits, written down and left as they are:
 | `flow/` | floorplan, grid, placement, clock tree, routing and final stages of each level, driven by make |
 | `checks/` | the project's own checks: floorplan and scan targets, flat timing, clock tree, hold buffers, spare cells and decaps, IR shares, hand-off read-back |
 | `eco/` | the release 2.2 patches to the RTL, models and benches, and the ECO stages of both levels with their checks |
+| `sram/` | the timeset SRAM's characterization: layout-match schematic, reduction of sign-off's extraction, ngspice benches, Liberty writer, the macro's model, the sign-off vectors, and the views of each corner in `sram/views/` (`make sram-views`, not in CI) |
 | `signoff/`, `designs/` | sign-off configuration of each level at each grade (`wcu_part`, `wcu_top` at 110 MHz, `wcu_part_125`, `wcu_top_125` at 125 MHz, and the ECO layouts as `wcu_part_eco`, `wcu_top_eco`, `wcu_part_eco_125`, `wcu_top_eco_125`), locked limits |
 | `doc/` | the plan (specification with floorplan and clocking), interface specification, design review, integration notes, and generated tables in `doc/tables/` |
 | `runs/` | run table, run records and the sign-off record `signoff.csv` |
@@ -94,7 +100,7 @@ Known limits, written down and left as they are:
 
 ## Tools
 
-The build needs the installed tools listed in `tools/README.rst`, OpenROAD, KLayout, Verilator, the sky130A PDK with its SRAM macros, and the sign-off command `signoff`. That command is the project's sign-off, and only its SIGNOFF PASS counts as signed off.
+The build needs the installed tools listed in `tools/README.rst`, OpenROAD, KLayout, Verilator, ngspice (for the SRAM characterization), the sky130A PDK with its SRAM macros, and the sign-off command `signoff`. That command is the project's sign-off, and only its SIGNOFF PASS counts as signed off.
 
 ## Use
 
@@ -104,6 +110,7 @@ The build needs the installed tools listed in `tools/README.rst`, OpenROAD, KLay
     make check-targets   # flat timing, clock tree, hold buffers, spare cells and decaps, supply feed points, IR shares
     make check-handoff   # reads every hand-off view back
     make eco             # release 2.2: both ECO stages on the routed release 2.1 databases, and their hand-off in build/eco/handoff/
+    make -j 3 sram-views # release 2.3: the timeset SRAM's views of each corner in build/sram/views/, about 2.5 hours and 40 GB (four runs a corner)
     make signoff         # both levels and the ECO from the sources, the eight whole sign-off runs, every own check at both grades
     make ci              # the test command: what CI runs on every landing
 
