@@ -5,6 +5,7 @@ SIGNOFF_HELPERS := /opt/signoff
 
 include tools/tools.mk
 include flow/common/common.mk
+include sram/sram.mk
 include flow/wcu_part/part.mk
 -include flow/wcu_top/top.mk
 include flow/handoff.mk
@@ -15,7 +16,6 @@ include tb/tb.mk
 include checks/targets.mk
 include checks/power_split.mk
 include eco/eco.mk
-include sram/sram.mk
 
 # FLOW
 # Each level adds the targets that a full build needs to FLOW_TARGETS.

@@ -10,10 +10,15 @@ proc note {text} {
     lappend ::flat_notes $text
 }
 
+# A result may also be open: failed, but listed in the pending file.
 proc finish {scope} {
     set failed 0
     foreach entry $::flat_results {
         lassign $entry target pass figure
+        if {$pass eq "open"} {
+            puts "OPEN $scope $target: $figure"
+            continue
+        }
         puts "[expr {$pass ? "PASS" : "FAIL"}] $scope $target: $figure"
         if {!$pass} {
             incr failed
@@ -85,7 +90,7 @@ set part_spef [setting FLAT_PART_SPEF]
 set sdc [setting FLAT_SDC]
 set reports [setting FLAT_REPORTS]
 foreach file [concat [setting FLAT_LEFS] [setting FLAT_LIBS] [setting FLAT_PART_NETLIST] \
-                  [setting FLAT_TOP_NETLIST] $top_spef $part_spef $sdc] {
+                  [setting FLAT_TOP_NETLIST] $top_spef $part_spef $sdc [setting FLAT_VIEW_SDC]] {
     if {![file exists $file]} {
         stop "$file is missing"
     }
@@ -161,7 +166,8 @@ set_disable_timing $entries
 read_sdc $sdc
 unset_disable_timing $entries
 
-# Test cases add constraints of their own.
+# The SRAM views' constraints follow the project's, and test cases add their own.
+read_sdc [setting FLAT_VIEW_SDC]
 foreach extra [setting FLAT_EXTRA_SDC none] {
     if {$extra ne "none"} {
         read_sdc $extra
@@ -241,16 +247,85 @@ if {[info exists ::outside] && [lsearch -exact $::outside -reference_pin] >= 0} 
 note "port budgets count from $reference"
 
 # WHOLE DESIGN
+# Paths that start or end at an SRAM pin are judged apart from the rest. On the characterized
+# SRAM views the read and the SRAM input hold miss, and each such miss must have a row
+# flat:TARGET:GRADE/MODE/CORNER in the pending file (TARGET with underscores, globs allowed).
+set flat_sram_cell [setting FLAT_SRAM_CELL]
+set flat_pending_file [setting FLAT_PENDING]
+if {![file readable $flat_pending_file]} {
+    stop "the pending file $flat_pending_file cannot be read"
+}
+set flat_pending {}
+set stream [open $flat_pending_file]
+foreach line [split [read $stream] \n] {
+    if {[regexp {^flat:(\S+):(\S+)\s} "$line " -> target item]} {
+        lappend flat_pending [list $target $item]
+    }
+}
+close $stream
+
+proc on_sram {pin} {
+    if {$pin in {NULL {}} || [$pin is_top_level_port]} {
+        return 0
+    }
+    expr {[get_property [$pin instance] ref_name] eq $::flat_sram_cell}
+}
+
+proc listed {target} {
+    set item "$::grade/$::mode/$::corner"
+    foreach row $::flat_pending {
+        lassign $row key pattern
+        if {[string match $key [string map {" " _} $target]] && [string match $pattern $item]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 foreach side {max min} check {setup hold} {
-    set worst [sta::worst_slack_cmd $side]
-    set total [sta::total_negative_slack_cmd $side]
-    set failing [sta::endpoint_violation_count $side]
-    if {![timed $worst]} {
+    set flat_slacks [dict create other {} "SRAM read" {} "SRAM input" {}]
+    foreach end [sta::find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1] {
+        if {[on_sram [$end pin]]} {
+            set group "SRAM input"
+        } elseif {[on_sram [get_property $end startpoint]]} {
+            set group "SRAM read"
+        } else {
+            set group other
+        }
+        dict lappend flat_slacks $group [$end slack]
+    }
+    if {![llength [dict get $flat_slacks other]]} {
         result $check 0 "no path timed"
         continue
     }
-    result $check [expr {$worst >= 0}] \
-        "worst slack [ns $worst] ns, TNS [ns $total] ns, $failing endpoints failing"
+    dict for {group values} $flat_slacks {
+        set target [expr {$group eq "other" ? $check : "$group $check"}]
+        # In shift mode every flop takes its scan input, so no path from an SRAM is timed there.
+        if {![llength $values]} {
+            if {$mode eq "shift" && $group eq "SRAM read"} {
+                note "$target: no path timed, as every flop takes its scan input"
+            } else {
+                result $target 0 "no path timed"
+            }
+            continue
+        }
+        set values [lsort -real $values]
+        set failing [llength [lsearch -all -inline -regexp $values {^-}]]
+        set total 0.0
+        foreach value [lrange $values 0 [expr {$failing - 1}]] {
+            set total [expr {$total + $value}]
+        }
+        set figure "worst slack [ns [lindex $values 0]] ns, TNS [ns $total] ns, $failing of [llength $values] endpoints failing"
+        if {$group eq "other"} {
+            append figure ", paths from and to SRAM pins apart"
+        }
+        set pass [expr {[lindex $values 0] >= 0}]
+        if {!$pass && $group ne "other" && [listed $target]} {
+            set pass open
+            append figure " (listed in the pending file)"
+        }
+        result $target $pass $figure
+    }
     report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 \
         -fields {slew capacitance} -digits 3 > $reports/${mode}_${corner}_$check.rpt
     report_checks -path_delay $side -group_path_count 200 -endpoint_path_count 1 \

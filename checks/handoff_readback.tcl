@@ -543,9 +543,8 @@ if {$step in {flat parasitics}} {
 }
 
 # FIGURES OF THE INTEGRATION NOTES
-# The SRAM has a typical view only, so the slack of paths that start or end at its pins is
-# an estimate at the slow and fast corners. It is given apart, with the clock arrival at
-# the register that the port budgets count from.
+# The slack of paths that start or end at the SRAM pins, on the SRAM's characterized views,
+# is given apart, with the clock arrival at the register that the port budgets count from.
 if {$step eq "integration"} {
     set check_name "handoff integration"
     set flat_load_only 1

@@ -29,10 +29,11 @@ CHECKS_MODES   := func shift
 CHECKS_CORNERS := slow fast
 flat_env = env FLAT_MODE=$(1) FLAT_CORNER=$(KIT_CORNER_$(2)) \
 	FLAT_TOP=wcu_top FLAT_PART_MODULE=wcu_part FLAT_PARTITIONS=4 FLAT_PART_CLOCK=clk \
-	FLAT_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(SRAM_LEF)" FLAT_LIBS="$(KIT_LIB_$(2)) $(SRAM_LIB)" \
+	FLAT_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(SRAM_LEF)" FLAT_LIBS="$(KIT_LIB_$(2)) $(SRAM_VIEW_$(2))" \
 	FLAT_TOP_NETLIST=$(CHECKS_TOP)/6_final.v FLAT_PART_NETLIST=$(CHECKS_PART)/6_final.v \
 	FLAT_TOP_SPEF=$(CHECKS_TOP)/6_final_$(2).spef FLAT_PART_SPEF=$(CHECKS_PART)/6_final_$(2).spef \
 	FLAT_SDC=$(ROOT)/constraints/wcu_top.sdc FLAT_TIE_CELL=$(KIT_TIE_CELL) FLAT_SRAM_CELL=$(SRAM) \
+	FLAT_VIEW_SDC=$(ROOT)/constraints/wcu_top_sram_views.sdc FLAT_PENDING=$(ROOT)/tb/pending \
 	FLAT_REPORTS=$(CHECKS_BUILD)/flat
 
 # GRADES
@@ -42,7 +43,7 @@ CHECKS_GRADES := $(GRADES)
 CHECKS_LAYOUT_GRADES := one layout serves both grades, 110 MHz at $(GRADE_PERIOD_110) ns and 125 MHz at $(GRADE_PERIOD_125) ns
 grade_env = FLAT_GRADE=$(1)MHz FUNC_PERIOD=$(GRADE_PERIOD_$(1))
 
-CHECKS_FLAT_INPUTS := $(PART_FINAL) $(TOP_FINAL) $(SRAM_LIB) $(SRAM_LEF)
+CHECKS_FLAT_INPUTS := $(PART_FINAL) $(TOP_FINAL) $(SRAM_VIEWS) $(SRAM_LEF)
 CHECKS_FLAT_RUNS := $(foreach grade,$(CHECKS_GRADES),$(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),\
 	$(call check_run,$(CHECKS_BUILD)/flat_$(grade)_$(mode)_$(corner).log,\
 	$(call flat_env,$(mode),$(corner)) $(call grade_env,$(grade)) FLAT_REPORTS=$(CHECKS_BUILD)/flat_$(grade) \
@@ -147,7 +148,7 @@ $(CHECKS_HOLD_EXCESS): $(CHECKS_PART)/6_final.odb $(CHECKS_CASES)/hold_excess.tc
 	@mkdir -p $(@D)
 	env CASE_INPUT=$< CASE_OUTPUT=$@ $(PNR) $(CHECKS_CASES)/hold_excess.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 
-.PHONY: check-targets-cases check-case-flat-hold check-case-flat-missing check-case-flat-period check-case-clock-spread \
+.PHONY: check-targets-cases check-case-flat-hold check-case-flat-missing check-case-flat-period check-case-flat-sram check-case-clock-spread \
 	check-case-clock-offset check-case-hold-excess check-case-ir check-case-power-sources
 check-case-flat-hold: $(CHECKS_FLAT_INPUTS) $(CHECKS_CASES)/late_partition_clock.sdc
 	@$(call check_case,flat_late_partition_clock,\
@@ -161,6 +162,11 @@ check-case-flat-period: $(CHECKS_FLAT_INPUTS) $(CHECKS_CASES)/other_grade_clock.
 	@$(call check_case,flat_other_grade_clock,\
 	  $(call flat_env,func,slow) $(call grade_env,125) FLAT_EXTRA_SDC=$(CHECKS_CASES)/other_grade_clock.sdc \
 	  FLAT_REPORTS=$(CHECKS_BUILD)/cases/flat $(PNR) $(CHECKS)/flat_timing.tcl,flat 125MHz func $(KIT_CORNER_slow) period)
+# With no pending rows, the SRAM read at ss must fail.
+check-case-flat-sram: $(CHECKS_FLAT_INPUTS)
+	@$(call check_case,flat_sram_unlisted,\
+	  $(call flat_env,func,slow) FLAT_PENDING=/dev/null FLAT_REPORTS=$(CHECKS_BUILD)/cases/flat \
+	  $(PNR) $(CHECKS)/flat_timing.tcl,flat func $(KIT_CORNER_slow) SRAM read setup)
 check-case-clock-spread: $(CHECKS_FLAT_INPUTS) $(CHECKS_CASES)/late_partition_clock.sdc
 	@$(call check_case,clock_late_partition_clock,\
 	  $(call flat_env,func,slow) $(CHECKS_LATE_CLOCK) $(PNR) $(CHECKS)/clock_tree.tcl,clock func $(KIT_CORNER_slow) spread)
@@ -208,7 +214,7 @@ check-case-spares: $(foreach fault,$(CHECKS_SPARE_CASES),$(CHECKS_BUILD)/cases/w
 
 # Each session takes the run's whole thread count, so the cases run one at a time.
 .NOTPARALLEL: check-targets-cases
-check-targets-cases: check-case-flat-hold check-case-flat-missing check-case-flat-period check-case-clock-spread \
+check-targets-cases: check-case-flat-hold check-case-flat-missing check-case-flat-period check-case-flat-sram check-case-clock-spread \
 	check-case-clock-offset check-case-hold-excess check-case-spares check-case-ir check-case-power-sources
 
 # HAND-OFF READ-BACK
@@ -222,7 +228,7 @@ HANDOFF_NAMES := $(notdir $(HANDOFF_FILES))
 readback_env = env READBACK_DIR=$(1) READBACK_REPORTS=$(2) READBACK_TOP=wcu_top READBACK_PART=wcu_part \
 	READBACK_PARTITIONS=4 READBACK_SRAM=$(SRAM) READBACK_SRAMS=12 READBACK_CLOCK=clk \
 	READBACK_TIE_CELL=$(KIT_TIE_CELL) READBACK_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(SRAM_LEF)"
-readback_corner = READBACK_CORNER=$(KIT_CORNER_$(1)) READBACK_LIBS="$(KIT_LIB_$(1)) $(SRAM_LIB)"
+readback_corner = READBACK_CORNER=$(KIT_CORNER_$(1)) READBACK_LIBS="$(KIT_LIB_$(1)) $(SRAM_VIEW_$(1))"
 
 # $(call readback,FOLDER,LOGS,STEP,LOG,SETTINGS)
 readback = $(call check_run,$(2)/$(4).log,$(call readback_env,$(1),$(2)) READBACK_STEP=$(3) $(5) \
@@ -264,7 +270,7 @@ handoff_runs = \
 	$(call check_run,$(2)/files.log,$(call handoff_files_command,$(1))) || failed=1;
 
 .PHONY: check-handoff
-check-handoff: $(SRAM_LEF) $(SRAM_LIB)
+check-handoff: $(SRAM_LEF) $(SRAM_VIEWS)
 	@failed=0; $(call handoff_runs,$(abspath $(HANDOFF_DIR)),$(HANDOFF_CHECK_BUILD)) exit $$failed
 
 # A copy of the hand-off folder in which the top's LEF renames a pin and the func SDC
@@ -275,7 +281,7 @@ HANDOFF_CASE := $(CHECKS_BUILD)/cases/handoff_broken
 HANDOFF_CASE_INPUTS := $(CHECKS_CASES)/handoff_renamed_pin.sed $(CHECKS_CASES)/handoff_unknown_port.sdc
 
 .PHONY: check-case-handoff
-check-case-handoff: $(SRAM_LEF) $(SRAM_LIB) $(HANDOFF_CASE_INPUTS)
+check-case-handoff: $(SRAM_LEF) $(SRAM_VIEWS) $(HANDOFF_CASE_INPUTS)
 	@rm -rf $(HANDOFF_CASE) && mkdir -p $(HANDOFF_CASE)
 	@for file in $(abspath $(HANDOFF_DIR))/*; do ln -s $$file $(HANDOFF_CASE)/; done
 	@rm $(HANDOFF_CASE)/wcu_top.lef $(HANDOFF_CASE)/wcu_top_func.sdc $(HANDOFF_CASE)/wcu_top_func_125.sdc \
@@ -310,7 +316,7 @@ HANDOFF_TABLES_BUILD := $(CHECKS_BUILD)/handoff_tables
 # The clock check fails on a missed limit but still prints its figures, which the
 # generator requires. The clock arrivals are taken once, and the SRAM paths at each grade.
 .PHONY: handoff-tables
-handoff-tables: $(SRAM_LEF) $(SRAM_LIB)
+handoff-tables: $(SRAM_LEF) $(SRAM_VIEWS)
 	@mkdir -p $(HANDOFF_TABLES_BUILD)
 	@$(foreach corner,$(TOP_CORNERS),\
 	  $(call handoff_flat_env,func,$(corner),$(abspath $(HANDOFF_DIR)),$(HANDOFF_TABLES_BUILD),110) FLAT_GRADE= \

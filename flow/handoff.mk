@@ -55,10 +55,13 @@ PART_VIEW_SDC := $(foreach grade,$(GRADES),$(foreach mode,$(PART_MODES),\
 	$(PART_VIEWS)/wcu_part_$(mode)$(GRADE_SUFFIX_$(grade)).sdc))
 $(foreach mode,$(PART_MODES),$(eval $(call grade_sdc,wcu_part,PART,$(mode))))
 
-# Both levels lose the library name in the same way.
+# Both levels lose the library name in the same way. The hand-off is timed with the SRAM's
+# characterized views, so the doubled SRAM derate, which stands for the kit's typical-only
+# view in the flow, is left out, and the SRAM takes the design's derates.
 $(TOP_VIEW_SDC) $(PART_VIEW_SDC): %: %.raw
-	sed -E 's/ -library [^ ]+//' $< > $@.tmp
+	sed -E -e 's/ -library [^ ]+//' -e '/^set_timing_derate .*\[get_lib_cells \{$(SRAM)_TT_1p8V_25C_lib\//d' $< > $@.tmp
 	@! grep -q -e '-library' $@.tmp || { echo "handoff: a library name is left in $@" >&2; exit 1; }
+	@! grep -q -e '$(SRAM)_TT_1p8V_25C_lib/' $@.tmp || { echo "handoff: the kit's SRAM view is named in $@" >&2; exit 1; }
 	mv $@.tmp $@
 
 $(TOP_VIEWS)/wcu_top.lef: $(TOP_VIEWS)/wcu_top.lef.raw $(FLOW_COMMON)/lef_antennas.awk

@@ -327,7 +327,7 @@ def main():
     timing += table(
         f"Worst slack of the paths out of and into the SRAMs in func mode ({label}), ns",
         ["grade", "corner", "check", "slack", "endpoint"], sram,
-        "Only the tt_025C_1v80 rows use the SRAM's timing at its own corner. The others are estimates.")
+        "Each corner reads the SRAM's characterized view of that corner. Misses are listed in tb/pending.")
     write(args.out, "top_timing.rst", "flat timing of the hand-off views", timing)
 
 

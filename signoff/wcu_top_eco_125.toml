@@ -33,18 +33,21 @@ max = 0
 
 [[mode]]
 name = "func"
-sdc = ["constraints/wcu_top.sdc"]
+sdc = ["constraints/wcu_top.sdc", "constraints/wcu_top_sram_views.sdc"]
 vars = { FUNC_PERIOD = "8.000" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/wcu_top.sdc"]
+sdc = ["constraints/wcu_top.sdc", "constraints/wcu_top_sram_views.sdc"]
 vars = { FUNC_PERIOD = "8.000" }
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+# The SRAM views characterized at each corner on the extracted macro, as the configuration
+# sram_1kbyte signs them off. The flow repairs with the kit's typical view.
+lib = { slow = "sram/views/sky130_sram_1kbyte_1rw1r_32x256_8_ss_100C_1v60.lib", typical = "sram/views/sky130_sram_1kbyte_1rw1r_32x256_8_tt_025C_1v80.lib", fast = "sram/views/sky130_sram_1kbyte_1rw1r_32x256_8_ff_n40C_1v95.lib" }
 
 [[macro]]
 name = "wcu_part"

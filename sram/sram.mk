@@ -20,6 +20,7 @@ SRAM_PYTHON    := python3
 SRAM_VIEW_slow := $(call SRAM_COMMITTED,$(KIT_CORNER_slow))
 SRAM_VIEW_typ  := $(call SRAM_COMMITTED,$(KIT_CORNER_typ))
 SRAM_VIEW_fast := $(call SRAM_COMMITTED,$(KIT_CORNER_fast))
+SRAM_VIEWS     := $(SRAM_VIEW_slow) $(SRAM_VIEW_typ) $(SRAM_VIEW_fast)
 
 SRAM_BENCH := $(SRAM_SOURCES)/bench.py
 

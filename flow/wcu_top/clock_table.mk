@@ -33,6 +33,6 @@ CLOCK_TABLE_RUNS = $(foreach corner,$(CLOCK_TABLE_CORNERS),\
 # Each session's data goes first, so that a failed session leaves no old figure for the
 # document.
 .PHONY: clock-table
-clock-table: $(SRAM_LIB) $(SRAM_LEF)
+clock-table: $(SRAM_VIEWS) $(SRAM_LEF)
 	@rm -f $(CLOCK_TABLE_BUILD)/*.tcl
 	@$(CLOCK_TABLE_RUNS)
