@@ -65,10 +65,12 @@ Hand-off views
      - constraints of the partition alone in each mode, at each grade, with the partition budgets of that grade
    * - ``wcu_part.gds``
      - layout of the partition alone, which ``wcu_top.gds`` already contains
+   * - ``sky130_sram_1kbyte_1rw1r_32x256_8_``\ *corner*\ ``.lib``
+     - characterized timing and power view of the timeset SRAM at each corner, with which the hand-off is timed
    * - ``MANIFEST``
      - commit of the sources, any source files changed since, and the size and SHA-256 of every other file
 
-The SRAM views (``sky130_sram_1kbyte_1rw1r_32x256_8``) are the kit's own and are not repeated in the hand-off. The kit gives the SRAM a typical Liberty only (see "Estimates").
+The SRAM's LEF, GDS and netlist (``sky130_sram_1kbyte_1rw1r_32x256_8``) are the kit's own and are not repeated in the hand-off. Its Liberty views are ours: the kit gives a typical Liberty only, whose tables come from no circuit simulation, so the SRAM was characterized at each corner on the kit's layout (Falster-WCU plan, section "Release 2.3: the timeset SRAM at its own corners"). The hand-off's timing figures and constraints are those of these views. The constraints give the SRAM the design's derates of 0.95 early and 1.05 late, like any cell.
 
 Notes on the views:
 
@@ -77,7 +79,7 @@ Notes on the views:
 - Each timing model was written with its own corner alone and without input drivers. The test pins were left free, so every model holds the arcs of both modes, and the chip's constraints must hold ``scan_en`` and ``scan_mode`` as the mode needs.
 - The ``area`` of each timing model is the sum of its cells and macros (3,082,321 um2 for the top and 99,604 um2 for the partition at commit 3f02cc3), not its outline. The size must be taken from the LEF.
 - The constraints are written out flat for each mode. We do not ship the source files in ``constraints/``, because they select their mode and period from variables and take the reference register from a script of the sign-off setup. The written files hold plain SDC commands, without variables or sourced scripts. The input drivers and output loads are those that the budgets assume.
-- The kit's SRAM Liberty limits the address and mask pins to a 0.04 ns transition, which no kit cell can drive. Our timing drops that limit and holds these pins to the 0.75 ns of the constraints, so a tool that reads the kit's view unchanged will report them.
+- The kit's SRAM Liberty limits the address and mask pins to a 0.04 ns transition, which no kit cell can drive. The characterized views hold these pins to 0.75 ns, as the constraints do, so a tool that reads the kit's view unchanged will report them.
 - The GDS merge keeps the partition's own copies of the kit cells and vias, and gives those whose names clash with the top's a suffix (``sky130_fd_sc_hd__inv_1$1``, ``VIA_L1M1_PR$1``). ``wcu_top.gds`` holds 87 such cells at commit 3f02cc3. A flow that matches cells by name, for example to take kit cells as black boxes in LVS, must accept the suffix.
 
 Release 2.2 views
@@ -202,26 +204,46 @@ The free rows hold decap cells wherever three sites or more are free, and fill i
 SRAM read
 =========
 
-The SRAM's read data must reach the timeset registers in half a cycle (Falster-WCU plan, section "SRAM read"). With the SRAM clock pins about 0.3 ns early, that leaves 4.575 ns at 110 MHz and 4.03 ns at 125 MHz for the read, the wire and the setup. The SRAM's typical Liberty and its own simulation model disagree on how much of that the read takes, so the read is a known limit of both grades:
+The SRAM's read data must reach the timeset registers in half a cycle (Falster-WCU plan, section "SRAM read"). The SRAM clock pins lead the timeset registers by 0.1 to 0.4 ns, and that lead is hold debt, not read time. On the characterized views the read takes 8.9 to 9.9 ns at ss, 5.0 to 5.6 ns at tt and 3.5 to 3.8 ns at ff after the falling edge, against a low phase of 4.545 ns at 110 MHz and 4.0 ns at 125 MHz. Timed at the top with these views (release 2.3 run record at commit ecc842d, sign-off timing of the release 2.2 layouts):
 
-- On the typical Liberty, the worst read path (into ``word1_q[9]`` of band 2's slice 2) has +3.719 ns of slack at 110 MHz and +3.174 ns at 125 MHz at tt, and +3.495 and +2.950 ns *(est.)* at ss with the derate, in the release 2.0 layout (``doc/tables/top_timing.rst``, record run at commit 0392220).
-- The SRAM's own simulation model puts the data 3 ns after the falling edge, where the Liberty has 0.34 to 0.48 ns. Taken that way, the same path keeps about 1.2 ns at 110 MHz and about 0.7 ns at 125 MHz at the typical corner *(est.)*.
-- The first characterized views of the SRAM (``sram/views/``, Falster-WCU plan, section "Release 2.3: the timeset SRAM at its own corners") put the read at 8.9 to 9.9 ns at ss, 5.0 to 5.6 ns at tt and 3.5 to 3.8 ns at ff after the falling edge, on sign-off's C-only extraction of the macro. The read then does not fit the low phase at ss or tt at either grade, and the timeset registers capture the word of the previous selected read. These views are not yet signed off (``runs/sram_2_3.rst``).
+.. list-table::
+   :header-rows: 1
 
-The handed-off views and tables of release 2.2 were timed with the kit's typical view of the SRAM, not with the characterized ones. Flat timing checks the read on that view at both grades (``make check-flat-timing``, and ``make handoff-tables``, which writes the SRAM path table).
+   * - SRAM path, worst slack
+     - ss
+     - tt
+     - ff
+   * - read into the timeset registers, 110 MHz
+     - -6.231 ns
+     - -1.636 ns
+     - +0.329 ns
+   * - read into the timeset registers, 125 MHz
+     - -6.776 ns
+     - -2.181 ns
+     - -0.216 ns
+   * - hold at the timeset registers (edge 3), both grades
+     - +4.652 ns
+     - +2.262 ns
+     - +1.437 ns
+   * - hold at the SRAM inputs, both grades
+     - +0.021 ns
+     - -0.166 ns
+     - -0.171 ns
+   * - SRAM clock high phase against the precharge, 110 / 125 MHz
+     - -5.324 / -5.869 ns
+     - met
+     - met
+
+So the timeset store does not meet its timing at any corner of either grade, and a compare may use the timeset of an earlier read (Falster-WCU interface specification, section "SRAM timing"). ``dout`` also switches more slowly than the 0.75 ns transition limit, up to 2.7 ns at ss. Every failing path ends or starts at an SRAM pin, and each miss is listed in ``tb/pending``. ``make check-flat-timing`` and ``make handoff-tables`` time the same paths flat, with the views of each corner.
 
 The characterized views also correct the behaviour of ``dout`` between reads. It returns to 0 only when the next cycle selects the port, 1.6 to 2.1 ns after the rising edge at ff and 4.6 to 7.3 ns at ss, and keeps the word read through deselected cycles. During a write on port 0, ``dout0`` shows the bits written.
 
 Estimates
 =========
 
-The kit gives the SRAM a typical Liberty only, which every corner reads, with the SRAM's cell delays derated by 0.90 early and 1.10 late in place of the missing corners. These figures therefore rest on the typical view and are estimates at ss and ff:
+The SRAM views come from a reduced netlist of sign-off's C-only extraction of the macro, so the read's wire resistance is left out, and their error against the whole netlist is not measured (release 2.3 run record, section "What failed or was not checked"). The SRAM's power in the views is measured at the typical corner; the ff figures rest on a reduced netlist with a resting current that is not understood.
 
-- the slack of every path out of or into an SRAM (table in "Clock"). In the release 1.0 closing run none of them is a worst path of flat timing, so the worst slacks quoted in "Reading the views back" are not set by them;
-- the clock arrival at the SRAM clock pins, which loads the tree with the typical pin capacitance, and with it the spread of all sinks, whose earliest sink is an SRAM clock pin;
-- the lead of the SRAM clock pins ahead of their timeset registers in the clock plan, which was set against the typical read delay.
-
-No data port reaches an SRAM without a register between, so the arcs of the top's timing models do not pass through an SRAM. The 10 mW (110 MHz) and 11.4 mW (125 MHz) per SRAM of the IR analysis are assumed figures, not ones of the SRAM's view.
+No data port reaches an SRAM without a register between, so the arcs of the top's timing models do not pass through an SRAM. The 10 mW (110 MHz) and 11.4 mW (125 MHz) per SRAM of the IR analysis are assumed figures, which the sign-off's power adds to the views' own power of the SRAM.
 
 Open items
 ==========

@@ -152,6 +152,47 @@ Timeset store
 
 SRAM ``k`` holds the timesets of channels ``2k`` and ``2k+1``: 128 timesets of channel ``2k`` at words 0 to 127 and 128 timesets of channel ``2k+1`` at words 128 to 255. A compare reads word ``vec_tsidx`` on port 0 and word ``128 + vec_tsidx`` on port 1. Configuration writes and reads use port 0 only, at word ``128 * (c mod 2) + index``. The SRAM contents are undefined at power-up and are kept through reset.
 
+SRAM timing
+-----------
+
+Each SRAM is clocked by the unit's clock and read in every cycle, on both ports. The word line and the sense amplifier run while the SRAM clock is low, so the read data reaches ``dout`` in the second half of the cycle and is captured by the timeset registers at the next rising edge. ``dout`` returns to 0 after that rising edge only when the next cycle selects the port again; in a deselected cycle it keeps the last word. The SRAM's registers take ``addr``, ``din``, ``wmask``, ``csb`` and ``web`` at the rising edge.
+
+The characterized views of the SRAM give these times at its pins, for the slowest bit with 10 fF on ``dout``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - falling edge to ``dout``
+     - rising edge to ``dout`` low
+     - least high phase
+     - least low phase
+   * - ss_100C_1v60
+     - 8.9 to 9.9 ns
+     - 4.6 ns or more
+     - 9.32 ns
+     - 4.88 ns
+   * - tt_025C_1v80
+     - 5.0 to 5.6 ns
+     - 2.4 ns or more
+     - 2.51 ns
+     - 2.50 ns
+   * - ff_n40C_1v95
+     - 3.5 to 3.8 ns
+     - 1.6 ns or more
+     - 1.66 ns
+     - 2.63 ns
+
+The setup of the SRAM's inputs is at most 0 ns and their hold 0.1 to 0.7 ns, depending on the pin, the corner and the transitions.
+
+The low phase is 4.545 ns at 110 MHz and 4.0 ns at 125 MHz. On these views the layouts of release 2.2 miss the SRAM timing as follows, and no corner meets all of it:
+
+- The read does not reach the timeset registers in time at ss or tt at either grade, nor at ff at 125 MHz. A compare, or a configuration read of a timeset, then uses the word of an earlier read.
+- At ss the SRAM clock's high phase is shorter than the precharge needs.
+- At tt and ff the hold at the SRAM inputs is short by up to 0.17 ns, so a read or a write may take the next cycle's address, data or mask.
+
+Release 2.3 records these misses and changes no layout.
+
 Timeset word
 ------------
 

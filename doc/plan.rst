@@ -109,9 +109,35 @@ The SRAM input registers launch the address at edge 1 and the SRAM latches it at
    * - read at tt and ff, same views
      - 5.31 and 3.60
 
-The first characterized views (section "Release 2.3: the timeset SRAM at its own corners", and its run record ``runs/sram_2_3.rst``) rest on sign-off's C-only extraction of the macro. On them the read does not fit at ss or tt, and fits at ff with 0.95 ns of the low phase left. The typical Liberty of the kit, on which release 1.0 to 2.2 were timed, gave the read 0.34 to 0.48 ns and the path 3.475 ns of slack at ss with its derate; it comes from no circuit simulation.
+The characterized views (section "Release 2.3: the timeset SRAM at its own corners", and its run record ``runs/sram_2_3.rst``) rest on sign-off's C-only extraction of the macro. On them the read does not fit at ss or tt, and fits at ff with 0.95 ns of the low phase left. The typical Liberty of the kit, on which release 1.0 to 2.2 were timed, gave the read 0.34 to 0.48 ns and the path 3.475 ns of slack at ss with its derate; it comes from no circuit simulation.
 
-The paths into the SRAM from edge 1 to edge 2 have a full cycle less the 0.3 ns offset and are not critical for setup. In the release 1.0 closing run, on the kit's view, their worst setup slack is 5.560 ns at the slow corner and their worst hold slack 0.219 ns at the fast corner. The characterized views ask for more hold than the kit's -0.056 ns, up to 0.5 ns at tt at the macro's own input registers, and are not yet timed at the top.
+Timed at the top with the characterized views and the design's derates, the release 2.2 layout has these worst slacks on the SRAM paths at 110 MHz (sign-off timing, release 2.3 run record, section "SRAM paths"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - ss
+     - tt
+     - ff
+   * - read, falling edge to the timeset registers
+     - -6.231 ns
+     - -1.636 ns
+     - +0.329 ns
+   * - hold at edge 3, rising edge to the timeset registers
+     - +4.652 ns
+     - +2.262 ns
+     - +1.437 ns
+   * - setup at the SRAM inputs
+     - +6.033 ns
+     - +7.365 ns
+     - +7.855 ns
+   * - hold at the SRAM inputs
+     - +0.021 ns
+     - -0.166 ns
+     - -0.171 ns
+
+The paths into the SRAM from edge 1 to edge 2 have a full cycle less the 0.3 ns offset and are not critical for setup, but they are for hold. The characterized views ask for 0.1 to 0.7 ns of hold, where the kit's view asked for -0.056 ns, and 391 SRAM input pins at tt and 395 at ff miss by up to 0.17 ns. At ss the SRAM clock's 4.545 ns high phase is also 5.32 ns shorter than the precharge that the view needs.
 
 Floorplan
 =========
@@ -740,7 +766,7 @@ The read still has the low phase, which is 4.0 ns at 125 MHz.
      - +0.95 ns
      - +0.40 ns
 
-These are before wire, register setup and uncertainty. At ss the 4.0 ns high phase also leaves the precharge short (section "Release 2.3: the timeset SRAM at its own corners"). The half-cycle read therefore fails at ss and tt at both grades on the first characterized views, and neither grade is signed off on it (``runs/sram_2_3.rst``, section "Budgets", which also weighs the fixes).
+These are before wire, register setup and uncertainty. Timed at the top with the characterized views, the read misses by 6.776 ns at ss, 2.181 ns at tt and 0.216 ns at ff at 125 MHz, so at this grade it fails at every corner; the SRAM clock's high phase is 5.87 ns short of the precharge at ss, and the input hold is that of 110 MHz. Neither grade is signed off on the SRAM (``runs/sram_2_3.rst``, sections "SRAM paths" and "Budgets", which also weighs the fixes).
 
 What binds
 ----------

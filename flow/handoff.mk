@@ -90,6 +90,10 @@ $(foreach corner,$(TOP_CORNERS),\
   $(eval $(call handoff_file,wcu_top_$(KIT_CORNER_$(corner)).lib,$(TOP_VIEWS)/wcu_top_$(KIT_CORNER_$(corner)).lib))\
   $(eval $(call handoff_file,wcu_top_$(KIT_CORNER_$(corner)).spef,$(TOP_BUILD)/6_final_$(corner).spef)))
 
+# The SRAM's characterized views, with which the hand-off is timed
+$(foreach corner,$(TOP_CORNERS),\
+  $(eval $(call handoff_file,$(SRAM)_$(KIT_CORNER_$(corner)).lib,$(SRAM_VIEW_$(corner)))))
+
 # The partition's views, for flat timing and for reading the top with its cell
 $(eval $(call handoff_file,wcu_part.gds,$(PART_BUILD)/6_final.gds))
 $(eval $(call handoff_file,wcu_part.lef,$(TOP_PART_LEF)))
