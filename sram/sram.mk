@@ -78,10 +78,29 @@ $(SRAM_BUILD)/error/%/error.json: $(SRAM_STAMPS)/error_%
 $(SRAM_STAMPS)/error_%: $(SRAM_BUILD)/netlist/%/$(SRAM).sp $(SRAM_BUILD)/whole/%/$(SRAM).sp $(SRAM_SOURCES)/error.py $(SRAM_BENCH) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
+# 6 CONSTRAINTS OF THE VIEWS
+# Sign-off does not simulate the setup, hold and pulse widths of a macro signed off with
+# vectors, so each committed view's figures are tried on its corner's reduced netlist, at the
+# figure and 30% short of it. The netlists are not prerequisites, because their rule would
+# start the extraction.
+SRAM_CONSTRAINTS        := $(SRAM_BUILD)/constraints
+SRAM_CONSTRAINTS_JOBS   ?= 2
+SRAM_CONSTRAINTS_RECORD ?= $(SRAM_CONSTRAINTS)/results.txt
+sram_constraints = $(SRAM_PYTHON) $(SRAM_SOURCES)/constraints.py $(1) $(SRAM_BUILD)/netlist $(2) --jobs $(SRAM_CONSTRAINTS_JOBS)
+
+# The case takes 30% off the typical view's high phase on both clocks, which the check must
+# then find failing at the figure itself.
+SRAM_CONSTRAINTS_CASE := $(SRAM_CONSTRAINTS)/case/views/$(SRAM)_$(KIT_CORNER_typ).lib
+$(SRAM_CONSTRAINTS_CASE): $(call SRAM_COMMITTED,$(KIT_CORNER_typ))
+	@mkdir -p $(@D)
+	awk '/min_pulse_width_high :/ { sub(/[0-9.]+ ;/, sprintf("%.4f ;", $$3 * 0.7)) } 1' $< > $@.tmp
+	@test $$(diff $< $@.tmp | grep -c '^>') -eq 2 || { echo "case sram_constraints: the two high phases were not found"; exit 1; }
+	mv $@.tmp $@
+
 # TARGETS
 # sram-views rebuilds the views under build/, where sign-off compares them with the committed
 # ones; sram-views-install copies them over the committed ones.
-.PHONY: sram-netlists sram-views sram-views-install sram-error sram-signoff
+.PHONY: sram-netlists sram-views sram-views-install sram-error sram-signoff sram-constraints sram-constraints-case
 sram-netlists: $(foreach corner,$(SRAM_CORNERS),$(call SRAM_NETLIST,$(corner)) $(call SRAM_WHOLE,$(corner)))
 sram-views: $(foreach corner,$(SRAM_CORNERS),$(call SRAM_VIEW,$(corner)))
 sram-views-install: sram-views
@@ -90,3 +109,11 @@ sram-views-install: sram-views
 sram-error: $(foreach corner,$(SRAM_CORNERS),$(SRAM_BUILD)/error/$(corner)/error.json)
 sram-signoff: sram-views sram-netlists
 	signoff run $(SRAM_CONFIG) -j $(THREADS)
+sram-constraints: CHECKS_TIMEOUT := 10800
+sram-constraints:
+	@$(call check_run,$(SRAM_CONSTRAINTS)/constraints.log,\
+	  $(call sram_constraints,$(SRAM_SOURCES)/views,$(SRAM_CONSTRAINTS)/runs) --record $(SRAM_CONSTRAINTS_RECORD))
+sram-constraints-case: CHECKS_TIMEOUT := 3600
+sram-constraints-case: $(SRAM_CONSTRAINTS_CASE)
+	@$(call check_case,sram_constraints_short_high,\
+	  $(call sram_constraints,$(<D),$(SRAM_CONSTRAINTS)/case/runs) --corners $(KIT_CORNER_typ) --items high,sram_constraints $(KIT_CORNER_typ) clk0 min_pulse_width_high:)
