@@ -32,6 +32,14 @@ step() {
   grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF |^case ' "$log" || true
 }
 
+# SRAM VIEWS
+# The characterization of the timeset SRAM takes two to three hours and about 3 GB for each
+# simulation, so it runs beside the layouts from the start, with SRAM_JOBS simulations a
+# corner. Its sign-off follows once the levels' runs are over.
+SRAM_JOBS="${SRAM_JOBS:-2}"
+step "SRAM views" make sram-views sram-netlists SRAM_JOBS="$SRAM_JOBS" > build/signoff_logs/sram_views.out 2>&1 &
+sram_views=$!
+
 # BUILD
 step "flow" make flow THREADS="$THREADS"
 
@@ -52,6 +60,15 @@ step "signoff wcu_part_125" signoff run signoff/wcu_part_125.toml -j "$THREADS" 
 step "signoff wcu_part" signoff run signoff/wcu_part.toml -j "$THREADS" "${record[@]}"
 step "signoff wcu_top" signoff run signoff/wcu_top.toml -j "$THREADS" "${record[@]}"
 step "signoff wcu_top_125" signoff run signoff/wcu_top_125.toml -j "$THREADS" "${record[@]}"
+
+# SRAM SIGN-OFF
+# The rebuilt views against the committed ones, on the netlists that they were characterized
+# on, and the constraint trials that the sign-off does not simulate for this macro.
+wait "$sram_views" || true
+cat build/signoff_logs/sram_views.out
+grep -q ': pass (' build/signoff_logs/sram_views.out && passed=$((passed + 1)) || { failed=$((failed + 1)); failures+=("SRAM views"); }
+step "signoff sram_1kbyte" signoff run signoff/sram_1kbyte.toml -j "$THREADS" "${record[@]}"
+step "SRAM constraint trials" make sram-constraints sram-constraints-case SRAM_CONSTRAINTS_JOBS="$SRAM_JOBS"
 
 # OWN CHECKS
 # One layout serves both grades. Flat timing, the IR shares and the hand-off's constraints

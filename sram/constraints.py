@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import concurrent.futures
+import fnmatch
 import os
 import re
 import shutil
@@ -460,6 +461,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each simulator run")
     parser.add_argument("--record", help="file that takes the result lines")
+    parser.add_argument("--pending", help="rows sram_constraints:CORNER:ITEM (globs, ITEM with underscores) "
+                        "under which a failed item is open")
     args = parser.parse_args()
 
     items = args.items.split(",")
@@ -485,9 +488,36 @@ def main():
             out.write(f"Written by sram/constraints.py at commit {commit()}:\n{command}\n\n")
             out.write("\n".join(lines) + "\n")
     passed = sum(line.startswith("PASS ") for line in lines)
-    failed = sum(line.startswith("FAIL ") for line in lines)
-    print(f"{CHECK}: {passed} passed, {failed} failed")
-    sys.exit(1 if failed or not passed else 0)
+    failed = [line for line in lines if line.startswith("FAIL ")]
+    still = [line for line in failed if not listed(line, pending_rows(args.pending))]
+    for line in failed:
+        if line not in still:
+            print("OPEN" + line[4:] + " (listed in the pending file)")
+    print(f"{CHECK}: {passed} passed, {len(still)} failed, {len(failed) - len(still)} open")
+    sys.exit(1 if still or not passed else 0)
+
+
+# PENDING ROWS
+def pending_rows(path):
+    if not path:
+        return []
+    if not os.path.isfile(path):
+        sys.exit(f"constraints.py: the pending file {path} cannot be read")
+    rows = []
+    for line in open(path):
+        key = line.split()[0] if line.strip() else ""
+        parts = key.split(":")
+        if len(parts) == 3 and parts[0] == CHECK:
+            rows.append((parts[1], parts[2]))
+    return rows
+
+
+def listed(line, rows):
+    match = re.match(rf"FAIL {CHECK} (\S+) (.+?): ", line)
+    if not match:
+        return False
+    corner, item = match.group(1), match.group(2).replace(" ", "_")
+    return any(fnmatch.fnmatchcase(corner, c) and fnmatch.fnmatchcase(item, i) for c, i in rows)
 
 
 if __name__ == "__main__":

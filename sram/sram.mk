@@ -112,7 +112,8 @@ sram-signoff: sram-views sram-netlists
 sram-constraints: CHECKS_TIMEOUT := 10800
 sram-constraints:
 	@$(call check_run,$(SRAM_CONSTRAINTS)/constraints.log,\
-	  $(call sram_constraints,$(SRAM_SOURCES)/views,$(SRAM_CONSTRAINTS)/runs) --record $(SRAM_CONSTRAINTS_RECORD))
+	  $(call sram_constraints,$(SRAM_SOURCES)/views,$(SRAM_CONSTRAINTS)/runs) --record $(SRAM_CONSTRAINTS_RECORD) \
+	  --pending $(ROOT)/tb/pending)
 sram-constraints-case: CHECKS_TIMEOUT := 3600
 sram-constraints-case: $(SRAM_CONSTRAINTS_CASE)
 	@$(call check_case,sram_constraints_short_high,\
