@@ -77,10 +77,10 @@ wcu_top,core_area_um2,6.12618e+06
 wcu_top,die_area_um2,6.23493e+06
 wcu_top,excepted_endpoints,0
 wcu_top,exceptions,4
-wcu_top,hold_slack_ns,0.026885
+wcu_top,hold_slack_ns,-0.171361
 wcu_top,period_ns,9.09
-wcu_top,power_mw,373.124
-wcu_top,setup_slack_ns,1.49288
+wcu_top,power_mw,414.501
+wcu_top,setup_slack_ns,-6.23072
 wcu_top,synth_cells,15637
 wcu_top,timed_endpoints,43364
 wcu_top,wire_length_um,3.74224e+06
@@ -94,10 +94,10 @@ wcu_top_125,core_area_um2,6.12618e+06
 wcu_top_125,die_area_um2,6.23493e+06
 wcu_top_125,excepted_endpoints,0
 wcu_top_125,exceptions,4
-wcu_top_125,hold_slack_ns,0.026885
+wcu_top_125,hold_slack_ns,-0.171361
 wcu_top_125,period_ns,8
-wcu_top_125,power_mw,424.397
-wcu_top_125,setup_slack_ns,0.402884
+wcu_top_125,power_mw,471.351
+wcu_top_125,setup_slack_ns,-6.77572
 wcu_top_125,synth_cells,15637
 wcu_top_125,timed_endpoints,43364
 wcu_top_125,wire_length_um,3.74224e+06
@@ -111,10 +111,10 @@ wcu_top_eco,core_area_um2,6.12618e+06
 wcu_top_eco,die_area_um2,6.23493e+06
 wcu_top_eco,excepted_endpoints,0
 wcu_top_eco,exceptions,4
-wcu_top_eco,hold_slack_ns,0.026889
+wcu_top_eco,hold_slack_ns,-0.171361
 wcu_top_eco,period_ns,9.09
-wcu_top_eco,power_mw,373.232
-wcu_top_eco,setup_slack_ns,1.49177
+wcu_top_eco,power_mw,414.608
+wcu_top_eco,setup_slack_ns,-6.23072
 wcu_top_eco,synth_cells,15670
 wcu_top_eco,timed_endpoints,43376
 wcu_top_eco,wire_length_um,3.74543e+06
@@ -128,10 +128,10 @@ wcu_top_eco_125,core_area_um2,6.12618e+06
 wcu_top_eco_125,die_area_um2,6.23493e+06
 wcu_top_eco_125,excepted_endpoints,0
 wcu_top_eco_125,exceptions,4
-wcu_top_eco_125,hold_slack_ns,0.026889
+wcu_top_eco_125,hold_slack_ns,-0.171361
 wcu_top_eco_125,period_ns,8
-wcu_top_eco_125,power_mw,424.519
-wcu_top_eco_125,setup_slack_ns,0.401772
+wcu_top_eco_125,power_mw,471.474
+wcu_top_eco_125,setup_slack_ns,-6.77572
 wcu_top_eco_125,synth_cells,15670
 wcu_top_eco_125,timed_endpoints,43376
 wcu_top_eco_125,wire_length_um,3.74543e+06
