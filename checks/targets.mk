@@ -313,8 +313,9 @@ check-targets-cases: check-case-handoff
 # matters. Each table names the commit in the MANIFEST.
 HANDOFF_TABLES_BUILD := $(CHECKS_BUILD)/handoff_tables
 
-# The clock check fails on a missed limit but still prints its figures, which the
-# generator requires. The clock arrivals are taken once, and the SRAM paths at each grade.
+# The clock check fails on a missed limit, and the integration step on a missed SRAM path,
+# but both still print their figures, which the generator requires and reads. The clock
+# arrivals are taken once, and the SRAM paths at each grade.
 .PHONY: handoff-tables
 handoff-tables: $(SRAM_LEF) $(SRAM_VIEWS)
 	@mkdir -p $(HANDOFF_TABLES_BUILD)
@@ -324,7 +325,7 @@ handoff-tables: $(SRAM_LEF) $(SRAM_VIEWS)
 	  $(foreach grade,$(CHECKS_GRADES),\
 	  $(call readback_env,$(abspath $(HANDOFF_DIR)),$(HANDOFF_TABLES_BUILD)) READBACK_STEP=integration \
 	  $(call handoff_flat_env,func,$(corner),$(abspath $(HANDOFF_DIR)),$(HANDOFF_TABLES_BUILD),$(grade)) \
-	  $(PNR) $(HANDOFF_READBACK) > $(HANDOFF_TABLES_BUILD)/integration_$(grade)_$(corner).log 2>&1;))
+	  $(PNR) $(HANDOFF_READBACK) > $(HANDOFF_TABLES_BUILD)/integration_$(grade)_$(corner).log 2>&1 || true;))
 	$(CHECKS_PYTHON) $(ROOT)/scripts/integration_tables.py --handoff $(HANDOFF_DIR) \
 	  --power $(ROOT)/$(POWER_SOURCES_FILE) \
 	  $(foreach grade,$(CHECKS_GRADES),--ir $(grade)MHz \
