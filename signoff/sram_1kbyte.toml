@@ -1,5 +1,9 @@
 kind = "models"
 kit = "sky130"
+# Each arcs deck runs seven transients of about 400 ns on the reduced netlist, 20 to 30 minutes
+# each with ten decks side by side, so a deck takes up to three hours against the 30 minutes
+# that a simulation is given by default.
+patience = 8
 
 # CORNERS
 # The partition abstract's corner names, with the kit's device models of each process corner.
