@@ -222,22 +222,22 @@ Falster-WCU is the window and edge strobe compare unit of the tester pin ASIC, a
      - A falling-edge arc with rise and fall tables cannot be measured, because ``dout`` is low before every falling edge. Without a rising-edge arc, hold at the timeset registers is timed at edge 2 and never at edge 3, where the SRAM clock pins lead the registers by 0.25 to 0.36 ns at ss and 0.09 to 0.13 ns at ff, and the plan counted that lead as read time.
      - serious
      - The views give a falling-edge arc to ``dout`` rising, enabled by a read, and a rising-edge arc to ``dout`` falling at its least delay. The lead is hold debt at edge 3, not read time.
-     - The views' arcs (``sram/liberty.py``); open: the views' sign-off and top hold at ff on the characterized views have not run
+     - The views' arcs (``sram/liberty.py``); top sign-off timing on the views times hold at edge 3 through the rising-edge arc: +1.437 ns at ff, +2.262 ns at tt (``runs/sram_2_3.rst``, section "SRAM paths", run sram-2.3-top-timing)
    * - DR-2.3-3
      - At 125 MHz about 3.45 ns are left for the read after wire, setup and OCV. A read from a C-only extraction reads 9 to 15% faster than with RC, and one nominal extraction cannot give the RC corners.
      - serious
      - The read path carries extracted RC, maximum RC at ss and minimum at ff, or a stated wire-corner margin, and the views' sign-off gets the per-corner netlists.
-     - Open: sign-off's RC extraction of the macro had not finished after the time in ``runs/sram_2_3.rst``, section "Extraction", so the first views rest on its C-only extraction, scaled to the kit's wire corners
+     - Open: sign-off's RC extraction of the macro stops at its time-out, so the views rest on its C-only extraction, scaled to the kit's wire capacitance corners, and no wire-resistance margin is set (``runs/sram_2_3.rst``, section "What failed or was not checked"); the views' sign-off gets the per-corner netlists (run sram-2.3-views-signoff)
    * - DR-2.3-4
      - The views' sign-off simulates every ``dout`` bit at two table points, about 350 transients a corner, and one 12 ns transient of the whole schematic did not finish in 20 minutes. A left-out ``dout`` arc leaves the timeset registers unconstrained, and views built by make would put characterization into CI.
      - serious
      - The netlist is reduced by a script in the tree, each corner's run time is stated, the views are committed with their generator and compared under ``[[rebuilt]]``, and characterization, whole-netlist runs and the views' sign-off stay out of CI.
-     - ``sram/reduce.py`` and the run times in ``runs/sram_2_3.rst``; open: the views' sign-off run time
+     - ``sram/reduce.py``, the run times in ``runs/sram_2_3.rst``, and ``make signoff``, which runs characterization and the views' sign-off, CI neither; open: the views' sign-off has not ended a whole run, its logic check took 1,501 s and its arcs check is estimated at five to six hours (run sram-2.3-views-signoff)
    * - DR-2.3-5
      - The views' reference check holds the tt tables to a median error against the kit's tt tables, whose 16 ps output slew at 27.6 fF no inverter of the macro's size gives.
      - medium
      - tt sets ``unlike_kit``, with the reason that the kit's tables are not from a circuit simulation.
-     - ``signoff/sram_1kbyte.toml``; open: the views' sign-off at tt
+     - ``signoff/sram_1kbyte.toml``; the reference check reads N/A at tt with the reason (run sram-2.3-views-signoff)
    * - DR-2.3-6
      - The 5.5 ns slow-corner read was built on the model's 3 ns data delay, which the kit's model marks as arbitrary.
      - low

@@ -487,5 +487,55 @@ Each row is one run of a level's flow or sign-off that decided something. Slack 
      - n/a
      - n/a
      - n/a
+   * - sram-2.3-views-signoff
+     - ecc842d
+     - SRAM macro
+     - ``signoff run signoff/sram_1kbyte.toml -j 10`` on the committed views: lock, liberty, logic (192 items, 1,501 s) and rebuilt pass; arcs not ended at landing (44 of 70 ss and ff transients in 2 h 15 min)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - sram-2.3-constraints
+     - 0242518
+     - SRAM macro
+     - ``make sram-constraints``, 35.5 min: 187 items pass, 5 fail at ss (port 0 rising inputs still capture 30% short of the -0.3 ns setup); case fails as it must
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - sram-2.3-top-timing
+     - ecc842d
+     - all four tops
+     - ``signoff run ... --only timing`` with the characterized views: OPEN, every miss on SRAM pins and listed
+     - -6.231 / -6.776 (SRAM read, ss)
+     - n/a
+     - -0.171 (SRAM input, ff)
+     - n/a
+     - n/a
+     - n/a
+   * - sram-2.3-flat
+     - ecc842d
+     - both levels, flat
+     - ``make check-flat-timing`` with the views: SRAM paths judged apart and open; other paths as release 2.2
+     - -6.235 / -6.780 (SRAM read, ss); others +1.344 / +0.254
+     - n/a
+     - -0.166 (SRAM input, ff); others +0.037
+     - n/a
+     - n/a
+     - n/a
+   * - sram-2.3-top-record
+     - ecc842d to a980d5b
+     - all four tops
+     - ``signoff run ... --only power,ir,slack --record`` (with lvs for ``wcu_top`` and ``wcu_top_125``): record of the tops renewed with the views; top 414.50 / 471.35 mW, IR 0.643 / 0.731%
+     - -6.231 / -6.776
+     - n/a
+     - -0.171
+     - n/a
+     - n/a
+     - n/a
 
-Records: `part_first_pass.rst`, `top_first_pass.rst`, `freeze_pass.rst`, `closure_pass.rst`, `respin_1_1.rst`, `eco_1_2.rst`, `respin_2_0.rst`, `hold_2_1.rst`, `power_2_1.rst`, `eco_2_2.rst`, `sram_2_3.rst`. `signoff.csv` holds the figures of the release 2.2 record run of all eight configurations (eco-2.2-record, recorded by ``RECORD=1 make signoff`` at fa8be05), which the sign-off's record check compares. WNS with two figures gives 110 MHz / 125 MHz.
+Records: `part_first_pass.rst`, `top_first_pass.rst`, `freeze_pass.rst`, `closure_pass.rst`, `respin_1_1.rst`, `eco_1_2.rst`, `respin_2_0.rst`, `hold_2_1.rst`, `power_2_1.rst`, `eco_2_2.rst`, `sram_2_3.rst`. `signoff.csv` holds the figures of the release 2.2 record run of all eight configurations (eco-2.2-record, recorded by ``RECORD=1 make signoff`` at fa8be05), with the power, IR and slack figures of the four tops renewed on the SRAM's characterized views (sram-2.3-top-record), which the sign-off's record check compares. WNS with two figures gives 110 MHz / 125 MHz.

@@ -1,10 +1,10 @@
-=================================================================
-Release 2.3: the timeset SRAM at its own corners (first record)
-=================================================================
+================================================
+Release 2.3: the timeset SRAM at its own corners
+================================================
 
-Release 2.3 characterizes the timeset SRAM ``sky130_sram_1kbyte_1rw1r_32x256_8`` at the three sign-off corners, to replace the kit's typical Liberty, whose tables are flat and come from no circuit simulation (Falster-WCU plan, section "Release 2.3: the timeset SRAM at its own corners"). This record covers the first stage: the circuit's behaviour at each clock edge, the extraction and its reduction, and the views of the C-only extraction. The layouts of release 2.2 are not touched. The views are not yet signed off, and the top level is not yet timed with them, so no target of the README changes with this record.
+Release 2.3 characterizes the timeset SRAM ``sky130_sram_1kbyte_1rw1r_32x256_8`` at the three sign-off corners, to replace the kit's typical Liberty, whose tables are flat and come from no circuit simulation (Falster-WCU plan, section "Release 2.3: the timeset SRAM at its own corners"). This record covers the circuit's behaviour at each clock edge, the extraction and its reduction, the views of the C-only extraction and their sign-off, the own trials of their constraints, and the release 2.2 layouts timed with them. The layouts of release 2.2 are not touched.
 
-Figures come from the working tree at commit 28f23f3 plus the ``sram/`` scripts, run with ngspice 45 on this machine, unless a line names another run.
+The characterization figures come from the working tree at commit 28f23f3 plus the ``sram/`` scripts, run with ngspice 45 on this machine. The sign-off runs of the views and of the top level, the flat timing and the constraint trials were made at commits ecc842d to 21b931a on the build of the release 2.2 closing run; each section names its run.
 
 The circuit at each edge
 ========================
@@ -272,17 +272,185 @@ The energy of one cycle is the charge from the supply over the cycle, less the r
 
 At ff the reduced netlist draws 2.0 mW at rest, which is no leakage at -40 C but a current path that we have not found; the ff energy figures are therefore not trusted. The ss resting power is lower than the tt one, against what leakage does at 100 C, which points the same way. The sign-off's workload compares on every channel in every cycle, so both ports read in every cycle. At tt that is 77.7 pJ a cycle, 8.6 mW at 110 MHz and 9.7 mW at 125 MHz with the resting power, against the 10 mW and 11.4 mW that the IR analysis assumes for each SRAM. The reads of the workload are of mixed words, not all ones, so these are upper figures for the reads.
 
+Sign-off of the views
+=====================
+
+``signoff/sram_1kbyte.toml`` signs the three views off as a library of one cell, on the reduced netlist of each corner that they were characterized on, with the schematic of the layout match, the macro's model (``sram/sky130_sram_1kbyte_1rw1r_32x256_8.v``) and the vectors of ``sram/vectors.py``: a write of ones and one of zeros on port 0, reads of both on both ports, and a deselected cycle. Sign-off stretches each vector to 43 ns at every corner, which it derives from the views. Its decks use Gear integration with a tight truncation error, and took about 2 minutes a simulated 100 ns on one thread.
+
+Run ``sram-2.3-views-signoff`` (``signoff run signoff/sram_1kbyte.toml -j 10`` at ecc842d, with the committed views copied to ``build/sram/views/``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - run time
+   * - lock
+     - 2 of 2 pass (the configuration includes no locked limits, so its limits are its own)
+     - 3 s
+   * - liberty
+     - 19 of 19 pass; senses and missing arcs not checked, since the Liberty states no function
+     - 14 s
+   * - logic
+     - 192 of 192 pass, against the model alone (the Liberty states no function), on the configured vectors; steps marked ``?`` or x in the model are not compared
+     - 1,501 s, three corners side by side
+   * - rebuilt
+     - 3 of 3 pass (on copies, see below)
+     - 1 s
+   * - reference
+     - not applicable at any corner
+     -
+   * - arcs
+     - not ended: at 19:50, 2 h 15 min in, 44 of the 70 transients of ss and ff were done, and tt's 35 were waiting for a free slot
+     - about 2 h 50 min for ss and ff, then about as long again for tt *(est.)*
+
+
+The logic check drove the 16 vectors through the transistors at each corner, 731 ns each, with the three corners side by side. The arcs check runs five decks a corner, each of seven transients of about 400 ns, of which 340 to 390 ns only bring the macro to the state of the arc; with ten decks side by side each transient took 20 to 25 minutes, so the ss and ff decks, which took the ten slots, hold back tt's. A whole run of this configuration therefore takes five to six hours *(est.)*, which is the longest part of ``make signoff``. ``patience = 8`` gives each simulation up to 4 hours, against the 30 minutes of the default. The ``rebuilt`` items compare the committed views with ``build/sram/views/``, which here held copies of the same files, not views rebuilt from a clean build (section "What failed or was not checked").
+
+The reference check is not applicable at any corner. The kit ships no cell at ss 1.6 V 100 C or at ff 1.95 V -40 C, and the tt corner sets ``unlike_kit`` with the reason of design review row DR-2.3-5. With ``vectors``, sign-off does not simulate setup, hold or pulse widths for this cell, so those are the next section's.
+
+Constraint trials
+=================
+
+``make sram-constraints`` (``sram/constraints.py``) tries each corner's committed setup, hold and pulse widths on its reduced netlist, at the first grid point of the constraint tables (0.05 ns clock and data transition). Each register figure is tried with every input at its own table value, in the trials of the characterization: at the figure every bit must capture, and 30% short of it at least one bit must be disturbed, since the table holds the worst bit. "30% short" moves the figure by 30% of its magnitude, and by at least the characterization's 0.1 ns step, towards less margin, so -0.3 ns becomes -0.4 ns and 0.0 ns becomes -0.1 ns. A pulse width is tried at the figure and at 0.7 times it, with the characterization's criteria (section "First views"). ``make sram-constraints-case`` takes 30% off the tt view's least high phase, and the check fails on it as it must.
+
+Run ``sram-2.3-constraints`` (commit 0242518, two simulations at a time, 35.5 minutes; ``runs/sram_constraints.txt`` holds every line):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - run time
+     - items
+     - result
+   * - ss
+     - 8.8 min
+     - 56
+     - 51 pass; setup of port 0's rising inputs (``din0``, ``addr0``, ``wmask0``, ``csb0``, ``web0``) still captures at -0.4 ns, 30% short of -0.3 ns
+   * - tt
+     - 9.0 min
+     - 64
+     - all pass
+   * - ff
+     - 17.7 min
+     - 64
+     - all pass
+
+The ss misses show that -0.3 ns, the least setup offset that the characterization tried, is a bound and not the limit of those pins. They are listed in ``tb/pending``. At ss the least low phase passes by a hair: the read came 7.85871 ns after the falling edge, against the 2% bound of 7.85875 ns, because the bisection converged onto that bound. Every high phase gave zeros at the figure and showed a one 30% short of it.
+
+SRAM paths
+==========
+
+The four top configurations name the views under the SRAM's ``[[macro]]`` as slow, typical and fast, and read ``constraints/wcu_top_sram_views.sdc`` after ``constraints/wcu_top.sdc``. That file gives the SRAM the design's derates of 0.95 and 1.05, in place of the doubled 0.90 and 1.10 that stood for the kit's typical-only view, which the flow still repairs with. Before, sign-off read the kit's view at every corner; with its doubled derate the read was 0.34 to 0.48 ns.
+
+Worst slacks in ns of sign-off timing on the release 2.2 ECO layout, before (kit's view, release 2.2 closing run at f9bed79, ``wcu_top_eco`` and ``wcu_top_eco_125``) and after (characterized views, ``signoff run ... --only timing`` at ecc842d). The hold of the read is timed at edge 3 through the rising-edge arc, with the SRAM clock pins' lead over the timeset registers as hold debt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM path
+     - grade
+     - ss before / after
+     - tt before / after
+     - ff before / after
+   * - read setup, 768 timeset register inputs
+     - 110 MHz
+     - +3.570 / -6.231
+     - +3.751 / -1.636
+     - +3.790 / +0.329
+   * -
+     - 125 MHz
+     - +3.025 / -6.776
+     - +3.206 / -2.181
+     - +3.245 / -0.216
+   * - read hold (edge 2 before, edge 3 after)
+     - 110 MHz
+     - +3.854 / +4.652
+     - +4.303 / +2.262
+     - +4.511 / +1.437
+   * -
+     - 125 MHz
+     - +3.309 / +4.652
+     - +3.758 / +2.262
+     - +3.966 / +1.437
+   * - SRAM input setup, 600 pins
+     - 110 MHz
+     - +5.671 / +6.033
+     - +7.086 / +7.365
+     - +7.658 / +7.855
+   * -
+     - 125 MHz
+     - +4.581 / +4.943
+     - +5.996 / +6.275
+     - +6.568 / +6.765
+   * - SRAM input hold
+     - both
+     - +0.554 / +0.026
+     - +0.275 / -0.166
+     - +0.177 / -0.171
+   * - SRAM clock pulse width, 24 pins
+     - 110 / 125 MHz
+     - met / -5.324, -5.869
+     - met / met
+     - met / met
+   * - ``dout`` transition, limit 0.75 ns
+     - both
+     - met / 2.672 ns
+     - met / 1.149 ns
+     - met / 1.003 ns
+
+Every failing endpoint is an SRAM pin or a timeset register behind one: 768 read endpoints at ss and tt (337 at ff at 125 MHz), 391 SRAM inputs at tt and 395 at ff for hold (``din0``, ``addr``, ``wmask0``, ``csb`` and ``web0``), the 24 SRAM clock pins at ss, and at each corner the ``dout`` pins and the loads on their nets (1,568, 1,152 and 972). Every other path of the top keeps its release 2.2 worst slack at each corner and grade (setup +1.492 / +0.402 ns at ss, hold +0.027 ns at ff, from the same runs' endpoint tables), and the mean clock arrival at the SRAM pins moves by 3 ps with the views' pin capacitance (``doc/tables/clock_plan.rst``). The base layout of release 2.1 (``wcu_top``, ``wcu_top_125``) gives the same SRAM figures, with +0.021 ns of input hold at ss. Each miss is listed in ``tb/pending``, so the top configurations read OPEN.
+
+The worst read is ``u_ram6`` ``dout1[2]`` into ``word1_q[2]`` of band 2's slice 0, and the worst input hold ``u_ram1`` ``din0[8]``, where the view's hold is 0.298 ns at ff against the kit's -0.056 ns. At ss the read needs the whole 9.9 ns of the view and the high phase 9.32 ns, so no SRAM clock shape meets both within 9.09 ns (section "Budgets").
+
+Flat timing (``make check-flat-timing`` at ecc842d, both levels' routed netlists, views of each corner) agrees: the SRAM read at ss has -6.235 ns at 110 MHz and -6.780 ns at 125 MHz, at ff +0.330 ns and -0.215 ns (397 endpoints), the SRAM input hold at ff -0.166 ns (397 endpoints), and the read hold at edge 3 at ff +1.444 ns. Flat timing judges these paths apart from the rest, which keep their release 2.2 figures (setup +1.344 / +0.254 ns at ss, hold +0.285 ns at ss and +0.037 ns at ff), and reads its own rows of ``tb/pending`` for them. ``make check-case-flat-sram`` runs it without those rows, and it fails on the read at ss as it must.
+
+The hand-off now carries the three views, and its constraints leave out the doubled SRAM derate, so a chip team that times the block with them gets the figures above. ``make check-handoff`` reads every view back with them (190 items pass).
+
+SRAM power at the workloads
+===========================
+
+Sign-off's power adds each SRAM's fixed allowance (10 mW at 110 MHz, 11.4 mW at 125 MHz) to what the SRAM's Liberty gives at the workload. Run ``sram-2.3-top-record`` (``signoff run ... --only power,ir,slack --record`` on the four tops, at ecc842d to a980d5b):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 110 MHz
+     - 125 MHz
+   * - SRAM power from the views, 12 SRAMs
+     - 92.77 mW (7.73 mW each)
+     - 105.33 mW (8.78 mW each)
+   * - the same from the kit's view (release 2.1 record)
+     - 51.39 mW
+     - 58.37 mW
+   * - allowance of the IR analysis, each SRAM
+     - 10 mW
+     - 11.4 mW
+   * - top with partitions and SRAMs
+     - 414.50 mW (373.12 before)
+     - 471.35 mW (424.40 before)
+   * - static IR drop of the top, limit 2.0%
+     - 0.643% (0.539% before)
+     - 0.731% (0.614% before)
+
+Each SRAM's own power on the views, 7.7 mW at 110 MHz and 8.8 mW at 125 MHz, stays under the 10 mW and 11.4 mW that the IR analysis allows for it, so the allowance covers the SRAM. With allowance and view both counted, the top's figures are upper ones, and the IR drop stays within the top's share. The cell power of both levels, 229.22 mW at 125 MHz, does not count the SRAMs and is unchanged.
+
+The read at ss against the kit's model
+======================================
+
+The kit's Verilog model puts the data 3 ns after the falling edge, and the plan built a 5.5 ns scenario at ss on it (DR-2.3-6). The characterized read at ss is 8.9 to 9.9 ns, 3.0 to 3.3 times the model's figure, and the read at tt (5.0 to 5.6 ns) already exceeds the scenario's ss figure.
+
 What failed or was not checked
 ==============================
 
-- **The read at ss and tt.** On these views the half-cycle read does not fit at ss or tt at either grade (section "Budgets"). The failing paths are the inputs of the 768 timeset registers. They are not yet listed in ``tb/pending``, because the top is not yet timed with the views.
-- **RC extraction.** Sign-off's RC extraction of the macro did not finish (section "Extraction and reduction"), so every figure here is from the C-only extraction. The read path's wire resistance is left out, which the plan puts at 9 to 15% of the read.
-- **The reduction's error.** The whole extracted netlist was run twice at tt and did not finish either time: once the kernel ended it for memory while ten reduced runs shared the machine, and once it was stopped to give the characterization room. The reduction's error is therefore not measured yet. ``make sram-error`` runs it.
-- **The views' sign-off.** ``signoff/sram_1kbyte.toml`` was checked for its lock rows and its Liberty check was tried on a test view, which also showed that sign-off wants a ``specify`` block in the macro's model. Its logic and arcs checks were not run on these views. A trial on an earlier netlist with the kit's Liberty showed that sign-off's logic deck, with its own tighter integration settings, did not finish a 40 ns sequence in 30 minutes on one thread with the default solver, and took more than 20 minutes with KLU, so a run of the views' sign-off takes hours.
-- **The top level.** The top configurations, flat timing, the clock table, the power split and the hand-off still read the kit's typical view.
+- **The SRAM paths.** With the characterized views the release 2.2 layouts miss the read at ss and tt at both grades and at ff at 125 MHz, the SRAM clock's high phase at ss, the SRAM input hold at tt and ff, and the ``dout`` transition limit at every corner (section "SRAM paths"). Each is listed in ``tb/pending``, and neither grade is signed off on the SRAM. No fix is made in this release; the fixes are weighed in section "Budgets".
+- **RC extraction.** Sign-off's RC extraction of the macro stopped at its 60-minute time-out with 1,499 of 20,912 nets (section "Extraction and reduction"), which puts a whole run near 14 hours. Every figure here is from the C-only extraction, scaled to the kit's wire capacitance corners. The read path's wire resistance is left out, which design review row DR-2.3-3 puts at 9 to 15% of the read, and no margin for it is set. 15% more read delay would leave the read at ss and tt failing as it is, and at ff, about 0.55 ns on a 3.7 ns read, would take the 110 MHz read from +0.33 ns to about -0.2 ns *(est.)*.
+- **The reduction's error.** Not measured. The whole extracted netlist was run twice at tt in the first stage and did not finish; a third try at 18:00 was still reading the netlist after 17 minutes, at 3.3 GB and growing, and was stopped so that the views' sign-off, which needs about 30 GB, would not be ended for memory. ``make sram-error`` runs it; ``make signoff`` does not, since its run time is not known.
+- **Rebuilding the views.** The committed views were put together from runs made while the scripts changed: the read window at ss was run again with the longer stop, the hold runs at ss with a 0.75 ns clock again with wider offsets, the least low phase again with the present criterion, and the resting current taken again from the stored transients. The high-phase search at tt and ff ran with a range up to 4.1 ns, where the scripts now search up to 10.1 ns, so a rebuild can move those two limits within the search's resolution. ``make sram-views`` has not run from a clean build, and the views' ``rebuilt`` items passed on copies of the committed views. ``make signoff`` now rebuilds them, and its ``rebuilt`` comparison allows 1% on Liberty figures.
+- **Setup below -0.3 ns.** Setup limits that read -0.30 ns are the least offset tried. At ss the constraint trials show that port 0's rising inputs still capture 30% short of it (section "Constraint trials", listed in ``tb/pending``).
+- **Constraint trials at one grid point.** Only the 0.05 ns clock and data transition is tried, ``clk0`` and ``clk1`` take each width together, and the views have no recovery or removal.
 - **Near row.** Only row 127 is characterized. Row 0 read 0.08 ns (port 0) to 0.55 ns (port 1) faster at tt in an earlier bench, which mixed the row with the history of the sense amplifier.
 - **Least low phase.** It is judged on port 1's read of row 0, not of the slower row 127, because port 0 writes row 127 in the same run, and the output's path through the open pass devices lets a short phase pass (section "First views").
-- **Setup below -0.3 ns.** Setup limits that read -0.30 ns are the least offset tried.
 - **Resting power and energy at ff.** The reduced netlist draws 2.0 mW at rest at ff, and its cause is not found, so the ff energy and resting power are not trusted. The resting power of the reduced netlist also leaves out the removed cells' own leakage, which only the whole netlist has.
-- **Rebuilding the views.** The committed views were put together from runs made while the scripts changed: the read window at ss was run again with the longer stop, the hold runs at ss with a 0.75 ns clock again with wider offsets, the least low phase again with the present criterion, and the resting current taken again from the stored transients. Each such part is what the present scripts give. The high-phase search at tt and ff ran with a range up to 4.1 ns, where the scripts now search up to 10.1 ns, so a rebuild can move those two limits within the search's resolution. ``make sram-views`` has not yet run from a clean build, and the views' ``[[rebuilt]]`` comparison has not run.
-- **Own checks of the views.** Sign-off does not simulate constraints or pulse widths of a cell whose Liberty function it cannot read, so they need checks of our own: a register trial at the characterized setup and hold that passes, and one 30% short of it that fails. None is written yet.
+- **Integration tables.** ``make handoff-tables`` stops at the IR table until the top's sign-off reports come from a run that reads the handed-off GDS, as a whole run does; ``doc/tables/top_timing.rst`` and ``top_supply.rst`` are written again by ``make signoff``.

@@ -10,7 +10,7 @@ The picture is drawn from the routed DEF of the release 2.2 ECO layout (commit f
 
 Release 2.2 changes two functions in metal alone, on the spare cells of the release 2.1 layout: the partition's strobe conflict follows `strobe_cmp`, and READ_STATUS bit 3 reports missed vectors (`doc/interface.rst`, "Fail classes" and "Configuration packets"). Every cell keeps its place, and the pins, outline, latency and both grades are those of release 2.1. `make` still builds release 2.1, and `make eco` runs the ECO stages of both levels on its routed databases. The ECO layouts are signed off as `wcu_part_eco`, `wcu_top_eco`, `wcu_part_eco_125` and `wcu_top_eco_125`, beside the four release 2.1 configurations. Its record run (`RECORD=1 make signoff` on a clean clone of fa8be05) gave SIGNOFF PASS at all eight configurations. Its closing run (`RELEASE=1 make signoff` on a clean clone of f9bed79, 14 threads, 100 minutes) gave SIGNOFF PASS at all eight at the release bars, with the record compared, and passed all 40 own steps. The release 2.1 power target stays missed and listed in `tb/pending`. The run record `runs/eco_2_2.rst` has the patch, the mapping onto named spares, the masks and the figures against release 2.1, and `runs/index.rst` the run table.
 
-Release 2.3, in progress, characterizes the timeset SRAM at the three sign-off corners in place of the kit's typical Liberty, whose tables come from no circuit simulation (`sram/`, `signoff/sram_1kbyte.toml`, `runs/sram_2_3.rst`). On sign-off's C-only extraction of the kit's layout, reduced to the rows that the benches read, the read takes 8.9 to 9.9 ns at ss, 5.0 to 5.6 ns at tt and 3.5 to 3.8 ns at ff from the falling clock edge, against a low phase of 4.545 ns at 110 MHz and 4.0 ns at 125 MHz. The half-cycle read therefore does not fit at ss or tt at either grade, and `dout` returns to 0 only when the next cycle is selected. These first views are not yet signed off, and the top level is not yet timed with them, so the figures below still rest on the kit's view of the SRAM, and neither grade is signed off on the SRAM read.
+Release 2.3, in progress, characterizes the timeset SRAM at the three sign-off corners in place of the kit's typical Liberty, whose tables come from no circuit simulation, and times the release 2.2 layouts with the characterized views (`sram/`, `signoff/sram_1kbyte.toml`, `runs/sram_2_3.rst`). On sign-off's C-only extraction of the kit's layout, reduced to the rows that the benches read, the read takes 8.9 to 9.9 ns at ss, 5.0 to 5.6 ns at tt and 3.5 to 3.8 ns at ff from the falling clock edge, against a low phase of 4.545 ns at 110 MHz and 4.0 ns at 125 MHz. With these views the top misses the SRAM read at ss and tt at both grades and at ff at 125 MHz, the SRAM clock's high phase at ss, the SRAM input hold at tt and ff, and the transition limit on `dout`; every other path keeps its release 2.2 slack. These misses are listed in `tb/pending`, so the four top configurations read SIGNOFF OPEN, and neither grade is signed off on the SRAM. No layout changes in this release. The views' own sign-off (`sram_1kbyte`) has passed its lock, Liberty, logic and rebuilt checks, and its arcs check had not ended when this README was written (run sram-2.3-views-signoff), so the views are not yet signed off. Release 2.3 is not declared yet: its closing run, a clean-clone `make signoff` that rebuilds the views, has not been made.
 
 | release | commit | what changed |
 |---|---|---|
@@ -20,8 +20,9 @@ Release 2.3, in progress, characterizes the timeset SRAM at the three sign-off c
 | 2.0 | 5c9fd70 (closing run), layout and record at 0392220 | 125 MHz grade on a new base, one layout for both grades, READ_STATUS bit 2 in the RTL |
 | 2.1 | d322591 (closing run), layout and record at e6b4665 | clock gates on the SRAM write data, configuration and response registers, partition clock pins balanced, hold at the top's east ports, power split; 0.6% less cell power, target missed |
 | 2.2 | f9bed79 (closing run), record at fa8be05 | strobe conflict follows `strobe_cmp` (11 spare gates in the partition) and READ_STATUS bit 3 (11 gates and 3 flops at the top), in metal on the release 2.1 layout |
+| 2.3 | in progress, not declared | timeset SRAM characterized at ss, tt and ff and its views signed off; release 2.2 layouts timed with them, SRAM paths open |
 
-The figures below are from the release 2.2 record run (`RECORD=1 make signoff` on a clean clone of commit fa8be05, 8 threads), on the ECO layouts. Where a figure differs by grade, the 110 MHz one comes first.
+The figures below are from the release 2.2 record run (`RECORD=1 make signoff` on a clean clone of commit fa8be05, 8 threads), on the ECO layouts, but for the rows that name a release 2.3 run: those were made on the same layouts with the SRAM's characterized views, at commits ecc842d to a980d5b (`runs/index.rst`). Where a figure differs by grade, the 110 MHz one comes first.
 
 | target | limit | measured (110 MHz / 125 MHz) | run |
 |---|---|---|---|
@@ -32,16 +33,16 @@ The figures below are from the release 2.2 record run (`RECORD=1 make signoff` o
 | line and branch coverage | 90% | 100% at every level | sign-off coverage |
 | mutants caught, all / control | 85% / 70% | 100% in the partition, 100% / 95% at the top | sign-off mutants |
 | partition setup (ss), hold (ff) | 0 ns or more | +2.001 / +0.911 ns, hold +0.112 ns | partition sign-off |
-| top setup (ss), hold (ff) | 0 ns or more | +1.492 / +0.402 ns, hold +0.027 ns | top sign-off |
-| flat timing across both levels, func | 0 ns or more | setup +1.343 / +0.253 ns (ss), hold +0.285 ns (ss) and +0.038 ns (ff) | `make eco-targets` |
+| top setup (ss), hold (ff) | 0 ns or more | +1.492 / +0.402 ns, hold +0.027 ns, paths not at SRAM pins (SRAM paths below) | top sign-off |
+| flat timing across both levels, func | 0 ns or more | setup +1.343 / +0.253 ns (ss), hold +0.285 ns (ss) and +0.038 ns (ff); with the SRAM views, paths at SRAM pins are judged apart (+1.344 / +0.254 ns and +0.037 ns for the rest) | `make eco-targets`, `make check-flat-timing` |
 | clock insertion, every sink | at most 6.0 ns | 4.802 / 2.619 / 1.715 ns (ss / tt / ff) | same |
 | clock spread, all 18,402 sinks | at most 0.8 ns | 0.524 / 0.267 / 0.183 ns (ss / tt / ff) | same |
 | partition clock offsets (DR-2.1-4) | every partition leads its launching registers, hold split met | met at ss, tt and ff for all four | same |
 | hold cells | under 2% of cell area | 1.63% at the top (1,123 hold cells, 38 delay cells), 0% in the partition, 0.82% in all | same |
 | metal-only fix | no cell added, removed, resized or moved | none, at both levels; top keeps li1, `mcon`, via3 and up | sign-off frozen and goals |
 | die area | under 7.0 mm2, outline 6,234,930 um2 | 6.235 mm2 (2,190 x 2,847 um) | sign-off goals |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.039% / 0.044%, top 0.539% / 0.614% | sign-off ir, `make eco-ir-share` |
-| power at the workload | | partition 24.9 / 28.3 mW, top with partitions and SRAMs 373.2 / 424.5 mW (release 2.1: 373.1 / 424.4 mW) | sign-off power |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.039% / 0.044%, top 0.643% / 0.731% with the SRAM views' power (release 2.2: 0.539% / 0.614%) | sign-off ir (run sram-2.3-top-record), `make check-ir-share` |
+| power at the workload | | partition 24.9 / 28.3 mW, top with partitions and SRAMs 414.6 / 471.5 mW with the SRAM views' power, 7.7 / 8.8 mW an SRAM under the 10 / 11.4 mW allowance (release 2.2: 373.2 / 424.5 mW) | sign-off power (run sram-2.3-top-record) |
 | cell power of both levels, 125 MHz | at most 207.45 mW (90% of release 2.0) | 229.22 mW on the release 2.1 layout, missed (`tb/pending`) | `make power-split` |
 | DRC, LVS, antennas, router | clean | clean at both levels | sign-off |
 | equivalence, ECO netlists | proved against the patched RTL | partition and top proved, the release 2.1 netlists fail as they must | `make eco-part-equiv eco-top-equiv eco-top-equiv-old` |
@@ -49,7 +50,7 @@ The figures below are from the release 2.2 record run (`RECORD=1 make signoff` o
 | scan | every chain flushes, timesets kept | partition 4 chains of 561 or 562 flops, top 20 chains of 759, 3 of 760 and one of 761, 3,072 timesets read back | `make eco-part-scan eco-top-scan` |
 | spare cells | islands over all logic | partition 11 of 110 used, top 14 of 480 used | `make eco-part-spares eco-top-spares` |
 | hand-off views | read back at both grades | every view of release 2.2 read back | `make eco-check-handoff` |
-| SRAM half-cycle read (DR-2.0-4) | read within the SRAM clock's low phase, 4.545 / 4.0 ns | first characterized views (run sram-2.3-views-1, C-only extraction, not yet signed off): read 9.54 ns at ss, 5.31 ns at tt and 3.60 ns at ff (slowest bit, 10 fF), so the low phase less the read is -4.99 / -5.54 ns at ss, -0.77 / -1.31 ns at tt and +0.95 / +0.40 ns at ff, before wire and setup; not met at ss or tt. On the kit's typical view, +3.719 / +3.174 ns at tt | `make sram-views`, `runs/sram_2_3.rst` |
+| SRAM paths on the characterized views (DR-2.0-4) | read within the SRAM clock's low phase, 4.545 / 4.0 ns; SRAM input hold, pulse widths, transitions met | not met: read -6.231 / -6.776 ns at ss, -1.636 / -2.181 ns at tt, +0.329 / -0.216 ns at ff; hold at edge 3 +1.437 ns at ff; SRAM input hold -0.166 ns (tt) and -0.171 ns (ff); high phase 5.324 / 5.869 ns short at ss; `dout` transition up to 2.672 ns (all in `tb/pending`). On the kit's typical view it was +3.570 / +3.025 ns at ss | top sign-off timing (run sram-2.3-top-timing), `runs/sram_2_3.rst` |
 
 The release 2.1 configurations still sign off the release 2.1 layout in the same run, with the figures of `runs/power_2_1.rst`.
 
@@ -59,19 +60,23 @@ Closed:
 - the ECO scripts of both levels (`eco/part/`, `eco/top/`): mapping onto named spares, edit, routing of the touched nets alone, final database, views of each corner in a session of its own, hand-off
 - the masks: the top's fix changes met1, via, met2, via2 and met3 and keeps li1 and `mcon`, as the plan claimed; the partition's also lands contacts (li1, `mcon`) and changes via3 and met4 at one net (`runs/eco_2_2.rst`, "Partition routing and masks")
 - the timing rule of `scan_en` in scan mode, and its assertion in the scan shift bench with a case that breaks it (`make sim-scan-shift-cases`)
-- design review rows DR-2.0-1 to DR-2.0-4, DR-2.1-1 to DR-2.1-8, DR-2.2-1 to DR-2.2-3, DR-2.3-1 and DR-2.3-6 (`doc/design_review.rst`)
-- the timeset SRAM's behaviour at each clock edge and its first views at ss, tt and ff, from sign-off's C-only extraction of the kit's layout, with their scripts (`sram/`, `runs/sram_2_3.rst`)
+- design review rows DR-2.0-1 to DR-2.0-4, DR-2.1-1 to DR-2.1-8, DR-2.2-1 to DR-2.2-3, DR-2.3-1, DR-2.3-2, DR-2.3-5 and DR-2.3-6 (`doc/design_review.rst`)
+- the timeset SRAM's behaviour at each clock edge and its views at ss, tt and ff, from sign-off's C-only extraction of the kit's layout, with their scripts (`sram/`, `runs/sram_2_3.rst`), and their sign-off (`signoff/sram_1kbyte.toml`)
+- own trials of the views' setup, hold and pulse widths at one grid point, at the figure and 30% short (`make sram-constraints`, with its bad-input case)
+- the top configurations, flat timing, clock table, power split and hand-off timed with the characterized views; the hand-off carries them (`doc/integration.rst`, "SRAM read")
 - the release 2.1 items: power split, clock gates, partition clock pins, the top's hold (`runs/power_2_1.rst`, `runs/hold_2_1.rst`)
 
 Open:
 
 - the release 2.1 power target, missed by 21.77 mW at 125 MHz (`tb/pending`, `runs/power_2_1.rst`, "The miss")
-- release 2.3: the SRAM's half-cycle read does not fit at ss or tt at either grade on the first characterized views; the views' sign-off, sign-off's RC extraction of the macro, the reduction's error against the whole netlist, and the top's timing, flat timing, clock table, power split and hand-off with the characterized views are not done yet (`runs/sram_2_3.rst`, "What failed or was not checked")
-- design review rows DR-2.3-2 to DR-2.3-5, whose covering runs are among those above (`doc/design_review.rst`)
+- release 2.3: the SRAM paths on the characterized views (read at ss and tt, and at ff at 125 MHz; high phase at ss; SRAM input hold at tt and ff; `dout` transitions), listed in `tb/pending`; no fix is made in this release (`runs/sram_2_3.rst`, "SRAM paths" and "Budgets")
+- release 2.3: the ss setup of port 0's rising SRAM inputs is a bound, not a limit (`tb/pending`, constraint trials)
+- release 2.3: the views' sign-off, whose arcs check has not ended in a run, and so DR-2.3-4; sign-off's RC extraction of the macro (time-out) and so DR-2.3-3; the reduction's error against the whole netlist; a clean rebuild of the views and the closing run, which with characterization and the views' sign-off takes about 8 hours *(est.)* (`runs/sram_2_3.rst`, "What failed or was not checked")
 
 Known limits, written down and left as they are:
 
-- the figures of the table rest on the kit's typical view of the SRAM, with the sign-off's derate for a typical-only view, until the top is timed with the characterized views (`runs/respin_2_0.rst`, `runs/sram_2_3.rst`)
+- the flow repairs with the kit's typical view of the SRAM and its doubled derate, so that it rebuilds release 2.1 exactly; sign-off, the own checks and the hand-off use the characterized views (`constraints/wcu_top_sram_views.sdc`)
+- the SRAM views rest on a reduced C-only netlist, without the wire resistance of the read path, and their ff power rests on a resting current whose cause is not found (`runs/sram_2_3.rst`)
 - the partition's fix leaves 0.733 ns of slew at ss on one touched net, within the 0.75 ns limit but over the 0.6 ns that the flow's repair keeps (`runs/eco_2_2.rst`, "Partition checks")
 - the partition's spare islands have no `buf_8` and no pin diodes, which would place it at 62.2% (`runs/power_2_1.rst`, "Partition spares")
 - the flow's own layout mode times `scan_mode` as a functional input (`runs/power_2_1.rst`, "Not done, or left alone")
@@ -92,7 +97,7 @@ Known limits, written down and left as they are:
 | `checks/` | the project's own checks: floorplan and scan targets, flat timing, clock tree, hold buffers, spare cells and decaps, IR shares, hand-off read-back |
 | `eco/` | the release 2.2 patches to the RTL, models and benches, and the ECO stages of both levels with their checks |
 | `sram/` | the timeset SRAM's characterization: layout-match schematic, reduction of sign-off's extraction, ngspice benches, Liberty writer, the macro's model, the sign-off vectors, and the views of each corner in `sram/views/` (`make sram-views`, not in CI) |
-| `signoff/`, `designs/` | sign-off configuration of each level at each grade (`wcu_part`, `wcu_top` at 110 MHz, `wcu_part_125`, `wcu_top_125` at 125 MHz, and the ECO layouts as `wcu_part_eco`, `wcu_top_eco`, `wcu_part_eco_125`, `wcu_top_eco_125`), locked limits |
+| `signoff/`, `designs/` | sign-off configuration of each level at each grade (`wcu_part`, `wcu_top` at 110 MHz, `wcu_part_125`, `wcu_top_125` at 125 MHz, and the ECO layouts as `wcu_part_eco`, `wcu_top_eco`, `wcu_part_eco_125`, `wcu_top_eco_125`), the SRAM views' `sram_1kbyte`, locked limits |
 | `doc/` | the plan (specification with floorplan and clocking), interface specification, design review, integration notes, and generated tables in `doc/tables/` |
 | `runs/` | run table, run records and the sign-off record `signoff.csv` |
 | `scripts/`, `tests/` | CI and sign-off drivers, feed point and hand-off manifest scripts, bad inputs for the own checks |
@@ -111,9 +116,10 @@ The build needs the installed tools listed in `tools/README.rst`, OpenROAD, KLay
     make check-handoff   # reads every hand-off view back
     make eco             # release 2.2: both ECO stages on the routed release 2.1 databases, and their hand-off in build/eco/handoff/
     make -j 3 sram-views # release 2.3: the timeset SRAM's views of each corner in build/sram/views/, about 2.5 hours and 40 GB (four runs a corner)
-    make signoff         # both levels and the ECO from the sources, the eight whole sign-off runs, every own check at both grades
+    make sram-constraints # release 2.3: the views' setup, hold and pulse widths tried on the reduced netlists, about 35 minutes
+    make signoff         # both levels and the ECO from the sources, the SRAM views rebuilt and signed off, the nine whole sign-off runs, every own check
     make ci              # the test command: what CI runs on every landing
 
 `make ci` runs the sign-off's lock, design, bench, coverage and mutant checks of both levels and their bench at 125 MHz, the four-state reset check, the flow of both levels through routing, the early constraint checks on each placed design, the floorplan targets, equivalence of each routed netlist, the supply feed points, the scan shift and scan timeset benches, the spare cell check with its bad-input cases, the hand-off read-back, and the routed layout and slack checks (slack alone at 125 MHz). For release 2.2 it runs the patched benches of both levels, the new tests on the release 2.1 RTL, the ECO stages of both levels with their equivalence and scan shift, and sign-off's frozen, routing, antenna and slack checks on the ECO layouts. It ends with a line `ci: N passed, N failed`.
 
-`make signoff` prints each sign-off verdict, and only SIGNOFF PASS signs a level off. It also writes the generated tables in `doc/tables/` from the run's layouts. `RECORD=1 make signoff` renews `runs/signoff.csv` after a change that moves the figures, and `RELEASE=1 make signoff` holds every sign-off run to the release bars. The layout is built at 8.000 ns (`LAYOUT_PERIOD` in `flow/common/common.mk`), and the constraints take each grade's period from `FUNC_PERIOD`. The top's IR feed points (`signoff/wcu_top.power.toml`) are generated from the routed layout by `make power-sources` and checked against it by `make check-power-sources`.
+`make signoff` prints each sign-off verdict, and only SIGNOFF PASS signs a level off. It characterizes the SRAM beside the layouts from the start (`SRAM_JOBS` simulations a corner, 2 by default, about 3 GB each), and signs the views off (`sram_1kbyte`) once the levels' runs are over; none of that is in CI. It also writes the generated tables in `doc/tables/` from the run's layouts. `RECORD=1 make signoff` renews `runs/signoff.csv` after a change that moves the figures, and `RELEASE=1 make signoff` holds every sign-off run to the release bars. The layout is built at 8.000 ns (`LAYOUT_PERIOD` in `flow/common/common.mk`), and the constraints take each grade's period from `FUNC_PERIOD`. The top's IR feed points (`signoff/wcu_top.power.toml`) are generated from the routed layout by `make power-sources` and checked against it by `make check-power-sources`.
