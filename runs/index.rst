@@ -488,7 +488,7 @@ Each row is one run of a level's flow or sign-off that decided something. Slack 
      - n/a
      - n/a
    * - sram-2.3-views-signoff
-     - ecc842d
+     - b596c8c with patience 8 (8091800)
      - SRAM macro
      - ``signoff run signoff/sram_1kbyte.toml -j 10`` on the committed views: lock, liberty, logic (192 items, 1,501 s) and rebuilt pass; arcs not ended at landing (44 of 70 ss and ff transients in 2 h 15 min)
      - n/a

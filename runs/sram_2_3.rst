@@ -277,7 +277,7 @@ Sign-off of the views
 
 ``signoff/sram_1kbyte.toml`` signs the three views off as a library of one cell, on the reduced netlist of each corner that they were characterized on, with the schematic of the layout match, the macro's model (``sram/sky130_sram_1kbyte_1rw1r_32x256_8.v``) and the vectors of ``sram/vectors.py``: a write of ones and one of zeros on port 0, reads of both on both ports, and a deselected cycle. Sign-off stretches each vector to 43 ns at every corner, which it derives from the views. Its decks use Gear integration with a tight truncation error, and took about 2 minutes a simulated 100 ns on one thread.
 
-Run ``sram-2.3-views-signoff`` (``signoff run signoff/sram_1kbyte.toml -j 10`` at ecc842d, with the committed views copied to ``build/sram/views/``):
+Run ``sram-2.3-views-signoff`` (``signoff run signoff/sram_1kbyte.toml -j 10`` at b596c8c with ``patience = 8`` added, as committed in 8091800, and the committed views copied to ``build/sram/views/``; started at 17:09):
 
 .. list-table::
    :header-rows: 1
