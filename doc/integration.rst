@@ -241,7 +241,7 @@ The characterized views also correct the behaviour of ``dout`` between reads. It
 Estimates
 =========
 
-The SRAM views come from a reduced netlist of sign-off's C-only extraction of the macro, so the read's wire resistance is left out, and their error against the whole netlist is not measured (release 2.3 run record, section "What failed or was not checked"). The SRAM's power in the views is measured at the typical corner; the ff figures rest on a reduced netlist with a resting current that is not understood.
+The SRAM views come from a reduced netlist of sign-off's C-only extraction of the macro, so the read's wire resistance is left out, and their error against the whole netlist is not measured (release 2.3 run record, section "What failed or was not checked"). The SRAM's power in the views is measured on the reduced netlist. At ff it draws about 2 mW at rest after a clock cycle, through the output inverters of port 0, whose input the sense amplifier leaves between the rails; that was not confirmed on the whole netlist.
 
 No data port reaches an SRAM without a register between, so the arcs of the top's timing models do not pass through an SRAM. The 10 mW (110 MHz) and 11.4 mW (125 MHz) per SRAM of the IR analysis are assumed figures, which the sign-off's power adds to the views' own power of the SRAM.
 

@@ -270,7 +270,7 @@ The energy of one cycle is the charge from the supply over the cycle, less the r
      - 0.015 and 0.056 mW
      - 2.02 and 2.03 mW
 
-At ff the reduced netlist draws 2.0 mW at rest, which is no leakage at -40 C but a current path that we have not found; the ff energy figures are therefore not trusted. The ss resting power is lower than the tt one, against what leakage does at 100 C, which points the same way. The sign-off's workload compares on every channel in every cycle, so both ports read in every cycle. At tt that is 77.7 pJ a cycle, 8.6 mW at 110 MHz and 9.7 mW at 125 MHz with the resting power, against the 10 mW and 11.4 mW that the IR analysis assumes for each SRAM. The reads of the workload are of mixed words, not all ones, so these are upper figures for the reads.
+At ff the reduced netlist draws 2.0 mW at rest, which is no leakage at -40 C but a current path, found later in the output inverters of port 0 (section "What failed or was not checked"). The ss resting power is lower than the tt one, against what leakage does at 100 C, which points the same way. The sign-off's workload compares on every channel in every cycle, so both ports read in every cycle. At tt that is 77.7 pJ a cycle, 8.6 mW at 110 MHz and 9.7 mW at 125 MHz with the resting power, against the 10 mW and 11.4 mW that the IR analysis assumes for each SRAM. The reads of the workload are of mixed words, not all ones, so these are upper figures for the reads.
 
 Sign-off of the views
 =====================
@@ -452,5 +452,5 @@ What failed or was not checked
 - **Constraint trials at one grid point.** Only the 0.05 ns clock and data transition is tried, ``clk0`` and ``clk1`` take each width together, and the views have no recovery or removal.
 - **Near row.** Only row 127 is characterized. Row 0 read 0.08 ns (port 0) to 0.55 ns (port 1) faster at tt in an earlier bench, which mixed the row with the history of the sense amplifier.
 - **Least low phase.** It is judged on port 1's read of row 0, not of the slower row 127, because port 0 writes row 127 in the same run, and the output's path through the open pass devices lets a short phase pass (section "First views").
-- **Resting power and energy at ff.** The reduced netlist draws 2.0 mW at rest at ff, and its cause is not found, so the ff energy and resting power are not trusted. The resting power of the reduced netlist also leaves out the removed cells' own leakage, which only the whole netlist has.
+- **Resting power and energy at ff.** The reduced netlist draws 2.0 mW at rest at ff. A diagnostic run after this record's first stage (deselected ports, ff, one clock cycle, then ``show m : id``) found the cause: after a clock cycle, the node ``dint_bar`` of port 0's sense amplifiers is left between the rails, and the 64 devices of the 32 ``dout0`` output inverters each conduct about 33 uA (2.13 mA in all). Before any clock edge the same netlist draws 2 uA. So the resting power is the circuit's own, on this netlist, and not an artefact that we know of, but it was not confirmed on the whole netlist, and the ff energy figures include it. The resting power of the reduced netlist also leaves out the removed cells' own leakage, which only the whole netlist has.
 - **Integration tables.** ``make handoff-tables`` stops at the IR table until the top's sign-off reports come from a run that reads the handed-off GDS, as a whole run does; ``doc/tables/top_timing.rst`` and ``top_supply.rst`` are written again by ``make signoff``.

@@ -76,7 +76,7 @@ Open:
 Known limits, written down and left as they are:
 
 - the flow repairs with the kit's typical view of the SRAM and its doubled derate, so that it rebuilds release 2.1 exactly; sign-off, the own checks and the hand-off use the characterized views (`constraints/wcu_top_sram_views.sdc`)
-- the SRAM views rest on a reduced C-only netlist, without the wire resistance of the read path, and their ff power rests on a resting current whose cause is not found (`runs/sram_2_3.rst`)
+- the SRAM views rest on a reduced C-only netlist, without the wire resistance of the read path, and at ff they draw about 2 mW at rest through port 0's output inverters, which was not confirmed on the whole netlist (`runs/sram_2_3.rst`)
 - the partition's fix leaves 0.733 ns of slew at ss on one touched net, within the 0.75 ns limit but over the 0.6 ns that the flow's repair keeps (`runs/eco_2_2.rst`, "Partition checks")
 - the partition's spare islands have no `buf_8` and no pin diodes, which would place it at 62.2% (`runs/power_2_1.rst`, "Partition spares")
 - the flow's own layout mode times `scan_mode` as a functional input (`runs/power_2_1.rst`, "Not done, or left alone")
