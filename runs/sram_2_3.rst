@@ -301,8 +301,8 @@ Run ``sram-2.3-views-signoff`` (``signoff run signoff/sram_1kbyte.toml -j 10`` a
      - not applicable at any corner
      -
    * - arcs
-     - not ended: at 19:50, 2 h 15 min in, 44 of the 70 transients of ss and ff were done, and tt's 35 were waiting for a free slot
-     - about 2 h 50 min for ss and ff, then about as long again for tt *(est.)*
+     - not ended: the ss and ff arc decks took about 3 h 50 min, after which sign-off went on to its leakage decks, and tt's five arc decks only started at 21:00, when ss and ff freed their slots
+     - about 5 to 6 hours for the whole check *(est.)*
 
 
 The logic check drove the 16 vectors through the transistors at each corner, 731 ns each, with the three corners side by side. The arcs check runs five decks a corner, each of seven transients of about 400 ns, of which 340 to 390 ns only bring the macro to the state of the arc; with ten decks side by side each transient took 20 to 25 minutes, so the ss and ff decks, which took the ten slots, hold back tt's. A whole run of this configuration therefore takes five to six hours *(est.)*, which is the longest part of ``make signoff``. ``patience = 8`` gives each simulation up to 4 hours, against the 30 minutes of the default. The ``rebuilt`` items compare the committed views with ``build/sram/views/``, which here held copies of the same files, not views rebuilt from a clean build (section "What failed or was not checked").
