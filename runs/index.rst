@@ -490,7 +490,7 @@ Each row is one run of a level's flow or sign-off that decided something. Slack 
    * - sram-2.3-views-signoff
      - b596c8c with patience 8 (8091800)
      - SRAM macro
-     - ``signoff run signoff/sram_1kbyte.toml -j 10`` on the committed views: lock, liberty, logic (192 items, 1,501 s) and rebuilt pass; arcs not ended at landing (ss and ff arc decks took about 3 h 50 min; tt's started after them)
+     - ``signoff run signoff/sram_1kbyte.toml -j 10`` on the committed views: lock, liberty, logic (192 items, 1,501 s) and rebuilt pass; arcs not ended at landing (ss and ff arc decks took about 3 h 30 min; tt's started after them)
      - n/a
      - n/a
      - n/a

@@ -301,7 +301,7 @@ Run ``sram-2.3-views-signoff`` (``signoff run signoff/sram_1kbyte.toml -j 10`` a
      - not applicable at any corner
      -
    * - arcs
-     - not ended: the ss and ff arc decks took about 3 h 50 min, after which sign-off went on to its leakage decks, and tt's five arc decks only started at 21:00, when ss and ff freed their slots
+     - not ended: the ss and ff arc decks took about 3 h 30 min (17:34 to about 21:05), after which sign-off went on to its leakage decks, and tt's five arc decks only started at 21:00, when ss and ff freed their slots
      - about 5 to 6 hours for the whole check *(est.)*
 
 
