@@ -232,7 +232,7 @@ Falster-WCU is the window and edge strobe compare unit of the tester pin ASIC, a
      - The views' sign-off simulates every ``dout`` bit at two table points, about 350 transients a corner, and one 12 ns transient of the whole schematic did not finish in 20 minutes. A left-out ``dout`` arc leaves the timeset registers unconstrained, and views built by make would put characterization into CI.
      - serious
      - The netlist is reduced by a script in the tree, each corner's run time is stated, the views are committed with their generator and compared under ``[[rebuilt]]``, and characterization, whole-netlist runs and the views' sign-off stay out of CI.
-     - ``sram/reduce.py``, the run times in ``runs/sram_2_3.rst``, and ``make signoff``, which runs characterization and the views' sign-off, CI neither; open: the views' sign-off has not ended a whole run, its logic check took 1,501 s and its arcs check is estimated at five to six hours (run sram-2.3-views-signoff)
+     - ``sram/reduce.py``, the run times in ``runs/sram_2_3.rst``, and ``make signoff``, which runs characterization and the views' sign-off, CI neither; open: the views' sign-off has not ended a whole run, its logic check took 1,501 s and its arcs check is estimated at more than seven hours (run sram-2.3-views-signoff)
    * - DR-2.3-5
      - The views' reference check holds the tt tables to a median error against the kit's tt tables, whose 16 ps output slew at 27.6 fF no inverter of the macro's size gives.
      - medium

@@ -68,7 +68,7 @@ wait "$sram_views" || true
 cat build/signoff_logs/sram_views.out
 grep -q ': pass (' build/signoff_logs/sram_views.out && passed=$((passed + 1)) || { failed=$((failed + 1)); failures+=("SRAM views"); }
 # Each of its simulations takes about 3 GB, so it runs ten at a time at most, and takes
-# about four hours with the three corners' fifteen arc decks.
+# more than seven hours with the three corners' arc decks.
 step "signoff sram_1kbyte" signoff run signoff/sram_1kbyte.toml -j "${SRAM_SIGNOFF_JOBS:-10}" "${record[@]}"
 step "SRAM constraint trials" make sram-constraints sram-constraints-case SRAM_CONSTRAINTS_JOBS="$SRAM_JOBS"
 
