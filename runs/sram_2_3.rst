@@ -305,7 +305,7 @@ Run ``sram-2.3-views-signoff`` (``signoff run signoff/sram_1kbyte.toml -j 10`` a
      - more than 7 hours for the whole check *(est.)*
 
 
-The logic check drove the 16 vectors through the transistors at each corner, 731 ns each, with the three corners side by side. The arcs check runs five decks a corner, each of seven transients of about 400 ns, of which 340 to 390 ns only bring the macro to the state of the arc; with ten decks side by side each transient took 20 to 25 minutes, so the ss and ff decks, which took the ten slots, hold back tt's. A whole run of this configuration therefore takes more than 7 hours *(est.)*, the longest part of ``make signoff``, and more than a session leaves for it. ``patience = 8`` gives each simulation up to 4 hours, against the 30 minutes of the default. The ``rebuilt`` items compare the committed views with ``build/sram/views/``, which here held copies of the same files, not views rebuilt from a clean build (section "What failed or was not checked").
+The logic check drove the 16 vectors through the transistors at each corner, 731 ns each, with the three corners side by side. The arcs check runs five decks a corner, each of seven transients of about 400 ns, of which 340 to 390 ns only bring the macro to the state of the arc; with ten decks side by side each transient took 20 to 25 minutes, so the ss and ff decks, which took the ten slots, hold back tt's. A whole run of this configuration therefore takes more than 7 hours *(est.)*, the longest part of ``make signoff``. ``patience = 8`` gives each simulation up to 4 hours, against the 30 minutes of the default. The ``rebuilt`` items compare the committed views with ``build/sram/views/``, which here held copies of the same files, not views rebuilt from a clean build (section "What failed or was not checked").
 
 The reference check is not applicable at any corner. The kit ships no cell at ss 1.6 V 100 C or at ff 1.95 V -40 C, and the tt corner sets ``unlike_kit`` with the reason of design review row DR-2.3-5. With ``vectors``, sign-off does not simulate setup, hold or pulse widths for this cell, so those are the next section's.
 

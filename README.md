@@ -71,7 +71,7 @@ Open:
 - the release 2.1 power target, missed by 21.77 mW at 125 MHz (`tb/pending`, `runs/power_2_1.rst`, "The miss")
 - release 2.3: the SRAM paths on the characterized views (read at ss and tt, and at ff at 125 MHz; high phase at ss; SRAM input hold at tt and ff; `dout` transitions), listed in `tb/pending`; no fix is made in this release (`runs/sram_2_3.rst`, "SRAM paths" and "Budgets")
 - release 2.3: the ss setup of port 0's rising SRAM inputs is a bound, not a limit (`tb/pending`, constraint trials)
-- release 2.3: the views' sign-off, whose arcs check has not ended in a run, and so DR-2.3-4; sign-off's RC extraction of the macro (time-out) and so DR-2.3-3; the reduction's error against the whole netlist; a clean rebuild of the views and the closing run, which with characterization (about 3 hours) and the views' sign-off (more than 7 hours) takes longer than a working session *(est.)* (`runs/sram_2_3.rst`, "What failed or was not checked")
+- release 2.3: the views' sign-off, whose arcs check has not ended in a run, and so DR-2.3-4; sign-off's RC extraction of the macro (time-out) and so DR-2.3-3; the reduction's error against the whole netlist; a clean rebuild of the views and the closing run, which with characterization (about 3 hours) and the views' sign-off (more than 7 hours) take together more than 10 hours *(est.)* (`runs/sram_2_3.rst`, "What failed or was not checked")
 
 Known limits, written down and left as they are:
 
