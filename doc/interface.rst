@@ -29,7 +29,7 @@ The port budgets are the same in ns at both grades. They are given in the Falste
 
 Cycle *t* is the clock period in which a value stands on an input port. An input is sampled by the rising edge at the end of its cycle. An output "in cycle *t*" is driven by a register that was loaded by the rising edge at the start of cycle *t*.
 
-All figures below are for ``CHANNELS_PER_PART`` = 6, which gives 24 channels (``c`` = 0 to 23), four partitions of six channels and 12 SRAMs. Channel ``c`` lives in partition ``c / 6`` as its local channel ``c mod 6``, and its timesets are in SRAM ``c / 2``.
+All figures below are for ``CHANNELS_PER_PART`` = 6, which gives 24 channels (``c`` = 0 to 23), four partitions of six channels and 12 SRAMs. Channel ``c`` lives in partition ``c / 6`` as its local channel ``c mod 6``, and its timesets are in SRAM ``c / 2``. With ``CHANNELS_PER_PART`` = *n* there are 4\ *n* channels, and the port widths, enables and counters follow. Channel numbers of 4\ *n* and above are rejected, and enable bits 4\ *n* and above are ignored.
 
 Ports of wcu_top
 ================
@@ -295,12 +295,12 @@ Run state
 
 The unit is *stopped* after reset. The START packet makes it *running*, and STOP makes it stopped again. Each takes effect from the cycle after its word: after START in cycle *t*, vectors from cycle *t+1* on are compared, and the vector of cycle *t* is not; after STOP in cycle *t*, the vector of cycle *t* is still compared and those from cycle *t+1* on are not. START while running and STOP while stopped change nothing.
 
-The unit is *idle* when it is stopped and no compared vector is left in the pipeline. After STOP in cycle *t* (while running), the unit is idle for every packet whose last word is in cycle *t+10* or later, and not idle for packets whose last word is in cycles *t+1* to *t+9*. After reset the unit is idle. Results of the vectors compared before STOP keep leaving the pipeline in the cycles after it, up to cycle *t+10*.
+The unit is *idle* when it is stopped and the STOP that stopped it came 10 cycles or more before, whether or not vectors were compared before it. After STOP in cycle *t* (while running), the unit is idle for every packet whose last word is in cycle *t+10* or later, and not idle for packets whose last word is in cycles *t+1* to *t+9*. After reset the unit is idle. Results of the vectors compared before STOP keep leaving the pipeline in the cycles after it, up to cycle *t+10*.
 
 Configuration packets
 =====================
 
-A packet is one or two words on ``cfg_data``, each marked by ``cfg_valid``. The opcode is in bits 31:28 of the first word. A second word may follow the first after any number of cycles without ``cfg_valid``; while a packet is half received, the next word is its second word. Bits that the table does not name are ignored.
+A packet is one or two words on ``cfg_data``, each marked by ``cfg_valid``. The opcode is in bits 31:28 of the first word. A second word may follow the first after any number of cycles without ``cfg_valid``; while a packet is half received, the next word is its second word. Bits that the table does not name are ignored in a packet and are 0 in a response.
 
 .. list-table::
    :header-rows: 1
@@ -404,6 +404,8 @@ Requests that meet
      - never meet: timeset writes and reads are accepted only while idle, and compare reads happen only for compared vectors
    * - WRITE_TIMESET, then READ_TIMESET of the same word in the next cycle
      - the read returns the new word
+   * - WRITE_TIMESET, then START and vectors that select the same word
+     - every vector compared after the write's last word uses the new word
    * - two WRITE_TIMESET to the same word
      - the later one stays
    * - START or STOP and a vector in the same cycle
@@ -416,6 +418,8 @@ Requests that meet
      - not accepted, no response
    * - a packet half received when reset starts
      - discarded, no response
+   * - WRITE_TIMESET whose last word is before the first cycle of a reset
+     - done, even if the reset suppresses its response
    * - a rejected packet and READ_STATUS on the rejected bit
      - never in one cycle, since each is a packet of its own. A rejection in the cycle before READ_STATUS is reported by it, and one in the cycle after it by the next READ_STATUS
    * - a missed vector and READ_STATUS in one cycle
@@ -433,7 +437,7 @@ Reset
 ``rst_n`` is synchronous and active low, and must stay low for at least 4 cycles. There is one clock domain, so reset acts on the whole unit. Reset clears every valid bit, the run state (stopped, idle), the counters, the channel enables (to all ones), the rejected and missed bits of READ_STATUS and the configuration receiver, and keeps the SRAM contents.
 
 - No port accepts a transfer in a cycle in which ``rst_n`` is 0.
-- If reset starts in cycle *r*, ``res_valid`` and ``rsp_valid`` can be 1 only in cycles *r* and *r+1*, and are 0 from cycle *r+2* until reset ends. Nothing that was in flight leaves after that.
+- If reset starts in cycle *r*, ``res_valid`` and ``rsp_valid`` can be 1 only in cycles *r* and *r+1*, where the outputs carry the result and response that were due in that cycle, and are 0 from cycle *r+2* until reset ends. Nothing that was in flight leaves after that.
 - The first cycle with ``rst_n`` at 1 accepts transfers. A packet there gets its response five cycles later, and START there makes the vectors from the next cycle on compared. A vector there is accepted, but is not compared because the unit is stopped.
 
 Scan
@@ -446,6 +450,8 @@ In scan mode (``scan_mode`` 1) ``scan_en`` selects shift (1) or capture (0). It 
 While ``scan_mode`` is 1, both ports of every timeset SRAM are deselected, whatever the select and write-enable registers hold. Scan shift and capture therefore neither write nor read the timeset store, and a configuration packet received in scan mode does not reach it. The SRAM outputs are not set by scan, so the timeset registers beside the SRAMs capture unknown values in scan mode.
 
 The timesets are kept through scan when the unit leaves scan mode through reset. ``rst_n`` must be low, with ``scan_en`` at 0, for at least two cycles before ``scan_mode`` falls, and must stay low for at least four cycles after that. If ``scan_mode`` falls first, the select and write-enable registers still hold shifted values, and the next edges can write any word.
+
+Scan mode may be entered in any cycle. Every timeset whose WRITE_TIMESET response came out before ``scan_mode`` rose is kept, and the outputs are free while ``scan_mode`` is 1.
 
 Ports of wcu_part
 =================
