@@ -282,9 +282,31 @@ proc listed {target} {
     return 0
 }
 
+# The scan mode times the change of scan_en alone. Every other path of scan mode is timed
+# in func or shift.
+proc find_ends {side} {
+    if {$::mode eq "scan"} {
+        return [sta::find_timing_paths -from [get_ports scan_en] -path_delay $side -group_path_count 100000000 -endpoint_path_count 1]
+    }
+    sta::find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1
+}
+
 foreach side {max min} check {setup hold} {
+    if {$mode eq "scan"} {
+        set values [lsort -real [lmap end [find_ends $side] {$end slack}]]
+        if {![llength $values]} {
+            result "scan_en $check" 0 "no path timed from scan_en"
+            continue
+        }
+        set failing [llength [lsearch -all -inline -regexp $values {^-}]]
+        result "scan_en $check" [expr {[lindex $values 0] >= 0}] \
+            "worst slack [ns [lindex $values 0]] ns, $failing of [llength $values] endpoints failing"
+        report_checks -from [get_ports scan_en] -path_delay $side -group_path_count 10 -endpoint_path_count 1 \
+            -fields {slew capacitance} -digits 3 > $reports/${mode}_${corner}_$check.rpt
+        continue
+    }
     set flat_slacks [dict create other {} "SRAM read" {} "SRAM input" {}]
-    foreach end [sta::find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1] {
+    foreach end [find_ends $side] {
         if {[on_sram [$end pin]]} {
             set group "SRAM input"
         } elseif {[on_sram [get_property $end startpoint]]} {
@@ -332,6 +354,125 @@ foreach side {max min} check {setup hold} {
         -format end -digits 3 > $reports/${mode}_${corner}_${check}_ends.rpt
 }
 
+# ELECTRICAL
+# Transition, capacitance and pulse width at every pin of both levels, at the limits of the
+# libraries and the SDC. Misses at an SRAM pin, or at a load on an SRAM output's net, are
+# judged apart, as the SRAM paths are, and each must have a row in the pending file. The
+# scan mode's clock stands for the scan_en budget, not for a clock that the tester runs, so
+# pulse widths are judged in func and shift.
+set sram_pins {}
+foreach cell [get_cells -quiet -filter "ref_name == $flat_sram_cell" *] {
+    foreach pin [get_pins -of_objects $cell] {
+        dict set sram_pins [get_full_name $pin] 1
+        if {[get_property $pin direction] ne "output"} continue
+        set iterator [$pin connected_pin_iterator]
+        while {[$iterator has_next]} {
+            set load [$iterator next]
+            if {![get_property $load is_hierarchical]} {
+                dict set sram_pins [get_full_name $load] 1
+            }
+        }
+        $iterator finish
+    }
+}
+if {![dict size $sram_pins]} {
+    stop "no instance of $flat_sram_cell found"
+}
+
+# The top's transition limit is its own. A partition's pins are held to it only where they
+# lie on a net that crosses the partition's ports, as at the top's sign-off; the rest keep
+# the partition's own limits, which its sign-off judges.
+set boundary_pins {}
+foreach part $partitions {
+    foreach port [get_pins $part/*] {
+        set iterator [$port connected_pin_iterator]
+        while {[$iterator has_next]} {
+            set pin [$iterator next]
+            if {![get_property $pin is_hierarchical]} {
+                dict set boundary_pins [get_full_name $pin] 1
+            }
+        }
+        $iterator finish
+    }
+}
+
+proc pin_group {kind name} {
+    if {[dict exists $::sram_pins $name]} {
+        return SRAM
+    }
+    if {$kind eq "max_slew" && ![dict exists $::boundary_pins $name]} {
+        foreach part $::partitions {
+            if {[string match $part/* $name]} {
+                return partition
+            }
+        }
+    }
+    return other
+}
+
+# Each violator line is PIN [(high|low)] LIMIT VALUE SLACK (VIOLATED). Any other line that
+# is not a title or a rule stops the check.
+proc violators {kind} {
+    with_output_to_variable text {report_check_types -$kind -violators -digits 3}
+    set number {(-?[0-9]+\.[0-9]+)}
+    set rows {}
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {$line eq "" || [regexp {^-+$} $line] || $line in {"max slew" "max capacitance"}
+            || [regexp {^(Pin\s+(Limit\s+(Slew|Cap)|Width\s+Width)\s+Slack|Required\s+Actual)$} $line]} {
+            continue
+        }
+        if {[regexp "^(\\S+)(?: \\((?:high|low)\\))?\\s+$number\\s+$number\\s+$number \\(VIOLATED\\)\$" $line -> pin limit value slack]} {
+            lappend rows [list $pin $limit $value $slack]
+            continue
+        }
+        stop "unread line in the $kind report: $line"
+    }
+    return $rows
+}
+
+foreach kind {max_slew max_capacitance min_pulse_width} target {slew capacitance "pulse width"} unit {ns pF ns} {
+    if {$kind eq "min_pulse_width" && $mode eq "scan"} {
+        note "pulse width: judged in func and shift"
+        continue
+    }
+    set rows [violators $kind]
+    if {$kind ne "min_pulse_width" && [llength $rows] != [sta::${kind}_violation_count]} {
+        stop "$target: [llength $rows] violators read, [sta::${kind}_violation_count] counted"
+    }
+    set groups [dict create other {} SRAM {} partition {}]
+    foreach row $rows {
+        dict lappend groups [pin_group $kind [lindex $row 0]] $row
+    }
+    set inner [lsort -real -index 3 [dict get $groups partition]]
+    if {[llength $inner]} {
+        lassign [lindex $inner 0] pin limit value slack
+        note "$target: [llength $inner] pins inside the partitions over the top's limit, worst $pin at $value $unit against $limit $unit, left to the partition's own limits"
+    }
+    dict unset groups partition
+    dict for {group found} $groups {
+        set name [expr {$group eq "other" ? $target : "SRAM $target"}]
+        if {![llength $found]} {
+            set figure "no pin over its limit"
+            if {$group eq "other"} {
+                append figure ", pins of SRAMs and of their output nets apart"
+            }
+            result $name 1 $figure
+            continue
+        }
+        set found [lsort -real -index 3 $found]
+        lassign [lindex $found 0] pin limit value slack
+        set figure "[llength $found] pins over their limit, worst $pin at $value $unit against $limit $unit"
+        set pass 0
+        if {$group eq "SRAM" && [listed $name]} {
+            set pass open
+            append figure " (listed in the pending file)"
+        }
+        result $name $pass $figure
+    }
+    report_check_types -$kind -violators -digits 3 > $reports/${mode}_${corner}_$kind.rpt
+}
+
 # PARTITION BOUNDARY
 # The slack at a partition port is the worst at its leaf pins on the far side: inside
 # the partition for an input, at the top for an output. Clock ports are left out, known
@@ -365,6 +506,7 @@ proc boundary_slacks {part direction side} {
 }
 
 foreach direction {input output} side {min max} check {hold setup} {
+    if {$mode eq "scan"} break
     set rows {}
     foreach part $partitions {
         set rows [concat $rows [boundary_slacks $part $direction $side]]

@@ -23,10 +23,13 @@ check_case = { log=$(CHECKS_BUILD)/cases/$(1).log; mkdir -p $(CHECKS_BUILD)/case
 	else echo "case $(1): no FAIL $(3) (status $$status), see $$log"; false; fi; }
 
 # FLAT TIMING
-# One session for each mode and corner, as sign-off times them. The partition's netlist and
-# SPEF are read once for each of its instances.
-CHECKS_MODES   := func shift
-CHECKS_CORNERS := slow fast
+# One session for each mode and corner, as sign-off times them, and the scan mode, which
+# times the change of scan_en. The partition's netlist and SPEF are read once for each of
+# its instances. The hand-off is read back in the sign-off modes at slow and fast.
+CHECKS_MODES        := func shift
+CHECKS_CORNERS      := slow fast
+CHECKS_FLAT_MODES   := func shift scan
+CHECKS_FLAT_CORNERS := slow typ fast
 flat_env = env FLAT_MODE=$(1) FLAT_CORNER=$(KIT_CORNER_$(2)) \
 	FLAT_TOP=wcu_top FLAT_PART_MODULE=wcu_part FLAT_PARTITIONS=4 FLAT_PART_CLOCK=clk \
 	FLAT_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(SRAM_LEF)" FLAT_LIBS="$(KIT_LIB_$(2)) $(SRAM_VIEW_$(2))" \
@@ -44,7 +47,7 @@ CHECKS_LAYOUT_GRADES := one layout serves both grades, 110 MHz at $(GRADE_PERIOD
 grade_env = FLAT_GRADE=$(1)MHz FUNC_PERIOD=$(GRADE_PERIOD_$(1))
 
 CHECKS_FLAT_INPUTS := $(PART_FINAL) $(TOP_FINAL) $(SRAM_VIEWS) $(SRAM_LEF)
-CHECKS_FLAT_RUNS := $(foreach grade,$(CHECKS_GRADES),$(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),\
+CHECKS_FLAT_RUNS := $(foreach grade,$(CHECKS_GRADES),$(foreach mode,$(CHECKS_FLAT_MODES),$(foreach corner,$(CHECKS_FLAT_CORNERS),\
 	$(call check_run,$(CHECKS_BUILD)/flat_$(grade)_$(mode)_$(corner).log,\
 	$(call flat_env,$(mode),$(corner)) $(call grade_env,$(grade)) FLAT_REPORTS=$(CHECKS_BUILD)/flat_$(grade) \
 	$(PNR) $(CHECKS)/flat_timing.tcl) || failed=1;)))
@@ -148,7 +151,8 @@ $(CHECKS_HOLD_EXCESS): $(CHECKS_PART)/6_final.odb $(CHECKS_CASES)/hold_excess.tc
 	@mkdir -p $(@D)
 	env CASE_INPUT=$< CASE_OUTPUT=$@ $(PNR) $(CHECKS_CASES)/hold_excess.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 
-.PHONY: check-targets-cases check-case-flat-hold check-case-flat-missing check-case-flat-period check-case-flat-sram check-case-clock-spread \
+.PHONY: check-targets-cases check-case-flat-hold check-case-flat-missing check-case-flat-period check-case-flat-sram \
+	check-case-flat-slew check-case-flat-pulse check-case-flat-scan-en check-case-clock-spread \
 	check-case-clock-offset check-case-hold-excess check-case-ir check-case-power-sources
 check-case-flat-hold: $(CHECKS_FLAT_INPUTS) $(CHECKS_CASES)/late_partition_clock.sdc
 	@$(call check_case,flat_late_partition_clock,\
@@ -195,6 +199,31 @@ check-case-ir:
 check-case-power-sources: $(CHECKS_TOP)/6_final.def $(CHECKS_CASES)/power_sources_stale.toml
 	@cd $(ROOT) && $(call check_case,power_sources_stale,\
 	  $(call power_sources,$(CHECKS_CASES:$(ROOT)/%=%)/power_sources_stale.toml) --check,power sources)
+# An output port loaded with 0.5 pF, where the constraints give 0.020 pF, must fail the
+# transition limit at a pin that is not an SRAM's.
+check-case-flat-slew: $(CHECKS_FLAT_INPUTS) $(CHECKS_CASES)/heavy_output_load.sdc
+	@$(call check_case,flat_heavy_output_load,\
+	  $(call flat_env,func,slow) FLAT_EXTRA_SDC=$(CHECKS_CASES)/heavy_output_load.sdc FLAT_REPORTS=$(CHECKS_BUILD)/cases/flat \
+	  $(PNR) $(CHECKS)/flat_timing.tcl,flat func $(KIT_CORNER_slow) slew)
+# A high phase of at least 5 ns at every clock pin must fail the pulse width away from the SRAMs.
+check-case-flat-pulse: $(CHECKS_FLAT_INPUTS) $(CHECKS_CASES)/wide_pulse.sdc
+	@$(call check_case,flat_wide_pulse,\
+	  $(call flat_env,func,fast) FLAT_EXTRA_SDC=$(CHECKS_CASES)/wide_pulse.sdc FLAT_REPORTS=$(CHECKS_BUILD)/cases/flat \
+	  $(PNR) $(CHECKS)/flat_timing.tcl,flat func $(KIT_CORNER_fast) pulse width)
+# scan_en changing up to 23 ns after the edge must miss setup at ss, and changing 3 ns
+# before it must miss hold at ff.
+check-case-flat-scan-en: $(CHECKS_FLAT_INPUTS) $(CHECKS_CASES)/scan_en_late.sdc $(CHECKS_CASES)/scan_en_early.sdc
+	@failed=0; \
+	$(call check_case,flat_scan_en_late,\
+	  $(call flat_env,scan,slow) FLAT_EXTRA_SDC=$(CHECKS_CASES)/scan_en_late.sdc FLAT_REPORTS=$(CHECKS_BUILD)/cases/flat \
+	  $(PNR) $(CHECKS)/flat_timing.tcl,flat scan $(KIT_CORNER_slow) scan_en setup) || failed=1; \
+	$(call check_case,flat_scan_en_early,\
+	  $(call flat_env,scan,fast) FLAT_EXTRA_SDC=$(CHECKS_CASES)/scan_en_early.sdc FLAT_REPORTS=$(CHECKS_BUILD)/cases/flat \
+	  $(PNR) $(CHECKS)/flat_timing.tcl,flat scan $(KIT_CORNER_fast) scan_en hold) || failed=1; \
+	exit $$failed
+.PHONY: check-flat-cases
+check-flat-cases: check-case-flat-slew check-case-flat-pulse check-case-flat-scan-en
+
 # Four faults in copies of the partition's spare cells: a missing island, a function
 # cell loaded by a spare, a spare driven by a function net, an island without its strong
 # buffer.
@@ -214,7 +243,7 @@ check-case-spares: $(foreach fault,$(CHECKS_SPARE_CASES),$(CHECKS_BUILD)/cases/w
 
 # Each session takes the run's whole thread count, so the cases run one at a time.
 .NOTPARALLEL: check-targets-cases
-check-targets-cases: check-case-flat-hold check-case-flat-missing check-case-flat-period check-case-flat-sram check-case-clock-spread \
+check-targets-cases: check-case-flat-hold check-case-flat-missing check-case-flat-period check-case-flat-sram check-flat-cases check-case-clock-spread \
 	check-case-clock-offset check-case-hold-excess check-case-spares check-case-ir check-case-power-sources
 
 # HAND-OFF READ-BACK

@@ -1,6 +1,7 @@
 # MODE
 # func and shift are the sign-off modes. layout is the flow's own: func timing with scan_en and scan_mode left
-# free, so that placement and repair also see the shift paths and give them hold repair.
+# free, so that placement and repair also see the shift paths and give them hold repair. scan times the change
+# of scan_en between shift and capture, in scan mode.
 if {![info exists sdc_mode]} {
   if {[info exists SIGNOFF_MODE]} {
     set sdc_mode $SIGNOFF_MODE
@@ -10,7 +11,7 @@ if {![info exists sdc_mode]} {
     set sdc_mode func
   }
 }
-if {$sdc_mode ni {func shift layout}} {
+if {$sdc_mode ni {func shift layout scan}} {
   error "unknown constraint mode $sdc_mode"
 }
 
@@ -29,6 +30,9 @@ if {$func_period ni {9.090 8.000}} {
 }
 if {$sdc_mode eq "shift"} {
   set period 40.0
+} elseif {$sdc_mode eq "scan"} {
+  # The scan_en window is counted in cycles of 8.000 ns at both grades.
+  set period 8.000
 } else {
   set period $func_period
 }
@@ -51,6 +55,9 @@ if {$sdc_mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_mode]
   # Shift mode selects the scan input of every flop.
   set_case_analysis 1 [get_ports scan_en]
+}
+if {$sdc_mode eq "scan"} {
+  set_case_analysis 1 [get_ports scan_mode]
 }
 
 # PORT ELECTRICS
@@ -129,11 +136,12 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$outside -min 0.0 $test_outputs
 }
 
-# LAYOUT MODE ONLY
-if {$sdc_mode eq "layout"} {
-  # scan_en changes only for shift, whose clock runs at 40 ns, and its tree reaches every
-  # flop of the die. Its paths get three function cycles: 27.3 ns (24.0 ns at 8.000 ns)
-  # less the 3.6 ns budget is less than the 30 ns that shift leaves.
+# SCAN ENABLE
+if {$sdc_mode in {layout scan}} {
+  # scan_en changes only in scan mode, whose clock runs at 40 ns, and its tree reaches every
+  # flop of the die. Its paths get three cycles of 8.000 ns. The 20.4 ns that these leave
+  # after the 3.6 ns budget is less than the 30 ns that shift leaves, and the scan shift
+  # bench asserts the window that they give on the port.
   set_multicycle_path -setup 3 -from [get_ports scan_en]
   # Hold stays at the launch edge.
   set_multicycle_path -hold 2 -from [get_ports scan_en]

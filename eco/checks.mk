@@ -5,9 +5,12 @@ ECO_CHECKS_BUILD := $(ECO_BUILD)/checks
 ECO_CHECKS_VARS  := CHECKS_PART=$(ECO_PART) CHECKS_TOP=$(ECO_TOP) CHECKS_BUILD=$(ECO_CHECKS_BUILD) \
 	CHECKS_IR_RUN_110="wcu_part_eco wcu_top_eco" CHECKS_IR_RUN_125="wcu_part_eco_125 wcu_top_eco_125"
 
-.PHONY: eco-targets eco-ir-share
+.PHONY: eco-targets eco-flat-timing eco-ir-share
 eco-targets: $(ECO_PART_FINAL) $(ECO_TOP_FINAL)
 	@$(MAKE) --no-print-directory check-flat-timing check-clock-tree check-hold-buffers $(ECO_CHECKS_VARS)
+
+eco-flat-timing: $(ECO_PART_FINAL) $(ECO_TOP_FINAL)
+	@$(MAKE) --no-print-directory check-flat-timing $(ECO_CHECKS_VARS)
 
 eco-ir-share:
 	@$(MAKE) --no-print-directory check-ir-share $(ECO_CHECKS_VARS)

@@ -3,7 +3,8 @@
 # reset check, both levels through routing, early constraint checks, floorplan targets,
 # equivalence, the supply feed points, the scan shift of every chain, the timesets kept
 # through scan, the spare cells and decaps, and the routed layout checks, with the slack
-# of the 125 MHz grade, and the release 2.2 benches, ECO layouts and their frozen checks.
+# of the 125 MHz grade, flat timing of both grades with its electrical and scan_en checks,
+# and the release 2.2 benches, ECO layouts and their frozen checks.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -95,6 +96,13 @@ step "routed wcu_part_125" signoff run signoff/wcu_part_125.toml -j "$THREADS" -
 step "routed wcu_top" signoff run signoff/wcu_top.toml -j "$THREADS" --only placement,macros,grid,routing,antenna,slack,constrained --out build/signoff/ci_top_routed
 collect
 
+# FLAT TIMING
+# Every path, transition, capacitance and pulse width of both levels at ss, tt and ff and
+# both grades, with the SRAM pins apart, and the change of scan_en in scan mode. Sign-off's
+# rows for the SRAM misses match whole items, so this is what judges the rest of them.
+step "flat timing" make check-flat-timing THREADS="$THREADS"
+step "flat timing cases" make check-flat-cases THREADS="$THREADS"
+
 # RELEASE 2.2 LAYOUTS
 # The ECO stages of both levels on the databases just built, their equivalence, and the
 # frozen, routing and slack checks of sign-off on the ECO layouts.
@@ -104,6 +112,7 @@ background "routed wcu_top_eco" signoff run signoff/wcu_top_eco.toml -j "$THREAD
 step "routed wcu_part_eco" signoff run signoff/wcu_part_eco.toml -j "$THREADS" --only frozen,routing,antenna,slack --out build/signoff/ci_part_eco_routed
 step "ECO scan shift" make eco-part-scan eco-top-scan
 collect
+step "ECO flat timing" make eco-flat-timing THREADS="$THREADS"
 
 if [ "$failed" -gt 0 ]; then
   echo "ci: failed steps: ${failures[*]}"

@@ -1,0 +1,1 @@
+set_load 0.5 [get_ports res_valid]
