@@ -96,7 +96,7 @@ Reading the views back
 - ``wcu_top_pg.v`` links against the abstracts with the supply ports of the LEF, and every power and ground pin of every cell and macro is on ``VPWR`` or ``VGND``;
 - each corner's timing models carry the corner's temperature and voltage and the pins of their LEF, and the top's model, linked as a cell, times every data pin from ``clk``;
 - each mode's SDC of each level, read against its netlist and parasitics at every corner, names no object that is missing, and defines ``clk`` as one propagated clock. The top is read with the partitions as Liberty cells;
-- flat timing on the handed-off netlists, SPEF and SDC (the project's flat timing check with its inputs taken from the hand-off, at both grades) meets setup and hold at ss and ff in both modes, and the typical SPEF annotates every driver but the tie cell outputs;
+- flat timing on the handed-off netlists, SPEF and SDC (the project's flat timing check with its inputs taken from the hand-off, at both grades) meets setup and hold, and the transition, capacitance and pulse-width limits, at ss and ff in both modes, with the SRAM misses apart (section "SRAM read"), and the typical SPEF annotates every driver but the tie cell outputs;
 - every file matches its ``MANIFEST`` entry, and each GDS has its own top cell, the outline of its LEF, a label on every LEF pin, and the partitions and SRAMs of the LEF sizes, equal to their own layouts.
 
 On the hand-off views of the release 1.0 closing run (commit 3f02cc3, at 9.090 ns) every check passed, the partition constraints of both modes included. Flat timing of the handed-off files gave setup +0.377 ns (ss, func) and hold +0.260 ns (ss) and +0.033 ns (ff). The top's netlist timed with the partitions' Liberty models and the top's SPEF gave the same worst slacks. ``make check-case-handoff`` runs the checks on a copy of the folder with one LEF pin renamed and one SDC line on a missing port, and passes only when each of them fails.
@@ -168,7 +168,7 @@ Scan
 - Ports ``scan_en``, ``scan_mode``, ``scan_in[23:0]`` and ``scan_out[23:0]``, on the south edge.
 - Shift runs at 25 MHz (mode ``shift``) at both grades, with input and output budgets of 25% of the 40 ns period.
 - ``scan_mode`` opens all clock gates. ``scan_en`` and ``scan_mode`` must be held at 0 in functional mode.
-- In scan mode ``scan_en`` may change only in the window after a rising edge that the interface specification gives in section "Scan", because the layout times its tree over three functional cycles and not within one.
+- In scan mode ``scan_en`` may change only in the window after a rising edge that the interface specification gives in section "Scan", because its tree is timed over three cycles of 8.000 ns and not within one. The flat timing check times it in the constraints' ``scan`` mode at ss, tt and ff: +12.685 ns of setup at ss and +0.247 ns of hold at ff on the release 2.2 layout (run flat-2.3-checks).
 - Chains 4b to 4b+3 pass through partition ``u_part<b>``, with top flops of band *b*'s west strip in front of and behind the partition's chain, and chains 16 to 23 hold the rest of the top's flops. The chains are stitched by location after the first global placement and balanced. A scan load takes as many shift cycles as the longest chain holds flops, which ``make sim-scan-shift`` measures on each build. In release 2.0 each partition chain holds 561 or 562 flops and the top chains 759 or 760 (``make check-floorplan``, ``make sim-scan-shift``), so a load takes 760 shift cycles, 30.4 us at 25 MHz (759 in release 1.1). Chains 0 to 15 start and end at a top flop beside their scan pins.
 - No spare flop is on a chain until a fix uses it. Release 1.2 put the three spare flops of its patch into chain 21 (762 flops), and release 2.0 has them off the chains again. Release 2.2 puts its three into chains 21 and 22: the top's chains then hold 759 to 761 flops (chain 21 of 761, chain 22 of 760), 18,221 in all, and a load takes 761 shift cycles, 30.44 us at 25 MHz (``make eco-top-scan``). The partition's chains are unchanged.
 - The timeset SRAMs are not on the chains. An OR gate with ``scan_mode`` on each SRAM's ``csb0``, ``web0`` and ``csb1`` pins holds both ports deselected in scan mode, so the timesets loaded before scan are kept through shift and capture. Scan mode must be left through reset: ``rst_n`` low, with ``scan_en`` at 0, for at least two cycles before ``scan_mode`` falls and at least four after. With ``scan_mode`` falling first, the shifted select and write-enable registers can write some words at the next edges.
@@ -231,6 +231,10 @@ The SRAM's read data must reach the timeset registers in half a cycle (Falster-W
      - -0.171 ns
    * - SRAM clock high phase against the precharge, 110 / 125 MHz
      - -5.324 / -5.869 ns
+     - met
+     - met
+   * - SRAM clock low phase against the view's 4.875 ns, 125 MHz (flat timing, run flat-2.3-checks)
+     - -0.527 ns
      - met
      - met
 

@@ -425,7 +425,7 @@ Scan
 - Shift runs at 25 MHz. A load takes as many cycles as the longest chain: 760 cycles, 30.4 us. With the top's own flops on 8 chains of 1,155 it took 46.2 us.
 - Release 2.2 puts its three spare flops into the chains (section "Ties and contacts"). The top then has 20 chains of 759 flops, 3 of 760 and chain 21 of 761, 18,221 flops in all, and a load takes 761 cycles, 30.44 us. The partition's fix uses no flop, so its chains are as above.
 - ``scan_mode`` opens every clock gate through its test enable. ``scan_en`` gets a buffer tree.
-- Both sign-off modes hold ``scan_en`` constant, so only the top's layout mode in the flow times its tree. The tree reaches every flop of the die, and the layout mode gives the paths from the port a multicycle path of 3 for setup, with hold kept at the launch edge (multicycle 2), so that the tree need not settle within one functional cycle. This is sound because ``scan_en`` changes only in scan mode and only in the window after a rising edge that the interface specification gives in section "Scan", which leaves the tree those three cycles less the input budget.
+- Both sign-off modes hold ``scan_en`` constant. The top's constraints time its tree in a mode of their own, ``scan``, with ``scan_mode`` at 1 and ``scan_en`` free at 8.000 ns, which the flat timing check runs at ss, tt and ff and fails on any negative slack of a path from ``scan_en``. The flow's layout mode times the same paths during placement and repair. The tree reaches every flop of the die, and both modes give the paths from the port a multicycle path of 3 for setup, with hold kept at the launch edge (multicycle 2), so that the tree need not settle within one functional cycle. This is sound because ``scan_en`` changes only in scan mode and only in the window after a rising edge that the interface specification gives in section "Scan", which leaves the tree those three cycles less the input budget.
 - A scan shift simulation in the project flushes each chain and measures its length. It drives ``scan_en`` at the shift clock, with one capture between two shift bursts, and asserts the window on every change of ``scan_en``. A case with the changes just past the window must make it fail.
 - Both ports of every timeset SRAM are held deselected while ``scan_mode`` is 1, because the select and write-enable registers are scan flops. Scan mode is left through reset, and a scan simulation on the final netlist loads every timeset, shifts and captures, and reads them back.
 - Spare flops are off the chains in the base layers (see "Spare cells"), and a fix that uses one puts it into a chain.
@@ -766,7 +766,7 @@ The read still has the low phase, which is 4.0 ns at 125 MHz.
      - +0.95 ns
      - +0.40 ns
 
-These are before wire, register setup and uncertainty. Timed at the top with the characterized views, the read misses by 6.776 ns at ss, 2.181 ns at tt and 0.216 ns at ff at 125 MHz, so at this grade it fails at every corner; the SRAM clock's high phase is 5.87 ns short of the precharge at ss, and the input hold is that of 110 MHz. Neither grade is signed off on the SRAM (``runs/sram_2_3.rst``, sections "SRAM paths" and "Budgets", which also weighs the fixes).
+These are before wire, register setup and uncertainty. Timed at the top with the characterized views, the read misses by 6.776 ns at ss, 2.181 ns at tt and 0.216 ns at ff at 125 MHz, so at this grade it fails at every corner; the SRAM clock's high phase is 5.87 ns short of the precharge at ss, its low phase 0.53 ns short of the 4.875 ns that the ss view needs, and the input hold is that of 110 MHz. Neither grade is signed off on the SRAM (``runs/sram_2_3.rst``, sections "SRAM paths" and "Budgets", which also weighs the fixes).
 
 What binds
 ----------
@@ -913,5 +913,6 @@ The kit gives the timeset SRAM one Liberty, at tt, whose tables come from no cir
 - **Netlist.** Sign-off's extraction of the kit's GDS (``signoff extract``) is reduced by ``sram/reduce.py``: rows 0 and 127 stay whole, and every other row leaves the load of its devices on the kept nets. The wires of the extraction are scaled to the kit's maximum RC rules at ss and its minimum ones at ff. The reduction's error is measured against the whole extracted netlist on the read, the return to zero and a write of both ports (``sram/error.py``).
 - **Views.** ``sram/characterize.py`` measures, on the netlist of each corner, a falling-edge arc to ``dout`` rising, enabled by a read, and a rising-edge arc to ``dout`` falling, at its least delay, against clock transition and load; setup and hold of every input at the macro's own registers; the least low and high phases; pin capacitance, leakage and the energy of a read, a write and an idle cycle. ``sram/liberty.py`` writes a Liberty of each corner from them, committed in ``sram/views/`` with their generator, and ``make sram-views`` builds them again. ``signoff/sram_1kbyte.toml`` signs them off as kind models, with tt marked ``unlike_kit`` because the kit's tt tables are not a characterization. Characterization, the whole-netlist runs and this sign-off stay out of CI, and ``make signoff`` runs them.
 - **Timing.** The top configurations, the flat timing check, the clock table, the power split and the hand-off read-back take the characterized view of each corner. Timing at ss and ff then times each SRAM at its own corner, with the sign-off's 5% OCV in place of the 10% derate for a typical-only view. Hold at the timeset registers is timed at edge 3 through the rising-edge arc, with the SRAM clock pins' lead taken as hold debt.
+- **What the rows leave.** A sign-off row of ``tb/pending`` matches a whole item, such as every setup path at tt or every transition of the top, so the flat timing check judges the rest of each item at ss, tt and ff, at both grades, in func and shift. It fails on a miss at any path that neither starts nor ends at an SRAM pin, and on any transition, capacitance or pulse-width miss away from the SRAM pins and the loads on SRAM output nets. The top's 0.75 ns transition limit holds at the partitions' pins on nets across a partition port, and the partitions' other pins keep their own limits. The SRAM misses are open in it only under rows ``flat:TARGET:GRADE/MODE/CORNER``. CI runs it on both layouts.
 
 If a path fails, the failing paths, their figures and the measured window of ``dout`` go into the run record and ``tb/pending``, and the README says which grade is not signed off. The fix is then a base-layer change in a later release, reviewed before it is made (design review row DR-2.3-1).

@@ -390,7 +390,7 @@ Worst slacks in ns of sign-off timing on the release 2.2 ECO layout, before (kit
      - +0.177 / -0.171
    * - SRAM clock pulse width, 24 pins
      - 110 / 125 MHz
-     - met / -5.324, -5.869
+     - met / -5.324, -5.869 (high phase); at 125 MHz the low phase -0.527 in flat timing
      - met / met
      - met / met
    * - ``dout`` transition, limit 0.75 ns
@@ -399,7 +399,7 @@ Worst slacks in ns of sign-off timing on the release 2.2 ECO layout, before (kit
      - met / 1.149 ns
      - met / 1.003 ns
 
-Every failing endpoint is an SRAM pin or a timeset register behind one: 768 read endpoints at ss and tt (337 at ff at 125 MHz), 391 SRAM inputs at tt and 395 at ff for hold (``din0``, ``addr``, ``wmask0``, ``csb`` and ``web0``), the 24 SRAM clock pins at ss, and at each corner the ``dout`` pins and the loads on their nets (1,568, 1,152 and 972). Every other path of the top keeps its release 2.2 worst slack at each corner and grade (setup +1.492 / +0.402 ns at ss, hold +0.027 ns at ff, from the same runs' endpoint tables), and the mean clock arrival at the SRAM pins moves by 3 ps with the views' pin capacitance (``doc/tables/clock_plan.rst``). The base layout of release 2.1 (``wcu_top``, ``wcu_top_125``) gives the same SRAM figures, with +0.021 ns of input hold at ss. Each miss is listed in ``tb/pending``, so the top configurations read OPEN.
+Every failing endpoint is an SRAM pin or a timeset register behind one: 768 read endpoints at ss and tt (337 at ff at 125 MHz), 391 SRAM inputs at tt and 395 at ff for hold (``din0``, ``addr``, ``wmask0``, ``csb`` and ``web0``), the 24 SRAM clock pins at ss (high phase, and at 125 MHz also low phase), and at each corner the ``dout`` pins and the loads on their nets (1,568, 1,152 and 972). Every other path of the top keeps its release 2.2 worst slack at each corner and grade (setup +1.492 / +0.402 ns at ss, hold +0.027 ns at ff, from the same runs' endpoint tables), and the mean clock arrival at the SRAM pins moves by 3 ps with the views' pin capacitance (``doc/tables/clock_plan.rst``). The base layout of release 2.1 (``wcu_top``, ``wcu_top_125``) gives the same SRAM figures, with +0.021 ns of input hold at ss. Each miss is listed in ``tb/pending``, so the top configurations read OPEN.
 
 The worst read is ``u_ram6`` ``dout1[2]`` into ``word1_q[2]`` of band 2's slice 0, and the worst input hold ``u_ram1`` ``din0[8]``, where the view's hold is 0.298 ns at ff against the kit's -0.056 ns. At ss the read needs the whole 9.9 ns of the view and the high phase 9.32 ns, so no SRAM clock shape meets both within 9.09 ns (section "Budgets").
 

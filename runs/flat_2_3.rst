@@ -1,0 +1,92 @@
+====================================================
+Release 2.3: flat timing behind the SRAM rows
+====================================================
+
+A row of ``tb/pending`` is keyed by sign-off item, and an item covers every pin of its kind. The release 2.3 rows for the SRAM misses therefore matched far more than their reasons named. ``wcu_top*:electrical:slew/*`` matched every transition of the four top configurations at every corner, ``wcu_top*:slack:pulse_width/func/ss_100C_1v60`` every pulse width at ss, and the setup and hold rows at tt every path at tt. The flat timing check stood behind the setup and hold rows at ss and ff only, judged neither slew nor pulse width, and did not run in CI. A new miss away from the SRAMs in any of these items would have left the tops at SIGNOFF OPEN, as they already were, and no step would have failed.
+
+``scan_en`` had the same gap. Both sign-off modes hold it constant by case analysis, so its change between shift and capture was timed only in the flow's layout mode, whose reports fail nothing.
+
+Fix
+===
+
+- The flat timing check reads the timer's violators of transition, capacitance and pulse width at every pin of both levels, matches their count against the timer's own, and stops on any report line that it cannot read. Misses at an SRAM pin or at a load on an SRAM output's net are judged apart and are open only under rows ``flat:SRAM_slew:...`` and ``flat:SRAM_pulse_width:...``. Any other miss fails.
+- It runs at ss, tt and ff (tt was missing), in func, shift and a new mode ``scan``, at both grades: 18 sessions a layout, about one minute in all at 4 threads.
+- The top's constraints gained the mode ``scan``: ``scan_mode`` at 1, ``scan_en`` free, 8.000 ns at both grades, with the layout mode's multicycle of 3 for setup and hold at the launch edge. In that mode the flat check judges the paths from ``scan_en`` alone, since func and shift time every other path.
+- CI runs the flat check on the rebuilt base layout and on the ECO layout, and its bad-input cases. ``make signoff`` already ran it on both.
+- Each sign-off row of the SRAM misses now says that the flat check judges the rest of its item. The constraint trials' row matched every pin's setup case at ss, where its reason names port 0's; its key now matches port 0's pins alone.
+
+The top's 0.75 ns transition limit (``set_max_transition`` on the design) reaches into the partitions when both levels are read flat. The partition's own constraints set no transition limit, so its sign-off holds its pins to the kit's 1.5 ns. The check holds partition pins to the top's limit only on nets across a partition port, as the top's sign-off does at the partition's pins, and counts the rest in a note.
+
+Results
+=======
+
+Run flat-2.3-checks: ``make check-flat-timing``, ``make eco-flat-timing`` and ``make check-flat-cases`` at commit c2bead3 on the rebuilt release 2.2 layouts, whose DEFs had the release checksums (``822e3ae10db2`` and ``74e86adac28f`` base, ``0f2de6ddcf77`` and ``15f016e1f98f`` ECO). Figures of the ECO layout, in ns. The base layout differs by 5 ps at most, at the SRAM inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ss
+     - tt
+     - ff
+   * - setup away from the SRAM pins, func, 110 / 125 MHz
+     - +1.343 / +0.253
+     - +2.877 / +1.787
+     - +3.366 / +2.276
+   * - hold away from the SRAM pins, func and shift
+     - +0.284
+     - +0.097
+     - +0.037
+   * - ``scan_en`` setup (18,221 flops), both grades
+     - +12.685
+     - +15.885
+     - +17.384
+   * - ``scan_en`` hold
+     - +0.724
+     - +0.387
+     - +0.247
+   * - transition, capacitance and pulse width away from the SRAM pins, every mode
+     - met
+     - met
+     - met
+   * - SRAM ``dout`` pins and their loads over 0.75 ns (open)
+     - 1,568, worst 2.605
+     - 1,152, worst 1.148
+     - 960, worst 1.003
+   * - SRAM clock pulse width, func (open)
+     - 24 high phases, worst -5.282; at 125 MHz also 24 low phases, worst -0.527
+     - met
+     - met
+
+The check found one miss that its row matched without naming it. At 125 MHz and ss the SRAM clock's low phase reaches the pins at 4.348 ns, against the 4.875 ns that the ss view needs, on all 24 clock pins. The row's reason now states it. At 110 MHz the low phase meets the view.
+
+The ``scan_en`` tree meets its 20.4 ns with 12.7 ns to spare at ss, so the window of the interface specification (section "Scan") stands. Its slowest path crosses 26 buffers and inverters from the port to ``u_result.res_fail[39]``.
+
+The check's own extraction differs slightly from sign-off's: at ff 960 ``dout`` pins and loads are over the limit where sign-off counted 972, and at tt 392 SRAM inputs miss hold (worst -0.159 ns on the base layout) where sign-off counted 391 (-0.166 ns).
+
+Bad inputs
+==========
+
+``make check-flat-cases``, each of which must fail at the named result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - result
+   * - ``res_valid`` loaded with 0.5 pF
+     - ``FAIL flat func ss_100C_1v60 slew: 2 pins over their limit, worst res_valid at 1.116 ns against 0.750 ns``
+   * - a high phase of at least 5 ns on ``clk``
+     - ``FAIL flat func ff_n40C_1v95 pulse width: 18548 pins over their limit``
+   * - ``scan_en`` changing up to 23 ns after the edge
+     - ``FAIL flat scan ss_100C_1v60 scan_en setup: worst slack -6.715 ns, 18218 of 18218 endpoints failing``
+   * - ``scan_en`` changing 3 ns before the edge
+     - ``FAIL flat scan ff_n40C_1v95 scan_en hold: worst slack -2.753 ns, 18218 of 18218 endpoints failing``
+
+Not checked
+===========
+
+- Pulse widths are not judged in mode ``scan``, whose 8.000 ns clock stands for the ``scan_en`` budget and not for a clock that the tester runs.
+- 3,708 partition pins away from the partition ports switch more slowly than the top's 0.75 ns at ss (worst 1.006 ns, ``u_part0/_07728_/B1``). They meet the partition's own limit, and the flat check only counts them.
+- The hand-off carries no constraints of mode ``scan``. Its read-back times func and shift at ss and ff, with the electrical limits now judged there too.
+- The constraint trials were not run again after their row was narrowed. The narrowed row was matched against the five failures of the recorded trials (``runs/sram_constraints.txt``) and against port 1's and a hold case's names, which it does not match.

@@ -10,7 +10,7 @@ The picture is drawn from the routed DEF of the release 2.2 ECO layout (commit f
 
 Release 2.2 changes two functions in metal alone, on the spare cells of the release 2.1 layout: the partition's strobe conflict follows `strobe_cmp`, and READ_STATUS bit 3 reports missed vectors (`doc/interface.rst`, "Fail classes" and "Configuration packets"). Every cell keeps its place, and the pins, outline, latency and both grades are those of release 2.1. `make` still builds release 2.1, and `make eco` runs the ECO stages of both levels on its routed databases. The ECO layouts are signed off as `wcu_part_eco`, `wcu_top_eco`, `wcu_part_eco_125` and `wcu_top_eco_125`, beside the four release 2.1 configurations. Its record run (`RECORD=1 make signoff` on a clean clone of fa8be05) gave SIGNOFF PASS at all eight configurations. Its closing run (`RELEASE=1 make signoff` on a clean clone of f9bed79, 14 threads, 100 minutes) gave SIGNOFF PASS at all eight at the release bars, with the record compared, and passed all 40 own steps. The release 2.1 power target stays missed and listed in `tb/pending`. The run record `runs/eco_2_2.rst` has the patch, the mapping onto named spares, the masks and the figures against release 2.1, and `runs/index.rst` the run table.
 
-Release 2.3, in progress, characterizes the timeset SRAM at the three sign-off corners in place of the kit's typical Liberty, whose tables come from no circuit simulation, and times the release 2.2 layouts with the characterized views (`sram/`, `signoff/sram_1kbyte.toml`, `runs/sram_2_3.rst`). On sign-off's C-only extraction of the kit's layout, reduced to the rows that the benches read, the read takes 8.9 to 9.9 ns at ss, 5.0 to 5.6 ns at tt and 3.5 to 3.8 ns at ff from the falling clock edge, against a low phase of 4.545 ns at 110 MHz and 4.0 ns at 125 MHz. With these views the top misses the SRAM read at ss and tt at both grades and at ff at 125 MHz, the SRAM clock's high phase at ss, the SRAM input hold at tt and ff, and the transition limit on `dout`; every other path keeps its release 2.2 slack. These misses are listed in `tb/pending`, so the four top configurations read SIGNOFF OPEN, and neither grade is signed off on the SRAM. No layout changes in this release. The views' own sign-off (`sram_1kbyte`) has passed its lock, Liberty, logic and rebuilt checks, and its arcs check had not ended when this README was written (run sram-2.3-views-signoff), so the views are not yet signed off. Release 2.3 is not declared yet: its closing run, a clean-clone `make signoff` that rebuilds the views, has not been made.
+Release 2.3, in progress, characterizes the timeset SRAM at the three sign-off corners in place of the kit's typical Liberty, whose tables come from no circuit simulation, and times the release 2.2 layouts with the characterized views (`sram/`, `signoff/sram_1kbyte.toml`, `runs/sram_2_3.rst`). On sign-off's C-only extraction of the kit's layout, reduced to the rows that the benches read, the read takes 8.9 to 9.9 ns at ss, 5.0 to 5.6 ns at tt and 3.5 to 3.8 ns at ff from the falling clock edge, against a low phase of 4.545 ns at 110 MHz and 4.0 ns at 125 MHz. With these views the top misses the SRAM read at ss and tt at both grades and at ff at 125 MHz, the SRAM clock's high phase at ss (and its low phase at ss at 125 MHz), the SRAM input hold at tt and ff, and the transition limit on `dout`; every other path keeps its release 2.2 slack. Sign-off's rows for these misses match whole items, so the flat timing check judges the rest of each item at ss, tt and ff and fails on any other miss, in CI and in `make signoff` (`runs/flat_2_3.rst`). These misses are listed in `tb/pending`, so the four top configurations read SIGNOFF OPEN, and neither grade is signed off on the SRAM. No layout changes in this release. The views' own sign-off (`sram_1kbyte`) has passed its lock, Liberty, logic and rebuilt checks, and its arcs check had not ended when this README was written (run sram-2.3-views-signoff), so the views are not yet signed off. Release 2.3 is not declared yet: its closing run, a clean-clone `make signoff` that rebuilds the views, has not been made.
 
 | release | commit | what changed |
 |---|---|---|
@@ -22,7 +22,7 @@ Release 2.3, in progress, characterizes the timeset SRAM at the three sign-off c
 | 2.2 | f9bed79 (closing run), record at fa8be05 | strobe conflict follows `strobe_cmp` (11 spare gates in the partition) and READ_STATUS bit 3 (11 gates and 3 flops at the top), in metal on the release 2.1 layout |
 | 2.3 | in progress, not declared | timeset SRAM characterized at ss, tt and ff and its views signed off; release 2.2 layouts timed with them, SRAM paths open |
 
-The figures below are from the release 2.2 record run (`RECORD=1 make signoff` on a clean clone of commit fa8be05, 8 threads), on the ECO layouts, but for the rows that name a release 2.3 run: those were made on the same layouts with the SRAM's characterized views, at commits ecc842d to a980d5b (`runs/index.rst`). Where a figure differs by grade, the 110 MHz one comes first.
+The figures below are from the release 2.2 record run (`RECORD=1 make signoff` on a clean clone of commit fa8be05, 8 threads), on the ECO layouts, but for the rows that name a release 2.3 run: those were made on the same layouts with the SRAM's characterized views, at commits ecc842d to a980d5b, and run flat-2.3-checks at c2bead3 (`runs/index.rst`). Where a figure differs by grade, the 110 MHz one comes first.
 
 | target | limit | measured (110 MHz / 125 MHz) | run |
 |---|---|---|---|
@@ -34,7 +34,9 @@ The figures below are from the release 2.2 record run (`RECORD=1 make signoff` o
 | mutants caught, all / control | 85% / 70% | 100% in the partition, 100% / 95% at the top | sign-off mutants |
 | partition setup (ss), hold (ff) | 0 ns or more | +2.001 / +0.911 ns, hold +0.112 ns | partition sign-off |
 | top setup (ss), hold (ff) | 0 ns or more | +1.492 / +0.402 ns, hold +0.027 ns, paths not at SRAM pins (SRAM paths below) | top sign-off |
-| flat timing across both levels, func | 0 ns or more | setup +1.343 / +0.253 ns (ss), hold +0.285 ns (ss) and +0.038 ns (ff); with the SRAM views, paths at SRAM pins are judged apart (+1.344 / +0.254 ns and +0.037 ns for the rest) | `make eco-targets`, `make check-flat-timing` |
+| flat timing across both levels, paths away from the SRAM pins | 0 ns or more | setup +1.343 / +0.253 ns (ss), +2.877 / +1.787 ns (tt), hold +0.284 ns (ss), +0.097 ns (tt), +0.037 ns (ff) | `make eco-flat-timing` (run flat-2.3-checks) |
+| transition, capacitance and pulse width away from the SRAM pins | within limits, 0.75 ns transition at the top | met at ss, tt and ff in every mode at both grades | same |
+| `scan_en` tree, port to flops | 20.4 ns, hold at the edge where the change starts | setup +12.685 ns (ss), hold +0.247 ns (ff) | same, mode `scan` |
 | clock insertion, every sink | at most 6.0 ns | 4.802 / 2.619 / 1.715 ns (ss / tt / ff) | same |
 | clock spread, all 18,402 sinks | at most 0.8 ns | 0.524 / 0.267 / 0.183 ns (ss / tt / ff) | same |
 | partition clock offsets (DR-2.1-4) | every partition leads its launching registers, hold split met | met at ss, tt and ff for all four | same |
@@ -50,7 +52,7 @@ The figures below are from the release 2.2 record run (`RECORD=1 make signoff` o
 | scan | every chain flushes, timesets kept | partition 4 chains of 561 or 562 flops, top 20 chains of 759, 3 of 760 and one of 761, 3,072 timesets read back | `make eco-part-scan eco-top-scan` |
 | spare cells | islands over all logic | partition 11 of 110 used, top 14 of 480 used | `make eco-part-spares eco-top-spares` |
 | hand-off views | read back at both grades | every view of release 2.2 read back | `make eco-check-handoff` |
-| SRAM paths on the characterized views (DR-2.0-4) | read within the SRAM clock's low phase, 4.545 / 4.0 ns; SRAM input hold, pulse widths, transitions met | not met: read -6.231 / -6.776 ns at ss, -1.636 / -2.181 ns at tt, +0.329 / -0.216 ns at ff; hold at edge 3 +1.437 ns at ff; SRAM input hold -0.166 ns (tt) and -0.171 ns (ff); high phase 5.324 / 5.869 ns short at ss; `dout` transition up to 2.672 ns (all in `tb/pending`). On the kit's typical view it was +3.570 / +3.025 ns at ss | top sign-off timing (run sram-2.3-top-timing), `runs/sram_2_3.rst` |
+| SRAM paths on the characterized views (DR-2.0-4) | read within the SRAM clock's low phase, 4.545 / 4.0 ns; SRAM input hold, pulse widths, transitions met | not met: read -6.231 / -6.776 ns at ss, -1.636 / -2.181 ns at tt, +0.329 / -0.216 ns at ff; hold at edge 3 +1.437 ns at ff; SRAM input hold -0.166 ns (tt) and -0.171 ns (ff); high phase 5.324 / 5.869 ns short at ss, and at 125 MHz the low phase 0.527 ns short at ss (flat timing); `dout` transition up to 2.672 ns (all in `tb/pending`). On the kit's typical view it was +3.570 / +3.025 ns at ss | top sign-off timing (run sram-2.3-top-timing), `runs/sram_2_3.rst` |
 
 The release 2.1 configurations still sign off the release 2.1 layout in the same run, with the figures of `runs/power_2_1.rst`.
 
@@ -64,6 +66,7 @@ Closed:
 - the timeset SRAM's behaviour at each clock edge and its views at ss, tt and ff, from sign-off's C-only extraction of the kit's layout, with their scripts (`sram/`, `runs/sram_2_3.rst`), and their sign-off (`signoff/sram_1kbyte.toml`)
 - own trials of the views' setup, hold and pulse widths at one grid point, at the figure and 30% short (`make sram-constraints`, with its bad-input case)
 - the top configurations, flat timing, clock table, power split and hand-off timed with the characterized views; the hand-off carries them (`doc/integration.rst`, "SRAM read")
+- flat timing behind sign-off's SRAM rows: every path away from the SRAM pins, and every transition, capacitance and pulse width away from them, at ss, tt and ff, and the `scan_en` tree in the constraints' mode `scan`, in CI and in `make signoff`, each with its bad-input cases (`runs/flat_2_3.rst`)
 - the release 2.1 items: power split, clock gates, partition clock pins, the top's hold (`runs/power_2_1.rst`, `runs/hold_2_1.rst`)
 
 Open:
@@ -120,6 +123,6 @@ The build needs the installed tools listed in `tools/README.rst`, OpenROAD, KLay
     make signoff         # both levels and the ECO from the sources, the SRAM views rebuilt and signed off, the nine whole sign-off runs, every own check
     make ci              # the test command: what CI runs on every landing
 
-`make ci` runs the sign-off's lock, design, bench, coverage and mutant checks of both levels and their bench at 125 MHz, the four-state reset check, the flow of both levels through routing, the early constraint checks on each placed design, the floorplan targets, equivalence of each routed netlist, the supply feed points, the scan shift and scan timeset benches, the spare cell check with its bad-input cases, the hand-off read-back, and the routed layout and slack checks (slack alone at 125 MHz). For release 2.2 it runs the patched benches of both levels, the new tests on the release 2.1 RTL, the ECO stages of both levels with their equivalence and scan shift, and sign-off's frozen, routing, antenna and slack checks on the ECO layouts. It ends with a line `ci: N passed, N failed`.
+`make ci` runs the sign-off's lock, design, bench, coverage and mutant checks of both levels and their bench at 125 MHz, the four-state reset check, the flow of both levels through routing, the early constraint checks on each placed design, the floorplan targets, equivalence of each routed netlist, the supply feed points, the scan shift and scan timeset benches, the spare cell check with its bad-input cases, the hand-off read-back, the routed layout and slack checks (slack alone at 125 MHz), and flat timing of both grades at ss, tt and ff with its bad-input cases. For release 2.2 it runs the patched benches of both levels, the new tests on the release 2.1 RTL, the ECO stages of both levels with their equivalence and scan shift, sign-off's frozen, routing, antenna and slack checks on the ECO layouts, and flat timing of the ECO layouts. It ends with a line `ci: N passed, N failed`.
 
 `make signoff` prints each sign-off verdict, and only SIGNOFF PASS signs a level off. It characterizes the SRAM beside the layouts from the start (`SRAM_JOBS` simulations a corner, 2 by default, about 3 GB each), and signs the views off (`sram_1kbyte`) once the levels' runs are over; none of that is in CI. It also writes the generated tables in `doc/tables/` from the run's layouts. `RECORD=1 make signoff` renews `runs/signoff.csv` after a change that moves the figures, and `RELEASE=1 make signoff` holds every sign-off run to the release bars. The layout is built at 8.000 ns (`LAYOUT_PERIOD` in `flow/common/common.mk`), and the constraints take each grade's period from `FUNC_PERIOD`. The top's IR feed points (`signoff/wcu_top.power.toml`) are generated from the routed layout by `make power-sources` and checked against it by `make check-power-sources`.
