@@ -4,7 +4,6 @@
 # starts no build.
 BUDGET_TOP     ?= $(BUILD)/wcu_top
 BUDGET_PART    ?= $(BUILD)/wcu_part
-BUDGET_KIT     ?= $(KIT_BUILD)
 BUDGET_BUILD   ?= $(BUILD)/budgets
 BUDGET_TABLE   ?= $(ROOT)/doc/tables/partition_budgets.rst
 BUDGET_LAYOUT  ?= the routed layouts in $(BUDGET_TOP:$(ROOT)/%=%) and $(BUDGET_PART:$(ROOT)/%=%)
@@ -24,11 +23,12 @@ BUDGET_LABEL_both    := both grades
 budget_grade = $(word 1,$(subst :, ,$(1)))
 budget_mode  = $(word 2,$(subst :, ,$(1)))
 
-# $(call budget_env,MODE,CORNER,PARTITION,FOLDER,GRADE)
+# $(call budget_env,MODE,CORNER,PARTITION,FOLDER,GRADE): the SRAM's view of each corner, as
+# in flat timing.
 budget_env = env FLAT_MODE=$(1) FLAT_CORNER=$(KIT_CORNER_$(2)) FLAT_GRADE=$(5) FUNC_PERIOD=$(BUDGET_PERIOD_$(5)) \
 	FLAT_TOP=wcu_top FLAT_PART_MODULE=wcu_part FLAT_PARTITIONS=4 FLAT_PART_CLOCK=clk \
-	FLAT_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(BUDGET_KIT)/$(notdir $(SRAM_LEF))" \
-	FLAT_LIBS="$(KIT_LIB_$(2)) $(BUDGET_KIT)/$(notdir $(SRAM_LIB))" \
+	FLAT_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(SRAM_LEF)" \
+	FLAT_LIBS="$(KIT_LIB_$(2)) $(SRAM_VIEW_$(2))" FLAT_VIEW_SDC=$(ROOT)/constraints/wcu_top_sram_views.sdc \
 	FLAT_TOP_NETLIST=$(BUDGET_TOP)/6_final.v FLAT_PART_NETLIST=$(3)/6_final.v \
 	FLAT_TOP_SPEF=$(BUDGET_TOP)/6_final_$(2).spef FLAT_PART_SPEF=$(3)/6_final_$(2).spef \
 	FLAT_SDC=$(ROOT)/constraints/wcu_top.sdc FLAT_TIE_CELL=$(KIT_TIE_CELL) FLAT_SRAM_CELL=$(SRAM) \
@@ -54,7 +54,7 @@ BUDGET_TABLE_ARGS = --layout "$(BUDGET_LAYOUT)" --out $(BUDGET_TABLE) \
 	$(foreach file,$(BUDGET_TOP)/6_final.v $(BUDGET_PART)/6_final.v,--input $(file))
 
 .PHONY: partition-budgets
-partition-budgets:
+partition-budgets: $(SRAM_LEF) $(SRAM_VIEWS)
 	@failed=0; $(BUDGET_RUNS) test $$failed -eq 0
 	@$(or $(PYTHON_EXE),/usr/bin/python3) $(PART_FLOW)/budgets.py $(BUDGET_TABLE_ARGS) > $(BUDGET_BUILD)/table.log; \
 	status=$$?; grep -E '^(PASS|FAIL) ' $(BUDGET_BUILD)/table.log; exit $$status
@@ -64,7 +64,7 @@ partition-budgets:
 BUDGET_CASE = $(BUDGET_BUILD)/case
 
 .PHONY: partition-budgets-case
-partition-budgets-case:
+partition-budgets-case: $(SRAM_LEF) $(SRAM_VIEWS)
 	@mkdir -p $(BUDGET_CASE)/wcu_part
 	@ln -sf $(abspath $(BUDGET_PART))/6_final.v $(BUDGET_CASE)/wcu_part/6_final.v
 	@awk '/^\*D_NET/ { nets++ } nets <= 400' $(BUDGET_PART)/6_final_fast.spef > $(BUDGET_CASE)/wcu_part/6_final_fast.spef
