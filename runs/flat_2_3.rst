@@ -58,11 +58,36 @@ Run flat-2.3-checks: ``make check-flat-timing``, ``make eco-flat-timing`` and ``
      - met
      - met
 
+The slowest transition away from the SRAM pins is 0.680 ns at ss, at the output port ``rsp_data[18]`` (a trial of the check with the limit lowered to 0.60 ns, which 52 pins of the ECO layout exceed at ss and none at tt or ff).
+
 The check found one miss that its row matched without naming it. At 125 MHz and ss the SRAM clock's low phase reaches the pins at 4.348 ns, against the 4.875 ns that the ss view needs, on all 24 clock pins. The row's reason now states it. At 110 MHz the low phase meets the view.
 
 The ``scan_en`` tree meets its 20.4 ns with 12.7 ns to spare at ss, so the window of the interface specification (section "Scan") stands. Its slowest path crosses 26 buffers and inverters from the port to ``u_result.res_fail[39]``.
 
 The check's own extraction differs slightly from sign-off's: at ff 960 ``dout`` pins and loads are over the limit where sign-off counted 972, and at tt 392 SRAM inputs miss hold (worst -0.159 ns on the base layout) where sign-off counted 391 (-0.166 ns).
+
+Sign-off
+========
+
+Run signoff-2.3-flat: the steps of ``make signoff`` without the SRAM's characterization, the views' sign-off and the constraint trials, on a clean clone of c2bead3 with an empty build folder, 14 threads, 106 minutes. The layouts came out with the release checksums.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+   * - ``wcu_part``, ``wcu_part_125``
+     - SIGNOFF PASS (27 passed)
+   * - ``wcu_part_eco``, ``wcu_part_eco_125``
+     - SIGNOFF PASS (29 passed)
+   * - ``wcu_top``, ``wcu_top_125``
+     - SIGNOFF OPEN (28 passed; open: slack, electrical)
+   * - ``wcu_top_eco``, ``wcu_top_eco_125``
+     - SIGNOFF OPEN (29 passed; open: slack, electrical)
+
+Every failing item of the tops is one that a row of ``tb/pending`` names, with the figures of the release 2.3 record (read -6.231 / -6.776 ns at ss, high phase -5.324 / -5.869 ns, SRAM input hold -0.166 ns at tt and -0.171 ns at ff, ``dout`` transitions of 1,568, 1,152 and 972 pins), and the record check passed. The lock check read N/A there, since the clone stood outside the checkout that holds the locked files; ``signoff lock`` passes in the checkout.
+
+Of the own steps 38 passed and 2 failed: ``make partition-budgets-case`` and ``make partition-budgets`` stopped at once, because the budget sessions had not set the SRAM views' constraints that flat timing reads since ecc842d. With that fixed (4363dba) both passed on the same clone, and the budgets table came out unchanged.
 
 Bad inputs
 ==========
@@ -88,5 +113,6 @@ Not checked
 
 - Pulse widths are not judged in mode ``scan``, whose 8.000 ns clock stands for the ``scan_en`` budget and not for a clock that the tester runs.
 - 3,708 partition pins away from the partition ports switch more slowly than the top's 0.75 ns at ss (worst 1.006 ns, ``u_part0/_07728_/B1``). They meet the partition's own limit, and the flat check only counts them.
+- The flat check reads the flow's extraction, not sign-off's, so a pin within a few picoseconds of a limit can read differently in the two. The SRAM ``dout`` counts at ff show the size of the difference.
 - The hand-off carries no constraints of mode ``scan``. Its read-back times func and shift at ss and ff, with the electrical limits now judged there too.
 - The constraint trials were not run again after their row was narrowed. The narrowed row was matched against the five failures of the recorded trials (``runs/sram_constraints.txt``) and against port 1's and a hold case's names, which it does not match.
