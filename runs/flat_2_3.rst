@@ -89,6 +89,8 @@ Every failing item of the tops is one that a row of ``tb/pending`` names, with t
 
 Of the own steps 38 passed and 2 failed: ``make partition-budgets-case`` and ``make partition-budgets`` stopped at once, because the budget sessions had not set the SRAM views' constraints that flat timing reads since ecc842d. With that fixed (4363dba) both passed on the same clone, and the budgets table came out unchanged.
 
+The constraint trials ran again with the narrowed row (``make sram-constraints sram-constraints-case`` at 3311a83, on reduced netlists rebuilt from sign-off's extraction, 6 jobs, 30 minutes): 187 passed, 0 failed and 5 open, the five rising setups of port 0 at ss that the row names, with the results of ``runs/sram_constraints.txt``, and the case failed as it must.
+
 Bad inputs
 ==========
 
@@ -115,4 +117,3 @@ Not checked
 - 3,708 partition pins away from the partition ports switch more slowly than the top's 0.75 ns at ss (worst 1.006 ns, ``u_part0/_07728_/B1``). They meet the partition's own limit, and the flat check only counts them.
 - The flat check reads the flow's extraction, not sign-off's, so a pin within a few picoseconds of a limit can read differently in the two. The SRAM ``dout`` counts at ff show the size of the difference.
 - The hand-off carries no constraints of mode ``scan``. Its read-back times func and shift at ss and ff, with the electrical limits now judged there too.
-- The constraint trials were not run again after their row was narrowed. The narrowed row was matched against the five failures of the recorded trials (``runs/sram_constraints.txt``) and against port 1's and a hold case's names, which it does not match.
