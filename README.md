@@ -37,7 +37,7 @@ The figures below are from the release 2.2 record run (`RECORD=1 make signoff` o
 | flat timing across both levels, paths away from the SRAM pins | 0 ns or more | setup +1.343 / +0.253 ns (ss), +2.877 / +1.787 ns (tt), hold +0.284 ns (ss), +0.097 ns (tt), +0.037 ns (ff) | `make eco-flat-timing` (run flat-2.3-checks) |
 | transition, capacitance and pulse width away from the SRAM pins | within limits, 0.75 ns transition at the top | met at ss, tt and ff in every mode at both grades | same |
 | `scan_en` tree, port to flops | 20.4 ns, hold at the edge where the change starts | setup +12.685 ns (ss), hold +0.247 ns (ff) | same, mode `scan` |
-| clock insertion, every sink | at most 6.0 ns | 4.802 / 2.619 / 1.715 ns (ss / tt / ff) | same |
+| clock insertion, every sink | at most 6.0 ns | 4.802 / 2.619 / 1.715 ns (ss / tt / ff) | `make eco-targets` |
 | clock spread, all 18,402 sinks | at most 0.8 ns | 0.524 / 0.267 / 0.183 ns (ss / tt / ff) | same |
 | partition clock offsets (DR-2.1-4) | every partition leads its launching registers, hold split met | met at ss, tt and ff for all four | same |
 | hold cells | under 2% of cell area | 1.63% at the top (1,123 hold cells, 38 delay cells), 0% in the partition, 0.82% in all | same |
