@@ -82,6 +82,7 @@ Known limits, written down and left as they are:
 - the SRAM views rest on a reduced C-only netlist, without the wire resistance of the read path, and at ff they draw about 2 mW at rest through port 0's output inverters, which was not confirmed on the whole netlist (`runs/sram_2_3.rst`)
 - the partition's fix leaves 0.733 ns of slew at ss on one touched net, within the 0.75 ns limit but over the 0.6 ns that the flow's repair keeps (`runs/eco_2_2.rst`, "Partition checks")
 - the partition's spare islands have no `buf_8` and no pin diodes, which would place it at 62.2% (`runs/power_2_1.rst`, "Partition spares")
+- the partitions' pins away from their ports switch in up to 1.006 ns at ss, over the top's 0.75 ns limit but within the partition's own, so flat timing counts them and the partition's sign-off judges them; pulse widths are not judged in mode `scan`, and the hand-off carries no constraints of that mode (`runs/flat_2_3.rst`, "Not checked")
 - the flow's own layout mode times `scan_mode` as a functional input (`runs/power_2_1.rst`, "Not done, or left alone")
 - scan mode must be left through reset (`doc/interface.rst`, "Scan"), and the scan timeset bench changes `scan_en` outside the window that the specification gives for a tester (a zero-delay simulation, `runs/eco_2_2.rst`, "Not checked")
 - sign-off's functional comparison holds the partitions' `scan_in` pins at 0 (`runs/respin_1_1.rst`)
