@@ -356,27 +356,34 @@ foreach side {max min} check {setup hold} {
 
 # ELECTRICAL
 # Transition, capacitance and pulse width at every pin of both levels, at the limits of the
-# libraries and the SDC. Misses at an SRAM pin, or at a load on an SRAM output's net, are
-# judged apart, as the SRAM paths are, and each must have a row in the pending file. The
-# scan mode's clock stands for the scan_en budget, not for a clock that the tester runs, so
-# pulse widths are judged in func and shift.
-set sram_pins {}
+# libraries and the SDC. Two kinds of SRAM miss are judged apart, as the SRAM paths are: the
+# transitions and loads of the SRAM outputs, at their pins and at the loads on their nets,
+# and the pulse widths at the SRAM pins, one group for each phase. A miss in such a group
+# must have a row in the pending file. Every other SRAM pin, inputs and clocks, is held to
+# the same limits as any other pin. The scan mode's clock stands for the scan_en budget, not
+# for a clock that the tester runs, so pulse widths are judged in func and shift.
+set sram_all {}
+set sram_outputs {}
 foreach cell [get_cells -quiet -filter "ref_name == $flat_sram_cell" *] {
     foreach pin [get_pins -of_objects $cell] {
-        dict set sram_pins [get_full_name $pin] 1
+        dict set sram_all [get_full_name $pin] 1
         if {[get_property $pin direction] ne "output"} continue
+        dict set sram_outputs [get_full_name $pin] 1
         set iterator [$pin connected_pin_iterator]
         while {[$iterator has_next]} {
             set load [$iterator next]
             if {![get_property $load is_hierarchical]} {
-                dict set sram_pins [get_full_name $load] 1
+                dict set sram_outputs [get_full_name $load] 1
             }
         }
         $iterator finish
     }
 }
-if {![dict size $sram_pins]} {
+if {![dict size $sram_all]} {
     stop "no instance of $flat_sram_cell found"
+}
+if {![dict size $sram_outputs]} {
+    stop "no output pin found on the instances of $flat_sram_cell"
 }
 
 # The top's transition limit is its own. A partition's pins are held to it only where they
@@ -396,9 +403,19 @@ foreach part $partitions {
     }
 }
 
-proc pin_group {kind name} {
-    if {[dict exists $::sram_pins $name]} {
-        return SRAM
+# The group of a violator is the name of its result: the target itself for the pins that
+# are judged alone, "SRAM output TARGET" for SRAM outputs and the loads on their nets, "SRAM
+# PHASE pulse width" for a pulse width at an SRAM pin, and partition for the pins inside a
+# partition that its own limits judge.
+proc pin_group {kind target name phase} {
+    if {$kind eq "min_pulse_width"} {
+        if {[dict exists $::sram_all $name]} {
+            return [string trim "SRAM $phase $target"]
+        }
+        return $target
+    }
+    if {[dict exists $::sram_outputs $name]} {
+        return "SRAM output $target"
     }
     if {$kind eq "max_slew" && ![dict exists $::boundary_pins $name]} {
         foreach part $::partitions {
@@ -407,11 +424,11 @@ proc pin_group {kind name} {
             }
         }
     }
-    return other
+    return $target
 }
 
-# Each violator line is PIN [(high|low)] LIMIT VALUE SLACK (VIOLATED). Any other line that
-# is not a title or a rule stops the check.
+# Each violator line is PIN [(PHASE)] LIMIT VALUE SLACK (VIOLATED), PHASE high or low. Any
+# other line that is not a title or a rule stops the check.
 proc violators {kind} {
     with_output_to_variable text {report_check_types -$kind -violators -digits 3}
     set number {(-?[0-9]+\.[0-9]+)}
@@ -422,8 +439,8 @@ proc violators {kind} {
             || [regexp {^(Pin\s+(Limit\s+(Slew|Cap)|Width\s+Width)\s+Slack|Required\s+Actual)$} $line]} {
             continue
         }
-        if {[regexp "^(\\S+)(?: \\((?:high|low)\\))?\\s+$number\\s+$number\\s+$number \\(VIOLATED\\)\$" $line -> pin limit value slack]} {
-            lappend rows [list $pin $limit $value $slack]
+        if {[regexp "^(\\S+)(?: \\((high|low)\\))?\\s+$number\\s+$number\\s+$number \\(VIOLATED\\)\$" $line -> pin phase limit value slack]} {
+            lappend rows [list $pin $limit $value $slack $phase]
             continue
         }
         stop "unread line in the $kind report: $line"
@@ -440,9 +457,15 @@ foreach kind {max_slew max_capacitance min_pulse_width} target {slew capacitance
     if {$kind ne "min_pulse_width" && [llength $rows] != [sta::${kind}_violation_count]} {
         stop "$target: [llength $rows] violators read, [sta::${kind}_violation_count] counted"
     }
-    set groups [dict create other {} SRAM {} partition {}]
+    if {$kind eq "min_pulse_width"} {
+        set groups [dict create $target {} "SRAM high $target" {} "SRAM low $target" {} partition {}]
+        set apart ", SRAM pins apart"
+    } else {
+        set groups [dict create $target {} "SRAM output $target" {} partition {}]
+        set apart ", SRAM outputs and the loads on their nets apart"
+    }
     foreach row $rows {
-        dict lappend groups [pin_group $kind [lindex $row 0]] $row
+        dict lappend groups [pin_group $kind $target [lindex $row 0] [lindex $row 4]] $row
     }
     set inner [lsort -real -index 3 [dict get $groups partition]]
     if {[llength $inner]} {
@@ -450,21 +473,20 @@ foreach kind {max_slew max_capacitance min_pulse_width} target {slew capacitance
         note "$target: [llength $inner] pins inside the partitions over the top's limit, worst $pin at $value $unit against $limit $unit, left to the partition's own limits"
     }
     dict unset groups partition
-    dict for {group found} $groups {
-        set name [expr {$group eq "other" ? $target : "SRAM $target"}]
+    dict for {name found} $groups {
         if {![llength $found]} {
             set figure "no pin over its limit"
-            if {$group eq "other"} {
-                append figure ", pins of SRAMs and of their output nets apart"
+            if {$name eq $target} {
+                append figure $apart
             }
             result $name 1 $figure
             continue
         }
         set found [lsort -real -index 3 $found]
-        lassign [lindex $found 0] pin limit value slack
-        set figure "[llength $found] pins over their limit, worst $pin at $value $unit against $limit $unit"
+        lassign [lindex $found 0] pin limit value slack phase
+        set figure "[llength $found] pins over their limit, worst $pin[expr {$phase eq "" ? "" : " ($phase)"}] at $value $unit against $limit $unit"
         set pass 0
-        if {$group eq "SRAM" && [listed $name]} {
+        if {$name ne $target && [listed $name]} {
             set pass open
             append figure " (listed in the pending file)"
         }

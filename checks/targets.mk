@@ -152,7 +152,8 @@ $(CHECKS_HOLD_EXCESS): $(CHECKS_PART)/6_final.odb $(CHECKS_CASES)/hold_excess.tc
 	env CASE_INPUT=$< CASE_OUTPUT=$@ $(PNR) $(CHECKS_CASES)/hold_excess.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 
 .PHONY: check-targets-cases check-case-flat-hold check-case-flat-missing check-case-flat-period check-case-flat-sram \
-	check-case-flat-slew check-case-flat-pulse check-case-flat-scan-en check-case-clock-spread \
+	check-case-flat-slew check-case-flat-pulse check-case-flat-sram-slew check-case-flat-sram-low check-case-flat-scan-en \
+	check-case-clock-spread \
 	check-case-clock-offset check-case-hold-excess check-case-ir check-case-power-sources
 check-case-flat-hold: $(CHECKS_FLAT_INPUTS) $(CHECKS_CASES)/late_partition_clock.sdc
 	@$(call check_case,flat_late_partition_clock,\
@@ -210,6 +211,24 @@ check-case-flat-pulse: $(CHECKS_FLAT_INPUTS) $(CHECKS_CASES)/wide_pulse.sdc
 	@$(call check_case,flat_wide_pulse,\
 	  $(call flat_env,func,fast) FLAT_EXTRA_SDC=$(CHECKS_CASES)/wide_pulse.sdc FLAT_REPORTS=$(CHECKS_BUILD)/cases/flat \
 	  $(PNR) $(CHECKS)/flat_timing.tcl,flat func $(KIT_CORNER_fast) pulse width)
+# SRAM 0's addr0[0] behind 30 kohm with 0.015 pF at the pin, in the top's ss SPEF, switches
+# past the 0.75 ns limit while its driver stays within it: the SRAM input pin must fail the
+# transition limit like any other pin, not open under the SRAM outputs' row.
+CHECKS_SLOW_SRAM_PIN := $(CHECKS_BUILD)/cases/wcu_top_slow_sram_pin_slow.spef
+$(CHECKS_SLOW_SRAM_PIN): $(CHECKS_TOP)/6_final_slow.spef $(CHECKS_CASES)/slow_sram_pin.awk
+	@mkdir -p $(@D)
+	awk -v INST='u_ram0\\.u_sram' -v PIN='addr0[0]' -v RES=30000 -v CAP=0.015 \
+	  -f $(CHECKS_CASES)/slow_sram_pin.awk $< > $@.tmp && mv $@.tmp $@
+check-case-flat-sram-slew: $(CHECKS_FLAT_INPUTS) $(CHECKS_SLOW_SRAM_PIN)
+	@$(call check_case,flat_slow_sram_pin,\
+	  $(call flat_env,func,slow) $(call grade_env,110) FLAT_TOP_SPEF=$(CHECKS_SLOW_SRAM_PIN) FLAT_REPORTS=$(CHECKS_BUILD)/cases/flat \
+	  $(PNR) $(CHECKS)/flat_timing.tcl,flat 110MHz func $(KIT_CORNER_slow) slew)
+# At 110 MHz with a high phase of 5.6 ns, the SRAM clock pins' low phase falls under the ss
+# view's 4.875 ns: it must fail, since its row names 125 MHz alone.
+check-case-flat-sram-low: $(CHECKS_FLAT_INPUTS) $(CHECKS_CASES)/short_low_phase.sdc
+	@$(call check_case,flat_short_low_phase,\
+	  $(call flat_env,func,slow) $(call grade_env,110) FLAT_EXTRA_SDC=$(CHECKS_CASES)/short_low_phase.sdc FLAT_REPORTS=$(CHECKS_BUILD)/cases/flat \
+	  $(PNR) $(CHECKS)/flat_timing.tcl,flat 110MHz func $(KIT_CORNER_slow) SRAM low pulse width)
 # scan_en changing up to 23 ns after the edge must miss setup at ss, and changing 3 ns
 # before it must miss hold at ff.
 check-case-flat-scan-en: $(CHECKS_FLAT_INPUTS) $(CHECKS_CASES)/scan_en_late.sdc $(CHECKS_CASES)/scan_en_early.sdc
@@ -222,7 +241,8 @@ check-case-flat-scan-en: $(CHECKS_FLAT_INPUTS) $(CHECKS_CASES)/scan_en_late.sdc 
 	  $(PNR) $(CHECKS)/flat_timing.tcl,flat scan $(KIT_CORNER_fast) scan_en hold) || failed=1; \
 	exit $$failed
 .PHONY: check-flat-cases
-check-flat-cases: check-case-flat-slew check-case-flat-pulse check-case-flat-scan-en
+check-flat-cases: check-case-flat-slew check-case-flat-pulse check-case-flat-sram-slew check-case-flat-sram-low \
+	check-case-flat-scan-en
 
 # Four faults in copies of the partition's spare cells: a missing island, a function
 # cell loaded by a spare, a spare driven by a function net, an island without its strong
