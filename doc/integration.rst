@@ -233,12 +233,12 @@ The SRAM's read data must reach the timeset registers in half a cycle (Falster-W
      - -5.324 / -5.869 ns
      - met
      - met
-   * - SRAM clock low phase against the view's 4.875 ns, 125 MHz (flat timing, run flat-2.3-checks)
-     - -0.527 ns
+   * - SRAM clock low phase against the view's 4.875 ns, 110 / 125 MHz (flat timing, run flat-2.3-groups)
+     - +0.018 / -0.527 ns
      - met
      - met
 
-So the timeset store does not meet its timing at any corner of either grade, and a compare may use the timeset of an earlier read (Falster-WCU interface specification, section "SRAM timing"). ``dout`` also switches more slowly than the 0.75 ns transition limit, up to 2.7 ns at ss. Every failing path ends or starts at an SRAM pin, and each miss is listed in ``tb/pending``. ``make check-flat-timing`` and ``make handoff-tables`` time the same paths flat, with the views of each corner.
+So the timeset store does not meet its timing at any corner of either grade, and a compare may use the timeset of an earlier read (Falster-WCU interface specification, section "SRAM timing"). ``dout`` also switches more slowly than the 0.75 ns transition limit, up to 2.7 ns at ss, while the SRAM input and clock pins switch within it (worst 0.705 ns at ss, ``addr1[6]`` of ``u_ram4``, run flat-2.3-groups). Every failing path ends or starts at an SRAM pin, and each miss is listed in ``tb/pending``. ``make check-flat-timing`` and ``make handoff-tables`` time the same paths flat, with the views of each corner.
 
 The characterized views also correct the behaviour of ``dout`` between reads. It returns to 0 only when the next cycle selects the port, 1.6 to 2.1 ns after the rising edge at ff and 4.6 to 7.3 ns at ss, and keeps the word read through deselected cycles. During a write on port 0, ``dout0`` shows the bits written.
 

@@ -913,6 +913,6 @@ The kit gives the timeset SRAM one Liberty, at tt, whose tables come from no cir
 - **Netlist.** Sign-off's extraction of the kit's GDS (``signoff extract``) is reduced by ``sram/reduce.py``: rows 0 and 127 stay whole, and every other row leaves the load of its devices on the kept nets. The wires of the extraction are scaled to the kit's maximum RC rules at ss and its minimum ones at ff. The reduction's error is measured against the whole extracted netlist on the read, the return to zero and a write of both ports (``sram/error.py``).
 - **Views.** ``sram/characterize.py`` measures, on the netlist of each corner, a falling-edge arc to ``dout`` rising, enabled by a read, and a rising-edge arc to ``dout`` falling, at its least delay, against clock transition and load; setup and hold of every input at the macro's own registers; the least low and high phases; pin capacitance, leakage and the energy of a read, a write and an idle cycle. ``sram/liberty.py`` writes a Liberty of each corner from them, committed in ``sram/views/`` with their generator, and ``make sram-views`` builds them again. ``signoff/sram_1kbyte.toml`` signs them off as kind models, with tt marked ``unlike_kit`` because the kit's tt tables are not a characterization. Characterization, the whole-netlist runs and this sign-off stay out of CI, and ``make signoff`` runs them.
 - **Timing.** The top configurations, the flat timing check, the clock table, the power split and the hand-off read-back take the characterized view of each corner. Timing at ss and ff then times each SRAM at its own corner, with the sign-off's 5% OCV in place of the 10% derate for a typical-only view. Hold at the timeset registers is timed at edge 3 through the rising-edge arc, with the SRAM clock pins' lead taken as hold debt.
-- **What the rows leave.** A sign-off row of ``tb/pending`` matches a whole item, such as every setup path at tt or every transition of the top, so the flat timing check judges the rest of each item at ss, tt and ff, at both grades, in func and shift. It fails on a miss at any path that neither starts nor ends at an SRAM pin, and on any transition, capacitance or pulse-width miss away from the SRAM pins and the loads on SRAM output nets. The top's 0.75 ns transition limit holds at the partitions' pins on nets across a partition port, and the partitions' other pins keep their own limits. The SRAM misses are open in it only under rows ``flat:TARGET:GRADE/MODE/CORNER``. CI runs it on both layouts.
+- **What the rows leave.** A sign-off row of ``tb/pending`` matches a whole item, such as every setup path at tt or every transition of the top, so the flat timing check judges the rest of each item at ss, tt and ff, at both grades, in func and shift. It fails on a miss at any path that neither starts nor ends at an SRAM pin, on any transition or capacitance miss away from the SRAM output pins and the loads on their nets (the SRAM input and clock pins are held to the top's limits like any other pin), and on any pulse-width miss but the SRAM clock phases that a row names: the high phase at ss at both grades, and the low phase at ss at 125 MHz. The top's 0.75 ns transition limit holds at the partitions' pins on nets across a partition port, and the partitions' other pins keep their own limits. The SRAM misses are open in it only under rows ``flat:TARGET:GRADE/MODE/CORNER``. CI runs it on both layouts.
 
 If a path fails, the failing paths, their figures and the measured window of ``dout`` go into the run record and ``tb/pending``, and the README says which grade is not signed off. The fix is then a base-layer change in a later release, reviewed before it is made (design review row DR-2.3-1).

@@ -117,3 +117,60 @@ Not checked
 - 3,708 partition pins away from the partition ports switch more slowly than the top's 0.75 ns at ss (worst 1.006 ns, ``u_part0/_07728_/B1``). They meet the partition's own limit, and the flat check only counts them.
 - The flat check reads the flow's extraction, not sign-off's, so a pin within a few picoseconds of a limit can read differently in the two. The SRAM ``dout`` counts at ff show the size of the difference.
 - The hand-off carries no constraints of mode ``scan``. Its read-back times func and shift at ss and ff, with the electrical limits now judged there too.
+
+SRAM groups
+===========
+
+The check of run flat-2.3-checks put every pin of every SRAM instance in its SRAM group before it looked at the pin's direction. A transition miss at an SRAM address, data, mask, select or clock pin therefore opened under ``flat:SRAM_slew``, whose row names the ``dout`` pins and the loads on their nets alone. Every SRAM pulse-width miss in func at ss opened under ``flat:SRAM_pulse_width`` at both grades and in either phase, where the row names the high phase, and the low phase at 125 MHz only. A slowed SRAM address net, or an SRAM clock low phase under the ss view's 4.875 ns at 110 MHz, would have read OPEN and failed no step.
+
+Fix, at 82e59f7:
+
+- Transition and capacitance: only the SRAM output pins and the loads on their nets are judged apart, as ``SRAM output slew`` (row ``flat:SRAM_output_slew``) and ``SRAM output capacitance`` (no row). The SRAM input and clock pins are held to the top's limits like any other pin.
+- Pulse width: the check reads the phase of each violator. An SRAM pin's miss is judged as ``SRAM high pulse width`` or ``SRAM low pulse width``, open only under ``flat:SRAM_high_pulse_width`` (func, ss, both grades) and ``flat:SRAM_low_pulse_width`` (func, ss, 125 MHz). A miss reported without a phase falls in a group that no row names.
+- The path groups were compared with their rows on this run: the read group holds the 768 timeset register inputs behind ``dout`` that the read rows name, and the input group the 600 SRAM input endpoints (564 in shift) whose hold the hold rows name.
+
+Run flat-2.3-groups: ``make check-flat-timing eco-flat-timing check-flat-cases check-case-flat-sram check-case-flat-hold check-case-flat-period`` at 82e59f7 on the release 2.2 layouts (DEF MD5 ``822e3ae10db2`` and ``74e86adac28f`` base, ``0f2de6ddcf77`` and ``15f016e1f98f`` ECO), 2 minutes 21 seconds in all. Every result passed or was open under its row, and every case failed as it must. The path and ``scan_en`` figures are those of run flat-2.3-checks. The SRAM groups, on the ECO layout, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ss
+     - tt
+     - ff
+   * - SRAM input and clock pins over 0.75 ns, every mode and grade
+     - none; slowest 0.705 in func (``u_ram4`` ``addr1[6]``)
+     - none
+     - none
+   * - SRAM ``dout`` pins and their loads over 0.75 ns (open)
+     - 1,568, worst 2.605
+     - 1,152, worst 1.148
+     - 960, worst 1.003
+   * - SRAM clock high phase, func, 110 / 125 MHz (open)
+     - 24 pins, worst -5.282 / -5.828
+     - met
+     - met
+   * - SRAM clock low phase, func, 110 MHz
+     - met, 4.893 at the pins against 4.875
+     - met
+     - met
+   * - SRAM clock low phase, func, 125 MHz (open)
+     - 24 pins, worst -0.527
+     - met
+     - met
+
+The slowest SRAM input and the 110 MHz low phase pass, so they have no violator line. They were read in the same sessions' setup by two probes that were not committed: the largest ``slew_max`` of the 684 SRAM input and clock pins, and the report of pulse-width violators with the SRAM clock pins' low-phase requirement raised to 6.0 ns (``set_min_pulse_width -low``), whose 125 MHz run gave the 4.348 ns that the check reports. The base layout gave the same figures (0.704 ns). The 110 MHz low phase meets the view by 0.018 ns, on the flow's extraction.
+
+New bad inputs, both passed (status 0) by the check at 904d97f and failed by the check at 82e59f7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - result
+   * - ``addr0[0]`` of ``u_ram0`` behind 30 kohm, with 0.015 pF at the pin, in the top's ss SPEF (``tests/cases/slow_sram_pin.awk``); its driver stays within the limit
+     - ``FAIL flat 110MHz func ss_100C_1v60 slew: 1 pins over their limit, worst u_ram0.u_sram/addr0[0] at 1.962 ns against 0.750 ns``
+   * - the 110 MHz clock with a high phase of 5.6 ns (``tests/cases/short_low_phase.sdc``)
+     - ``FAIL flat 110MHz func ss_100C_1v60 SRAM low pulse width: 24 pins over their limit, worst u_ram5.u_sram/clk1 (low) at 3.838 ns against 4.875 ns``
+
+No miss was found at an SRAM input or clock pin, so no layout change was made.

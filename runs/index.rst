@@ -557,5 +557,15 @@ Each row is one run of a level's flow or sign-off that decided something. Slack 
      - 0
      - 0
      - n/a
+   * - flat-2.3-groups
+     - 82e59f7
+     - both levels, flat, base and ECO layouts
+     - ``make check-flat-timing eco-flat-timing check-flat-cases`` with SRAM output, high-phase and low-phase groups apart and SRAM input and clock pins judged: SRAM inputs within 0.75 ns (worst 0.705 at ss), 110 MHz SRAM low phase met by 0.018, the two new cases fail
+     - others +1.343 / +0.253 (ss)
+     - n/a
+     - others +0.037 (ff)
+     - n/a
+     - n/a
+     - n/a
 
 Records: `part_first_pass.rst`, `top_first_pass.rst`, `freeze_pass.rst`, `closure_pass.rst`, `respin_1_1.rst`, `eco_1_2.rst`, `respin_2_0.rst`, `hold_2_1.rst`, `power_2_1.rst`, `eco_2_2.rst`, `sram_2_3.rst`, `flat_2_3.rst`. `signoff.csv` holds the figures of the release 2.2 record run of all eight configurations (eco-2.2-record, recorded by ``RECORD=1 make signoff`` at fa8be05), with the power, IR and slack figures of the four tops renewed on the SRAM's characterized views (sram-2.3-top-record), which the sign-off's record check compares. WNS with two figures gives 110 MHz / 125 MHz.

@@ -22,7 +22,7 @@ Release 2.3, in progress, characterizes the timeset SRAM at the three sign-off c
 | 2.2 | f9bed79 (closing run), record at fa8be05 | strobe conflict follows `strobe_cmp` (11 spare gates in the partition) and READ_STATUS bit 3 (11 gates and 3 flops at the top), in metal on the release 2.1 layout |
 | 2.3 | in progress, not declared | timeset SRAM characterized at ss, tt and ff and its views signed off; release 2.2 layouts timed with them, SRAM paths open |
 
-The figures below are from the release 2.2 record run (`RECORD=1 make signoff` on a clean clone of commit fa8be05, 8 threads), on the ECO layouts, but for the rows that name a release 2.3 run: those were made on the same layouts with the SRAM's characterized views, at commits ecc842d to a980d5b, and run flat-2.3-checks at c2bead3 (`runs/index.rst`). Where a figure differs by grade, the 110 MHz one comes first.
+The figures below are from the release 2.2 record run (`RECORD=1 make signoff` on a clean clone of commit fa8be05, 8 threads), on the ECO layouts, but for the rows that name a release 2.3 run: those were made on the same layouts with the SRAM's characterized views, at commits ecc842d to a980d5b, and runs flat-2.3-checks at c2bead3 and flat-2.3-groups at 82e59f7 (`runs/index.rst`). Where a figure differs by grade, the 110 MHz one comes first.
 
 | target | limit | measured (110 MHz / 125 MHz) | run |
 |---|---|---|---|
@@ -35,8 +35,8 @@ The figures below are from the release 2.2 record run (`RECORD=1 make signoff` o
 | partition setup (ss), hold (ff) | 0 ns or more | +2.001 / +0.911 ns, hold +0.112 ns | partition sign-off |
 | top setup (ss), hold (ff) | 0 ns or more | +1.492 / +0.402 ns, hold +0.027 ns, paths not at SRAM pins (SRAM paths below) | top sign-off |
 | flat timing across both levels, paths away from the SRAM pins | 0 ns or more | setup +1.343 / +0.253 ns (ss), +2.877 / +1.787 ns (tt), hold +0.284 ns (ss), +0.097 ns (tt), +0.037 ns (ff) | `make eco-flat-timing` (run flat-2.3-checks) |
-| transition, capacitance and pulse width away from the SRAM pins | within limits, 0.75 ns transition at the top | met at ss, tt and ff in every mode at both grades | same |
-| `scan_en` tree, port to flops | 20.4 ns, hold at the edge where the change starts | setup +12.685 ns (ss), hold +0.247 ns (ff) | same, mode `scan` |
+| transition, capacitance and pulse width away from the SRAM outputs and their loads, SRAM input and clock pins included | within limits, 0.75 ns transition at the top | met at ss, tt and ff in every mode at both grades; SRAM inputs up to 0.705 ns at ss; SRAM clock low phase at 110 MHz 4.893 ns against the ss view's 4.875 ns | `make eco-flat-timing` (run flat-2.3-groups) |
+| `scan_en` tree, port to flops | 20.4 ns, hold at the edge where the change starts | setup +12.685 ns (ss), hold +0.247 ns (ff) | `make eco-flat-timing`, mode `scan` (run flat-2.3-checks) |
 | clock insertion, every sink | at most 6.0 ns | 4.802 / 2.619 / 1.715 ns (ss / tt / ff) | `make eco-targets` |
 | clock spread, all 18,402 sinks | at most 0.8 ns | 0.524 / 0.267 / 0.183 ns (ss / tt / ff) | same |
 | partition clock offsets (DR-2.1-4) | every partition leads its launching registers, hold split met | met at ss, tt and ff for all four | same |
@@ -52,7 +52,7 @@ The figures below are from the release 2.2 record run (`RECORD=1 make signoff` o
 | scan | every chain flushes, timesets kept | partition 4 chains of 561 or 562 flops, top 20 chains of 759, 3 of 760 and one of 761, 3,072 timesets read back | `make eco-part-scan eco-top-scan` |
 | spare cells | islands over all logic | partition 11 of 110 used, top 14 of 480 used | `make eco-part-spares eco-top-spares` |
 | hand-off views | read back at both grades | every view of release 2.2 read back | `make eco-check-handoff` |
-| SRAM paths on the characterized views (DR-2.0-4) | read within the SRAM clock's low phase, 4.545 / 4.0 ns; SRAM input hold, pulse widths, transitions met | not met: read -6.231 / -6.776 ns at ss, -1.636 / -2.181 ns at tt, +0.329 / -0.216 ns at ff; hold at edge 3 +1.437 ns at ff; SRAM input hold -0.166 ns (tt) and -0.171 ns (ff); high phase 5.324 / 5.869 ns short at ss, and at 125 MHz the low phase 0.527 ns short at ss (flat timing); `dout` transition up to 2.672 ns (all in `tb/pending`). On the kit's typical view it was +3.570 / +3.025 ns at ss | top sign-off timing (run sram-2.3-top-timing), `runs/sram_2_3.rst` |
+| SRAM paths on the characterized views (DR-2.0-4) | read within the SRAM clock's low phase, 4.545 / 4.0 ns; SRAM input hold, pulse widths, transitions met | not met: read -6.231 / -6.776 ns at ss, -1.636 / -2.181 ns at tt, +0.329 / -0.216 ns at ff; hold at edge 3 +1.437 ns at ff; SRAM input hold -0.166 ns (tt) and -0.171 ns (ff); high phase 5.324 / 5.869 ns short at ss, and at 125 MHz the low phase 0.527 ns short at ss (flat timing; met by 0.018 ns at 110 MHz); `dout` transition up to 2.672 ns (all in `tb/pending`). On the kit's typical view it was +3.570 / +3.025 ns at ss | top sign-off timing (run sram-2.3-top-timing), `runs/sram_2_3.rst` |
 
 The release 2.1 configurations still sign off the release 2.1 layout in the same run, with the figures of `runs/power_2_1.rst`.
 
@@ -66,7 +66,7 @@ Closed:
 - the timeset SRAM's behaviour at each clock edge and its views at ss, tt and ff, from sign-off's C-only extraction of the kit's layout, with their scripts (`sram/`, `runs/sram_2_3.rst`), and their sign-off (`signoff/sram_1kbyte.toml`)
 - own trials of the views' setup, hold and pulse widths at one grid point, at the figure and 30% short (`make sram-constraints`, with its bad-input case)
 - the top configurations, flat timing, clock table, power split and hand-off timed with the characterized views; the hand-off carries them (`doc/integration.rst`, "SRAM read")
-- flat timing behind sign-off's SRAM rows: every path away from the SRAM pins, and every transition, capacitance and pulse width away from them, at ss, tt and ff, and the `scan_en` tree in the constraints' mode `scan`, in CI and in `make signoff`, each with its bad-input cases (`runs/flat_2_3.rst`)
+- flat timing behind sign-off's SRAM rows: every path away from the SRAM pins, every transition and capacitance away from the SRAM outputs and the loads on their nets (SRAM input and clock pins included), and every pulse width but the SRAM clock phases that a row names, at ss, tt and ff, and the `scan_en` tree in the constraints' mode `scan`, in CI and in `make signoff`, each with its bad-input cases (`runs/flat_2_3.rst`)
 - the release 2.1 items: power split, clock gates, partition clock pins, the top's hold (`runs/power_2_1.rst`, `runs/hold_2_1.rst`)
 
 Open:
@@ -82,6 +82,7 @@ Known limits, written down and left as they are:
 - the SRAM views rest on a reduced C-only netlist, without the wire resistance of the read path, and at ff they draw about 2 mW at rest through port 0's output inverters, which was not confirmed on the whole netlist (`runs/sram_2_3.rst`)
 - the partition's fix leaves 0.733 ns of slew at ss on one touched net, within the 0.75 ns limit but over the 0.6 ns that the flow's repair keeps (`runs/eco_2_2.rst`, "Partition checks")
 - the partition's spare islands have no `buf_8` and no pin diodes, which would place it at 62.2% (`runs/power_2_1.rst`, "Partition spares")
+- the SRAM clock's low phase at 110 MHz meets the ss view's 4.875 ns by 0.018 ns at the pins, and the SRAM inputs switch in up to 0.705 ns at ss against the 0.75 ns limit, both read on the flow's extraction (`runs/flat_2_3.rst`, "SRAM groups")
 - the partitions' pins away from their ports switch in up to 1.006 ns at ss, over the top's 0.75 ns limit but within the partition's own, so flat timing counts them and the partition's sign-off judges them; pulse widths are not judged in mode `scan`, and the hand-off carries no constraints of that mode (`runs/flat_2_3.rst`, "Not checked")
 - the flow's own layout mode times `scan_mode` as a functional input (`runs/power_2_1.rst`, "Not done, or left alone")
 - scan mode must be left through reset (`doc/interface.rst`, "Scan"), and the scan timeset bench changes `scan_en` outside the window that the specification gives for a tester (a zero-delay simulation, `runs/eco_2_2.rst`, "Not checked")
