@@ -174,3 +174,21 @@ New bad inputs, both passed (status 0) by the check at 904d97f and failed by the
      - ``FAIL flat 110MHz func ss_100C_1v60 SRAM low pulse width: 24 pins over their limit, worst u_ram5.u_sram/clk1 (low) at 3.838 ns against 4.875 ns``
 
 No miss was found at an SRAM input or clock pin, so no layout change was made.
+
+Run signoff-2.3-groups: the steps of ``make signoff`` without the SRAM's characterization, the views' sign-off and the constraint trials, on a clean clone of 82e59f7 with an empty build folder, 14 threads, 108 minutes. The rebuilt DEFs had the release checksums (MD5 above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+   * - ``wcu_part``, ``wcu_part_125``
+     - SIGNOFF PASS (27 passed)
+   * - ``wcu_part_eco``, ``wcu_part_eco_125``
+     - SIGNOFF PASS (29 passed)
+   * - ``wcu_top``, ``wcu_top_125``
+     - SIGNOFF OPEN (28 passed; open: slack, electrical)
+   * - ``wcu_top_eco``, ``wcu_top_eco_125``
+     - SIGNOFF OPEN (29 passed; open: slack, electrical)
+
+All 40 own steps passed, the flat timing of both layouts and the new cases among them. Sign-off's own reports of this run agree with the check: none of its transition violators at any corner and mode of the four tops is an SRAM input or clock pin, and its pulse-width report at ss lists the 24 high phases at both grades and low phases at 125 MHz alone (worst 4.366 ns at ``u_ram5`` ``clk1``, 0.018 ns longer than in flat timing), none at 110 MHz.

@@ -567,5 +567,15 @@ Each row is one run of a level's flow or sign-off that decided something. Slack 
      - n/a
      - n/a
      - n/a
+   * - signoff-2.3-groups
+     - 82e59f7
+     - all eight configurations
+     - ``make signoff`` without the SRAM steps, clean clone: partitions SIGNOFF PASS, tops SIGNOFF OPEN on the listed SRAM items alone; all 40 own steps passed
+     - -6.231 / -6.776 (SRAM read, ss)
+     - n/a
+     - -0.171 (SRAM input, ff)
+     - 0
+     - 0
+     - n/a
 
 Records: `part_first_pass.rst`, `top_first_pass.rst`, `freeze_pass.rst`, `closure_pass.rst`, `respin_1_1.rst`, `eco_1_2.rst`, `respin_2_0.rst`, `hold_2_1.rst`, `power_2_1.rst`, `eco_2_2.rst`, `sram_2_3.rst`, `flat_2_3.rst`. `signoff.csv` holds the figures of the release 2.2 record run of all eight configurations (eco-2.2-record, recorded by ``RECORD=1 make signoff`` at fa8be05), with the power, IR and slack figures of the four tops renewed on the SRAM's characterized views (sram-2.3-top-record), which the sign-off's record check compares. WNS with two figures gives 110 MHz / 125 MHz.

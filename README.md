@@ -10,7 +10,7 @@ The picture is drawn from the routed DEF of the release 2.2 ECO layout (commit f
 
 Release 2.2 changes two functions in metal alone, on the spare cells of the release 2.1 layout: the partition's strobe conflict follows `strobe_cmp`, and READ_STATUS bit 3 reports missed vectors (`doc/interface.rst`, "Fail classes" and "Configuration packets"). Every cell keeps its place, and the pins, outline, latency and both grades are those of release 2.1. `make` still builds release 2.1, and `make eco` runs the ECO stages of both levels on its routed databases. The ECO layouts are signed off as `wcu_part_eco`, `wcu_top_eco`, `wcu_part_eco_125` and `wcu_top_eco_125`, beside the four release 2.1 configurations. Its record run (`RECORD=1 make signoff` on a clean clone of fa8be05) gave SIGNOFF PASS at all eight configurations. Its closing run (`RELEASE=1 make signoff` on a clean clone of f9bed79, 14 threads, 100 minutes) gave SIGNOFF PASS at all eight at the release bars, with the record compared, and passed all 40 own steps. The release 2.1 power target stays missed and listed in `tb/pending`. The run record `runs/eco_2_2.rst` has the patch, the mapping onto named spares, the masks and the figures against release 2.1, and `runs/index.rst` the run table.
 
-Release 2.3, in progress, characterizes the timeset SRAM at the three sign-off corners in place of the kit's typical Liberty, whose tables come from no circuit simulation, and times the release 2.2 layouts with the characterized views (`sram/`, `signoff/sram_1kbyte.toml`, `runs/sram_2_3.rst`). On sign-off's C-only extraction of the kit's layout, reduced to the rows that the benches read, the read takes 8.9 to 9.9 ns at ss, 5.0 to 5.6 ns at tt and 3.5 to 3.8 ns at ff from the falling clock edge, against a low phase of 4.545 ns at 110 MHz and 4.0 ns at 125 MHz. With these views the top misses the SRAM read at ss and tt at both grades and at ff at 125 MHz, the SRAM clock's high phase at ss (and its low phase at ss at 125 MHz), the SRAM input hold at tt and ff, and the transition limit on `dout`; every other path keeps its release 2.2 slack. Sign-off's rows for these misses match whole items, so the flat timing check judges the rest of each item at ss, tt and ff and fails on any other miss, in CI and in `make signoff` (`runs/flat_2_3.rst`). Run signoff-2.3-flat, the steps of `make signoff` without the SRAM's characterization and views' sign-off on a clean clone of c2bead3, gave SIGNOFF PASS at the four partition configurations and SIGNOFF OPEN at the four tops on these listed items alone, and 38 own steps passed; the two partition budget steps failed there and pass from 4363dba. These misses are listed in `tb/pending`, so the four top configurations read SIGNOFF OPEN, and neither grade is signed off on the SRAM. No layout changes in this release. The views' own sign-off (`sram_1kbyte`) has passed its lock, Liberty, logic and rebuilt checks, and its arcs check had not ended when this README was written (run sram-2.3-views-signoff), so the views are not yet signed off. Release 2.3 is not declared yet: its closing run, a clean-clone `make signoff` that rebuilds the views, has not been made.
+Release 2.3, in progress, characterizes the timeset SRAM at the three sign-off corners in place of the kit's typical Liberty, whose tables come from no circuit simulation, and times the release 2.2 layouts with the characterized views (`sram/`, `signoff/sram_1kbyte.toml`, `runs/sram_2_3.rst`). On sign-off's C-only extraction of the kit's layout, reduced to the rows that the benches read, the read takes 8.9 to 9.9 ns at ss, 5.0 to 5.6 ns at tt and 3.5 to 3.8 ns at ff from the falling clock edge, against a low phase of 4.545 ns at 110 MHz and 4.0 ns at 125 MHz. With these views the top misses the SRAM read at ss and tt at both grades and at ff at 125 MHz, the SRAM clock's high phase at ss (and its low phase at ss at 125 MHz), the SRAM input hold at tt and ff, and the transition limit on `dout`; every other path keeps its release 2.2 slack. Sign-off's rows for these misses match whole items, so the flat timing check judges the rest of each item at ss, tt and ff and fails on any other miss, in CI and in `make signoff` (`runs/flat_2_3.rst`). The check holds the SRAM input and clock pins to the top's limits, and opens only the SRAM clock phases that a row names. Run signoff-2.3-groups, the steps of `make signoff` without the SRAM's characterization, views' sign-off and constraint trials on a clean clone of 82e59f7, rebuilt the layouts with the release checksums and gave SIGNOFF PASS at the four partition configurations and SIGNOFF OPEN at the four tops on these listed items alone, and all 40 own steps passed. These misses are listed in `tb/pending`, so the four top configurations read SIGNOFF OPEN, and neither grade is signed off on the SRAM. No layout changes in this release. The views' own sign-off (`sram_1kbyte`) has passed its lock, Liberty, logic and rebuilt checks, and its arcs check had not ended when this README was written (run sram-2.3-views-signoff), so the views are not yet signed off. Release 2.3 is not declared yet: its closing run, a clean-clone `make signoff` that rebuilds the views, has not been made.
 
 | release | commit | what changed |
 |---|---|---|
